@@ -1,0 +1,26 @@
+# Wirksworth-MCP slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 76000
+
+[limits]
+ir_drop_pct = 0.6
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.64
+uncertainty_ns = [0.008, 0.0192]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+workload = "test=peak_workload"
