@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// mcp_reset_sync.sv  Reset synchronizer, asynchronous assert
+// ----------------------------------------------------------------------------
+module mcp_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic meta;
+
+  // These two are the only flops in the design with an asynchronous reset.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta      <= 1'b0;
+      rst_n_out <= 1'b0;
+    end else begin
+      meta      <= 1'b1;
+      rst_n_out <= meta;
+    end
+  end
+
+endmodule
