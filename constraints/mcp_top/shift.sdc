@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# shift.sdc  Top-level timing constraints, scan shift mode
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold  8.0 [get_clocks {core_clk apb_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Every chain shifts for the whole of this mode
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers, loads and variation
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb  [at_mean_arrival apb_clk]
+
+# Inbound link, west edge
+set inbound [get_ports in_*]
+set_input_delay {*}$core -max 256 $inbound
+set_input_delay {*}$core -min 0   $inbound
+
+# Outbound links, east edge
+set outbound [get_ports out*]
+set_output_delay {*}$core -max 320 $outbound
+set_output_delay {*}$core -min 0   $outbound
+
+# APB
+set apb_in  [get_ports -filter "direction == input" apb_p*]
+set apb_out [get_ports -filter "direction == output" apb_p*]
+set_input_delay  {*}$apb -max 5000 $apb_in
+set_input_delay  {*}$apb -min 0    $apb_in
+set_output_delay {*}$apb -max 5000 $apb_out
+set_output_delay {*}$apb -min 0    $apb_out
+
+# Scan, south end of the west edge
+set_input_delay  {*}$core -max 4000 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0    [get_ports scan_in*]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0    [get_ports scan_out*]
+
+# Resets, each against the clock that it is released into. The bounds below
+# replace these on every path.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$apb  0 [get_ports apb_rst_n]
+
+# ============================================================================
+# Resets
+# ============================================================================
+set resets [get_ports {core_rst_n apb_rst_n}]
+
+# Both reset ports are asynchronous and reach only synchronizers. Their paths
+# are held to one core_clk period.
+set_max_delay -ignore_clock_latency 10000 -from $resets
+# Hold and removal are left out, because the release is resynchronized.
+set_false_path -hold -from $resets
+
+# ============================================================================
+# core_clk and apb_clk crossing
+# ============================================================================
+set request_toggle [get_cells u_regs.u_crossing.request_toggle*]
+set request_sync   [get_pins u_regs.u_crossing.u_request_sync.meta*/D]
+set ack_toggle     [get_cells u_regs.u_crossing.ack_toggle*]
+set ack_sync       [get_pins u_regs.u_crossing.u_ack_sync.meta*/D]
+
+# The request toggle enters core_clk through a two-flop synchronizer. Its
+# first stage is bounded by one core_clk period, the shorter of the two.
+set_max_delay -ignore_clock_latency 10000 -from $request_toggle -to $request_sync
+# No hold check, because the first stage captures asynchronously.
+set_false_path -hold -from $request_toggle -to $request_sync
+
+# The acknowledge toggle enters apb_clk the same way, with the same bound.
+set_max_delay -ignore_clock_latency 10000 -from $ack_toggle -to $ack_sync
+# No hold check, because the first stage captures asynchronously.
+set_false_path -hold -from $ack_toggle -to $ack_sync
+
+set command  [get_cells u_regs.u_crossing.held_*]
+set response [get_cells u_regs.u_crossing.resp_*]
+
+# The command is held from its request toggle until the core has taken it,
+# two core_clk cycles after the synchronizer. Its bound is that of the toggle.
+set_max_delay -ignore_clock_latency 10000 -from $command -to [get_clocks core_clk]
+# No hold check, because the command stays stable around its capture.
+set_false_path -hold -from $command -to [get_clocks core_clk]
+
+# The response is held from its acknowledge toggle until the next access,
+# and read three apb_clk cycles after the synchronizer. Same bound.
+set_max_delay -ignore_clock_latency 10000 -from $response -to [get_clocks apb_clk]
+# No hold check, because the response stays stable around its capture.
+set_false_path -hold -from $response -to [get_clocks apb_clk]
