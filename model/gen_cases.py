@@ -107,8 +107,8 @@ def bank_collision(groups):
     events = {model.counter_address(0, model.BANK_COLLISION): 1,
               model.counter_address(1, model.BANK_COLLISION): 1}
     case = Case("bank_collision", 3, "A late write meets the next flit's normal write in one bank group", events)
-    first = case.streams(3)
-    second = sorted(set(case.streams(8)) - set(first))[:3]
+    streams = case.streams(6)
+    first, second = streams[:3], streams[3:]
 
     # Link 0: the offset-0 copy makes the read real, so the second flit writes late.
     link0 = [0, groups - 1, 2 * groups - 2]
@@ -170,7 +170,7 @@ def lap_offsets(groups):
     return case
 
 
-def review_case(groups):
+def late_write_idle(groups):
     case = Case("late_write_idle", 6, "Late write only when the read is real (buffer empty)", {})
     first, second = case.streams(2)
     case.load(ALL, first, True, groups - 1, case.rng.getrandbits(16))
@@ -245,7 +245,7 @@ def random_mix(groups):
 
 
 BUILDERS = [links_latency, offset_residues, bank_collision, slot_collision, lap_offsets,
-            review_case, ingress_crc_errors, disabled_entries, random_mix]
+            late_write_idle, ingress_crc_errors, disabled_entries, random_mix]
 
 
 # ---- Files -----------------------------------------------------------------
@@ -379,7 +379,8 @@ def main():
     files = generate(groups)
     arguments.out.mkdir(parents=True, exist_ok=True)
     for stale in arguments.out.iterdir():
-        if stale.is_file() and stale.name not in files:
+        generated = stale.suffix in (".tbl", ".in", ".out", ".cnt") or stale.name in ("list.txt", "README.rst")
+        if generated and stale.name not in files:
             stale.unlink()
     for name, text in files.items():
         (arguments.out / name).write_text(text)

@@ -196,8 +196,8 @@ class Slice:
         group = slot % self.groups
 
         # The slot read at the normal write edge is stamp - 1. Write one edge later only
-        # when that read really happens, or a copy at offset 2 mod 3 on an idle buffer
-        # would meet the next flit's normal write in its group for no reason.
+        # when that read really happens, because a late write on an idle buffer would
+        # meet the next flit's normal write in its group and drop that copy.
         previous = (arrival.stamp - 1) % self.window
         late = (offset + 1) % self.groups == 0 and self.slots[previous] is not None
         write_edge = edge + (2 if late else 1)
