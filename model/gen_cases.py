@@ -67,7 +67,7 @@ class Case:
 # ---- Cases -----------------------------------------------------------------
 
 def links_latency(groups):
-    case = Case("links_latency", 1, "Latency and content on every link, with unchanged and rewritten destination IDs")
+    case = Case("links_latency", 1, "Latency and content on every link, with unchanged and rewritten destination IDs", {})
     offsets = [0, 1, 2, 5, 17, 64]
     streams = case.streams(16)
     kept = {}
@@ -91,7 +91,7 @@ def links_latency(groups):
 
 
 def offset_residues(groups):
-    case = Case("offset_residues", 2, f"One flit per cycle at offsets in every residue class mod {groups}")
+    case = Case("offset_residues", 2, f"One flit per cycle at offsets in every residue class mod {groups}", {})
     streams = case.streams(4)
     for link in range(model.SLICES):
         offset = 1 + link + 7 * groups * (link // groups)
@@ -156,7 +156,7 @@ def slot_collision(groups):
 
 def lap_offsets(groups):
     window = 256 * groups
-    case = Case("lap_offsets", 5, "Offsets 0, W-3, W-2 and W-1 behind copies one lap earlier")
+    case = Case("lap_offsets", 5, "Offsets 0, W-3, W-2 and W-1 behind copies one lap earlier", {})
     first, second = case.streams(2)
     plan = [(0, 0), (window - 3, window - 3), (window - 2, window - 2), (window - 1, window - 1),
             (window - 1, window - 2), (window - 2, window - 1)]

@@ -2,7 +2,7 @@
 # mcp_model.py  Cycle-level reference model of the fan-out port
 # ----------------------------------------------------------------------------
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import crc
 

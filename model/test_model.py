@@ -3,7 +3,6 @@
 # test_model.py  Tests of the CRC forms, the model and the cases
 # ----------------------------------------------------------------------------
 
-import pathlib
 import random
 import re
 import sys
