@@ -165,6 +165,7 @@ module mcp_apb_crossing (
   logic request_synced;
   logic request_taken;
   logic request_new;
+  logic cmd_loaded;
 
   mcp_sync2 u_request_sync (
     .clk   (core_clk),
@@ -175,14 +176,18 @@ module mcp_apb_crossing (
 
   assign request_new = request_synced ^ request_taken;
 
+  // The command stands one cycle before cmd_valid, so that the register
+  // block can decode its address into flops first.
   always_ff @(posedge core_clk) begin
     if (!core_side_rst_n) begin
       request_taken <= 1'b0;
+      cmd_loaded    <= 1'b0;
       cmd_valid     <= 1'b0;
       ack_toggle    <= 1'b0;
     end else begin
       request_taken <= request_synced;
-      cmd_valid     <= request_new;
+      cmd_loaded    <= request_new;
+      cmd_valid     <= cmd_loaded;
       ack_toggle    <= ack_toggle ^ cmd_valid;
     end
   end

@@ -99,37 +99,47 @@ module mcp_apb_regs
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  logic       word_aligned;
-  logic       hit_ctrl;
-  logic       hit_select;
-  logic       hit_tbl_status;
-  logic       hit_tbl_rdata;
-  logic       hit_bist_ctrl;
-  logic       hit_bist_status;
-  logic       hit_inject;
-  logic       hit_crc_errors;
-  logic       hit_event;
-  logic       hit_entry;
-  logic [2:0] rdata_slice;
-  logic [2:0] event_slice;
-  logic [1:0] event_index;
+  logic                          word_aligned;
+  logic [2:0]                    rdata_slice;
+  logic [2:0]                    event_slice;
+  logic [1:0]                    event_index;
+  logic                          hit_ctrl;
+  logic                          hit_select;
+  logic                          hit_tbl_status;
+  logic                          hit_tbl_rdata;
+  logic                          hit_bist_ctrl;
+  logic                          hit_bist_status;
+  logic                          hit_inject;
+  logic                          hit_crc_errors;
+  logic                          hit_event;
+  logic                          hit_entry;
+  logic [SLICES-1:0][EVENTS-1:0] hit_counter;
 
-  assign word_aligned    = (cmd_addr[1:0] == 2'b00);
-  assign rdata_slice     = cmd_addr[4:2];
-  assign event_slice     = cmd_addr[6:4];
-  assign event_index     = cmd_addr[3:2];
+  assign word_aligned = (cmd_addr[1:0] == 2'b00);
+  assign rdata_slice  = cmd_addr[4:2];
+  assign event_slice  = cmd_addr[6:4];
+  assign event_index  = cmd_addr[3:2];
 
-  assign hit_ctrl        = (cmd_addr == CTRL_ADDR);
-  assign hit_select      = (cmd_addr == TBL_SELECT_ADDR);
-  assign hit_tbl_status  = (cmd_addr == TBL_STATUS_ADDR);
-  assign hit_bist_ctrl   = (cmd_addr == BIST_CTRL_ADDR);
-  assign hit_bist_status = (cmd_addr == BIST_STATUS_ADDR);
-  assign hit_inject      = (cmd_addr == ERR_INJECT_ADDR);
-  assign hit_crc_errors  = (cmd_addr == CRC_ERRORS_ADDR);
-
-  assign hit_tbl_rdata   = (cmd_addr[11:5] == TBL_RDATA_BASE[11:5]) && word_aligned && (rdata_slice < 3'(SLICES));
-  assign hit_event       = (cmd_addr[11:7] == EVENT_BASE[11:7]) && word_aligned && (event_slice < 3'(SLICES));
-  assign hit_entry       = (cmd_addr[11:10] == TBL_ENTRY_BASE[11:10]) && word_aligned;
+  // The command address is steady for a cycle before cmd_valid, so the
+  // decode is registered without an enable.
+  always_ff @(posedge core_clk) begin
+    hit_ctrl        <= (cmd_addr == CTRL_ADDR);
+    hit_select      <= (cmd_addr == TBL_SELECT_ADDR);
+    hit_tbl_status  <= (cmd_addr == TBL_STATUS_ADDR);
+    hit_bist_ctrl   <= (cmd_addr == BIST_CTRL_ADDR);
+    hit_bist_status <= (cmd_addr == BIST_STATUS_ADDR);
+    hit_inject      <= (cmd_addr == ERR_INJECT_ADDR);
+    hit_crc_errors  <= (cmd_addr == CRC_ERRORS_ADDR);
+    hit_tbl_rdata   <= (cmd_addr[11:5] == TBL_RDATA_BASE[11:5]) && word_aligned && (rdata_slice < 3'(SLICES));
+    hit_event       <= (cmd_addr[11:7] == EVENT_BASE[11:7]) && word_aligned && (event_slice < 3'(SLICES));
+    hit_entry       <= (cmd_addr[11:10] == TBL_ENTRY_BASE[11:10]) && word_aligned;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int e = 0; e < EVENTS; e++) begin
+        hit_counter[k][e] <= (cmd_addr[11:7] == EVENT_BASE[11:7]) && word_aligned
+                          && (event_slice == 3'(k)) && (event_index == 2'(e));
+      end
+    end
+  end
 
   // ==========================================================================
   // Control registers
@@ -164,9 +174,20 @@ module mcp_apb_regs
   // Table window
   // ==========================================================================
   logic [SLICES-1:0]         tbl_target;
+  logic [SLICES-1:0]         tbl_pending;
   logic [ENTRY_OFFSET_W-1:0] write_offset;
   logic                      tbl_refused;
   logic                      tbl_request;
+
+  // Register the pending flags, because they arrive from banks up to the die
+  // height away and gate every table request output.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tbl_pending <= '0;
+    end else begin
+      tbl_pending <= cfg_tbl_pending;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
@@ -178,7 +199,7 @@ module mcp_apb_regs
 
   assign tbl_refused = (tbl_select == SELECT_NONE)
                     || (tbl_select == SELECT_ALL && !cmd_write)
-                    || ((tbl_target & cfg_tbl_pending) != '0)
+                    || ((tbl_target & tbl_pending) != '0)
                     || (cmd_write && {1'b0, write_offset} >= WINDOW);
 
   assign tbl_request = cmd_valid && hit_entry && !tbl_refused;
@@ -209,26 +230,39 @@ module mcp_apb_regs
   // ==========================================================================
   // Counters
   // ==========================================================================
-  logic [31:0]                         crc_error_count;
+  logic                                crc_error_seen;
   logic [SLICES-1:0][EVENTS-1:0]       slice_events;
+  logic [31:0]                         crc_error_count;
   logic [SLICES-1:0][EVENTS-1:0][31:0] event_count;
+
+  // Register the event pulses here, because they arrive from banks up to the
+  // die height away and each one enables a whole counter.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      crc_error_seen <= 1'b0;
+      slice_events   <= '0;
+    end else begin
+      crc_error_seen <= ingress_crc_error;
+      for (int k = 0; k < SLICES; k++) begin
+        slice_events[k] <= {ev_crc_mismatch[k], ev_offset_range[k], ev_bank_collision[k], ev_slot_collision[k]};
+      end
+    end
+  end
 
   mcp_event_counter u_crc_error_counter (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .clear (write_strobe && hit_crc_errors),
-    .hit   (ingress_crc_error),
+    .hit   (crc_error_seen),
     .count (crc_error_count)
   );
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    assign slice_events[k] = {ev_crc_mismatch[k], ev_offset_range[k], ev_bank_collision[k], ev_slot_collision[k]};
-
     for (genvar e = 0; e < EVENTS; e++) begin : g_event
       mcp_event_counter u_counter (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .clear (write_strobe && hit_event && event_slice == 3'(k) && event_index == 2'(e)),
+        .clear (write_strobe && hit_counter[k][e]),
         .hit   (slice_events[k][e]),
         .count (event_count[k][e])
       );
@@ -248,7 +282,7 @@ module mcp_apb_regs
     end else if (hit_select) begin
       read_data[2:0] = tbl_select;
     end else if (hit_tbl_status) begin
-      read_data[SLICES-1:0] = cfg_tbl_pending;
+      read_data[SLICES-1:0] = tbl_pending;
     end else if (hit_bist_status) begin
       read_data[5:0]   = cfg_bist_busy;
       read_data[13:8]  = cfg_bist_done;
@@ -264,7 +298,7 @@ module mcp_apb_regs
     end else if (hit_event) begin
       for (int k = 0; k < SLICES; k++) begin
         for (int e = 0; e < EVENTS; e++) begin
-          if (event_slice == 3'(k) && event_index == 2'(e)) begin
+          if (hit_counter[k][e]) begin
             read_data = event_count[k][e];
           end
         end
