@@ -1,0 +1,358 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and access rules
+.. ----------------------------------------------------------------------------
+
+========================
+Wirksworth-MCP Interface
+========================
+
+1. Top-level ports
+==================
+
+``mcp_top`` receives one flit stream on its west edge and drives six outbound
+links on its east edge. The flit ports carry the header and CRC formats of
+Wirksworth-MCP Specification, sections 2 and 3. The APB port reaches the
+register map of section 5, and the scan ports are used in shift mode only. The
+ports are listed below. The budgets apply in func mode and are the external
+delays that the constraints give each port.
+
+==========================  ===  ===========  ========  =============  ==================
+Port                        Dir  Width        Clock     Edge           Budget
+==========================  ===  ===========  ========  =============  ==================
+core_clk                    in   1            none      west, centre   none
+core_rst_n                  in   1            async     west, centre   none
+apb_clk                     in   1            none      west, north    none
+apb_rst_n                   in   1            async     west, north    none
+in_valid                    in   1            core_clk  west, centre   input delay 256 ps
+in_header                   in   32           core_clk  west, centre   input delay 256 ps
+in_payload                  in   512          core_clk  west, centre   input delay 256 ps
+in_crc                      in   32           core_clk  west, centre   input delay 256 ps
+outN_valid (N = 0 to 5)     out  1            core_clk  east, slice N  output delay 320 ps
+outN_header                 out  32           core_clk  east, slice N  output delay 320 ps
+outN_payload                out  512          core_clk  east, slice N  output delay 320 ps
+outN_crc                    out  32           core_clk  east, slice N  output delay 320 ps
+apb_psel                    in   1            apb_clk   west, north    input delay 5 ns
+apb_penable                 in   1            apb_clk   west, north    input delay 5 ns
+apb_pwrite                  in   1            apb_clk   west, north    input delay 5 ns
+apb_paddr                   in   12           apb_clk   west, north    input delay 5 ns
+apb_pwdata                  in   32           apb_clk   west, north    input delay 5 ns
+apb_prdata                  out  32           apb_clk   west, north    output delay 5 ns
+apb_pready                  out  1            apb_clk   west, north    output delay 5 ns
+apb_pslverr                 out  1            apb_clk   west, north    output delay 5 ns
+scan_en                     in   1            static    west, south    shift mode only
+scan_in                     in   SCAN_CHAINS  both      west, south    shift mode only
+scan_out                    out  SCAN_CHAINS  both      west, south    shift mode only
+==========================  ===  ===========  ========  =============  ==================
+
+A flit is taken in a cycle in which ``in_valid`` is 1, TRAFFIC_EN is 1 and the
+core is out of reset. The other inbound ports are ignored in the remaining
+cycles. A copy is present on link N in a cycle in which ``outN_valid`` is 1,
+and ``outN_header``, ``outN_payload`` and ``outN_crc`` carry no meaning in other
+cycles. ``scan_en`` is 0 in func mode. SCAN_CHAINS is 6S + T, with chain j of
+slice k on bit kS + j and the top's own chains above them (Specification,
+section 14). The RTL drives ``scan_out`` to 0, and the flow stitches the chains.
+
+2. Slice ports
+==============
+
+Every port of ``mcp_slice`` is in the core_clk domain, and every output is
+registered. The slice's ``core_rst_n`` is a synchronous reset that the top has
+already synchronized and registered once more in the spine bank. The ports are
+listed below. Their budgets are derived in Wirksworth-MCP Specification,
+section 12.4.
+
+=====================  ===  =====  ====  ==================================================
+Port                   Dir  Width  Edge  Function
+=====================  ===  =====  ====  ==================================================
+core_clk               in   1      west  core clock
+core_rst_n             in   1      west  synchronous reset, active low
+scan_en                in   1      west  scan enable, also the clock gates' test enable
+scan_in                in   S      west  scan chain inputs
+scan_out               out  S      west  scan chain outputs, 0 in the RTL
+spine_valid            in   1      west  flit valid
+spine_header           in   32     west  flit header
+spine_payload          in   512    west  flit payload
+spine_crc              in   32     west  flit CRC
+spine_stamp            in   10     west  slot counter, sent in every cycle
+spine_crc_error        in   1      west  CRC verdict of the flit of the previous cycle
+out_valid              out  1      east  copy valid
+out_header             out  32     east  copy header, destination ID rewritten
+out_payload            out  512    east  copy payload
+out_crc                out  32     east  regenerated CRC, inverted on a mismatch
+cfg_tbl_req            in   1      west  one-cycle pulse, posts a table request
+cfg_tbl_write          in   1      west  1 for a write, valid with cfg_tbl_req
+cfg_tbl_addr           in   8      west  table entry, valid with cfg_tbl_req
+cfg_tbl_wdata          in   32     west  entry data, valid with cfg_tbl_req
+cfg_tbl_pending        out  1      west  1 from the request until it is performed
+cfg_tbl_rdata          out  32     west  last table read result, held
+cfg_bist_start         in   1      west  one-cycle pulse, starts BIST
+cfg_inject             in   1      west  one-cycle pulse, arms error injection
+cfg_bist_busy          out  1      west  BIST running
+cfg_bist_done          out  1      west  BIST finished, sticky
+cfg_bist_fail          out  1      west  BIST found a fault, sticky
+ev_slot_collision      out  1      west  one-cycle pulse for each slot collision
+ev_bank_collision      out  1      west  one-cycle pulse for each bank collision
+ev_offset_range        out  1      west  one-cycle pulse for each offset of W or more
+ev_crc_mismatch        out  1      west  one-cycle pulse for each egress CRC mismatch
+=====================  ===  =====  ====  ==================================================
+
+The top never sends ``cfg_tbl_req`` to a slice whose ``cfg_tbl_pending`` is 1,
+because the register block refuses such an access with PSLVERR. The
+configuration and event signals pass one register stage in the spine bank of
+the slice's half in each direction. A round trip from the register block to a
+slice and back therefore takes a few core cycles, far less than the two apb_clk
+periods at least between the core-side steps of two APB accesses, so the
+register block always sees the pending state of the previous request.
+
+3. Clocks and resets
+====================
+
+The two clocks are asynchronous. Their periods in each mode are given below.
+
+=========  ==========  ===========  ==============================================
+Clock      func        shift        Domain
+=========  ==========  ===========  ==============================================
+core_clk   640 ps      10 ns        ingress, spine, slices, counters, control
+apb_clk    10 ns       10 ns        APB slave, ID and STATUS
+=========  ==========  ===========  ==============================================
+
+The resets are given below. Each is active low, asserted asynchronously and
+released through a two-flop synchronizer in its own domain. The effect of each
+reset and its minimum length are given in Wirksworth-MCP Specification,
+section 10.
+
+============  =========  ======================================================
+Reset         Domain     Also resets
+============  =========  ======================================================
+core_rst_n    core_clk   both halves of the crossing, TRAFFIC_EN
+apb_rst_n     apb_clk    both halves of the crossing, TRAFFIC_EN
+============  =========  ======================================================
+
+4. APB transfers
+================
+
+4.1 Transfer timing
+-------------------
+
+The register block is an APB slave with 32-bit data and 12-bit byte
+addresses, and every register sits at a word-aligned address. A transfer has a
+setup cycle, cycle 0, with PSEL 1 and PENABLE 0, and access cycles 1 to n. PREADY
+is 1 in cycle n only, and the transfer ends at the edge that ends cycle n.
+PREADY and PSLVERR are flip-flop outputs. The number of access cycles is given
+below for func mode.
+
+===================================================================  ========  ========
+Transfer                                                             n         PSLVERR
+===================================================================  ========  ========
+ID or STATUS                                                         1         0
+other address, APB side sees the core out of reset throughout        7 or 8    table 4.2
+other address, APB side sees the core in reset at the setup edge     1         1
+other address, APB side first sees the core in reset later on        up to 8   1
+===================================================================  ========  ========
+
+ID and STATUS are answered by the APB side. Every other address, unmapped ones
+included, goes through the crossing to the core side. The APB side takes the
+command at the edge that ends cycle 0 and toggles its request. The core side
+takes the toggle through two core_clk flip-flops, performs the access in one
+core cycle and toggles its acknowledge, all within about 5 core cycles
+(3.2 ns), which is inside cycle 1. The acknowledge passes two apb_clk
+flip-flops at the edges that end cycles 1 and 2, and the APB side sees it at
+the edge that ends cycle 3. It then waits 3 more cycles, so that a core reset
+that began as the acknowledge was sent has reached its core-in-reset flag,
+and sets PREADY at the edge that ends cycle 6. PREADY is therefore 1 in cycle 7,
+or in cycle 8 when the first synchronizer edge misses the acknowledge. A new
+transfer can begin in the cycle after PREADY, so a core-domain access takes
+about 8 apb_clk cycles, and loading 256 table entries takes about 2,000.
+
+4.2 Refused transfers
+---------------------
+
+A refused transfer ends with PSLVERR 1 and PRDATA 0, and it has no effect.
+The cases are listed below.
+
+===================================================================  ================
+Case                                                                 Transfers
+===================================================================  ================
+address not in the map of section 5, or PADDR[1:0] not 0             read, write
+core-domain register while the APB side sees the core in reset       read, write
+TBL_ENTRY with TBL_SELECT = 6                                        read, write
+TBL_ENTRY while a selected slice has a table request pending         read, write
+TBL_ENTRY with TBL_SELECT = 7                                        read
+TBL_ENTRY with PWDATA[25:16] of W (768) or more, enabled or not      write
+===================================================================  ================
+
+With TBL_SELECT = 7 a pending request in any slice refuses the write. A write
+that ends with PSLVERR because the core entered reset may have been performed
+on the core side before the reset began. No other transfer ends with PSLVERR.
+A write to a read-only register and a write to reserved bits are ignored, and
+a read of a write-only register or of reserved bits returns 0. PRDATA carries
+no meaning for a write.
+
+5. Register map
+===============
+
+The registers are listed below. Core-domain registers go through the crossing
+(section 4.1), and APB-domain registers do not. The access types are those of
+section 6.
+
+=========================  ====================  ======  ======  =============================================
+Address                    Name                  Access  Domain  Content
+=========================  ====================  ======  ======  =============================================
+0x000                      ID                    RO      APB     design identifier
+0x004                      STATUS                RO      APB     core-in-reset flag
+0x010                      CTRL                  RW      core    traffic enable
+0x014                      TBL_SELECT            RW      core    slice for TBL_ENTRY accesses
+0x01C                      TBL_STATUS            RO      core    table request pending, one bit a slice
+0x020 + 4k, k = 0 to 5     TBL_RDATA_k           RO      core    last table read result of slice k
+0x040                      BIST_CTRL             WO      core    BIST start mask
+0x044                      BIST_STATUS           RO      core    BIST busy, done and fail, one bit a slice
+0x048                      ERR_INJECT            WO      core    error injection mask
+0x080                      INGRESS_CRC_ERRORS    WC      core    flits dropped for an inbound CRC error
+0x100 + 0x10k              SLOT_COLLISIONS_k     WC      core    slot collisions in slice k
+0x104 + 0x10k              BANK_COLLISIONS_k     WC      core    bank collisions in slice k
+0x108 + 0x10k              OFFSET_ERRORS_k       WC      core    copies dropped for an offset of W or more
+0x10C + 0x10k              CRC_MISMATCHES_k      WC      core    egress CRC mismatches in slice k
+0x400 + 4e, e = 0 to 255   TBL_ENTRY_e           P       core    window onto table entry e
+=========================  ====================  ======  ======  =============================================
+
+6. Register fields
+==================
+
+The access types are defined below.
+
+======  =======================================================================
+Type    Meaning
+======  =======================================================================
+RO      read only, writes are ignored
+RW      read and write
+WO      write only, reads return 0
+WC      a read returns the count, a write of any value clears it
+P       posted, a write or read queues a table request in the selected slice
+======  =======================================================================
+
+The fields are listed below. Bits that are not listed are reserved. The reset
+value is the value after the reset that the last column names.
+
+===================  =====  ==========  ======  ==========  ====================================================  =============
+Register             Bits   Field       Access  Reset       Description                                           Cleared by
+===================  =====  ==========  ======  ==========  ====================================================  =============
+ID                   31:0   ID          RO      0x4D435031  constant ("MCP1")                                     none
+STATUS               0      CORE_RESET  RO      none        1 while the APB side sees core_rst_n low              none
+CTRL                 0      TRAFFIC_EN  RW      0           1 lets the inbound port take flits                    either reset
+TBL_SELECT           2:0    SLICE       RW      0           0 to 5 one slice, 6 none, 7 all six for writes        core reset
+TBL_STATUS           5:0    PENDING     RO      0           bit k is 1 while slice k has a request pending        core reset
+TBL_RDATA_k          31:0   ENTRY       RO      0           entry word of the last table read in slice k          core reset
+BIST_CTRL            5:0    START       WO      none        bit k starts BIST in slice k                          none
+BIST_STATUS          5:0    BUSY        RO      0           bit k is 1 while BIST runs in slice k                 core reset
+BIST_STATUS          13:8   DONE        RO      0           bit 8 + k is set when BIST of slice k ends            core reset
+BIST_STATUS          21:16  FAIL        RO      0           bit 16 + k is set when BIST of slice k found a fault  core reset
+ERR_INJECT           5:0    ARM         WO      none        bit k arms one corrupted copy in slice k              none
+INGRESS_CRC_ERRORS   31:0   COUNT       WC      0           saturating count                                      core reset
+SLOT_COLLISIONS_k    31:0   COUNT       WC      0           saturating count                                      core reset
+BANK_COLLISIONS_k    31:0   COUNT       WC      0           saturating count                                      core reset
+OFFSET_ERRORS_k      31:0   COUNT       WC      0           saturating count                                      core reset
+CRC_MISMATCHES_k     31:0   COUNT       WC      0           saturating count                                      core reset
+TBL_ENTRY_e          31:0   ENTRY       P       none        write: entry e, read: returns 0                       none
+===================  =====  ==========  ======  ==========  ====================================================  =============
+
+STATUS.CORE_RESET is the output of two apb_clk flip-flops that sample
+``core_rst_n`` and have no reset, so it shows the core reset 2 or 3 apb_clk
+edges late, also during an APB reset. TRAFFIC_EN is also cleared by a
+BIST_CTRL write with a non-zero START field, even when every slice that it
+selects is busy. DONE and FAIL of a slice are also cleared when its BIST
+starts.
+
+A TBL_ENTRY_e write posts a table write of PWDATA into entry e of the slice
+that TBL_SELECT names, or of all six slices for 7. A TBL_ENTRY_e read posts a
+table read of entry e in the selected slice and returns 0. The result appears
+in TBL_RDATA_k once TBL_STATUS bit k has fallen. An entry's reserved bits 30:26
+are stored as written and read back.
+
+The counters are 32 bits wide and stop at 0xFFFFFFFF. An event reaches its
+counter through the slice's output register and the spine bank register,
+within 3 core cycles of the edge at which the slice decides it. The core side
+performs a read more than one apb_clk period after the transfer's setup cycle
+begins, so a read that begins after the last copy of some traffic has appeared
+on ``outN_*`` shows every event of that traffic.
+
+7. Where requests meet
+======================
+
+The outcome wherever two requests can meet on one address or resource is given
+below. Where the outcome is left open, the testbench must accept either.
+
+=========================================================  ==========================================================================
+Requests                                                   Outcome
+=========================================================  ==========================================================================
+lookup and APB table request in one slice                  the lookup wins, the request stays pending until a cycle with no valid
+                                                           flit at the spine capture and no BIST
+lookup of a stream and a table write to its entry          the flit uses the old or the new entry (open), so the testbench changes
+                                                           an entry only while its stream is idle
+two copies for one slot in one slice                       the first stays, the second is dropped and counted as a slot collision
+late write of flit s and normal write of flit s + 1        different groups: both written, same group: the copy of flit s + 1 is
+                                                           dropped and counted as a bank collision
+copy write and release read in one bank group              cannot happen, because of the late write (Specification, section 5.3)
+new copy and the read of the copy one lap earlier in its   the slot counts as free, the new copy is stored and nothing is counted
+slot, at the same edge
+BIST and traffic in one slice                              the spine is ignored while BIST runs, occupancy is cleared at its start
+                                                           and end, copies read before the start are sent and waiting copies are not
+BIST and a flit that reached the slice before the start    no copy, and whether its drop event is counted is open
+but is not yet written
+BIST and a table request in one slice                      the request stays pending until BIST ends and is then performed
+BIST start and a busy slice                                that slice ignores the start, the other selected slices start
+BIST start and TRAFFIC_EN                                  the start clears TRAFFIC_EN, a later CTRL write can set it again, and
+                                                           flits then reach only the slices that are not running BIST
+counter read and an event in the same core cycle           the read returns the count before the event
+counter write and an event in the same core cycle          the counter is cleared and then counts the event, so it reads 1
+event at a count of 0xFFFFFFFF                             the count stays at 0xFFFFFFFF
+TBL_ENTRY access and a pending request in a selected       PSLVERR, no new request (section 4.2)
+slice
+TBL_STATUS read and completion of the request              the read returns 1 or 0, and TBL_RDATA_k holds the result once bit k
+                                                           reads 0
+ERR_INJECT write and an armed flag in the slice            the flag stays armed, and one copy is corrupted
+armed flag and a dropped copy                              the flag stays armed for the next copy that is written
+=========================================================  ==========================================================================
+
+An APB access and the next one never overlap, because APB has one master and
+one transfer at a time.
+
+8. Accesses around resets
+=========================
+
+The outcome of each port's requests during a reset and just after it is given
+below. Cycle 1 after a reset is the first cycle of the named clock that begins
+after the reset port changes.
+
+====================================================  ==========================================================================
+Situation                                             Outcome
+====================================================  ==========================================================================
+APB transfer during ``apb_rst_n`` low and until the   PREADY stays 0, nothing is taken
+APB synchronizer releases (2 or 3 apb_clk edges
+after the rise)
+APB transfer held (PSEL 1) across the release         taken at the first edge after the release as if that edge ended its
+                                                      setup cycle, then completes as in section 4.1
+APB write whose command had reached the core side     performed again when the master holds it across the reset, which
+before ``apb_rst_n`` fell                             changes nothing except for ERR_INJECT after a copy has used the first
+                                                      arming, a counter clear that loses events counted in between, and
+                                                      TBL_ENTRY, which ends with PSLVERR if the first request is still pending
+APB transfer to ID or STATUS while the core is in     completes normally, STATUS reads 1
+reset
+core-domain transfer while the APB side sees the      PSLVERR (section 4.1)
+core in reset
+core-domain transfer with its setup in apb_clk        PSLVERR, because the APB side still sees the core in reset
+cycle 1 after ``core_rst_n`` rises
+core-domain transfer with its setup in apb_clk        completes normally
+cycle 4 or later after ``core_rst_n`` rises
+flit during ``core_rst_n`` low                        ignored
+flit after ``core_rst_n`` rises                       ignored until TRAFFIC_EN is written to 1
+flit in core_clk cycles 1 to 4 after ``apb_rst_n``    may be taken (open)
+falls
+flit after that, during and after ``apb_rst_n`` low   ignored until TRAFFIC_EN is written to 1
+copies on ``outN_*`` after ``core_rst_n`` falls       copies launched at the first core_clk edge after the fall may still
+                                                      appear, and ``outN_valid`` is 0 from the second edge on
+copies on ``outN_*`` during ``apb_rst_n`` low         sent as scheduled
+table request pending when ``core_rst_n`` falls       discarded, the table keeps its contents
+====================================================  ==========================================================================
+
+Each case is tested with the resets held for their minimum length, alone and
+together (Wirksworth-MCP Specification, section 10.2).
