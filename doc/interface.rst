@@ -153,13 +153,13 @@ other address, APB side first sees the core in reset later on        up to 8   1
 ID and STATUS are answered by the APB side. Every other address, unmapped ones
 included, goes through the crossing to the core side. The APB side takes the
 command at the edge that ends cycle 0 and toggles its request. The core side
-takes the toggle through two core_clk flip-flops, performs the access in one
-core cycle and toggles its acknowledge, all within about 5 core cycles
-(3.2 ns), which is inside cycle 1. The acknowledge passes two apb_clk
-flip-flops at the edges that end cycles 1 and 2, and the APB side sees it at
-the edge that ends cycle 3. It then waits 3 more cycles, so that a core reset
-that began as the acknowledge was sent has reached its core-in-reset flag,
-and sets PREADY at the edge that ends cycle 6. PREADY is therefore 1 in cycle 7,
+takes the toggle through two core_clk flip-flops, decodes and performs the
+access and toggles its acknowledge, all within about 6 core cycles (3.8 ns),
+which is inside cycle 1. The acknowledge passes two apb_clk flip-flops at the
+edges that end cycles 1 and 2, and the APB side sees it at the edge that ends
+cycle 3. It then waits 3 more cycles, so that a core reset that began as the
+acknowledge was sent has reached its core-in-reset flag, and sets PREADY at the
+edge that ends cycle 6. PREADY is therefore 1 in cycle 7,
 or in cycle 8 when the first synchronizer edge misses the acknowledge. A new
 transfer can begin in the cycle after PREADY, so a core-domain access takes
 about 8 apb_clk cycles, and loading 256 table entries takes about 2,000.
@@ -269,11 +269,11 @@ in TBL_RDATA_k once TBL_STATUS bit k has fallen. An entry's reserved bits 30:26
 are stored as written and read back.
 
 The counters are 32 bits wide and stop at 0xFFFFFFFF. An event reaches its
-counter through the slice's output register and the spine bank register,
-within 3 core cycles of the edge at which the slice decides it. The core side
-performs a read more than one apb_clk period after the transfer's setup cycle
-begins, so a read that begins after the last copy of some traffic has appeared
-on ``outN_*`` shows every event of that traffic.
+counter through the slice's output register, the spine bank register and an
+input register of the register block, a few core cycles after the slice decides
+it. The core side performs a read more than one apb_clk period after the
+transfer's setup cycle begins, so a read that begins after the last copy of
+some traffic has appeared on ``outN_*`` shows every event of that traffic.
 
 7. Where requests meet
 ======================
