@@ -1,0 +1,205 @@
+// ----------------------------------------------------------------------------
+// mcp_bist.sv  March C- memory BIST of the slice macros
+// ----------------------------------------------------------------------------
+module mcp_bist
+  import mcp_pkg::*;
+#(
+  localparam int ENTRY_W  = 32,
+  localparam int TARGET_W = $clog2(G + 1),
+  localparam int CHUNK_W  = 32,
+  localparam int CHUNKS   = FLIT_W / CHUNK_W
+) (
+  input  logic               core_clk,
+  input  logic               rst_n,
+
+  // Control
+  input  logic               start,
+  output logic               busy,
+  output logic               done,
+  output logic               fail,
+
+  // Command for the next edge
+  output logic [G-1:0]       group_access,
+  output logic               table_access,
+  output logic               write,
+  output logic [ROW_W-1:0]   address,
+  output logic               data,
+
+  // Read data
+  input  logic [FLIT_W-1:0]  read_word,
+  input  logic [ENTRY_W-1:0] table_read_data
+);
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  // Elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+  // Targets: bank groups 0 to G-1, then the table (target G).
+  logic                issuing;
+  logic [1:0]          phase;
+  logic [TARGET_W-1:0] target;
+  logic [2:0]          element;
+  logic                step;
+  logic [ROW_W-1:0]    count;
+  logic                access_now;
+  logic                last_step;
+  logic                last_count;
+  logic                last_element;
+  logic                last_target;
+  logic                starting;
+
+  assign starting     = start & ~busy;
+  assign access_now   = issuing & (phase != 2'd2);
+  assign last_step    = (element == 3'd0) | (element == 3'd5) | step;
+  assign last_count   = &count;
+  assign last_element = element == 3'd5;
+  assign last_target  = target == TARGET_W'(G);
+
+  // The first access waits one cycle, so that a late write decided just
+  // before the start reaches its macro first.
+  always_ff @(posedge core_clk) begin
+    if (starting) begin
+      phase <= 2'd2;
+    end else if (phase == 2'd2) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (starting) begin
+      target  <= '0;
+      element <= '0;
+      step    <= 1'b0;
+      count   <= '0;
+    end else if (access_now) begin
+      if (!last_step) begin
+        step <= 1'b1;
+      end else begin
+        step  <= 1'b0;
+        count <= count + 1'b1;
+        if (last_count) begin
+          if (last_element) begin
+            element <= '0;
+            target  <= target + 1'b1;
+          end else begin
+            element <= element + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Operation
+  // ==========================================================================
+  logic down;
+
+  assign down    = (element == 3'd3) | (element == 3'd4);
+  assign write   = (element == 3'd0) | step;
+  assign data    = ((element == 3'd1) | (element == 3'd3)) ? step : ((element == 3'd2) | (element == 3'd4)) & ~step;
+  assign address = down ? ~count : count;
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      group_access[g] = access_now & (target == TARGET_W'(g));
+    end
+    table_access = access_now & last_target;
+  end
+
+  // ==========================================================================
+  // Read check pipeline
+  // ==========================================================================
+  // A read loaded into the macro registers at edge a is performed at a + 1,
+  // captured at a + 2, reduced at a + 3 and added to the verdict at a + 4.
+  logic [2:0] check_valid;
+  logic [2:0] check_table;
+  logic [2:0] check_expect;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= {check_valid[1:0], access_now & ~write};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    check_table  <= {check_table[1:0], last_target};
+    check_expect <= {check_expect[1:0], data};
+  end
+
+  // Reduction: any one and all ones per chunk
+  logic [CHUNKS-1:0] chunk_mismatch;
+  logic              table_mismatch;
+  logic              group_check;
+  logic              table_check;
+
+  assign group_check = check_valid[2] & ~check_table[2];
+  assign table_check = check_valid[2] & check_table[2];
+
+  always_comb begin
+    for (int k = 0; k < CHUNKS; k++) begin
+      if (check_expect[2]) begin
+        chunk_mismatch[k] = group_check & ~&read_word[k * CHUNK_W +: CHUNK_W];
+      end else begin
+        chunk_mismatch[k] = group_check & |read_word[k * CHUNK_W +: CHUNK_W];
+      end
+    end
+    if (check_expect[2]) begin
+      table_mismatch = table_check & ~&table_read_data;
+    end else begin
+      table_mismatch = table_check & |table_read_data;
+    end
+  end
+
+  logic [CHUNKS-1:0] reduced_chunk;
+  logic              reduced_table;
+  logic              reduced_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reduced_chunk <= '0;
+      reduced_table <= 1'b0;
+      reduced_valid <= 1'b0;
+    end else begin
+      reduced_chunk <= chunk_mismatch;
+      reduced_table <= table_mismatch;
+      reduced_valid <= check_valid[2];
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  logic drained;
+
+  assign drained = ~issuing & ~|check_valid & ~reduced_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      busy    <= 1'b0;
+      done    <= 1'b0;
+      fail    <= 1'b0;
+    end else if (starting) begin
+      issuing <= 1'b1;
+      busy    <= 1'b1;
+      done    <= 1'b0;
+      fail    <= 1'b0;
+    end else begin
+      if (access_now & last_step & last_count & last_element & last_target) begin
+        issuing <= 1'b0;
+      end
+      if (busy & drained) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+      if (|reduced_chunk | reduced_table) begin
+        fail <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// ----------------------------------------------------------------------------
+// mcp_table_ram.sv  Replication table macro with BIST mux and clock gate
+// ----------------------------------------------------------------------------
+module mcp_table_ram
+  import mcp_pkg::*;
+#(
+  localparam int ENTRY_W = 32
+) (
+  input  logic               core_clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // Functional command for the next edge
+  input  logic               access,
+  input  logic               write,
+  input  logic [ROW_W-1:0]   address,
+  input  logic [ENTRY_W-1:0] write_data,
+
+  // BIST command for the next edge
+  input  logic               bist_access,
+  input  logic               bist_write,
+  input  logic [ROW_W-1:0]   bist_address,
+  input  logic               bist_data,
+
+  // Capture register, zero unless read
+  output logic [ENTRY_W-1:0] read_data
+);
+
+  // ==========================================================================
+  // Macro interface registers
+  // ==========================================================================
+  // Lookups and table requests wait while the BIST runs, so the enables are
+  // merged with a plain OR.
+  logic               macro_enable;
+  logic               macro_write;
+  logic [ROW_W-1:0]   macro_address;
+  logic [ENTRY_W-1:0] macro_data;
+  logic               read_done;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      macro_enable <= 1'b0;
+      macro_write  <= 1'b0;
+      read_done    <= 1'b0;
+    end else begin
+      macro_enable <= access | bist_access;
+      macro_write  <= write | (bist_access & bist_write);
+      read_done    <= macro_enable & ~macro_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    macro_address <= bist_access ? bist_address : address;
+    macro_data    <= bist_access ? {ENTRY_W{bist_data}} : write_data;
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+  logic               macro_clk;
+  logic [ENTRY_W-1:0] macro_read;
+
+  mcp_clock_gate u_clock_gate (
+    .clk         (core_clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_address),
+    .wd_in   (macro_data),
+    .rd_out  (macro_read)
+  );
+
+  // ==========================================================================
+  // Capture register (edge 5)
+  // ==========================================================================
+  always_ff @(posedge core_clk) begin
+    read_data <= macro_read & {ENTRY_W{read_done}};
+  end
+
+endmodule
