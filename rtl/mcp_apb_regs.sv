@@ -142,6 +142,29 @@ module mcp_apb_regs
   end
 
   // ==========================================================================
+  // Slice read-back
+  // ==========================================================================
+  logic [31:0] slice_word;
+
+  // The slice status words arrive from banks up to the die height away, so
+  // the one addressed is registered in the cycle before cmd_valid and a read
+  // returns it as it stood then.
+  always_ff @(posedge core_clk) begin
+    slice_word <= '0;
+    if (cmd_addr == BIST_STATUS_ADDR) begin
+      slice_word[5:0]   <= cfg_bist_busy;
+      slice_word[13:8]  <= cfg_bist_done;
+      slice_word[21:16] <= cfg_bist_fail;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (rdata_slice == 3'(k)) begin
+          slice_word <= cfg_tbl_rdata[32*k +: 32];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Control registers
   // ==========================================================================
   logic       write_strobe;
@@ -283,18 +306,10 @@ module mcp_apb_regs
       read_data[2:0] = tbl_select;
     end else if (hit_tbl_status) begin
       read_data[SLICES-1:0] = tbl_pending;
-    end else if (hit_bist_status) begin
-      read_data[5:0]   = cfg_bist_busy;
-      read_data[13:8]  = cfg_bist_done;
-      read_data[21:16] = cfg_bist_fail;
+    end else if (hit_bist_status || hit_tbl_rdata) begin
+      read_data = slice_word;
     end else if (hit_crc_errors) begin
       read_data = crc_error_count;
-    end else if (hit_tbl_rdata) begin
-      for (int k = 0; k < SLICES; k++) begin
-        if (rdata_slice == 3'(k)) begin
-          read_data = cfg_tbl_rdata[32*k +: 32];
-        end
-      end
     end else if (hit_event) begin
       for (int k = 0; k < SLICES; k++) begin
         for (int e = 0; e < EVENTS; e++) begin
