@@ -80,7 +80,7 @@ module mcp_apb_crossing (
   assign local_data = (apb_paddr == ID_ADDR) ? ID_VALUE : {31'b0, core_in_reset};
   assign start      = apb_psel && !active && !apb_pready;
   assign issue      = start && !local_hit && !core_in_reset;
-  assign ack_seen   = (settle_count == 2'd0) && (ack_synced == request_toggle);
+  assign ack_seen   = (ack_synced == request_toggle);
 
   // A start also takes a transfer that is already in its access phase, which
   // is where a transfer held through an APB reset is found at release.
@@ -92,6 +92,7 @@ module mcp_apb_crossing (
       apb_pslverr  <= 1'b0;
       apb_prdata   <= '0;
     end else if (apb_pready) begin
+      // Response held until an access phase
       if (apb_penable) begin
         apb_pready <= 1'b0;
       end
@@ -109,6 +110,8 @@ module mcp_apb_crossing (
         apb_pslverr <= 1'b0;
       end
     end else if (active) begin
+      // A core reset ends the access at once with PSLVERR. The same flag
+      // resets the APB half, so both toggles start again from 0.
       if (core_in_reset) begin
         active       <= 1'b0;
         settle_count <= '0;
@@ -122,6 +125,8 @@ module mcp_apb_crossing (
       end else if (settle_count != 2'd0) begin
         settle_count <= settle_count - 2'd1;
       end else if (ack_seen) begin
+        // Answer three cycles after the ack, so that a core reset which
+        // came with the ack is seen through its own synchronizer first.
         settle_count <= SETTLE_CYCLES;
         apb_prdata   <= resp_rdata;
         apb_pslverr  <= resp_error;
