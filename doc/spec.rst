@@ -215,8 +215,10 @@ flit with stamp s has its edge k of section 4 at edge s + k.
 -------------------------------
 
 A copy of a flit with stamp s and offset off is due in release slot
-R = (s + off) mod W. Slot R is held in bank group R mod G at row R div G, so
-consecutive slots rotate through the groups. A bank group holds four 256x128
+R = (s + off) mod W. Slot R is held in bank group R mod G, so consecutive
+slots rotate through the groups. Its row is R div G for G = 2 or 4. For G = 3
+the row is R mod 256, which needs no divider and is still one-to-one within a
+group, because 3 and 256 are coprime. A bank group holds four 256x128
 macros for the payload (payload bits 128q + 127 to 128q in macro q) and one
 256x64 macro for the header (bits 31:0) and the stored CRC (bits 63:32).
 
