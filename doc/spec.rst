@@ -23,7 +23,7 @@ hardened once and placed six times as ``u_slice0`` to ``u_slice5``, and slice N
 drives link N. A slice looks each flit up in its replication table, keeps the
 copy in its copy buffer until the copy's release slot, and sends it through its
 egress. A copy leaves 14 core cycles plus the entry's release offset after its
-flit arrived, on every link alike.
+flit arrived, the same on all links.
 
 The units are listed below. The cell counts are the plan's estimates, and the
 first synthesis replaces them.
@@ -123,8 +123,8 @@ stored CRC so that it stays the CRC of the stored header and payload::
 
 The adjustment is the linear part alone. The old and new messages share their
 payload, and in CRC(new) xor CRC(old) the constant 0x10D76EAD appears twice and
-cancels. The full CRC of the difference would add the constant to every copy,
-and every copy would then fail the egress check. Only bits 23:8 of the
+cancels. The full CRC of the difference would add the constant to each copy,
+which would then fail the egress check. Only bits 23:8 of the
 difference can be set, so the adjustment is an XOR network of 16 inputs, and it
 is zero when the destination ID does not change.
 
@@ -185,11 +185,11 @@ Edge          Level  Stage
 
 The latency L = 14 is counted from the cycle in which a flit is on ``in_*`` to
 the cycle in which its copy is on ``outN_*``. A flit on ``in_*`` in cycle T has
-its copies in cycle T + 14 + off, on every link and whether or not the copy was
-written late. Contention never moves a copy, because a copy is sent in its slot
+its copies in cycle T + 14 + off, on all links and whether or not the copy was
+written late. Contention does not move a copy, because a copy is sent in its slot
 or dropped. The ingress verdict travels one cycle behind its flit on
-``spine_crc_error`` and is applied at the write decision, so the CRC check adds
-no stage.
+``spine_crc_error`` and is applied before the write decision, so the CRC check
+adds no stage.
 
 5. Slots and the copy buffer
 ============================
@@ -200,7 +200,7 @@ no stage.
 The ingress holds a slot counter that counts core cycles modulo W. Let E1 be
 the first core_clk rising edge at which the core reset synchronizer samples
 ``core_rst_n`` high, E2 the next edge, and so on. The synchronizer releases
-after E2, the counter holds 0 in the cycle after E2, and it increments at every
+after E2, the counter holds 0 in the cycle after E2, and it increments at each
 edge from E3 on. The stamp s of a flit is the counter's value in the cycle in
 which the flit is on ``in_*``, so a flit taken at edge Ek (k of 3 or more) has
 stamp (k - 3) mod W. The testbench must release ``core_rst_n`` away from a
@@ -227,13 +227,13 @@ macros for the payload (payload bits 128q + 127 to 128q in macro q) and one
 
 Slot X is read at edge X + 9 if it then holds a copy that was written at an
 earlier edge. A copy is normally written at edge s + 8. The slot read at that
-edge is s - 1, in group (s - 1) mod G, which is the copy's own group when
+edge is s - 1, in group (s - 1) mod G, which is the copy's group when
 (off + 1) mod G = 0 (off = 2, 5, 8 and so on for G = 3). Such a copy is written
 late, at edge s + 9, when slot s - 1 really is read at edge s + 8. If slot s - 1
 holds no copy by then, the normal write stands. At edge s + 9 the read has moved
-on to group s mod G, so a write and a read never meet in one bank group.
+on to group s mod G, so a write and a read do not meet in one bank group.
 
-Each bank group has its own write register. The late write of flit s and the
+Each bank group has a write register. The late write of flit s and the
 normal write of flit s + 1 both take place at edge s + 9 when they go to
 different groups. When they go to the same group, which happens when the second
 flit's offset off2 has (off2 + 2) mod G = 0 (offset 2 mod 3 followed by offset
@@ -273,7 +273,7 @@ it with the stored CRC. On a match the copy goes out with the regenerated CRC.
 On a mismatch the copy is still sent in its slot, with the bitwise inverse of
 the regenerated CRC so that the receiver discards it, and an egress CRC
 mismatch is counted. The outbound header is the stored header, {stream ID,
-entry destination ID, low byte}. Because a flit with a bad CRC is never
+entry destination ID, low byte}. Because a flit with a bad CRC is not
 written, a mismatch comes only from error injection (section 9) or from a
 fault in the copy buffer.
 
@@ -305,7 +305,7 @@ written over APB, because APB refuses such an offset.
 7. Table access
 ===============
 
-The replication table has one port. The lookup uses it in every cycle in which
+The replication table has one port. The lookup uses it in each cycle in which
 the slice captures a valid flit from the spine, whatever the flit's CRC or
 entry turns out to be. A table read or write from APB is posted into the
 slice's request register, and the slice performs it in the first cycle in which
@@ -331,14 +331,14 @@ A run takes about 4 x 10 x 256 x 1.5 = 15,360 core cycles (estimate).
 
 A start clears TRAFFIC_EN, and a start for a slice whose BIST is busy is
 ignored. While the BIST of a slice runs, the slice ignores the spine and makes
-no copies and no events, and its table requests stay pending. BIST clears every
-occupancy bit when it starts and again when it ends, so no copy that was
+no copies and no events, and its table requests stay pending. BIST clears all
+occupancy bits when it starts and again when it ends, so no copy that was
 waiting at the start is ever sent. Copies read before the start are still sent.
 A flit that reached the slice before the start but was not yet written gets no
 copy, and whether its drop event is counted is left open. Done and fail are
 sticky until the next start or a core reset, and fail is set by any read that
-differs from the expected word. BIST leaves zeros in every macro, so every
-entry is disabled afterwards and the table must be reloaded.
+differs from the expected word. BIST leaves zeros in all its macros, so all
+entries are disabled afterwards and the table must be reloaded.
 
 9. Error injection
 ==================
@@ -359,7 +359,7 @@ APB reset does not.
 
 Each clock domain has its own active-low reset port, ``core_rst_n`` and
 ``apb_rst_n``. Each is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. All other flip-flops use the synchronized
+synchronizer in its domain. All other flip-flops use the synchronized
 reset synchronously, or no reset. The top registers the core reset once more in
 the spine bank on its way to each slice, so a slice enters and leaves reset one
 core cycle after the top. The crossing between the domains is reset in both
@@ -386,7 +386,7 @@ replication tables, copy-buffer contents                    kept               k
 A core reset alone ends the traffic in the port. The copies waiting in the
 buffer are lost with their occupancy bits, and the inbound port takes no flit
 until TRAFFIC_EN is written again. While the APB side sees the core in reset it
-ends every access to core-domain registers with PSLVERR. A BIST that a core
+ends each access to core-domain registers with PSLVERR. A BIST that a core
 reset abandons leaves the macros partly written, so the tables must be
 reloaded.
 
@@ -414,11 +414,11 @@ to metastability, so a clean sample can take two periods. The second flop adds
 a third period, and the APB half is reset at the fourth edge, when its request
 toggle returns to 0. The core half must still be in reset then, so
 ``core_rst_n`` is held for 4 apb_clk periods. After the release the core half
-stays in reset for two more core cycles, which covers its own two-flop
+stays in reset for two more core cycles, which covers its two-flop
 synchronizer of the request toggle.
 
 For ``apb_rst_n`` the core side's synchronizer needs only about two core_clk
-periods, and the APB side's own synchronizer holds the APB half for two apb_clk
+periods, and the APB side's reset synchronizer holds the APB half for two apb_clk
 edges after the release, which covers the acknowledge synchronizer. The same
 40 ns is used for both resets so that system reset logic and the testbench work
 from one figure.
@@ -432,7 +432,7 @@ periods in each mode are given in Wirksworth-MCP Interface, section 3.
 =====  =========  =============================================================
 Mode   scan_en    Use
 =====  =========  =============================================================
-func   0          normal operation, every timing target
+func   0          normal operation, all timing targets
 shift  1          scan shift at 100 MHz on both clocks
 =====  =========  =============================================================
 
@@ -443,7 +443,7 @@ shift  1          scan shift at 100 MHz on both clocks
 -------------------
 
 The timing targets are given below. The macros' Liberty views are typical only,
-so every arc on them carries an extra 10% derate, and their figures below are
+so each arc on them carries an extra 10% derate, and their figures below are
 estimates.
 
 =======================================  ======================================
@@ -536,7 +536,7 @@ all, hold         0 ps          input and output minimum delay
 end. The two clocks are asynchronous, and the register block's crossing is the
 only path between them. The top's tree drives the ingress, the spine and the
 clock pin of each slice, and each slice has its own tree. Because the latency is
-fixed and equal on every link, the near slices gain nothing from being near.
+fixed and equal on all links, the near slices gain nothing from being near.
 Inside a slice, the macros of each bank group are clocked ahead of their
 interface flip-flops, so that the hold at the 576 write-data pins of a group is
 met without hold buffers. The clock tree scripts state that skew.
@@ -578,7 +578,7 @@ total    2.4%              15.1 mV
 
 Peak is every stream sent to all six links with random payload, which is the
 testbench run ``+test=peak_workload``. At peak each slice writes one bank group
-and reads another in every cycle, so each payload macro is accessed in two
+and reads another in each cycle, so each payload macro is accessed in two
 cycles of three. The IR analysis uses 3.0 mW for each accessed 256x128 macro,
 1.0 mW for each accessed 256x64 or 256x32 and 0.1 mW for an idle macro. That
 gives about 27.5 mW of SRAM power in a slice at peak, and 165 mW for the six
