@@ -48,10 +48,12 @@ module mcp_egress
 
   assign message = {bus_payload, bus_header};
 
+  // The stored CRC and the affine constant join chunk 0, so that the sums of a good copy add to zero.
   always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
       chunk_sum[c] = crc_linear_part(message, c * CHUNK_W, (c + 1) * CHUNK_W);
     end
+    chunk_sum[0] = chunk_sum[0] ^ bus_crc ^ CRC_OF_ZERO_MSG;
   end
 
   logic                         sum_valid;
@@ -78,18 +80,21 @@ module mcp_egress
   // ==========================================================================
   // Check and outbound register (edge 13)
   // ==========================================================================
+  logic [CRC_W-1:0] syndrome;
   logic [CRC_W-1:0] regenerated;
   logic             mismatch;
 
   always_comb begin
-    regenerated = CRC_OF_ZERO_MSG;
+    syndrome = '0;
     for (int c = 0; c < CHUNKS; c++) begin
-      regenerated = regenerated ^ sum_chunk[c];
+      syndrome = syndrome ^ sum_chunk[c];
     end
   end
 
+  assign regenerated = syndrome ^ sum_stored_crc;
+
   // Qualify with valid so that an idle all-zero bus raises no event.
-  assign mismatch = sum_valid && (regenerated != sum_stored_crc);
+  assign mismatch = sum_valid && (syndrome != '0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

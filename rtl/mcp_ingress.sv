@@ -19,7 +19,7 @@ module mcp_ingress
   output logic                 crc_error
 );
 
-  localparam int CHUNKS  = 4;
+  localparam int CHUNKS  = 8;
   localparam int CHUNK_W = MSG_W / CHUNKS;
 
   // ==========================================================================
