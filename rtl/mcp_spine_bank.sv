@@ -62,10 +62,21 @@ module mcp_spine_bank
 );
 
   // ==========================================================================
+  // Bank reset
+  // ==========================================================================
+  // The bank's own flops take a registered copy of the core reset, so that the long run from the
+  // synchronizer ends at one flop. They enter and leave reset together with the bank's slices.
+  logic bank_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Flit (edge 2) and verdict (edge 3)
   // ==========================================================================
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       spine_valid     <= 1'b0;
       spine_crc_error <= 1'b0;
     end else begin
@@ -85,7 +96,7 @@ module mcp_spine_bank
   // Requests to the slices
   // ==========================================================================
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       slice_tbl_req    <= '0;
       slice_bist_start <= '0;
       slice_inject     <= '0;
@@ -106,7 +117,7 @@ module mcp_spine_bank
   // Responses and events to the register block
   // ==========================================================================
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       cfg_tbl_pending   <= '0;
       cfg_bist_busy     <= '0;
       cfg_bist_done     <= '0;
