@@ -49,16 +49,20 @@ module mcp_bist
   logic                starting;
 
   assign starting     = start & ~busy;
-  assign access_now   = issuing & (phase != 2'd2);
+  assign access_now   = issuing & ~phase[1];
   assign last_step    = (element == 3'd0) | (element == 3'd5) | step;
   assign last_count   = &count;
   assign last_element = element == 3'd5;
   assign last_target  = target == TARGET_W'(G);
 
-  // The first access waits one cycle, so that a late write decided just
-  // before the start reaches its macro first.
+  // The sequence is held at its start until issuing begins. The first
+  // access then waits two cycles (phase 3, then 2). Functional accesses
+  // decided before the start end two edges after it, so the wait keeps them
+  // off the BIST's macro edges and within two accesses in three.
   always_ff @(posedge core_clk) begin
-    if (starting) begin
+    if (!issuing) begin
+      phase <= 2'd3;
+    end else if (phase == 2'd3) begin
       phase <= 2'd2;
     end else if (phase == 2'd2) begin
       phase <= 2'd0;
@@ -68,7 +72,7 @@ module mcp_bist
   end
 
   always_ff @(posedge core_clk) begin
-    if (starting) begin
+    if (!issuing) begin
       target  <= '0;
       element <= '0;
       step    <= 1'b0;
@@ -98,8 +102,16 @@ module mcp_bist
 
   assign down    = (element == 3'd3) | (element == 3'd4);
   assign write   = (element == 3'd0) | step;
-  assign data    = ((element == 3'd1) | (element == 3'd3)) ? step : ((element == 3'd2) | (element == 3'd4)) & ~step;
   assign address = down ? ~count : count;
+
+  // Read value, then write value, of each element
+  always_comb begin
+    case (element)
+      3'd1, 3'd3: data = step;
+      3'd2, 3'd4: data = ~step;
+      default:    data = 1'b0;
+    endcase
+  end
 
   always_comb begin
     for (int g = 0; g < G; g++) begin
@@ -130,7 +142,7 @@ module mcp_bist
     check_expect <= {check_expect[1:0], data};
   end
 
-  // Reduction: any one and all ones per chunk
+  // Chunk and table checks
   logic [CHUNKS-1:0] chunk_mismatch;
   logic              table_mismatch;
   logic              group_check;
@@ -160,14 +172,16 @@ module mcp_bist
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      reduced_chunk <= '0;
-      reduced_table <= 1'b0;
       reduced_valid <= 1'b0;
     end else begin
-      reduced_chunk <= chunk_mismatch;
-      reduced_table <= table_mismatch;
       reduced_valid <= check_valid[2];
     end
+  end
+
+  // Already qualified by the check, so zero from the second reset cycle on
+  always_ff @(posedge core_clk) begin
+    reduced_chunk <= chunk_mismatch;
+    reduced_table <= table_mismatch;
   end
 
   // ==========================================================================

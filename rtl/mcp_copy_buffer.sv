@@ -149,18 +149,23 @@ module mcp_copy_buffer
     group_load     = {G{accept}} & copy_group_select;
   end
 
-  // Group commands
+  // Group commands. The read group takes the read row when its slot is
+  // occupied and else the release row, so the slow occupancy result selects
+  // one shared row instead of every group's address.
   logic [G-1:0][ROW_W-1:0] late_row;
+  logic [ROW_W-1:0]        read_group_row;
   logic [G-1:0]            group_access;
   logic [G-1:0]            group_write;
   logic [G-1:0][ROW_W-1:0] group_address;
+
+  assign read_group_row = read_occupied ? read_row : copy_row;
 
   always_comb begin
     for (int g = 0; g < G; g++) begin
       group_access[g] = read_select[g] | late_pending[g] | normal_write[g];
       group_write[g]  = late_pending[g] | normal_write[g];
-      if (read_select[g]) begin
-        group_address[g] = read_row;
+      if (read_group_select[g]) begin
+        group_address[g] = read_group_row;
       end else if (late_pending[g]) begin
         group_address[g] = late_row[g];
       end else begin
@@ -191,14 +196,20 @@ module mcp_copy_buffer
   // The read slot is cleared whether or not it held a copy, and a write to
   // the same slot in the same cycle wins. A copy dropped for a slot
   // collision finds its bit already set, so the set needs no collision term.
-  logic clear;
+  //
+  // Reset and BIST clear the bits through a register, to keep the reset
+  // port off 768 loads. The clear ends one cycle after either, which is
+  // safe because no copy reaches its decision within four cycles of either.
+  logic flush;
 
-  assign clear = ~rst_n | bist_busy;
+  always_ff @(posedge core_clk) begin
+    flush <= ~rst_n | bist_busy;
+  end
 
   always_ff @(posedge core_clk) begin
     for (int g = 0; g < G; g++) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (clear) begin
+        if (flush) begin
           occupancy[g][r] <= 1'b0;
         end else if (group_load[g] & copy_row_select[r]) begin
           occupancy[g][r] <= 1'b1;

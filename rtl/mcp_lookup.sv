@@ -4,11 +4,13 @@
 module mcp_lookup
   import mcp_pkg::*;
 #(
-  localparam int ROWS    = 1 << ROW_W,
-  localparam int DEST_W  = STREAM_LSB - DEST_LSB,
-  localparam int ENTRY_W = 32,
-  localparam int GROUP_W = $clog2(G),
-  localparam int SLOT_W  = $clog2(W)
+  localparam int ROWS          = 1 << ROW_W,
+  localparam int STREAM_W      = HEADER_W - STREAM_LSB,
+  localparam int DEST_W        = STREAM_LSB - DEST_LSB,
+  localparam int ENTRY_W       = 32,
+  localparam int GROUP_W       = $clog2(G),
+  localparam int SLOT_W        = $clog2(W),
+  localparam int ENTRY_STAMP_W = (G == 3) ? ROW_W : SLOT_W
 ) (
   input  logic                 core_clk,
   input  logic                 rst_n,
@@ -16,7 +18,7 @@ module mcp_lookup
 
   // Spine
   input  logic                 spine_valid,
-  input  logic [ROW_W-1:0]     spine_stream,
+  input  logic [STREAM_W-1:0]  spine_stream,
   input  logic [STAMP_W-1:0]   spine_stamp,
   input  logic                 spine_crc_error,
 
@@ -53,6 +55,49 @@ module mcp_lookup
 );
 
   // ==========================================================================
+  // Slot arithmetic functions
+  // ==========================================================================
+  // Sum of two residues mod 3
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : 2'(sum);
+  endfunction
+
+  // Residue mod 3 of a 10-bit value plus a residue, as a balanced tree of
+  // the base-4 digits, because 4 = 1 mod 3
+  function automatic logic [1:0] modulo3(input logic [9:0] value, input logic [1:0] extra);
+    logic [5:0][1:0] leaf;
+    for (int i = 0; i < 5; i++) begin
+      leaf[i] = (value[2 * i +: 2] == 2'd3) ? 2'd0 : value[2 * i +: 2];
+    end
+    leaf[5] = extra;
+    return add_mod3(add_mod3(add_mod3(leaf[0], leaf[1]), add_mod3(leaf[2], leaf[3])), add_mod3(leaf[4], leaf[5]));
+  endfunction
+
+  // One-hot row of (a + b + carry) mod 256. Each nibble is decoded apart and
+  // the low nibble's carry rotates the high one, which keeps the carry chain
+  // out of the decode.
+  function automatic logic [ROWS-1:0] decode_sum(input logic [7:0] a, input logic [7:0] b, input logic carry);
+    logic [4:0]      low_sum;
+    logic [3:0]      high_sum;
+    logic [15:0]     low_select;
+    logic [15:0]     high_select;
+    logic [ROWS-1:0] select;
+    low_sum     = 5'(a[3:0]) + 5'(b[3:0]) + 5'(carry);
+    high_sum    = a[7:4] + b[7:4];
+    low_select  = 16'(1) << low_sum[3:0];
+    high_select = 16'(1) << high_sum;
+    if (low_sum[4]) begin
+      high_select = {high_select[14:0], high_select[15]};
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      select[r] = high_select[r / 16] & low_select[r % 16];
+    end
+    return select;
+  endfunction
+
+  // ==========================================================================
   // Table requests
   // ==========================================================================
   logic               request_posted;
@@ -85,8 +130,11 @@ module mcp_lookup
     end
   end
 
+  // The request register follows its inputs while nothing is pending and
+  // holds once a request is posted. The top sends no request while one is
+  // pending, and this keeps the request pulse off 41 enables.
   always_ff @(posedge core_clk) begin
-    if (cfg_tbl_req) begin
+    if (!cfg_tbl_pending) begin
       request_write   <= cfg_tbl_write;
       request_address <= cfg_tbl_addr;
       request_data    <= cfg_tbl_wdata;
@@ -107,7 +155,7 @@ module mcp_lookup
   // ==========================================================================
   logic [ROW_W-1:0] table_address;
 
-  assign table_address = lookup ? spine_stream : request_address;
+  assign table_address = spine_valid ? spine_stream : request_address;
 
   mcp_table_ram u_table (
     .core_clk     (core_clk),
@@ -127,14 +175,14 @@ module mcp_lookup
   // ==========================================================================
   // Flit state and stamp (edges 3 to 5)
   // ==========================================================================
-  logic                 capture_valid;
-  logic                 access_valid;
-  logic                 access_crc_error;
-  logic                 entry_valid;
-  logic                 entry_crc_error;
-  logic [STAMP_W-1:0]   capture_stamp;
-  logic [STAMP_W-1:0]   access_stamp;
-  logic [STAMP_W-1:0]   entry_stamp;
+  logic                     capture_valid;
+  logic                     access_valid;
+  logic                     access_crc_error;
+  logic                     entry_valid;
+  logic                     entry_crc_error;
+  logic [STAMP_W-1:0]       capture_stamp;
+  logic [STAMP_W-1:0]       access_stamp;
+  logic [ENTRY_STAMP_W-1:0] entry_stamp;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -150,11 +198,11 @@ module mcp_lookup
 
   // The ingress verdict follows its flit by one cycle.
   always_ff @(posedge core_clk) begin
-    capture_stamp     <= spine_stamp;
-    access_stamp      <= capture_stamp;
-    access_crc_error  <= spine_crc_error;
-    entry_stamp       <= access_stamp;
-    entry_crc_error   <= access_crc_error;
+    capture_stamp    <= spine_stamp;
+    access_stamp     <= capture_stamp;
+    access_crc_error <= spine_crc_error;
+    entry_stamp      <= ENTRY_STAMP_W'(access_stamp);
+    entry_crc_error  <= access_crc_error;
   end
 
   // ==========================================================================
@@ -162,55 +210,67 @@ module mcp_lookup
   // ==========================================================================
   logic                      entry_enable;
   logic [ENTRY_OFFSET_W-1:0] offset;
-  logic [GROUP_W-1:0]        offset_group;
   logic                      entry_live;
 
   assign entry_enable = table_read_data[ENTRY_ENABLE];
   assign offset       = table_read_data[ENTRY_OFFSET_LSB +: ENTRY_OFFSET_W];
   assign destination  = table_read_data[DEST_W-1:0];
-  assign offset_group = GROUP_W'(offset % G);
   assign entry_live   = entry_valid & ~entry_crc_error & entry_enable;
 
   // ==========================================================================
-  // Slot arithmetic (cycle before edge 6)
+  // Slot arithmetic (edges 5 and 6)
   // ==========================================================================
-  // Slot R lies in group R mod G. For odd G its row is R mod 256, which
-  // needs no divider and still names each slot once, because G and 256 are
-  // coprime. For G = 2 or 4 the row is R div G.
-  logic [ROW_W-1:0]   release_row;
+  // Slot R lies in group R mod G. For G = 3 its row is R mod 256, which
+  // needs no divider and still names each slot once, because 3 and 256 are
+  // coprime. For G = 2 or 4 the row is R div G. The read slot of the
+  // decision cycle is the slot before the flit's stamp, so it is known a
+  // stage early.
+  logic [ROW_W-1:0]   row_base;
+  logic [ROW_W-1:0]   row_offset;
+  logic               row_carry;
+  logic [GROUP_W-1:0] offset_group;
   logic [GROUP_W-1:0] release_group;
   logic [ROW_W-1:0]   previous_row;
   logic [GROUP_W-1:0] previous_group;
 
-  if (G % 2 == 1) begin : coprime_rows
-    logic [GROUP_W-1:0] entry_stamp_group;
-    logic [GROUP_W:0]   group_sum;
+  if (G == 3) begin : coprime_rows
+    logic [1:0] entry_stamp_group;
 
     always_ff @(posedge core_clk) begin
-      entry_stamp_group <= GROUP_W'(access_stamp % G);
+      entry_stamp_group <= modulo3(access_stamp, 2'd0);
+      previous_row      <= ROW_W'(access_stamp - 1'b1);
+      previous_group    <= modulo3(access_stamp, 2'd2);
     end
 
-    assign group_sum      = entry_stamp_group + offset_group;
-    assign release_row    = ROW_W'(entry_stamp + offset);
-    assign release_group  = (group_sum >= (GROUP_W + 1)'(G)) ? GROUP_W'(group_sum - G) : GROUP_W'(group_sum);
-    assign previous_row   = ROW_W'(entry_stamp - 1'b1);
-    assign previous_group = (entry_stamp_group == 0) ? GROUP_W'(G - 1) : entry_stamp_group - 1'b1;
-  end else begin : binary_rows
-    logic [SLOT_W-1:0] release_slot;
+    assign row_base      = entry_stamp[ROW_W-1:0];
+    assign row_offset    = offset[ROW_W-1:0];
+    assign row_carry     = 1'b0;
+    assign offset_group  = modulo3(offset, 2'd0);
+    assign release_group = modulo3(offset, entry_stamp_group);
+  end else if (G == 2 || G == 4) begin : binary_rows
     logic [SLOT_W-1:0] previous_slot;
+    logic [GROUP_W:0]  group_sum;
 
-    assign release_slot   = SLOT_W'(entry_stamp + offset);
-    assign previous_slot  = SLOT_W'(entry_stamp - 1'b1);
-    assign release_row    = release_slot[SLOT_W-1:GROUP_W];
-    assign release_group  = release_slot[GROUP_W-1:0];
-    assign previous_row   = previous_slot[SLOT_W-1:GROUP_W];
-    assign previous_group = previous_slot[GROUP_W-1:0];
+    assign previous_slot = SLOT_W'(access_stamp - 1'b1);
+
+    always_ff @(posedge core_clk) begin
+      previous_row   <= previous_slot[SLOT_W-1:GROUP_W];
+      previous_group <= previous_slot[GROUP_W-1:0];
+    end
+
+    assign group_sum     = (GROUP_W + 1)'(entry_stamp[GROUP_W-1:0]) + (GROUP_W + 1)'(offset[GROUP_W-1:0]);
+    assign row_base      = entry_stamp[SLOT_W-1:GROUP_W];
+    assign row_offset    = offset[SLOT_W-1:GROUP_W];
+    assign row_carry     = group_sum[GROUP_W];
+    assign offset_group  = offset[GROUP_W-1:0];
+    assign release_group = group_sum[GROUP_W-1:0];
+  end else begin : unsupported_groups
+    $error("mcp_lookup: G must be 2, 3 or 4");
   end
 
   // ==========================================================================
   // Release slot and read slot (edge 6)
   // ==========================================================================
-  // The read slot of the decision cycle is the slot before the flit's stamp.
   logic range_error;
 
   assign range_error = int'(offset) >= W;
@@ -228,8 +288,8 @@ module mcp_lookup
   always_ff @(posedge core_clk) begin
     copy_late_class   <= offset_group == GROUP_W'(G - 1);
     copy_last_offset  <= int'(offset) == W - 1;
-    copy_row          <= release_row;
-    copy_row_select   <= ROWS'(1) << release_row;
+    copy_row          <= row_base + row_offset + ROW_W'(row_carry);
+    copy_row_select   <= decode_sum(row_base, row_offset, row_carry);
     copy_group_select <= G'(1) << release_group;
     read_row          <= previous_row;
     read_row_select   <= ROWS'(1) << previous_row;
