@@ -10,7 +10,7 @@ package mcp_pkg;
   localparam int ROW_W   = 8;
 
   // Scan chains
-  localparam int SCAN_SLICE_CHAINS = 10;
+  localparam int SCAN_SLICE_CHAINS = 9;
   localparam int SCAN_TOP_CHAINS   = 4;
   localparam int SCAN_CHAINS       = 6 * SCAN_SLICE_CHAINS + SCAN_TOP_CHAINS;
 
