@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# Makefile  Slice and top from RTL to placed design
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.ONESHELL:
+.SUFFIXES:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := $(CURDIR)/build
+
+# ============================================================================
+# Sources and settings
+# ============================================================================
+RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+package_value = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/mcp_pkg.sv)
+
+SDC_mcp_slice    ?= constraints/mcp_slice/func.sdc
+SDC_mcp_top      ?= constraints/mcp_top/func.sdc
+CHAINS_mcp_slice := $(call package_value,SCAN_SLICE_CHAINS)
+CHAINS_mcp_top   := $(call package_value,SCAN_TOP_CHAINS)
+
+HOOKS           := flow/scripts
+FLOORPLAN_HOOKS := $(HOOKS)/macro_row.tcl $(HOOKS)/channels.tcl $(HOOKS)/port_regions.tcl \
+                   $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/scan_swap.tcl
+PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl
+
+# Variables of the stock flow that synthesis and the sessions read
+FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS \
+             TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL TIEHI_CELL_AND_PORT \
+             TIELO_CELL_AND_PORT SYNTH_DONT_USE
+
+# The stock flow for one level, with its results under build/LEVEL
+flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+       REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+       DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' SCAN_CHAINS=$(CHAINS_$(1)) \
+       SCAN_CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt
+
+# A stage runs again only when the content of its inputs changes. The stamp
+# holds a hash of the input files and words, and is rewritten only when that
+# hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(BUILD)/%/synth.sha: FORCE
+	$(call stamp,$(RTL) $(SDC_$*) Makefile tools/synth.tcl tools/tools.mk flow/$*/config.mk,$(SYNTH_EFFORT))
+
+$(BUILD)/%/flow_vars.sh: $(BUILD)/%/synth.sha
+	$(call flow,$*) $(addprefix print-,$(FLOW_VARS)) \
+	  | sed -n "s/^\([A-Z_0-9]*\): \(.*\)$$/export \1='\2'/p" > $@
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha $(BUILD)/%/flow_vars.sh
+	source $(@D)/flow_vars.sh
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$*) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$$WC_NLDM_LIB_FILES" \
+	SYNTH_MACRO_LIBS="$$ADDITIONAL_LIBS" SYNTH_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	SYNTH_WIRE_RC=$$SET_RC_TCL SYNTH_DONT_USE="$$SYNTH_DONT_USE" \
+	SYNTH_TIE_HIGH="$$TIEHI_CELL_AND_PORT" SYNTH_TIE_LOW="$$TIELO_CELL_AND_PORT" \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1
+	cat $(@D)/synth_counts.txt
+
+# ============================================================================
+# Floorplan: outline, scan swap, macro row, taps, power grid
+# ============================================================================
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$< $(SDC_$*) flow/$*/config.mk flow/$*/settings.tcl $(FLOORPLAN_HOOKS) Makefile tools/tools.mk,$(CHAINS_$*))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sha
+	mkdir -p $(@D)/results
+	cp $(@D)/synth.v $(@D)/results/1_2_yosys.v
+	cp $(SDC_$*) $(@D)/results/1_2_yosys.sdc
+	$(call flow,$*) do-1_synth do-floorplan > $(@D)/floorplan.log 2>&1
+	cp $(@D)/results/2_floorplan.odb $@
+
+# ============================================================================
+# Placement: first placement, scan stitch, pins, timed placement, repair
+# ============================================================================
+$(BUILD)/%/place.sha: $(BUILD)/%/floorplan.odb FORCE
+	$(call stamp,$< $(SDC_$*) flow/$*/config.mk flow/$*/settings.tcl $(PLACE_HOOKS) Makefile tools/tools.mk,$(CHAINS_$*))
+
+# Setup repair on the placement closes what timed placement leaves, and its
+# result stands as the stock flow's placed design for the later stages.
+$(BUILD)/%/place.odb: $(BUILD)/%/place.sha
+	$(call flow,$*) do-place do-3_6_place_repair_timing > $(@D)/place.log 2>&1
+	cp $(@D)/results/3_6_place_repair_timing.odb $(@D)/results/3_place.odb
+	cp $(@D)/results/3_place.odb $@
+
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb $(HOOKS)/place_report.tcl
+	source $(@D)/flow_vars.sh
+	REPORT_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" REPORT_SDC=$(SDC_$*) \
+	REPORT_RC=$$SET_RC_TCL REPORT_DB=$< REPORT_DEF=$@ REPORT_DIR=$(@D)/reports \
+	$(LAYOUT_SESSION) $(HOOKS)/place_report.tcl > $(@D)/place_report.log 2>&1
+	cat $(@D)/reports/place_summary.txt
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.def $(HOOKS)/picture.tcl
+	source $(@D)/flow_vars.sh
+	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/picture.tcl \
+	  > $(@D)/picture.log 2>&1
+
+# ============================================================================
+# Views for the level above: LEF, and Liberty for each corner
+# ============================================================================
+# Each corner's view is written in a session of its own, from constraints
+# without set_driving_cell (SDC_VIEWS), because the timing model would count
+# the driver of the clock port into every arc.
+corner_libs_slow = $$WC_NLDM_LIB_FILES
+corner_libs_fast = $$BC_NLDM_LIB_FILES
+corner_libs_typ  = $$TC_NLDM_LIB_FILES
+
+$(BUILD)/%/views.txt: $(BUILD)/%/place.odb $(HOOKS)/abstract.tcl
+	source $(@D)/flow_vars.sh
+	for corner in slow fast typ; do
+	  case $$corner in
+	    slow) libs="$(corner_libs_slow)" ;;
+	    fast) libs="$(corner_libs_fast)" ;;
+	    typ)  libs="$(corner_libs_typ)" ;;
+	  esac
+	  SDC_VIEWS=1 ABSTRACT_LIBS="$$libs $$ADDITIONAL_LIBS" ABSTRACT_SDC=$(SDC_$*) \
+	  ABSTRACT_RC=$$SET_RC_TCL ABSTRACT_DB=$< ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(@D)/$* \
+	  $(LAYOUT_SESSION) $(HOOKS)/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1
+	done
+	ls $(@D)/$*.lef $(@D)/$*_slow.lib $(@D)/$*_fast.lib $(@D)/$*_typ.lib > $@
+
+# ============================================================================
+# Checks on the placed design
+# ============================================================================
+$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/place.def scripts/check_floorplan.py
+	source $(@D)/flow_vars.sh
+	python3 scripts/check_floorplan.py --def $< --config flow/$*/config.mk \
+	  --settings flow/$*/settings.tcl --limits signoff/$*.limits.toml --chains $(CHAINS_$*) \
+	  --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS | tee $@.new
+	mv $@.new $@
+
+# ============================================================================
+# Targets by level
+# ============================================================================
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-check $(1)-early
+$(1)-synth:     $(BUILD)/$(2)/synth.v
+$(1)-floorplan: $(BUILD)/$(2)/floorplan.odb
+$(1)-place:     $(BUILD)/$(2)/place.png
+$(1)-abstract:  $(BUILD)/$(2)/views.txt
+$(1)-check:     $(BUILD)/$(2)/floorplan_check.txt
+$(1)-early:     $(BUILD)/$(2)/place.def
+	signoff run signoff/$(2).toml --early $$< --out $(BUILD)/signoff_early/$(2)
+endef
+
+$(eval $(call level_targets,slice,mcp_slice))
+$(eval $(call level_targets,top,mcp_top))
+
+-include flow/mcp_top/rules.mk

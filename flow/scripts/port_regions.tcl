@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# port_regions.tcl  Interface registers kept beside their pins
+# ----------------------------------------------------------------------------
+source $::env(LEVEL_SETTINGS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# Registers behind an input port and ahead of an output port, through any
+# buffers and inverters
+proc port_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[is_register $inst] && ($pin eq "D" || $pin eq "QN")} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set other [expr {$pin eq "A" ? "Y" : "A"}]
+        lappend nets [[$inst findITerm $other] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# One inclusive region along each edge
+# ============================================================================
+foreach entry $port_regions {
+  lassign $entry edge depth patterns
+
+  set members {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend members {*}[port_registers $bterm]
+        break
+      }
+    }
+  }
+  set members [lsort -unique $members]
+
+  set span [expr {round($depth * $dbu)}]
+  if {$edge eq "west"} {
+    set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $span}] [$core yMax]]
+  } else {
+    set box [list [expr {[$core xMax] - $span}] [$core yMin] [$core xMax] [$core yMax]]
+  }
+
+  set region [odb::dbRegion_create $block ${edge}_ports]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region ${edge}_ports]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 951 "port regions: [llength $members] registers within $depth um of the $edge edge"
+}
