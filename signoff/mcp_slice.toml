@@ -29,31 +29,33 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The same budgets hold in both modes, but for scan
 [[timing.port]]
 name     = "spine_*"
-modes    = ["func"]
 input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.32]
 output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name     = "core_rst_n"
-modes    = ["func"]
 input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name      = "ev_*"
-modes     = ["func"]
 output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name      = "out_*"
-modes     = ["func"]
 output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name      = "scan_*"

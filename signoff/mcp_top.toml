@@ -29,6 +29,23 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The locked budgets hold in shift mode too
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.256]
+
+[[timing.port]]
+name      = "out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
@@ -73,6 +90,12 @@ reason = "request and acknowledge toggles of the APB crossing"
 scheme = "qualified"
 from   = ["u_regs.u_crossing.held_*", "u_regs.u_crossing.resp_*"]
 reason = "command and response words, held stable from their toggle until the other side has taken them"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan_in is read only by the shift input of scan flops, which scan_en = 0 shuts in this mode"
 
 # ============================================================================
 # Scan

@@ -62,21 +62,10 @@ set_input_delay  {*}$apb -min 0    $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
 
-# Scan, with no outside budget because nothing samples it in this mode
-set_input_delay  {*}$core -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-
 if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
-
-# Resets, each against the clock that it is released into. The bounds below
-# replace these on every path.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb  0 [get_ports apb_rst_n]
 
 # ============================================================================
 # Resets
@@ -88,6 +77,23 @@ set resets [get_ports {core_rst_n apb_rst_n}]
 set_max_delay -ignore_clock_latency 640 -from $resets
 # Hold and removal are left out, because the release is resynchronized.
 set_false_path -hold -from $resets
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+set scan_in  [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+
+# Scan ports are static in this mode, because only the shift input of a scan
+# flop reads scan_in and only the tester reads scan_out. Both are held to the
+# shift period, which shift mode times properly.
+set_max_delay -ignore_clock_latency 10000 -from $scan_in
+# No hold check, because nothing captures scan_in in this mode.
+set_false_path -hold -from $scan_in
+# Held to the shift period, like scan_in.
+set_max_delay -ignore_clock_latency 10000 -to $scan_out
+# No hold check, because nothing outside samples scan_out in this mode.
+set_false_path -hold -to $scan_out
 
 # ============================================================================
 # core_clk and apb_clk crossing

@@ -63,11 +63,6 @@ set_input_delay  {*}$core -min 0    [get_ports scan_in*]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0    [get_ports scan_out*]
 
-# Resets, each against the clock that it is released into. The bounds below
-# replace these on every path.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb  0 [get_ports apb_rst_n]
-
 # ============================================================================
 # Resets
 # ============================================================================
