@@ -88,9 +88,9 @@ module mcp_copy_buffer
   // Only the destination field changes, so only its 16 bits enter the
   // linear part. It is zero when the destination is unchanged.
   always_comb begin
-    header_change                       = '0;
-    header_change[DEST_LSB +: DEST_W]   = entry_header[DEST_LSB +: DEST_W] ^ destination;
-    crc_adjustment                      = crc_linear_part(header_change, DEST_LSB, DEST_LSB + DEST_W);
+    header_change                     = '0;
+    header_change[DEST_LSB +: DEST_W] = entry_header[DEST_LSB +: DEST_W] ^ destination;
+    crc_adjustment                    = crc_linear_part(header_change, DEST_LSB, DEST_LSB + DEST_W);
   end
 
   always_ff @(posedge core_clk) begin
@@ -198,8 +198,9 @@ module mcp_copy_buffer
   // collision finds its bit already set, so the set needs no collision term.
   //
   // Reset and BIST clear the bits through a register, to keep the reset
-  // port off 768 loads. The clear ends one cycle after either, which is
-  // safe because no copy reaches its decision within four cycles of either.
+  // port off 768 loads. The clear lasts one cycle beyond either, which is
+  // safe because no copy reaches its decision within four cycles of their
+  // end.
   logic flush;
 
   always_ff @(posedge core_clk) begin
