@@ -25,9 +25,10 @@ CHAINS_mcp_slice := $(call package_value,SCAN_SLICE_CHAINS)
 CHAINS_mcp_top   := $(call package_value,SCAN_TOP_CHAINS)
 
 HOOKS           := flow/scripts
-FLOORPLAN_HOOKS := $(HOOKS)/macro_row.tcl $(HOOKS)/channels.tcl $(HOOKS)/port_regions.tcl \
+FLOORPLAN_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/macro_row.tcl $(HOOKS)/channels.tcl $(HOOKS)/port_regions.tcl \
                    $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/scan_swap.tcl
-PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl
+PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/port_regions.tcl \
+                   $(HOOKS)/dont_use.tcl
 
 # Variables of the stock flow that synthesis and the sessions read
 FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS \

@@ -43,6 +43,7 @@ SYNTH_DONT_USE  = $(LAYOUT_DONT_USE) SDF* DHL* DLL*
 export DIE_AREA  = 0 0 341.172 121.23
 export CORE_AREA = 1.08 1.08 340.092 120.15
 
+export PRE_FLOORPLAN_TCL    = $(HOOKS)/dont_use.tcl
 export MACRO_PLACEMENT_TCL  = $(HOOKS)/macro_row.tcl
 export MACRO_PLACE_HALO     = 1 1
 export POST_MACRO_PLACE_TCL = $(HOOKS)/channels.tcl
@@ -66,11 +67,13 @@ export SDC_SCAN_FREE                 = 1
 # ============================================================================
 # Placement
 # ============================================================================
-export PRE_IO_PLACEMENT_TCL = $(HOOKS)/pins.tcl
-export IO_PLACER_H          = M4 M6
-export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.55
-export SKIP_REPORT_METRICS  = 1
+export PRE_IO_PLACEMENT_TCL             = $(HOOKS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL            = $(HOOKS)/port_regions.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HOOKS)/dont_use.tcl
+export IO_PLACER_H                      = M4 M6
+export IO_PLACER_V                      = M5
+export PLACE_DENSITY                    = 0.55
+export SKIP_REPORT_METRICS              = 1
 
 # ============================================================================
 # Routing layers

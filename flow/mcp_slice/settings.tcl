@@ -41,10 +41,12 @@ set utilization {0.58 0.66}
 # ============================================================================
 # Pins
 # ============================================================================
-# Registers that take an input or drive an output of these ports stay
-# within so many um of the edge: edge, depth, port patterns.
+# Registers that take an input or drive an output of these ports, and the
+# port buffers, stay within so many um of the edge: edge, depth, patterns.
+# On the west the depth is the pin channel in front of the table, so that no
+# port net has to cross the table or the gap beside it.
 set port_regions {
-  {west 20.0 {spine_* cfg_* ev_*}}
+  {west  9.0 {spine_* cfg_* ev_*}}
   {east 20.0 {out_*}}
 }
 

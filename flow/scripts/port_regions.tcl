@@ -12,9 +12,9 @@ proc is_register {inst} {
   return [expr {[string match SDF* $master] || [string match DFF* $master]}]
 }
 
-# Registers behind an input port and ahead of an output port, through any
-# buffers and inverters
-proc port_registers {bterm} {
+# Registers behind an input port or ahead of an output port, and the buffers
+# and inverters between them and the port
+proc port_cells {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
   set seen {}
@@ -31,7 +31,8 @@ proc port_registers {bterm} {
       set master [[$inst getMaster] getName]
       if {[is_register $inst] && ($pin eq "D" || $pin eq "QN")} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend found $inst
         set other [expr {$pin eq "A" ? "Y" : "A"}]
         lappend nets [[$inst findITerm $other] getNet]
       }
@@ -43,6 +44,9 @@ proc port_registers {bterm} {
 # ============================================================================
 # One inclusive region along each edge
 # ============================================================================
+# The floorplan makes the regions with their registers. Run again after
+# global placement, the script adds the port buffers, which the detailed
+# placement then moves into the region.
 foreach entry $port_regions {
   lassign $entry edge depth patterns
 
@@ -50,26 +54,34 @@ foreach entry $port_regions {
   foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} {
-        lappend members {*}[port_registers $bterm]
+        lappend members {*}[port_cells $bterm]
         break
       }
     }
   }
   set members [lsort -unique $members]
 
-  set span [expr {round($depth * $dbu)}]
-  if {$edge eq "west"} {
-    set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $span}] [$core yMax]]
-  } else {
-    set box [list [expr {[$core xMax] - $span}] [$core yMin] [$core xMax] [$core yMax]]
+  set region [$block findRegion ${edge}_ports]
+  if {$region eq "NULL"} {
+    set span [expr {round($depth * $dbu)}]
+    if {$edge eq "west"} {
+      set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $span}] [$core yMax]]
+    } else {
+      set box [list [expr {[$core xMax] - $span}] [$core yMin] [$core xMax] [$core yMax]]
+    }
+    set region [odb::dbRegion_create $block ${edge}_ports]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    odb::dbGroup_create $region ${edge}_ports
   }
 
-  set region [odb::dbRegion_create $block ${edge}_ports]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region ${edge}_ports]
+  set group [$block findGroup ${edge}_ports]
+  set added 0
   foreach inst $members {
-    $group addInst $inst
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr added
+    }
   }
-  utl::info FLW 951 "port regions: [llength $members] registers within $depth um of the $edge edge"
+  utl::info FLW 951 "port regions: $added cells added within $depth um of the $edge edge"
 }
