@@ -59,7 +59,7 @@ output_ns = [0.0, 4.0]
 name = "mcp_slice"
 lef  = "build/mcp_slice/mcp_slice.lef"
 gds  = "build/mcp_slice/final.gds"
-lib  = { slow = "build/mcp_slice/mcp_slice_slow.lib", typical = "build/mcp_slice/mcp_slice_typical.lib", fast = "build/mcp_slice/mcp_slice_fast.lib" }
+lib  = { slow = "build/mcp_slice/mcp_slice_slow.lib", typical = "build/mcp_slice/mcp_slice_typ.lib", fast = "build/mcp_slice/mcp_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -19,12 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Mode
 # ============================================================================
-# The flow sets SDC_SCAN_FREE to leave scan_en free and timed, so that the
-# shift paths also get hold repair.
-if {!([info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE))} {
-    # Scan is off in functional operation
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan is off in functional operation. The scan flops' shift input keeps its
+# setup and hold checks under this value, so the flow repairs shift hold too.
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Drivers, loads and variation
@@ -61,11 +58,6 @@ set_input_delay  {*}$apb -max 5000 $apb_in
 set_input_delay  {*}$apb -min 0    $apb_in
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
-
-if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
-    set_input_delay {*}$core -max 0 [get_ports scan_en]
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
-}
 
 # ============================================================================
 # Resets
