@@ -8,6 +8,8 @@ SHELL       := /bin/bash
 .SECONDARY:
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := slice-place
+
 include tools/tools.mk
 
 BUILD := $(CURDIR)/build
