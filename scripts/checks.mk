@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Scan shift, reset and SLVT checks of both levels
+# ----------------------------------------------------------------------------
+include tools/netsim.mk
+
+CHECKS       := $(BUILD)/netcheck
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+SLVT_LIMIT   := 25
+
+# ============================================================================
+# Netlists of the placed levels
+# ============================================================================
+$(CHECKS)/%/place.v: $(BUILD)/%/place.odb scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_SESSION) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+SCAN_INPUTS := scripts/scan_shift.py tests/scan/scan_shift_tb.sv $(MACRO_MODELS) tools/netsim.mk
+
+$(CHECKS)/mcp_slice/scan_shift.txt: $(CHECKS)/mcp_slice/place.v $(BUILD)/mcp_slice/scan_chains.txt $(SCAN_INPUTS)
+	python3 scripts/scan_shift.py --netlist $< --chains $(BUILD)/mcp_slice/scan_chains.txt \
+	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench tests/scan/scan_shift_tb.sv \
+	  --simulator "$(SCAN_SHIFT_SIM)" --work $(@D)/scan | tee $@.new
+	mv $@.new $@
+
+# The slices' chains pass through the hardened blocks, so the top runs with
+# the slice's own placed netlist in each of them.
+$(CHECKS)/mcp_top/scan_shift.txt: $(CHECKS)/mcp_top/place.v $(CHECKS)/mcp_slice/place.v \
+                                  $(BUILD)/mcp_top/scan_chains.txt $(BUILD)/mcp_slice/scan_chains.txt $(SCAN_INPUTS)
+	python3 scripts/scan_shift.py --netlist $< --chains $(BUILD)/mcp_top/scan_chains.txt \
+	  --slice-netlist $(CHECKS)/mcp_slice/place.v --slice-chains $(BUILD)/mcp_slice/scan_chains.txt \
+	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench tests/scan/scan_shift_tb.sv \
+	  --simulator "$(SCAN_SHIFT_SIM)" --work $(@D)/scan | tee $@.new
+	mv $@.new $@
+
+# ============================================================================
+# Unknown outputs after reset
+# ============================================================================
+XPROP_INPUTS := scripts/xprop_reset.py tests/xprop/xprop_reset_tb.sv $(MACRO_MODELS) tools/netsim.mk
+
+$(CHECKS)/rtl/xprop_reset.txt: $(RTL) $(XPROP_INPUTS)
+	mkdir -p $(@D)
+	python3 scripts/xprop_reset.py --rtl $(RTL) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --testbench tests/xprop/xprop_reset_tb.sv --simulator "$(XPROP_RESET_SIM)" --work $(@D)/xprop | tee $@.new
+	mv $@.new $@
+
+$(CHECKS)/mcp_top/xprop_reset.txt: $(CHECKS)/mcp_top/place.v $(CHECKS)/mcp_slice/place.v $(XPROP_INPUTS)
+	python3 scripts/xprop_reset.py --netlist $< --slice-netlist $(CHECKS)/mcp_slice/place.v \
+	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench tests/xprop/xprop_reset_tb.sv \
+	  --simulator "$(XPROP_RESET_SIM)" --work $(@D)/xprop | tee $@.new
+	mv $@.new $@
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+$(CHECKS)/mcp_slice/slvt_share.txt: $(BUILD)/mcp_slice/place.def scripts/slvt_share.py
+	mkdir -p $(@D)
+	python3 scripts/slvt_share.py --def $< --limit $(SLVT_LIMIT) | tee $@.new
+	mv $@.new $@
+
+# At the top the limit holds for the whole port, with each slice counted.
+$(CHECKS)/mcp_top/slvt_share.txt: $(BUILD)/mcp_top/place.def $(BUILD)/mcp_slice/place.def scripts/slvt_share.py
+	mkdir -p $(@D)
+	python3 scripts/slvt_share.py --def $< --block mcp_slice=$(BUILD)/mcp_slice/place.def \
+	  --limit $(SLVT_LIMIT) | tee $@.new
+	mv $@.new $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt netchecks
+slice-scan: $(CHECKS)/mcp_slice/scan_shift.txt
+top-scan:   $(CHECKS)/mcp_top/scan_shift.txt
+rtl-xprop:  $(CHECKS)/rtl/xprop_reset.txt
+top-xprop:  $(CHECKS)/mcp_top/xprop_reset.txt
+slice-slvt: $(CHECKS)/mcp_slice/slvt_share.txt
+top-slvt:   $(CHECKS)/mcp_top/slvt_share.txt
+netchecks:  slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt
