@@ -167,3 +167,11 @@ $(eval $(call level_targets,slice,mcp_slice))
 $(eval $(call level_targets,top,mcp_top))
 
 -include flow/mcp_top/rules.mk
+include scripts/checks.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

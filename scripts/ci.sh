@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Landing checks: model, benches, flow, proofs
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+# Each step leaves its verdict in a file, so that steps in the background count too
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "pass  $name ($((SECONDS - start)) s)" | tee "$LOGS/$name.result"
+  else
+    echo "FAIL  $name ($((SECONDS - start)) s), log $LOGS/$name.log" | tee "$LOGS/$name.result"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# RTL and bench sign-off, beside the flow
+step function_slice signoff run signoff/mcp_slice.toml --only lock,design,bench,mutants --out build/ci/function_slice &
+step function_top signoff run signoff/mcp_top.toml --only lock,design,bench,mutants --out build/ci/function_top &
+
+# Reference model
+step model python3 model/test_model.py
+
+# Slice, then the top on the slice's views
+step slice_flow make slice-place slice-abstract
+step slice_check make slice-check
+step slice_early make slice-early
+step top_flow make top-place
+step top_check make top-check
+step top_early make top-early
+
+# Slack of every stage run, against the pending list
+step slack python3 scripts/slack_gate.py mcp_slice mcp_top
+
+# Last netlists against the RTL
+step equiv make slice-equiv top-equiv
+
+# Project checks on the placed netlists
+step netchecks make netchecks
+
+wait
+
+passed=$(grep -l '^pass' "$LOGS"/*.result | wc -l)
+failed=$(grep -l '^FAIL' "$LOGS"/*.result | wc -l)
+grep -h '' "$LOGS"/*.result | sort -k2
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
