@@ -39,6 +39,7 @@ plan_value = $(shell echo 'source $(LEVEL_DIR)/settings.tcl; puts $$$(1)' | tcls
 export DIE_AREA  := $(call plan_value,die_area)
 export CORE_AREA := $(call plan_value,core_area)
 
+export PRE_FLOORPLAN_TCL    = $(HOOKS)/dont_use.tcl
 export MACRO_PLACEMENT_TCL  = $(HOOKS)/top_slices.tcl
 export MACRO_PLACE_HALO     = 1 1
 export POST_MACRO_PLACE_TCL = $(HOOKS)/top_regions.tcl
@@ -58,7 +59,7 @@ export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_R
 # Placement
 # ============================================================================
 export PRE_IO_PLACEMENT_TCL             = $(HOOKS)/pins.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HOOKS)/top_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HOOKS)/dont_use.tcl
 export IO_PLACER_H                      = M4 M6
 export IO_PLACER_V                      = M5
 export PLACE_DENSITY                    = 0.55

@@ -17,7 +17,7 @@ ifeq ($(abspath $(SLICE_VIEWS)),$(abspath $(BUILD)/mcp_slice))
 $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB): $(BUILD)/mcp_slice/views.txt
 endif
 
-TOP_HOOKS := $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
+TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
              $(HOOKS)/top_grid.tcl $(HOOKS)/top_scan_swap.tcl $(HOOKS)/scan_swap.tcl
 
 # ============================================================================
@@ -40,7 +40,7 @@ $(TOP)/floorplan.sha: $(TOP)/synth.v $(SLICE_VIEW_LEF) FORCE
 # ============================================================================
 $(TOP)/place.sha: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$< $(SDC_mcp_top) flow/mcp_top/config.mk flow/mcp_top/settings.tcl \
-	  $(HOOKS)/top_scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/top_repair.tcl Makefile tools/tools.mk \
+	  $(HOOKS)/top_scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/dont_use.tcl Makefile tools/tools.mk \
 	  $(SLICE_VIEW_LIB),$(CHAINS_mcp_top))
 
 # Timing of the spine hops, the inbound ports and the outbound links, and
