@@ -38,12 +38,17 @@ if {![regexp -line {^export DIE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $confi
 set slice_width  [expr {$slice_urx - $slice_llx}]
 set slice_height [expr {$slice_ury - $slice_lly}]
 
-# Six slices in one column on the east edge, slice 0 at the south
+# Six slices in one column on the east edge, slice 0 at the south. The
+# pitch is the first y step that leaves at least 4 um between slices.
 set slice_count  6
 set min_channel  4.0
+set max_channel  10.0
 set slice_pitch  [round_up [expr {$slice_height + $min_channel}] $y_step]
 set channel      [expr {$slice_pitch - $slice_height}]
 set column_south $y_step
+if {$channel > $max_channel} {
+  error "settings: a channel of $channel um between slices, over $max_channel um"
+}
 
 set slice_ys {}
 for {set index 0} {$index < $slice_count} {incr index} {
@@ -71,7 +76,7 @@ set core_area [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
 # West strip, as far as the rows beside the slices' halo
-set west_llx [expr {$core_margin}]
+set west_llx $core_margin
 set west_urx [expr {$column_x - $macro_halo}]
 set middle   [expr {$die_height / 2}]
 

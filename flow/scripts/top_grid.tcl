@@ -35,6 +35,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 1.2
 
 # One 16 um M9 strap under each bump column, as wide as the bump's landing
 # pad, so that each bump feeds its strap over the pad and not at a point.
+# The offset runs from the core edge to the strap's centre line.
 set m9_offset [expr {$bump_x0 - $core_margin}]
 add_pdn_stripe -grid core -layer M9 -width $bump_pad -spacing [expr {$bump_pitch - $bump_pad}] \
   -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
@@ -47,6 +48,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+utl::info FLW 981 [format "grid: %d by %d bumps from (%.3f, %.3f) at %.0f um, VDD on the even columns" \
+  $bump_columns $bump_rows $bump_x0 $bump_y0 $bump_pitch]
 
 # ============================================================================
 # Slices
