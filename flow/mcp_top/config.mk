@@ -38,6 +38,9 @@ plan_value = $(shell echo 'source $(LEVEL_DIR)/settings.tcl; puts $$$(1)' | tcls
 
 export DIE_AREA  := $(call plan_value,die_area)
 export CORE_AREA := $(call plan_value,core_area)
+ifeq ($(strip $(DIE_AREA)),)
+$(error the top outline could not be derived from $(LEVEL_DIR)/settings.tcl)
+endif
 
 export PRE_FLOORPLAN_TCL    = $(HOOKS)/dont_use.tcl
 export MACRO_PLACEMENT_TCL  = $(HOOKS)/top_slices.tcl
