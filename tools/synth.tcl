@@ -60,10 +60,13 @@ report_cell_usage     > $outdir/synth_cells.txt
 report_checks -path_count 20 > $outdir/synth_paths.txt
 report_self_check     > $outdir/synth_self_check.txt
 
-set cells  [get_cells *]
+# Memories and hardened blocks (the slice at the top) count as macros, not
+# as cells, and their area stays out of the cell area. The memories' views
+# do not mark them as macros, so they are also taken by name.
+set macros [get_cells -filter "is_macro || is_memory || ref_name =~ fakeram*"]
+set cells  [delete_from_list [get_cells *] $macros]
 set flops  [get_cells -filter "ref_name =~ DFF* || ref_name =~ SDF*"]
 set gates  [get_cells -filter "ref_name =~ ICG*"]
-set macros [get_cells -filter "ref_name =~ fakeram*"]
 set ties   [get_cells -filter "ref_name =~ TIE*"]
 
 set slvt 0
@@ -72,8 +75,6 @@ foreach cell $cells {
   if {[string match *_SL [get_property $cell ref_name]]} {
     incr slvt
   }
-}
-foreach cell [delete_from_list $cells $macros] {
   set area [expr {$area + [get_property $cell area]}]
 }
 
