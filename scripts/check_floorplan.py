@@ -88,20 +88,31 @@ def read_config(path):
 
 
 def read_settings(path):
+    # A slice plan has a macro row and a utilization band, the top plan a
+    # column of hardened slices. A script error stops the check.
     script = f"""source {{{path}}}
 puts "halo $macro_halo"
-puts "utilization [lindex $utilization 0] [lindex $utilization 1]"
-foreach unit $macro_row {{
-  foreach {{master pattern}} [lrange $unit 1 end] {{ puts "macro [lindex $unit 0] $master $pattern" }}
+if {{[info exists macro_row]}} {{
+  puts "utilization [lindex $utilization 0] [lindex $utilization 1]"
+  foreach unit $macro_row {{
+    foreach {{master pattern}} [lrange $unit 1 end] {{ puts "macro [lindex $unit 0] $master $pattern" }}
+  }}
+}}
+if {{[info exists slice_ys]}} {{
+  puts "column $column_x $slice_width $slice_height $max_channel $east_strip $aspect"
+  foreach y $slice_ys {{ puts "slice $y" }}
 }}
 foreach entry $pin_plan {{
   lassign $entry interface edge span patterns
   puts "pins $interface $edge [lindex $span 0] [lindex $span 1] [join $patterns {{ }}]"
 }}
 """
-    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    settings = {"macros": [], "pins": []}
-    for line in output.splitlines():
+    run = subprocess.run(["tclsh"], input=f"if {{[catch {{{script}}} message]}} {{ puts stderr $message; exit 1 }}",
+                         capture_output=True, text=True)
+    if run.returncode != 0:
+        raise SystemExit(f"error: settings {path}: {run.stderr.strip()}")
+    settings = {"macros": [], "pins": [], "slices": []}
+    for line in run.stdout.splitlines():
         words = line.split()
         if words[0] == "halo":
             settings["halo"] = float(words[1])
@@ -110,9 +121,31 @@ foreach entry $pin_plan {{
         elif words[0] == "macro":
             pattern = words[3].replace("[", "[[]")
             settings["macros"].append((words[1], words[2], pattern))
+        elif words[0] == "column":
+            settings["column"] = [float(w) for w in words[1:]]
+        elif words[0] == "slice":
+            settings["slices"].append(float(words[1]))
         elif words[0] == "pins":
             settings["pins"].append((words[1], words[2], float(words[3]), float(words[4]), words[5:]))
+    if "column" not in settings and "utilization" not in settings:
+        raise SystemExit(f"error: settings {path} hold neither a macro row nor a slice column")
     return settings
+
+
+def read_block_chains(specs):
+    # MASTER=FILE: the chain file of a hardened block, one row a chain
+    chains = {}
+    for spec in specs:
+        master, path = spec.split("=", 1)
+        lengths = {}
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                lengths[int(words[0])] = int(words[-3])
+        if not lengths:
+            raise SystemExit(f"error: no chains in {path}")
+        chains[master] = lengths
+    return chains
 
 
 # ============================================================================
@@ -126,12 +159,15 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], metavar="MASTER=CHAINS",
+                        help="chain file of each hardened block whose chains pass through it")
     args = parser.parse_args()
 
     masters, directions = read_lefs(args.lefs)
     die, components, pins, nets, special_layers, rows, units = read_def(args.def_file)
     config = read_config(args.config)
     settings = read_settings(args.settings)
+    block_chains = read_block_chains(args.blocks)
     limits = tomllib.load(open(args.limits, "rb"))
     misses = []
     results = []
@@ -163,24 +199,52 @@ def main():
     macros = [n for n, c in components.items() if masters[c[0]]["class"] == "BLOCK"]
     cells = [n for n in components if n not in macros]
 
-    # Utilization: cells, taps and macros over the core
+    # Utilization: cells, taps and macros over the core. The top has no band,
+    # so its figure is shown and not judged.
     used = sum((box(n)[2] - box(n)[0]) * (box(n)[3] - box(n)[1]) for n in components)
-    low, high = settings["utilization"]
-    report("utilization", low <= used / core_area <= high,
-           f"{100 * used / core_area:.1f}% of {core_area:.0f} um2 (band {100 * low:.0f} to {100 * high:.0f}%)")
+    if "utilization" in settings:
+        low, high = settings["utilization"]
+        report("utilization", low <= used / core_area <= high,
+               f"{100 * used / core_area:.1f}% of {core_area:.0f} um2 (band {100 * low:.0f} to {100 * high:.0f}%)")
+    else:
+        results.append(("utilization", "info", f"{100 * used / core_area:.1f}% of {core_area:.0f} um2 (no band at this level)"))
 
-    # Macros: plan, orientation, north edge
-    wrong = []
-    for orient, master, pattern in settings["macros"]:
-        found = [n for n in macros if components[n][0] == master and fnmatch.fnmatchcase(n, pattern)]
-        if len(found) != 1 or ORIENT[components[found[0]][3]] != orient:
-            wrong.append(pattern)
-    odd = [n for n in macros if ORIENT[components[n][3]] not in ("R0", "MY")]
-    report("macro orientation", not wrong and not odd and len(macros) == len(settings["macros"]),
-           f"{len(macros)} macros, {len(odd)} not R0 or MY, {len(wrong)} off the plan")
-    tallest = max(box(n)[3] - box(n)[1] for n in macros)
-    south = [n for n in macros if box(n)[1] < core[3] - tallest - 0.1]
-    report("macro row", not south, f"{len(south)} macros below the north row")
+    if "utilization" in settings:
+        # Macros: plan, orientation, north edge
+        wrong = []
+        for orient, master, pattern in settings["macros"]:
+            found = [n for n in macros if components[n][0] == master and fnmatch.fnmatchcase(n, pattern)]
+            if len(found) != 1 or ORIENT[components[found[0]][3]] != orient:
+                wrong.append(pattern)
+        odd = [n for n in macros if ORIENT[components[n][3]] not in ("R0", "MY")]
+        report("macro orientation", not wrong and not odd and len(macros) == len(settings["macros"]),
+               f"{len(macros)} macros, {len(odd)} not R0 or MY, {len(wrong)} off the plan")
+        tallest = max(box(n)[3] - box(n)[1] for n in macros)
+        south = [n for n in macros if box(n)[1] < core[3] - tallest - 0.1]
+        report("macro row", not south, f"{len(south)} macros below the north row")
+    else:
+        # Slice column: slice N at its planned place, R0, on the east edge
+        column_x, width, height, max_channel, east_strip, aspect = settings["column"]
+        planned = settings["slices"]
+        wrong = []
+        for index, y in enumerate(planned):
+            name = f"u_slice{index}"
+            if name not in macros or abs(components[name][1] - column_x) > 0.001 \
+                    or abs(components[name][2] - y) > 0.001 or ORIENT[components[name][3]] != "R0" \
+                    or abs(box(name)[2] - box(name)[0] - width) > 0.001:
+                wrong.append(name)
+        report("slice column", not wrong and len(macros) == len(planned),
+               f"{len(macros)} macros, {len(planned)} planned, {len(wrong)} off their place, size or R0")
+        ys = sorted(box(n)[1] for n in macros)
+        channels = [b - a - height for a, b in zip(ys, ys[1:])]
+        east = die[2] - max((box(n)[2] for n in macros), default=die[0])
+        report("channels", channels and 0 <= min(channels) and max(channels) <= max_channel + 0.001
+               and east <= east_strip + 0.5,
+               f"{min(channels, default=0):.2f} to {max(channels, default=0):.2f} um between slices "
+               f"(limit {max_channel:.0f}), east strip {east:.2f} um")
+        ratio = (die[3] - die[1]) / (die[2] - die[0])
+        report("outline", abs(ratio / aspect - 1) <= 0.02,
+               f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, 1:{ratio:.3f} (plan 1:{aspect:g}, within 2%)")
 
     # Keep-outs round every macro
     halo = settings["halo"] - 0.001
@@ -233,6 +297,8 @@ def main():
         for inst, pin in terms:
             net_of[(inst, pin)] = net
 
+    # A link is a scan flip-flop (SI to QN), a lockup latch (D to Q), or a
+    # hardened block's chain (scan_in[k] to scan_out[k], of its own length).
     def successors(net, out_pin):
         found, seen, todo = [], set(), [net]
         while todo:
@@ -243,35 +309,49 @@ def main():
             for inst, pin in nets.get(current, []):
                 if (inst, pin) == ("PIN", out_pin):
                     return "end"
+                master = components[inst][0] if inst in components else ""
+                chain_pin = re.fullmatch(r"scan_in\[(\d+)\]", pin)
                 if pin == "SI":
-                    found.append(inst)
-                elif pin == "A" and inst in components and components[inst][0].startswith(("BUF", "INV", "CKINV", "HB")):
+                    found.append((inst, "QN", 1))
+                elif pin == "D" and master.startswith(("DLL", "DHL")):
+                    found.append((inst, "Q", 0))
+                elif chain_pin and master in block_chains:
+                    index = int(chain_pin.group(1))
+                    found.append((inst, f"scan_out[{index}]", block_chains[master].get(index, -1)))
+                elif pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB")):
                     todo.append(net_of.get((inst, "Y")))
         return found
 
+    block_ports = sum(len(block_chains[components[n][0]]) for n in macros if components[n][0] in block_chains)
+    port_count = args.chains + block_ports
     lengths = []
     broken = []
     on_chain = set()
-    for chain in range(args.chains):
+    for chain in range(port_count):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         length = 0
-        while net is not None and length <= len(components):
+        step = None
+        while net is not None and len(on_chain) <= len(components):
             step = successors(net, f"scan_out[{chain}]")
-            if step == "end" or len(step) != 1:
+            if step == "end" or len(step) != 1 or step[0][2] < 0 or step[0][0] in on_chain:
                 break
-            on_chain.add(step[0])
-            length += 1
-            net = net_of.get((step[0], "QN"))
+            inst, out_pin, count = step[0]
+            if inst not in macros:
+                on_chain.add(inst)
+            length += count
+            net = net_of.get((inst, out_pin))
         lengths.append(length)
         if step != "end" or length == 0:
             broken.append(chain)
-    extra_ports = [n for n in pins if re.fullmatch(rf"scan_in\[(\d+)\]", n) and int(n[8:-1]) >= args.chains]
+    extra_ports = [n for n in pins if re.fullmatch(r"scan_in\[(\d+)\]", n) and int(n[8:-1]) >= port_count]
     spread = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
     report("scan chains", not broken and not extra_ports,
-           f"{args.chains} chains, {len(broken)} broken, {len(extra_ports)} scan ports beyond them")
+           f"{port_count} chains{f' ({block_ports} through blocks)' if block_ports else ''}, {len(broken)} broken, "
+           f"{len(extra_ports)} scan ports beyond them")
     report("chain lengths", not broken and spread <= 0.05,
            f"{min(lengths)} to {max(lengths)} flip-flops, spread {100 * spread:.1f}% (limit 5%)")
-    scan_flops = [n for n, c in components.items() if c[0].startswith("SDF")]
+    latches = [n for n, c in components.items() if c[0].startswith(("DLL", "DHL"))]
+    scan_flops = [n for n, c in components.items() if c[0].startswith("SDF")] + latches
     plain_flops = [n for n, c in components.items() if c[0].startswith("DFF")]
     excluded = config.get("SCAN_EXCLUDE", "").split()
     loose = [n for n in scan_flops if n not in on_chain]

@@ -58,3 +58,17 @@ $(TOP)/place.png: $(TOP)/place.def $(HOOKS)/top_picture.tcl
 	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/top_picture.tcl \
 	  > $(@D)/picture.log 2>&1
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+# The slices' chains run through the top's low scan ports, each as long as
+# the slice's own chain file says.
+SLICE_CHAINS := $(SLICE_VIEWS)/scan_chains.txt
+
+$(TOP)/floorplan_check.txt: $(TOP)/place.def scripts/check_floorplan.py $(SLICE_CHAINS)
+	source $(@D)/flow_vars.sh
+	python3 scripts/check_floorplan.py --def $< --config flow/mcp_top/config.mk \
+	  --settings flow/mcp_top/settings.tcl --limits signoff/mcp_top.limits.toml --chains $(CHAINS_mcp_top) \
+	  --blocks mcp_slice=$(SLICE_CHAINS) --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS | tee $@.new
+	mv $@.new $@
