@@ -79,7 +79,7 @@ foreach unit $macro_row {
     place_macro -macro_name [$inst getName] -location [list [snap $llx $x_grid] $lly] -orientation $orient
     $inst setPlacementStatus FIRM
     lappend placed $inst
-    set top $lly
+    set top [expr {$lly - $stack_gap}]
   }
 
   set x [expr {$x + $width}]
