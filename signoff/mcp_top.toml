@@ -83,7 +83,7 @@ reason = "asynchronous reset ports, each released by its own domain's reset sync
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_crossing.request_toggle", "u_regs.u_crossing.ack_toggle"]
+from   = ["u_regs.u_crossing.request_toggle*", "u_regs.u_crossing.ack_toggle*"]
 reason = "request and acknowledge toggles of the APB crossing"
 
 [[crossing]]

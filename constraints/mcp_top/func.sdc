@@ -87,6 +87,17 @@ set_max_delay -ignore_clock_latency 10000 -to $scan_out
 # No hold check, because nothing outside samples scan_out in this mode.
 set_false_path -hold -to $scan_out
 
+# The lockup latch joins an apb_clk part of a chain to a core_clk part. It
+# exists only once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+    # The latch feeds only a shift input, which is static in this mode, so it
+    # is held to the shift period like scan_in.
+    set_max_delay -ignore_clock_latency 10000 -from $lockups -to [get_clocks core_clk]
+    # No hold check, because the shift input captures nothing in this mode.
+    set_false_path -hold -from $lockups -to [get_clocks core_clk]
+}
+
 # ============================================================================
 # core_clk and apb_clk crossing
 # ============================================================================
