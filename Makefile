@@ -175,3 +175,4 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+-include tools/equiv.mk
