@@ -12,9 +12,10 @@ TOP := $(BUILD)/mcp_top
 SLICE_VIEWS     ?= $(BUILD)/mcp_slice
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/mcp_slice.lef
 SLICE_VIEW_LIB  := $(SLICE_VIEWS)/mcp_slice_slow.lib
+SLICE_VIEW_FAST := $(SLICE_VIEWS)/mcp_slice_fast.lib
 
 ifeq ($(abspath $(SLICE_VIEWS)),$(abspath $(BUILD)/mcp_slice))
-$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB): $(BUILD)/mcp_slice/views.txt
+$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST): $(BUILD)/mcp_slice/views.txt
 endif
 
 TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
@@ -55,7 +56,7 @@ $(TOP)/place.def: $(TOP)/place.odb $(HOOKS)/top_report.tcl
 # Picture of the placed top
 $(TOP)/place.png: $(TOP)/place.def $(HOOKS)/top_picture.tcl
 	source $(@D)/flow_vars.sh
-	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
+	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ PICTURE_DENSITY=1 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/top_picture.tcl \
 	  > $(@D)/picture.log 2>&1
 
@@ -72,3 +73,150 @@ $(TOP)/floorplan_check.txt: $(TOP)/place.def scripts/check_floorplan.py $(SLICE_
 	  --settings flow/mcp_top/settings.tcl --limits signoff/mcp_top.limits.toml --chains $(CHAINS_mcp_top) \
 	  --blocks mcp_slice=$(SLICE_CHAINS) --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS | tee $@.new
 	mv $@.new $@
+
+# ============================================================================
+# Back end: clock tree, global and detailed routing, final layout
+# ============================================================================
+# The back-end stages read backend.mk, which adds the corners and the stage
+# hooks to the top's settings. The constraints are read again after the
+# tree under a name of their own.
+TOP_BACKEND   := flow/mcp_top/config.mk flow/mcp_top/backend.mk flow/mcp_top/settings.tcl
+TOP_REPORT    := $(HOOKS)/top_stage_report.tcl
+TOP_CTS_HOOKS := $(HOOKS)/top_cts.tcl $(HOOKS)/top_cts_repair.tcl tools/top_layout.tcl $(TOP_REPORT)
+
+top_flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/mcp_top/backend.mk \
+           RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
+           OBJECTS_DIR=$(TOP)/objects DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+           SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) TOP_SDC=$(abspath $(SDC_mcp_top))
+
+# Timing at both corners on the extracted wires of a routed stage.
+# Arguments: stage, database, parasitics file.
+define top_routed_report
+	source $(TOP)/flow_vars.sh
+	REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SPEF=$(3) REPORTS_DIR=$(TOP)/reports \
+	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
+	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
+	REPORT_SDC=$(SDC_mcp_top) REPORT_RC=$$SET_RC_TCL \
+	REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(LAYOUT_SESSION) $(HOOKS)/top_routed_report.tcl > $(TOP)/$(1)_report.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree, with setup and hold repair on the built tree
+# ----------------------------------------------------------------------------
+$(TOP)/cts.sha: $(TOP)/place.odb $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) FORCE
+	$(call stamp,$< $(SDC_mcp_top) $(TOP_BACKEND) $(TOP_CTS_HOOKS) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) \
+	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	cp $(TOP)/place.odb $(TOP)/results/3_place.odb
+	$(top_flow) do-cts > $(TOP)/cts.log 2>&1
+	cp $(TOP)/results/4_cts.sdc $(TOP)/cts.sdc
+	cp $(TOP)/results/4_cts.odb $@
+	cat $(TOP)/reports/top_cts_summary.txt
+
+# ----------------------------------------------------------------------------
+# Global routing, with repair on the global routes
+# ----------------------------------------------------------------------------
+# The overflow is the router's own total after its last pass.
+$(TOP)/grt.sha: $(TOP)/cts.odb FORCE
+	$(call stamp,$< $(TOP)/cts.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_grt_report.tcl $(TOP_REPORT) \
+	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+
+$(TOP)/grt.odb: $(TOP)/grt.sha
+	cp $(TOP)/cts.odb $(TOP)/results/4_cts.odb
+	cp $(TOP)/cts.sdc $(TOP)/results/4_cts.sdc
+	$(top_flow) do-5_1_grt > $(TOP)/grt.log 2>&1
+	cp $(TOP)/results/5_1_grt.sdc $(TOP)/grt.sdc
+	cp $(TOP)/results/5_1_grt.odb $@
+	overflow=$$(awk '/^Total / {total = $$NF} END {print total}' $(TOP)/logs/5_1_grt.log)
+	printf '%-28s %s\n' overflow "$${overflow:?no congestion total in the global route log}" \
+	  >> $(TOP)/reports/top_grt_summary.txt
+	cat $(TOP)/reports/top_grt_summary.txt
+
+# ----------------------------------------------------------------------------
+# Detailed routing with antenna repair, then filler cells in every gap
+# ----------------------------------------------------------------------------
+$(TOP)/route.sha: $(TOP)/grt.odb FORCE
+	$(call stamp,$< $(TOP)/grt.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) \
+	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+
+$(TOP)/route.odb: $(TOP)/route.sha
+	cp $(TOP)/grt.odb $(TOP)/results/5_1_grt.odb
+	cp $(TOP)/grt.sdc $(TOP)/results/5_1_grt.sdc
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP)/route.log 2>&1
+	cp $(TOP)/results/5_route.sdc $(TOP)/route.sdc
+	cp $(TOP)/results/5_route.odb $@
+	rm -f $(TOP)/route.spef
+	$(call top_routed_report,route,$@,$(TOP)/route.spef)
+	printf '%-28s %d\n' router_drc_violations $$(grep -c '^ *violation type' $(TOP)/reports/5_route_drc.rpt || true) \
+	  >> $(TOP)/reports/top_route_summary.txt
+	cat $(TOP)/reports/top_route_summary.txt
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+# The GDS takes the slice's own layout, whose SRAMs are empty cells in the
+# kit.
+$(TOP)/final.sha: $(TOP)/route.odb $(SLICE_VIEWS)/mcp_slice.gds FORCE
+	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) \
+	  $(SLICE_VIEWS)/mcp_slice.gds flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	cp $(TOP)/route.odb $(TOP)/results/5_route.odb
+	cp $(TOP)/route.sdc $(TOP)/results/5_route.sdc
+	$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP)/final.log 2>&1
+	$(top_flow) do-gds > $(TOP)/gds.log 2>&1
+	for kind in def v spef sdc gds; do cp $(TOP)/results/6_final.$$kind $(TOP)/final.$$kind; done
+	cp $(TOP)/results/6_final.odb $@
+	$(call top_routed_report,final,$@,$(TOP)/final.spef)
+	cat $(TOP)/reports/top_final_summary.txt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds: $(TOP)/final.odb
+
+# Picture of the routed top
+$(TOP)/final.png: $(TOP)/final.def $(HOOKS)/top_picture.tcl
+	source $(@D)/flow_vars.sh
+	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/top_picture.tcl \
+	  > $(@D)/final_picture.log 2>&1
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts:   $(TOP)/cts.odb
+top-grt:   $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.png
+
+# ============================================================================
+# Flat timing of the top with the six routed slices
+# ============================================================================
+# Both levels' routed netlists, each slice's parasitics read under its
+# instance, in both modes at both corners. The two modes run side by side.
+SLICE_NETLIST := $(SLICE_VIEWS)/mcp_slice.v
+SLICE_SPEF    := $(SLICE_VIEWS)/mcp_slice.spef
+FLAT          := $(TOP)/flat
+
+$(FLAT)/flat.sha: $(TOP)/final.odb $(SLICE_NETLIST) $(SLICE_SPEF) FORCE
+	$(call stamp,$(TOP)/final.v $(TOP)/final.spef $(SLICE_NETLIST) $(SLICE_SPEF) $(SDC_mcp_top) \
+	  constraints/mcp_top/shift.sdc $(HOOKS)/top_flat_timing.tcl flow/mcp_top/rules.mk tools/tools.mk,)
+
+# The slice's netlist takes the slice's own libraries, SRAMs included.
+$(FLAT)/summary.txt: $(FLAT)/flat.sha $(BUILD)/mcp_slice/flow_vars.sh
+	source $(BUILD)/mcp_slice/flow_vars.sh
+	export FLAT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" FLAT_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
+	export FLAT_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" FLAT_REPORTS=$(FLAT)
+	export FLAT_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(SLICE_SPEF))
+	export FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef
+	FLAT_MODE=func FLAT_SDC=$(SDC_mcp_top) $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \
+	  > $(FLAT)/func.log 2>&1 & func=$$!
+	FLAT_MODE=shift FLAT_SDC=constraints/mcp_top/shift.sdc $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \
+	  > $(FLAT)/shift.log 2>&1 & shift=$$!
+	failed=0
+	wait $$func || failed=1
+	wait $$shift || failed=1
+	test $$failed -eq 0
+	cat $(FLAT)/flat_func_summary.txt $(FLAT)/flat_shift_summary.txt > $@
+
+.PHONY: top-flat
+top-flat: $(FLAT)/summary.txt
+	cat $<

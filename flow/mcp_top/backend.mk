@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# backend.mk  Top settings from the clock tree to the final layout
+# ----------------------------------------------------------------------------
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ============================================================================
+# Corners
+# ============================================================================
+# From the clock tree on, every repair sees the slow and the fast corner at
+# once, with each corner's timing view of the slice.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS))/mcp_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS))/mcp_slice_fast.lib
+
+# Settings of the layout tool's own
+export TOP_LAYOUT_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_layout.tcl)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The tree balances the top's registers against the slices' insertion delay,
+# which the slice's timing views give. Two choices keep that balance at the
+# fast corner too, where the outbound ports have their hold checks:
+# - RVT buffers, whose delay falls from the slow to the fast corner about as
+#   much as the slice's own tree and output path do. With LVT buffers the
+#   top's registers came out 60 ps late against the slices at the fast
+#   corner, and the hold buffers at the outbound ports crowded the east strip.
+# - At most 100 um between two cells of the tree. Longer spans had up to
+#   150 ps of wire delay on the global routes, which the tree had not built
+#   for.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                      BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+                      BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+                      -buf_list "$(CTS_BUF_LIST)"
+
+export PRE_CTS_TCL            = $(HOOKS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+export HOLD_SLACK_MARGIN = 10
+
+# ============================================================================
+# Global routing
+# ============================================================================
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/top_grt_report.tcl
+
+# ============================================================================
+# Final layout
+# ============================================================================
+# The drop on the supply is judged at sign-off from the bumps, so the final
+# report leaves out its own analysis, which would stop at the straps on M8
+# and M9 that the platform gives no resistance.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# The slice's GDS goes into the merge. Its SRAMs have no layout in the kit
+# and stay empty cells, as the platform allows.
+export ADDITIONAL_GDS = $(abspath $(SLICE_VIEWS))/mcp_slice.gds
