@@ -18,6 +18,7 @@ set_signoff_parts -noise_cures 0
 # Clock tree
 # ============================================================================
 # The tree builder's own limits, added to the options of the stock step: a
-# slew of 50 ps at the register pins, under sign-off's 60 ps, and 30 ps of
-# skew among the top's registers.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -max_slew 50 -max_skew 30"
+# slew aim of 40 ps at the register pins and 30 ps of skew among the top's
+# registers. With an aim of 50 ps the routed tree reached 70 ps at the slow
+# corner, over sign-off's 60 ps; with 40 ps it stayed at 53 ps.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -max_slew 40 -max_skew 30"
