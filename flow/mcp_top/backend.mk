@@ -34,6 +34,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
                       -buf_list "$(CTS_BUF_LIST)"
 
+# Clock nets run on M5 to M7 only. On M4 the slice branches shared the
+# crowded west edge of the slices with the spine, and their global routes
+# came out up to 125 ps slower than the tree had built for, so the repair
+# after global routing worked on skew that the routed wires did not have.
+export TOP_CLOCK_LAYERS = M5-M7
+
 export PRE_CTS_TCL            = $(HOOKS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl

@@ -1,12 +1,25 @@
 # ----------------------------------------------------------------------------
-# top_cts.tcl  Clock wires and barred cells ahead of the top's tree
+# top_cts.tcl  Clock layers, wires and kept nets ahead of the tree
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] dont_use.tcl]
 
-# Settings of the layout tool's own, kept with its command lines
+# Settings that belong to the layout tool itself
 source $::env(TOP_LAYOUT_TCL)
+
+# The routing layers were set with the floorplan, and the back end may keep
+# the clock nets to fewer of them.
+set_routing_layers -clock $::env(TOP_CLOCK_LAYERS)
 
 # The platform's clock wire estimate is nearly three times M5's resistance,
 # on which the tree's trunks run, and would make the tree build for delays
 # that the routed wires do not have.
 set_wire_rc -clock -layer M5
+
+# The east strip beside the slices is 5 um wide and holds the outbound port
+# buffers alone. A repair buffer on an outbound net crowds it past what the
+# router can cross, so these nets keep their port buffers only, and their
+# timing is set by the tree.
+set outbound [get_nets -of_objects [concat [get_pins u_slice*/out_*] [get_ports out*]]]
+set_dont_touch $outbound
+utl::info FLW 981 "top clock tree: [llength $outbound] outbound nets kept from repair"
+
