@@ -33,3 +33,20 @@ LAYOUT_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # One script in one session of the layout tool
 LAYOUT_SESSION = $(LAYOUT_EXE) -exit -no_splash -threads $(SESSION_THREADS)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Options of the layout tool's tree builder beside the stock ones. Latencies
+# set on pins are built as skew, which gives the SRAMs their lead, and the
+# rest of the tree is held within 40 ps of skew. Without the bound the
+# builder spends skew on the data paths, and the port registers leave the
+# mean arrival.
+LAYOUT_CTS_ARGS := -latency_as_skew -max_skew 40
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Hook after detailed routing: repair on the extracted wires with the tool's
+# own command, which extracts, repairs and routes again in rounds.
+LAYOUT_ROUTE_HOOK := $(CURDIR)/tools/route_repair.tcl
