@@ -32,6 +32,16 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The SRAMs have a typical view only. They are seen here only when both
+# levels are timed flat, and then get 10% like in the slice.
+set srams [get_lib_cells -quiet */fakeram*]
+if {[llength $srams] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $srams
+    set_timing_derate -late  -cell_delay 1.10 $srams
+    set_timing_derate -early -cell_check 1.10 $srams
+    set_timing_derate -late  -cell_check 1.10 $srams
+}
+
 # ============================================================================
 # Port budgets
 # ============================================================================
