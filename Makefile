@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Slice and top from RTL to placed design
+# Makefile  Slice and top from RTL to layout
 # ----------------------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -37,8 +37,9 @@ FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LI
              TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL TIEHI_CELL_AND_PORT \
              TIELO_CELL_AND_PORT SYNTH_DONT_USE
 
-# The stock flow for one level, with its results under build/LEVEL
-flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# The stock flow for one level, with its results under build/LEVEL. A second
+# argument names another settings file of the level.
+flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(2),config.mk) \
        RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
        REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
        DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' SCAN_CHAINS=$(CHAINS_$(1)) \
@@ -148,6 +149,106 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/place.def scripts/check_floorplan.py
 	  --settings flow/$*/settings.tcl --limits signoff/$*.limits.toml --chains $(CHAINS_$*) \
 	  --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS | tee $@.new
 	mv $@.new $@
+
+# ============================================================================
+# Slice back end: clock tree, global and detailed routing, final layout
+# ============================================================================
+SLICE          := $(BUILD)/mcp_slice
+SLICE_SETTINGS := flow/mcp_slice/config.mk flow/mcp_slice/backend.mk flow/mcp_slice/settings.tcl
+CTS_HOOKS      := $(HOOKS)/clock_tree.tcl $(HOOKS)/cts_repair.tcl
+
+# The back-end stages read backend.mk, which adds the corners and the stage
+# hooks to the slice's settings. The constraints are read again after the
+# tree, under a name of their own.
+slice_flow = $(call flow,mcp_slice,backend.mk) REPAIR_SDC=$(abspath $(SDC_mcp_slice)) \
+             CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK)
+
+# Timing at each corner, clock tree, routing and use of the core after a
+# stage, from its saved database. Arguments: stage, parasitics, and further
+# settings of the report.
+define stage_report
+	source $(SLICE)/flow_vars.sh
+	REPORT_STAGE=$(1) REPORT_DB=$(SLICE)/$(1).odb REPORT_PARASITICS=$(2) $(3) \
+	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	REPORT_TYP_LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	REPORT_SDC=$(SDC_mcp_slice) REPORT_RC=$$SET_RC_TCL REPORT_DIR=$(SLICE)/reports \
+	$(LAYOUT_SESSION) $(HOOKS)/stage_report.tcl > $(SLICE)/$(1)_report.log 2>&1
+	cat $(SLICE)/reports/$(1)_summary.txt
+endef
+
+# Each stage starts from the database that the stage before saved, and saves
+# its own with its constraints.
+$(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
+	$(call stamp,$< $(SDC_mcp_slice) $(SLICE_SETTINGS) $(CTS_HOOKS) $(HOOKS)/stage_report.tcl \
+	  Makefile tools/tools.mk,$(LAYOUT_CTS_ARGS))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.sha
+	cp $(SLICE)/place.odb $(SLICE)/results/3_place.odb
+	$(slice_flow) do-cts > $(SLICE)/cts.log 2>&1
+	cp $(SLICE)/results/4_cts.sdc $(SLICE)/cts.sdc
+	cp $(SLICE)/results/4_cts.odb $@
+	$(call stage_report,cts,placement)
+
+$(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
+	$(call stamp,$< $(SLICE)/cts.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	  Makefile tools/tools.mk,)
+
+$(SLICE)/grt.odb: $(SLICE)/grt.sha
+	cp $(SLICE)/cts.odb $(SLICE)/results/4_cts.odb
+	cp $(SLICE)/cts.sdc $(SLICE)/results/4_cts.sdc
+	$(slice_flow) do-5_1_grt > $(SLICE)/grt.log 2>&1
+	cp $(SLICE)/results/5_1_grt.sdc $(SLICE)/grt.sdc
+	cp $(SLICE)/results/5_1_grt.odb $@
+	$(call stage_report,grt,global_route,REPORT_CONGESTION=$(SLICE)/reports/congestion_post_recover_power.rpt)
+
+# Detailed routing with antenna repair, then filler cells in every gap
+$(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
+	$(call stamp,$< $(SLICE)/grt.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	  $(LAYOUT_ROUTE_HOOK) Makefile tools/tools.mk,)
+
+$(SLICE)/route.odb: $(SLICE)/route.sha
+	cp $(SLICE)/grt.odb $(SLICE)/results/5_1_grt.odb
+	cp $(SLICE)/grt.sdc $(SLICE)/results/5_1_grt.sdc
+	$(slice_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE)/route.log 2>&1
+	cp $(SLICE)/results/5_route.sdc $(SLICE)/route.sdc
+	cp $(SLICE)/results/5_route.odb $@
+	$(call stage_report,route,extract,REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+
+# Final database, DEF without routing obstructions, netlist and extracted
+# parasitics
+$(SLICE)/final.sha: $(SLICE)/route.odb FORCE
+	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	  Makefile tools/tools.mk,)
+
+$(SLICE)/final.odb: $(SLICE)/final.sha
+	cp $(SLICE)/route.odb $(SLICE)/results/5_route.odb
+	cp $(SLICE)/route.sdc $(SLICE)/results/5_route.sdc
+	$(slice_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(SLICE)/final.log 2>&1
+	for kind in def v spef sdc; do cp $(SLICE)/results/6_final.$$kind $(SLICE)/final.$$kind; done
+	cp $(SLICE)/results/6_final.odb $@
+	$(call stage_report,final,spef,REPORT_SPEF=$(SLICE)/final.spef)
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# GDS merged from the final DEF with the cells' layouts. The kit has no
+# layout of the SRAMs, so they stay empty cells, as the platform allows.
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	$(slice_flow) do-gds > $(SLICE)/gds.log 2>&1
+	cp $(SLICE)/results/6_final.gds $@
+
+$(SLICE)/final.png: $(SLICE)/final.def $(HOOKS)/picture.tcl
+	source $(SLICE)/flow_vars.sh
+	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/picture.tcl \
+	  > $(SLICE)/final_picture.log 2>&1
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-gds
+slice-cts:   $(SLICE)/cts.odb
+slice-grt:   $(SLICE)/grt.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.png
+slice-gds:   $(SLICE)/final.gds
 
 # ============================================================================
 # Targets by level

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl  Picture of a placed design from its DEF
+# picture.tcl  Picture of a placed or routed design from its DEF
 # ----------------------------------------------------------------------------
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
