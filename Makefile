@@ -243,12 +243,45 @@ $(SLICE)/final.png: $(SLICE)/final.def $(HOOKS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/picture.tcl \
 	  > $(SLICE)/final_picture.log 2>&1
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-gds
+# ============================================================================
+# Hand-off views of the routed slice
+# ============================================================================
+# Liberty for each corner in a session of its own, from constraints without
+# set_driving_cell, with the routed parasitics, and the LEF abstract. The
+# GDS, netlist, parasitics, constraints and scan chains stand beside them,
+# so that the top can take the folder as its slice views.
+SLICE_VIEWS_OUT := $(SLICE)/views
+
+$(SLICE_VIEWS_OUT)/manifest.txt: $(SLICE)/final.odb $(SLICE)/final.gds $(HOOKS)/abstract.tcl
+	mkdir -p $(@D)
+	source $(SLICE)/flow_vars.sh
+	for corner in slow fast typ; do
+	  case $$corner in
+	    slow) libs="$(corner_libs_slow)" ;;
+	    fast) libs="$(corner_libs_fast)" ;;
+	    typ)  libs="$(corner_libs_typ)" ;;
+	  esac
+	  SDC_VIEWS=1 ABSTRACT_LIBS="$$libs $$ADDITIONAL_LIBS" ABSTRACT_SDC=$(SDC_mcp_slice) \
+	  ABSTRACT_RC=$$SET_RC_TCL ABSTRACT_DB=$< ABSTRACT_SPEF=$(SLICE)/final.spef \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(@D)/mcp_slice \
+	  $(LAYOUT_SESSION) $(HOOKS)/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1
+	done
+	cp $(SLICE)/final.gds $(@D)/mcp_slice.gds
+	cp $(SLICE)/final.v $(@D)/mcp_slice.v
+	cp $(SLICE)/final.spef $(@D)/mcp_slice.spef
+	cp $(SDC_mcp_slice) $(@D)/mcp_slice.sdc
+	cp $(SLICE)/scan_chains.txt $(@D)/scan_chains.txt
+	cd $(@D)
+	sha256sum mcp_slice.lef mcp_slice_slow.lib mcp_slice_fast.lib mcp_slice_typ.lib \
+	  mcp_slice.gds mcp_slice.v mcp_slice.spef mcp_slice.sdc scan_chains.txt > $(@F)
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views
 slice-cts:   $(SLICE)/cts.odb
 slice-grt:   $(SLICE)/grt.odb
 slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.png
 slice-gds:   $(SLICE)/final.gds
+slice-views: $(SLICE_VIEWS_OUT)/manifest.txt
 
 # ============================================================================
 # Targets by level
