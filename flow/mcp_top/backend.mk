@@ -19,7 +19,7 @@ export TOP_LAYOUT_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_layout.tcl)
 # Clock tree
 # ============================================================================
 # The tree balances the top's registers against the slices' insertion delay,
-# which the slice's timing views give. Two choices keep that balance at the
+# which the slice's timing views give. Three choices keep that balance at the
 # fast corner too, where the outbound ports have their hold checks:
 # - RVT buffers, whose delay falls from the slow to the fast corner about as
 #   much as the slice's own tree and output path do. With LVT buffers the
@@ -28,17 +28,15 @@ export TOP_LAYOUT_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_layout.tcl)
 # - At most 100 um between two cells of the tree. Longer spans had up to
 #   150 ps of wire delay on the global routes, which the tree had not built
 #   for.
+# - No non-default rule on the tree's nets. With double spacing the router
+#   detoured some of them among the supply straps, and the routed registers
+#   of the north half came out 65 ps later than those of the south half,
+#   where the tree had built them within 10 ps.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
                       BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
                       BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-                      -buf_list "$(CTS_BUF_LIST)"
-
-# Clock nets run on M5 to M7 only. On M4 the slice branches shared the
-# crowded west edge of the slices with the spine, and their global routes
-# came out up to 125 ps slower than the tree had built for, so the repair
-# after global routing worked on skew that the routed wires did not have.
-export TOP_CLOCK_LAYERS = M5-M7
+                      -apply_ndr none -buf_list "$(CTS_BUF_LIST)"
 
 export PRE_CTS_TCL            = $(HOOKS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -53,6 +51,13 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing
 # ============================================================================
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/top_grt_report.tcl
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+# Setup and hold are repaired once more on the extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_route_repair.tcl)
+export TOP_RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ============================================================================
 # Final layout

@@ -139,7 +139,7 @@ $(TOP)/grt.odb: $(TOP)/grt.sha
 # ----------------------------------------------------------------------------
 $(TOP)/route.sha: $(TOP)/grt.odb FORCE
 	$(call stamp,$< $(TOP)/grt.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) \
-	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+	  tools/top_route_repair.tcl flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	cp $(TOP)/grt.odb $(TOP)/results/5_1_grt.odb
@@ -149,8 +149,6 @@ $(TOP)/route.odb: $(TOP)/route.sha
 	cp $(TOP)/results/5_route.odb $@
 	rm -f $(TOP)/route.spef
 	$(call top_routed_report,route,$@,$(TOP)/route.spef)
-	printf '%-28s %d\n' router_drc_violations $$(grep -c '^ *violation type' $(TOP)/reports/5_route_drc.rpt || true) \
-	  >> $(TOP)/reports/top_route_summary.txt
 	cat $(TOP)/reports/top_route_summary.txt
 
 # ----------------------------------------------------------------------------

@@ -1,14 +1,10 @@
 # ----------------------------------------------------------------------------
-# top_cts.tcl  Clock layers, wires and kept nets ahead of the tree
+# top_cts.tcl  Clock wires and kept nets ahead of the top's tree
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] dont_use.tcl]
 
 # Settings that belong to the layout tool itself
 source $::env(TOP_LAYOUT_TCL)
-
-# The routing layers were set with the floorplan, and the back end may keep
-# the clock nets to fewer of them.
-set_routing_layers -clock $::env(TOP_CLOCK_LAYERS)
 
 # The platform's clock wire estimate is nearly three times M5's resistance,
 # on which the tree's trunks run, and would make the tree build for delays

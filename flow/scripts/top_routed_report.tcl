@@ -35,6 +35,20 @@ source [file join [file dirname [info script]] top_stage_report.tcl]
 # ============================================================================
 # Routing checks
 # ============================================================================
+# The router's own checker runs afresh, since the routed repair reroutes
+# after the router's last report.
+set drc_report $::env(REPORTS_DIR)/top_${report_stage}_drc.rpt
+drt::check_drc -output_file $drc_report
+set markers 0
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+  if {[string match "*violation type*" $line]} {
+    incr markers
+  }
+}
+close $file
+
 set file [open $::env(REPORTS_DIR)/top_${report_stage}_summary.txt a]
+puts $file [format "%-28s %d" router_drc_violations $markers]
 puts $file [format "%-28s %d" antenna_violations [check_antennas]]
 close $file
