@@ -55,11 +55,12 @@ output_ns = [0.0, 4.0]
 # ============================================================================
 # Hardened slice and memories
 # ============================================================================
+# The routed slice's hand-off views, and the GDS that its own run signs off
 [[macro]]
 name = "mcp_slice"
-lef  = "build/mcp_slice/mcp_slice.lef"
+lef  = "build/mcp_slice/views/mcp_slice.lef"
 gds  = "build/mcp_slice/final.gds"
-lib  = { slow = "build/mcp_slice/mcp_slice_slow.lib", typical = "build/mcp_slice/mcp_slice_typ.lib", fast = "build/mcp_slice/mcp_slice_fast.lib" }
+lib  = { slow = "build/mcp_slice/views/mcp_slice_slow.lib", typical = "build/mcp_slice/views/mcp_slice_typ.lib", fast = "build/mcp_slice/views/mcp_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
