@@ -17,8 +17,8 @@ export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # The slice is a hardened block, read as its abstract and its slow-corner
-# timing view.
-SLICE_VIEWS ?= $(abspath $(LEVEL_DIR)/../../build/mcp_slice)
+# timing view, both written from the routed slice.
+SLICE_VIEWS ?= $(abspath $(LEVEL_DIR)/../../build/mcp_slice/views)
 export ADDITIONAL_LEFS = $(abspath $(SLICE_VIEWS))/mcp_slice.lef
 export ADDITIONAL_LIBS = $(abspath $(SLICE_VIEWS))/mcp_slice_slow.lib
 

@@ -6,16 +6,18 @@ TOP := $(BUILD)/mcp_top
 # ============================================================================
 # Slice views
 # ============================================================================
-# The slice's abstract and slow-corner timing view come from its own flow.
-# SLICE_VIEWS may point elsewhere, and then the top takes those views as
-# they stand.
-SLICE_VIEWS     ?= $(BUILD)/mcp_slice
+# The slice's hand-off views come from its own routed layout: abstract,
+# timing views, GDS, netlist, parasitics and scan chains. SLICE_VIEWS may
+# point elsewhere, and then the top takes those views as they stand.
+SLICE_VIEWS     ?= $(BUILD)/mcp_slice/views
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/mcp_slice.lef
 SLICE_VIEW_LIB  := $(SLICE_VIEWS)/mcp_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/mcp_slice_fast.lib
+SLICE_VIEW_ALL  := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) $(addprefix $(SLICE_VIEWS)/, \
+                   mcp_slice.gds mcp_slice.v mcp_slice.spef scan_chains.txt)
 
-ifeq ($(abspath $(SLICE_VIEWS)),$(abspath $(BUILD)/mcp_slice))
-$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST): $(BUILD)/mcp_slice/views.txt
+ifeq ($(abspath $(SLICE_VIEWS)),$(abspath $(BUILD)/mcp_slice/views))
+$(SLICE_VIEW_ALL): $(BUILD)/mcp_slice/views/manifest.txt
 endif
 
 TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
