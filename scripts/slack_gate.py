@@ -7,7 +7,11 @@ import pathlib
 import re
 import sys
 
-SLACK_KEYS = ("wns_ps", "hold_wns_ps", "setup_wns_ps")
+STAGES = ("final", "route", "grt", "cts", "place")
+
+
+def slack_keys(figures):
+    return [key for key in figures if key.endswith("_ps") and "wns" in key]
 
 
 def read_summary(path):
@@ -43,16 +47,17 @@ checked = 0
 
 for level in args.levels:
     reports = pathlib.Path(args.build) / level / "reports"
-    summaries = sorted(reports.glob("*_summary.txt"))
+    # Only the last stage that ran is held to it: earlier stages are repaired later
+    summaries = [path for stage in STAGES for path in sorted(reports.glob(f"*{stage}_summary.txt"))]
     if not summaries:
         print(f"FAIL {level}: no stage summary under {reports}")
         misses += 1
         continue
 
-    for summary in summaries:
-        stage = summary.name[: -len("_summary.txt")]
+    for summary in summaries[:1]:
+        stage = summary.name[: -len("_summary.txt")].removeprefix("top_")
         figures = read_summary(summary)
-        found = [key for key in SLACK_KEYS if key in figures]
+        found = slack_keys(figures)
         if not found:
             print(f"FAIL {level} {stage}: no slack figure in {summary.name}")
             misses += 1
