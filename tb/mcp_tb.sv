@@ -1,0 +1,2153 @@
+// ----------------------------------------------------------------------------
+// mcp_tb.sv  Self-checking top-level testbench of the fan-out port
+// ----------------------------------------------------------------------------
+module mcp_tb;
+  import mcp_tb_pkg::*;
+
+  localparam int G           = mcp_pkg::G;
+  localparam int W           = mcp_pkg::W;
+  localparam int SCAN_CHAINS = mcp_pkg::SCAN_CHAINS;
+
+  // ==========================================================================
+  // Timing constants
+  // ==========================================================================
+  localparam real APB_HALF_NS       = 5.0;
+  localparam real APB_FIRST_EDGE_NS = 1.37;
+  localparam real RESET_MIN_NS      = 40.0;
+  localparam real WATCHDOG_NS       = 400000.0;
+  localparam real BIST_POLL_NS      = 1500.0;
+  localparam real BIST_TIMEOUT_NS   = 40000.0;
+  localparam int  APB_TIMEOUT       = 64;
+  localparam int  APB_RESET_CYCLES  = 4;
+  localparam real IDLE_BEFORE_RESET_NS = 13.3;
+  localparam int  BIST_MARGIN       = 12;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic                   core_clk    = 1'b0;
+  logic                   apb_clk     = 1'b0;
+  logic                   core_rst_n  = 1'b1;
+  logic                   apb_rst_n   = 1'b1;
+  logic                   in_valid    = 1'b0;
+  logic [31:0]            in_header   = '0;
+  logic [511:0]           in_payload  = '0;
+  logic [31:0]            in_crc      = '0;
+  logic                   apb_psel    = 1'b0;
+  logic                   apb_penable = 1'b0;
+  logic                   apb_pwrite  = 1'b0;
+  logic [11:0]            apb_paddr   = '0;
+  logic [31:0]            apb_pwdata  = '0;
+  wire  [31:0]            apb_prdata;
+  wire                    apb_pready;
+  wire                    apb_pslverr;
+  logic                   scan_en     = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in     = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  wire                    out_valid   [LINKS];
+  wire  [31:0]            out_header  [LINKS];
+  wire  [511:0]           out_payload [LINKS];
+  wire  [31:0]            out_crc     [LINKS];
+
+  mcp_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .in_valid     (in_valid),
+    .in_header    (in_header),
+    .in_payload   (in_payload),
+    .in_crc       (in_crc),
+    .out0_valid   (out_valid[0]),
+    .out0_header  (out_header[0]),
+    .out0_payload (out_payload[0]),
+    .out0_crc     (out_crc[0]),
+    .out1_valid   (out_valid[1]),
+    .out1_header  (out_header[1]),
+    .out1_payload (out_payload[1]),
+    .out1_crc     (out_crc[1]),
+    .out2_valid   (out_valid[2]),
+    .out2_header  (out_header[2]),
+    .out2_payload (out_payload[2]),
+    .out2_crc     (out_crc[2]),
+    .out3_valid   (out_valid[3]),
+    .out3_header  (out_header[3]),
+    .out3_payload (out_payload[3]),
+    .out3_crc     (out_crc[3]),
+    .out4_valid   (out_valid[4]),
+    .out4_header  (out_header[4]),
+    .out4_payload (out_payload[4]),
+    .out4_crc     (out_crc[4]),
+    .out5_valid   (out_valid[5]),
+    .out5_header  (out_header[5]),
+    .out5_payload (out_payload[5]),
+    .out5_crc     (out_crc[5]),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and cycle counts
+  // ==========================================================================
+  real    period_ns     = 0.64;
+  real    apb_rise_ns   = -1.0;
+  longint cycle_abs     = 0;
+  longint edge_count    = 0;
+  longint apb_cycles    = 0;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.64;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The rise time is taken before the edge, so that every process woken by the edge sees it.
+  initial begin : apb_clock
+    #(APB_FIRST_EDGE_NS);
+    forever begin
+      if (apb_clk == 1'b0) begin
+        apb_rise_ns = $realtime;
+      end
+      apb_clk = ~apb_clk;
+      #(APB_HALF_NS);
+    end
+  end
+
+  // Edge k after the core reset is sampled high is edge_count = k
+  always @(posedge core_clk) begin
+    cycle_abs = cycle_abs + 1;
+    if (core_rst_n === 1'b1) begin
+      edge_count = edge_count + 1;
+    end else begin
+      edge_count = 0;
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    apb_cycles = apb_cycles + 1;
+  end
+
+  // ==========================================================================
+  // Errors and figures
+  // ==========================================================================
+  int     errors        = 0;
+  int     copies_seen   = 0;
+  int     latency_worst = -1;
+  bit     judge_out     = 1'b0;
+  bit     judge_apb     = 1'b0;
+  string  test_name     = "";
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    if (errors <= 60) begin
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle_abs, message);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+  logic [31:0]  table_entry    [LINKS][256];
+  bit           table_known    [LINKS][256];
+  longint       expected_tag   [LINKS][RING];
+  int           expected_kind  [LINKS][RING];
+  logic [575:0] expected_word  [LINKS][RING];
+  longint       expected_in    [LINKS][RING];
+  int           expected_off   [LINKS][RING];
+  logic [7:0]   expected_phase [LINKS][RING];
+  longint       late_tag       [LINKS][LATES];
+  int           late_group     [LINKS][LATES];
+  int           late_kind      [LINKS][LATES];
+  longint       count_min      [LINKS][4];
+  longint       count_max      [LINKS][4];
+  longint       ingress_min    = 0;
+  longint       ingress_max    = 0;
+  bit           inject_armed   [LINKS];
+  int           bist_state     [LINKS];
+  int           traffic_state  = 0;
+  longint       traffic_settle = 0;
+  longint       last_expected  = 0;
+  int           select_shadow  = -1;
+
+  // Case replay
+  bit           case_active    = 1'b0;
+  logic [575:0] case_copy      [longint];
+
+  // Throughput per link and phase
+  longint       phase_count    [LINKS][4];
+  longint       phase_first    [LINKS][4];
+  longint       phase_last     [LINKS][4];
+  real          phase_first_ns [4];
+  real          phase_last_ns  [4];
+
+  // Flits waiting for their cycle
+  flit_t        flit_queue     [$];
+  longint       last_queued    = 0;
+
+  initial begin : scoreboard_init
+    for (int link = 0; link < LINKS; link++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        table_entry[link][entry] = '0;
+        table_known[link][entry] = 1'b0;
+      end
+      for (int index = 0; index < RING; index++) begin
+        expected_tag[link][index]   = -1;
+        expected_kind[link][index]  = NONE;
+        expected_word[link][index]  = '0;
+        expected_in[link][index]    = 0;
+        expected_off[link][index]   = 0;
+        expected_phase[link][index] = '0;
+      end
+      for (int index = 0; index < LATES; index++) begin
+        late_tag[link][index]   = -1;
+        late_group[link][index] = 0;
+        late_kind[link][index]  = NONE;
+      end
+      for (int counter = 0; counter < 4; counter++) begin
+        count_min[link][counter]   = 0;
+        count_max[link][counter]   = 0;
+        phase_count[link][counter] = 0;
+        phase_first[link][counter] = 0;
+        phase_last[link][counter]  = 0;
+      end
+      inject_armed[link] = 1'b0;
+      bist_state[link]   = 0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      phase_first_ns[phase] = 0.0;
+      phase_last_ns[phase]  = 0.0;
+    end
+  end
+
+  function automatic int kind_at(input int link, input longint cycle);
+    int index;
+    index = int'(cycle % RING);
+    if (expected_tag[link][index] == cycle) begin
+      return expected_kind[link][index];
+    end
+    return NONE;
+  endfunction
+
+  function automatic void bump(input int link, input int counter, input int mode);
+    count_max[link][counter] = count_max[link][counter] + 1;
+    if (mode == MUST) begin
+      count_min[link][counter] = count_min[link][counter] + 1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Copy prediction
+  // ==========================================================================
+  // Applies the slot, late-write, collision and range rules to one flit on in_*
+  // in cycle now, sampled by the port register at edge now.
+  function automatic void predict_flit(input flit_t flit, input longint now);
+    int           mode;
+    int           stamp;
+    int           stream;
+    int           offset;
+    int           slot;
+    int           group;
+    int           previous;
+    int           occupant;
+    int           index;
+    bit           late;
+    longint       out_cycle;
+    longint       write_edge;
+    logic [31:0]  entry;
+    logic [31:0]  header;
+    logic [511:0] payload;
+    logic [31:0]  crc;
+    logic [31:0]  last_header;
+    logic [31:0]  last_crc;
+    bit           have_last;
+
+    if (core_rst_n !== 1'b1 || edge_count + 1 < 3) begin
+      return;
+    end
+    mode = (traffic_state == 1) ? MUST : ((traffic_state == 2) ? MAYBE : NONE);
+    if (mode == NONE) begin
+      return;
+    end
+    stamp = int'((edge_count + 1 - 3) % W);
+
+    // Ingress CRC check
+    if (crc_serial(flit.header, flit.payload) != flit.crc) begin
+      ingress_max = ingress_max + 1;
+      if (mode == MUST) begin
+        ingress_min = ingress_min + 1;
+      end
+      return;
+    end
+
+    stream      = int'(flit.header[31:24]);
+    last_header = '0;
+    last_crc    = '0;
+    have_last   = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (bist_state[link] == 1) begin
+        continue;
+      end
+      if (bist_state[link] == 2) begin
+        fail($sformatf("bench: flit sent while the BIST state of slice %0d is uncertain", link));
+        continue;
+      end
+      if (!table_known[link][stream]) begin
+        fail($sformatf("bench: stream %0d has no known entry in slice %0d", stream, link));
+        continue;
+      end
+      entry = table_entry[link][stream];
+      if (entry[31] == 1'b0) begin
+        continue;
+      end
+
+      // Range
+      offset = int'(entry[25:16]);
+      if (offset >= W) begin
+        bump(link, EV_RANGE, mode);
+        continue;
+      end
+      slot      = (stamp + offset) % W;
+      group     = slot % G;
+      out_cycle = now + LATENCY + offset;
+
+      // Late write when the slot before the stamp is really read at edge 8
+      late = 1'b0;
+      if ((offset + 1) % G == 0) begin
+        previous = kind_at(link, now + 13);
+        if (previous == MAYBE) begin
+          fail("bench: a late-write decision depends on an uncertain copy");
+        end
+        late = (previous != NONE);
+      end
+      write_edge = late ? now + 9 : now + 8;
+
+      // Slot collision
+      occupant = kind_at(link, out_cycle);
+      if (occupant != NONE) begin
+        if (occupant == MAYBE) begin
+          fail("bench: a slot decision depends on an uncertain copy");
+        end
+        bump(link, EV_SLOT, mode);
+        continue;
+      end
+
+      // Bank collision with the previous flit's late write
+      index = int'(write_edge % LATES);
+      if (!late && late_tag[link][index] == write_edge && late_group[link][index] == group && late_kind[link][index] != NONE) begin
+        if (late_kind[link][index] == MAYBE) begin
+          fail("bench: a bank decision depends on an uncertain copy");
+        end
+        bump(link, EV_BANK, mode);
+        continue;
+      end
+
+      // Accepted copy
+      header  = {flit.header[31:24], entry[15:0], flit.header[7:0]};
+      payload = flit.payload;
+      if (inject_armed[link]) begin
+        if (mode == MAYBE) begin
+          fail("bench: an injected error meets an uncertain copy");
+        end
+        payload[0]         = ~payload[0];
+        crc                = ~crc_serial(header, payload);
+        inject_armed[link] = 1'b0;
+        bump(link, EV_CRC, MUST);
+      end else if (have_last && header === last_header) begin
+        crc = last_crc;
+      end else begin
+        crc         = crc_serial(header, payload);
+        last_header = header;
+        last_crc    = crc;
+        have_last   = 1'b1;
+      end
+
+      index                        = int'(out_cycle % RING);
+      expected_tag[link][index]    = out_cycle;
+      expected_kind[link][index]   = mode;
+      expected_word[link][index]   = {header, payload, crc};
+      expected_in[link][index]     = now;
+      expected_off[link][index]    = offset;
+      expected_phase[link][index]  = flit.phase;
+      if (late) begin
+        index                    = int'(write_edge % LATES);
+        late_tag[link][index]    = write_edge;
+        late_group[link][index]  = group;
+        late_kind[link][index]   = mode;
+      end
+      if (out_cycle > last_expected) begin
+        last_expected = out_cycle;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link checks
+  // ==========================================================================
+  function automatic string describe(input logic [575:0] word);
+    /* verilator no_inline_task */
+    return $sformatf("header %08h crc %08h payload[63:0] %016h", word[575:544], word[31:0], word[95:32]);
+  endfunction
+
+  // A copy seen off its predicted cycle is sought nearby, for the latency figure.
+  function automatic void seek_nearby(input int link, input longint now, input logic [575:0] seen);
+    int     index;
+    longint cycle;
+    for (int shift = -8; shift <= 8; shift++) begin
+      cycle = now - shift;
+      index = int'(cycle % RING);
+      if (shift != 0 && expected_tag[link][index] == cycle && expected_kind[link][index] != NONE && expected_word[link][index] === seen) begin
+        fail($sformatf("link %0d: copy seen %0d cycles off its slot (latency %0d less offset): %s",
+                       link, shift, LATENCY + shift, describe(seen)));
+        if (LATENCY + shift > latency_worst) begin
+          latency_worst = LATENCY + shift;
+        end
+        expected_kind[link][index] = NONE;
+        return;
+      end
+    end
+    fail($sformatf("link %0d: unexpected copy: %s", link, describe(seen)));
+  endfunction
+
+  function automatic void record_copy(input int link, input longint now, input int index);
+    int phase;
+    int latency;
+    copies_seen = copies_seen + 1;
+    latency     = int'(now - expected_in[link][index]) - expected_off[link][index];
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+    end
+    phase = int'(expected_phase[link][index]);
+    if (phase != 0 && phase < 4) begin
+      if (phase_count[link][phase] == 0) begin
+        phase_first[link][phase] = now;
+        if (link == 0) begin
+          phase_first_ns[phase] = $realtime;
+        end
+      end
+      phase_count[link][phase] = phase_count[link][phase] + 1;
+      phase_last[link][phase]  = now;
+      if (link == 0) begin
+        phase_last_ns[phase] = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic void check_links(input longint now);
+    int           index;
+    bit           expected;
+    bit           listed;
+    logic         valid;
+    logic [575:0] seen;
+    longint       key;
+    index = int'(now % RING);
+    for (int link = 0; link < LINKS; link++) begin
+      valid    = out_valid[link];
+      seen     = {out_header[link], out_payload[link], out_crc[link]};
+      expected = (expected_tag[link][index] == now) && (expected_kind[link][index] != NONE);
+      key      = now * 8 + link;
+      listed   = case_active && case_copy.exists(key);
+      if (judge_out) begin
+        if (valid !== 1'b0 && valid !== 1'b1) begin
+          fail($sformatf("link %0d: out_valid is unknown", link));
+        end else if (valid == 1'b1) begin
+          if (!expected) begin
+            seek_nearby(link, now, seen);
+          end else if (seen !== expected_word[link][index]) begin
+            fail($sformatf("link %0d: copy differs\n    expected %s\n    seen     %s%s", link,
+                           describe(expected_word[link][index]), describe(seen),
+                           (seen[543:32] !== expected_word[link][index][543:32]) ? " (payload differs)" : ""));
+          end else begin
+            record_copy(link, now, index);
+          end
+          if (case_active) begin
+            if (!listed) begin
+              fail($sformatf("link %0d: copy not listed in the case file: %s", link, describe(seen)));
+            end else if (seen !== case_copy[key]) begin
+              fail($sformatf("link %0d: copy differs from the case file\n    listed %s\n    seen   %s", link,
+                             describe(case_copy[key]), describe(seen)));
+            end
+          end
+        end else begin
+          if (expected && expected_kind[link][index] == MUST) begin
+            fail($sformatf("link %0d: missing copy (flit of cycle %0d, offset %0d): %s", link,
+                           expected_in[link][index], expected_off[link][index], describe(expected_word[link][index])));
+          end
+          if (listed) begin
+            fail($sformatf("link %0d: case copy missing: %s", link, describe(case_copy[key])));
+          end
+        end
+      end
+      if (expected_tag[link][index] == now) begin
+        expected_kind[link][index] = NONE;
+      end
+      if (listed) begin
+        case_copy.delete(key);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Inbound driver
+  // ==========================================================================
+  function automatic logic [511:0] random_payload();
+    /* verilator no_inline_task */
+    logic [511:0] payload;
+    for (int lsb = 0; lsb < 512; lsb += 32) begin
+      payload[lsb +: 32] = $urandom;
+    end
+    return payload;
+  endfunction
+
+  always @(negedge core_clk) begin : drive_and_check
+    longint now;
+    flit_t  flit;
+    now = cycle_abs + 1;
+    if (traffic_state == 2 && traffic_settle != 0 && now >= traffic_settle) begin
+      traffic_state  = 0;
+      traffic_settle = 0;
+    end
+    check_links(now);
+    while (flit_queue.size() > 0 && flit_queue[0].cycle < now) begin
+      fail("bench: a flit was queued for a cycle already past");
+      flit = flit_queue.pop_front();
+    end
+    if (flit_queue.size() > 0 && flit_queue[0].cycle == now) begin
+      flit       = flit_queue.pop_front();
+      in_valid   = 1'b1;
+      in_header  = flit.header;
+      in_payload = flit.payload;
+      in_crc     = flit.crc;
+      predict_flit(flit, now);
+    end else begin
+      in_valid   = 1'b0;
+      in_header  = $urandom;
+      in_payload = random_payload();
+      in_crc     = $urandom;
+    end
+  end
+
+  function automatic flit_t make_flit(input int stream, input bit good, input int phase);
+    /* verilator no_inline_task */
+    flit_t flit;
+    flit.cycle   = 0;
+    flit.header  = {8'(stream), 16'($urandom), 8'($urandom)};
+    flit.payload = random_payload();
+    flit.crc     = crc_serial(flit.header, flit.payload);
+    flit.phase   = 8'(phase);
+    if (!good) begin
+      flit.crc = flit.crc ^ (32'h1 << ($urandom % 32));
+    end
+    return flit;
+  endfunction
+
+  // Queue a flit gap idle cycles after the last one queued
+  task automatic queue_flit(input flit_t flit, input int gap);
+    longint cycle;
+    cycle = last_queued + 1 + gap;
+    if (cycle < cycle_abs + 3) begin
+      cycle = cycle_abs + 3;
+    end
+    flit.cycle  = cycle;
+    last_queued = cycle;
+    flit_queue.push_back(flit);
+  endtask
+
+  task automatic queue_at(input flit_t flit, input longint cycle);
+    if (cycle < cycle_abs + 3 || cycle <= last_queued) begin
+      fail($sformatf("bench: flit queued out of order for cycle %0d", cycle));
+    end
+    flit.cycle  = cycle;
+    last_queued = cycle;
+    flit_queue.push_back(flit);
+  endtask
+
+  // First cycle at or after earliest whose flit gets the stamp
+  function automatic longint cycle_with_stamp(input int stamp, input longint earliest);
+    longint first_stamp;
+    first_stamp = (edge_count + (earliest - cycle_abs) - 3) % W;
+    return earliest + ((longint'(stamp) - first_stamp) % W + W) % W;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (flit_queue.size() > 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic drain();
+    wait_sent();
+    while (cycle_abs <= last_expected + 2) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  longint      apb_start_cycle = 0;
+  longint      apb_end_cycle   = 0;
+  real         apb_end_ns      = 0.0;
+
+  // Request and result of the transfer process
+  bit          request_go       = 1'b0;
+  bit          request_write    = 1'b0;
+  logic [11:0] request_address  = '0;
+  logic [31:0] request_data     = '0;
+  bit          request_first    = 1'b0;
+  bit          request_checked  = 1'b0;
+  bit          request_error    = 1'b0;
+  logic [31:0] request_expected = '0;
+  logic [31:0] request_mask     = '0;
+  logic [31:0] result_data      = '0;
+  logic        result_error     = 1'b0;
+  bit          result_aborted   = 1'b0;
+  int          result_waited    = 0;
+
+  always @(apb_pready or apb_pslverr) begin : pready_stable
+    if (judge_apb && !(apb_clk === 1'b1 && $realtime == apb_rise_ns)) begin
+      fail("PREADY or PSLVERR changed between apb_clk rising edges");
+    end
+  end
+
+  // All transfers run in this one process. A checked request is held to its PSLVERR,
+  // to its read value under the mask and to the access-cycle count: one cycle for ID
+  // and STATUS, 7 or 8 through the crossing.
+  initial begin : apb_master
+    forever begin
+      wait (request_go == 1'b1);
+      result_data    = '0;
+      result_error   = 1'b0;
+      result_aborted = 1'b0;
+      result_waited  = 0;
+      if (request_first) begin
+        @(posedge apb_clk);
+        #1;
+      end else begin
+        @(negedge apb_clk);
+      end
+      while (apb_rst_n !== 1'b1) begin
+        @(negedge apb_clk);
+      end
+
+      // Setup and access phases
+      apb_start_cycle = cycle_abs;
+      apb_psel        = 1'b1;
+      apb_penable     = 1'b0;
+      apb_pwrite      = request_write;
+      apb_paddr       = request_address;
+      apb_pwdata      = request_data;
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      forever begin
+        if (apb_rst_n !== 1'b1) begin
+          result_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          result_data  = apb_prdata;
+          result_error = apb_pslverr;
+          break;
+        end
+        if (apb_pready !== 1'b0) begin
+          fail("PREADY unknown during a transfer");
+        end
+        result_waited = result_waited + 1;
+        if (result_waited > APB_TIMEOUT) begin
+          fail($sformatf("APB transfer to %03h never completed", request_address));
+          result_aborted = 1'b1;
+          break;
+        end
+        @(negedge apb_clk);
+      end
+      if (!result_aborted) begin
+        @(posedge apb_clk);
+        apb_end_ns = $realtime;
+        @(negedge apb_clk);
+        if (apb_pready !== 1'b0 && apb_rst_n === 1'b1) begin
+          fail($sformatf("PREADY still high in the cycle after the transfer to %03h", request_address));
+        end
+      end
+      apb_end_cycle = cycle_abs;
+      apb_psel      = 1'b0;
+      apb_penable   = 1'b0;
+      apb_pwrite    = 1'b0;
+      apb_paddr     = 12'($urandom);
+      apb_pwdata    = $urandom;
+
+      // Checks
+      if (request_checked) begin
+        if (result_aborted) begin
+          fail($sformatf("transfer to %03h aborted", request_address));
+        end else if (result_error !== request_error) begin
+          fail($sformatf("%s %03h: PSLVERR %b, expected %b", request_write ? "write to" : "read of",
+                         request_address, result_error, request_error));
+        end else if (!request_write && result_error === 1'b1 && result_data !== 32'h0) begin
+          fail($sformatf("refused read of %03h returned %08h", request_address, result_data));
+        end else if (!request_write && (result_data & request_mask) !== (request_expected & request_mask)) begin
+          fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", request_address,
+                         result_data, request_expected, request_mask));
+        end
+        if (!result_aborted) begin
+          if (request_address == REG_ID || request_address == REG_STATUS) begin
+            if (result_waited != 0) begin
+              fail($sformatf("transfer to %03h took %0d access cycles, expected 1", request_address, result_waited + 1));
+            end
+          end else if (result_waited < 6 || result_waited > 7) begin
+            fail($sformatf("transfer to %03h took %0d access cycles, expected 7 or 8", request_address, result_waited + 1));
+          end
+        end
+      end
+      request_go = 1'b0;
+    end
+  end
+
+  task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input bit first_cycle, input bit checked, input bit expect_error,
+                             input logic [31:0] expected, input logic [31:0] mask);
+    request_write    = write;
+    request_address  = address;
+    request_data     = data;
+    request_first    = first_cycle;
+    request_checked  = checked;
+    request_error    = expect_error;
+    request_expected = expected;
+    request_mask     = mask;
+    request_go       = 1'b1;
+    wait (request_go == 1'b0);
+  endtask
+
+  // Unchecked transfer; with first_cycle set, its setup cycle is the first apb_clk cycle that begins after the call.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit first_cycle, output logic [31:0] read_data, output logic error,
+                              output bit aborted, output int waited);
+    apb_request(write, address, data, first_cycle, 1'b0, 1'b0, '0, '0);
+    read_data = result_data;
+    error     = result_error;
+    aborted   = result_aborted;
+    waited    = result_waited;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    apb_request(1'b1, address, data, 1'b0, 1'b1, expect_error, '0, '0);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error);
+    apb_request(1'b0, address, '0, 1'b0, 1'b1, expect_error, '0, '0);
+    data = result_data;
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    apb_request(1'b0, address, '0, 1'b0, 1'b1, 1'b0, expected, mask);
+  endtask
+
+  // ==========================================================================
+  // Register-level helpers
+  // ==========================================================================
+  task automatic set_select(input int select);
+    if (select_shadow != select) begin
+      apb_write(REG_TBL_SELECT, 32'(select), 1'b0);
+      select_shadow = select;
+    end
+  endtask
+
+  task automatic table_write(input int select, input int entry, input logic [31:0] data);
+    bit refused;
+    set_select(select);
+    refused = (select == 6) || (int'(data[25:16]) >= W);
+    apb_write(REG_TBL_ENTRY + 12'(4 * entry), data, refused);
+    if (!refused) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (select == 7 || select == link) begin
+          table_entry[link][entry] = data;
+          table_known[link][entry] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic table_read(input int slice, input int entry, output logic [31:0] data);
+    logic [31:0] posted;
+    set_select(slice);
+    apb_read(REG_TBL_ENTRY + 12'(4 * entry), posted, 1'b0);
+    if (posted !== 32'h0) begin
+      fail($sformatf("TBL_ENTRY read returned %08h instead of 0", posted));
+    end
+    apb_read(REG_TBL_RDATA + 12'(4 * slice), data, 1'b0);
+  endtask
+
+  function automatic logic [31:0] entry_word(input int offset, input logic [15:0] destination);
+    /* verilator no_inline_task */
+    return {1'b1, 5'($urandom), 10'(offset), destination};
+  endfunction
+
+  task automatic set_traffic(input bit enable);
+    if (traffic_state != 32'(enable)) begin
+      traffic_state = 2;
+    end
+    traffic_settle = 0;
+    apb_write(REG_CTRL, 32'(enable), 1'b0);
+    traffic_state = int'(enable);
+  endtask
+
+  task automatic inject_errors(input logic [5:0] mask);
+    apb_write(REG_ERR_INJECT, 32'(mask), 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link]) begin
+        inject_armed[link] = 1'b1;
+      end
+    end
+  endtask
+
+  // Every counter is read and held to the scoreboard's range, which then closes on the value.
+  task automatic check_counters();
+    logic [31:0] value;
+    apb_read(REG_INGRESS_CRC, value, 1'b0);
+    if (value < ingress_min || value > ingress_max) begin
+      fail($sformatf("INGRESS_CRC_ERRORS is %0d, expected %0d to %0d", value, ingress_min, ingress_max));
+    end
+    ingress_min = value;
+    ingress_max = value;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        apb_read(event_address(link, counter), value, 1'b0);
+        if (value < count_min[link][counter] || value > count_max[link][counter]) begin
+          fail($sformatf("slice %0d counter %0d is %0d, expected %0d to %0d", link, counter, value,
+                         count_min[link][counter], count_max[link][counter]));
+        end
+        count_min[link][counter] = value;
+        count_max[link][counter] = value;
+      end
+    end
+  endtask
+
+  function automatic longint total_drops();
+    longint total;
+    total = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        total = total + count_max[link][counter];
+      end
+    end
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  function automatic void model_core_reset();
+    longint now;
+    now = cycle_abs + 1;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < RING; index++) begin
+        if (expected_kind[link][index] != NONE && expected_tag[link][index] > now) begin
+          expected_kind[link][index] = (expected_tag[link][index] == now + 1) ? MAYBE : NONE;
+        end
+      end
+      for (int index = 0; index < LATES; index++) begin
+        late_kind[link][index] = NONE;
+      end
+      for (int counter = 0; counter < 4; counter++) begin
+        count_min[link][counter] = 0;
+        count_max[link][counter] = 0;
+      end
+      inject_armed[link] = 1'b0;
+      bist_state[link]   = 0;
+    end
+    ingress_min    = 0;
+    ingress_max    = 0;
+    traffic_state  = 0;
+    traffic_settle = 0;
+    select_shadow  = 0;
+  endfunction
+
+  function automatic void model_apb_reset();
+    if (traffic_state != 0) begin
+      traffic_state  = 2;
+      traffic_settle = cycle_abs + 2 + APB_RESET_CYCLES;
+    end
+  endfunction
+
+  always @(negedge core_rst_n or posedge core_rst_n) begin : core_reset_model
+    model_core_reset();
+  end
+
+  always @(negedge apb_rst_n) begin : apb_reset_model
+    model_apb_reset();
+  end
+
+  // Both resets at their minimum length, released together off the clock edges
+  task automatic reset_both();
+    @(negedge apb_clk);
+    #1.3;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    judge_out = 1'b1;
+    judge_apb = 1'b1;
+    repeat (4) @(negedge apb_clk);
+  endtask
+
+  // Random inputs without any reset first, so that the minimum-length reset starts from noise
+  task automatic random_start();
+    repeat (12) begin
+      @(negedge apb_clk);
+      apb_psel    = 1'($urandom);
+      apb_penable = 1'($urandom);
+      apb_pwrite  = 1'($urandom);
+      apb_paddr   = 12'($urandom);
+      apb_pwdata  = $urandom;
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    #(RESET_MIN_NS + 3.1);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    judge_out = 1'b1;
+    judge_apb = 1'b1;
+    repeat (4) @(negedge apb_clk);
+  endtask
+
+  // ==========================================================================
+  // BIST helpers
+  // ==========================================================================
+  task automatic bist_start(input logic [5:0] mask);
+    longint start;
+    start = cycle_abs;
+    if (traffic_state != 0) begin
+      traffic_state = 2;
+    end
+    apb_write(REG_BIST_CTRL, 32'(mask), 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link] && bist_state[link] == 0) begin
+        for (int index = 0; index < RING; index++) begin
+          if (expected_kind[link][index] != NONE && expected_tag[link][index] >= start) begin
+            expected_kind[link][index] = (expected_tag[link][index] < cycle_abs + BIST_MARGIN) ? MAYBE : NONE;
+          end
+        end
+        for (int index = 0; index < LATES; index++) begin
+          late_kind[link][index] = NONE;
+        end
+        for (int entry = 0; entry < 256; entry++) begin
+          table_known[link][entry] = 1'b0;
+        end
+        bist_state[link] = 1;
+      end
+    end
+    traffic_state  = 0;
+    traffic_settle = 0;
+  endtask
+
+  // Poll until no slice of the mask is busy, then take the tables as zeroed.
+  task automatic bist_wait(input logic [5:0] mask, output logic [31:0] status);
+    real start_ns;
+    start_ns = $realtime;
+    forever begin
+      apb_read(REG_BIST_STATUS, status, 1'b0);
+      if ((status[5:0] & mask) == 6'b0) begin
+        break;
+      end
+      if ($realtime - start_ns > BIST_TIMEOUT_NS) begin
+        fail($sformatf("BIST still busy after %0.0f ns (status %08h)", BIST_TIMEOUT_NS, status));
+        break;
+      end
+      #(BIST_POLL_NS);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link]) begin
+        bist_state[link] = 0;
+        for (int entry = 0; entry < 256; entry++) begin
+          table_entry[link][entry] = '0;
+          table_known[link][entry] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: peak workload
+  // ==========================================================================
+  // Streams 0 to 127 carry phase 1 at offsets 2, 0, 1 and streams 128 to 255 phase 2 at W-1, W-3, W-2.
+  // In each block of three consecutive flits the first is a late write, and the next two write the
+  // other two bank groups, so every link gets one copy per cycle without a collision.
+  task automatic test_peak_workload();
+    int     position;
+    int     base;
+    int     stream;
+    int     offset;
+    int     members [2][3][128];
+    int     member_count [2][3];
+    real    rate;
+    real    worst_rate;
+    longint span;
+
+    power_up();
+
+    // Table
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        member_count[phase][slot] = 0;
+      end
+    end
+    for (int stream_id = 0; stream_id < 256; stream_id++) begin
+      base     = (stream_id < 128) ? 0 : 128;
+      position = (stream_id - base) % 3;
+      offset   = ((stream_id < 128) ? 0 : W - 3) + ((position == 0) ? 2 : position - 1);
+      members[base / 128][position][member_count[base / 128][position]] = stream_id;
+      member_count[base / 128][position]++;
+      table_write(7, stream_id, entry_word(offset, 16'($urandom)));
+    end
+    set_traffic(1'b1);
+
+    // Two sustained phases, each well over one window
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int flit_index = 0; flit_index < ((phase == 0) ? 2 * W : 3 * W / 2); flit_index++) begin
+        position = flit_index % 3;
+        stream   = members[phase][position][(flit_index / 3) % member_count[phase][position]];
+        queue_flit(make_flit(stream, 1'b1, phase + 1), (phase == 1 && flit_index == 0) ? 4 : 0);
+      end
+    end
+    drain();
+    if (total_drops() != 0) begin
+      fail("bench: the peak schedule predicts drops");
+    end
+    check_counters();
+
+    // Figures
+    worst_rate = 1.0e9;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int phase = 1; phase <= 2; phase++) begin
+        span = phase_last[link][phase] - phase_first[link][phase] + 1;
+        rate = (phase_count[link][phase] == 0) ? 0.0 : real'(phase_count[link][phase]) * 512.0 / (real'(span) * period_ns);
+        $display("link %0d phase %0d: %0d copies in %0d cycles, %0.1f Gb/s", link, phase, phase_count[link][phase], span, rate);
+        if (rate < worst_rate) begin
+          worst_rate = rate;
+        end
+      end
+    end
+    $display("FIGURE peak_from_ns %0.1f", phase_first_ns[1]);
+    $display("FIGURE peak_to_ns %0.1f", phase_last_ns[1] - 6.0 * period_ns);
+    $display("FIGURE link_gbps %0.1f", worst_rate);
+    if (latency_worst >= 0) begin
+      $display("FIGURE latency_cycles %0d", latency_worst);
+    end
+    if (worst_rate < 800.0) begin
+      fail($sformatf("sustained link rate %0.1f Gb/s is under 800", worst_rate));
+    end
+    if (latency_worst != LATENCY) begin
+      fail($sformatf("latency less offset is %0d, expected %0d", latency_worst, LATENCY));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: replay of the model's cases
+  // ==========================================================================
+  function automatic string trimmed(input string text);
+    /* verilator no_inline_task */
+    int first;
+    int last;
+    first = 0;
+    last  = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t" || text[first] == "\n" || text[first] == "\r")) begin
+      first++;
+    end
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r")) begin
+      last--;
+    end
+    return (last < first) ? "" : text.substr(first, last);
+  endfunction
+
+  // Reads a file of hexadecimal words, one a line; a missing file or an unparsed line fails.
+  task automatic read_words(input string path, output logic [639:0] words [$], output bit found);
+    int    file;
+    int    status;
+    string line;
+    logic [639:0] word;
+    words = {};
+    found = 1'b0;
+    file  = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    found = 1'b1;
+    forever begin
+      line = "";
+      if ($fgets(line, file) == 0) begin
+        break;
+      end
+      line = trimmed(line);
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      word   = '0;
+      status = $sscanf(line, "%h", word);
+      if (status != 1) begin
+        fail($sformatf("%s: unparsed line '%s'", path, line));
+        continue;
+      end
+      words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic run_case(input string name);
+    logic [639:0] tables  [$];
+    logic [639:0] inputs  [$];
+    logic [639:0] outputs [$];
+    logic [639:0] counts  [$];
+    bit           found   [4];
+    flit_t        flit;
+    longint       base;
+    longint       last_out;
+    logic [31:0]  value;
+    logic [11:0]  address;
+    int           link;
+    int           counter;
+
+    read_words({"tests/cases/", name, ".tbl"}, tables, found[0]);
+    read_words({"tests/cases/", name, ".in"}, inputs, found[1]);
+    read_words({"tests/cases/", name, ".out"}, outputs, found[2]);
+    read_words({"tests/cases/", name, ".cnt"}, counts, found[3]);
+    if (!(found[0] && found[1] && found[2] && found[3])) begin
+      return;
+    end
+    $display("case %s: %0d table words, %0d flits, %0d copies", name, tables.size(), inputs.size(), outputs.size());
+
+    reset_both();
+    foreach (tables[line]) begin
+      table_write(int'(tables[line][47:40]), int'(tables[line][39:32]), tables[line][31:0]);
+    end
+    set_traffic(1'b1);
+
+    // Align cycle 0 to stamp 0
+    base     = cycle_with_stamp(0, cycle_abs + 8);
+    last_out = base;
+    foreach (outputs[line]) begin
+      if (outputs[line][576] !== 1'b1 || int'(outputs[line][579:577]) >= LINKS) begin
+        fail($sformatf("case %s: bad output word %0d", name, line));
+        continue;
+      end
+      case_copy[(base + longint'(outputs[line][639:608])) * 8 + longint'(outputs[line][579:577])] = outputs[line][575:0];
+      if (base + longint'(outputs[line][639:608]) > last_out) begin
+        last_out = base + longint'(outputs[line][639:608]);
+      end
+    end
+    case_active = 1'b1;
+    foreach (inputs[line]) begin
+      if (inputs[line][576] !== 1'b1) begin
+        continue;
+      end
+      flit.header  = inputs[line][575:544];
+      flit.payload = inputs[line][543:32];
+      flit.crc     = inputs[line][31:0];
+      flit.phase   = 8'd0;
+      queue_at(flit, base + longint'(inputs[line][639:608]));
+    end
+    drain();
+    while (cycle_abs <= last_out + 2) begin
+      @(negedge core_clk);
+    end
+    case_active = 1'b0;
+    foreach (case_copy[key]) begin
+      fail($sformatf("case %s: listed copy never seen on link %0d in cycle %0d", name, key % 8, key / 8 - base));
+    end
+    case_copy.delete();
+
+    // Counters, against the file and against the scoreboard
+    foreach (counts[line]) begin
+      address = counts[line][43:32];
+      apb_read(address, value, 1'b0);
+      if (value !== counts[line][31:0]) begin
+        fail($sformatf("case %s: register %03h reads %0d, the case file gives %0d", name, address, value, counts[line][31:0]));
+      end
+      if (address == REG_INGRESS_CRC) begin
+        if (value < ingress_min || value > ingress_max) begin
+          fail($sformatf("case %s: INGRESS_CRC_ERRORS %0d, scoreboard %0d", name, value, ingress_min));
+        end
+      end else if (address >= REG_EVENTS && address < REG_EVENTS + 12'h060) begin
+        link    = int'(address - REG_EVENTS) / 16;
+        counter = (int'(address - REG_EVENTS) % 16) / 4;
+        if (value < count_min[link][counter] || value > count_max[link][counter]) begin
+          fail($sformatf("case %s: register %03h reads %0d, scoreboard %0d", name, address, value, count_min[link][counter]));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_cases();
+    int    file;
+    int    ran;
+    string line;
+    string names [$];
+    file = $fopen("tests/cases/list.txt", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/list.txt");
+      return;
+    end
+    forever begin
+      line = "";
+      if ($fgets(line, file) == 0) begin
+        break;
+      end
+      line = trimmed(line);
+      if (line.len() != 0 && line[0] != "#") begin
+        names.push_back(line);
+      end
+    end
+    $fclose(file);
+    power_up();
+    ran = 0;
+    foreach (names[index]) begin
+      run_case(names[index]);
+      ran++;
+    end
+    if (ran == 0) begin
+      fail("the case list is empty");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: schedule rules
+  // ==========================================================================
+  localparam int S_OFF0 = 8'h20;
+  localparam int S_OFF2 = 8'h21;
+  localparam int S_OFF1 = 8'h22;
+  localparam int S_OFF4 = 8'h23;
+  localparam int S_OFF5 = 8'h24;
+  localparam int S_WM3  = 8'h25;
+  localparam int S_WM2  = 8'h26;
+  localparam int S_WM1  = 8'h27;
+
+  task automatic test_schedule();
+    longint start;
+    longint drops_earlier;
+
+    power_up();
+    table_write(7, S_OFF0, entry_word(0, 16'($urandom)));
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, S_OFF2, entry_word(2, 16'h0A00 + 16'(link)));
+    end
+    table_write(7, S_OFF1, entry_word(1, 16'($urandom)));
+    table_write(7, S_OFF4, entry_word(4, 16'($urandom)));
+    table_write(7, S_OFF5, entry_word(5, 16'($urandom)));
+    table_write(7, S_WM3, entry_word(W - 3, 16'($urandom)));
+    table_write(7, S_WM2, entry_word(W - 2, 16'($urandom)));
+    table_write(7, S_WM1, entry_word(W - 1, 16'($urandom)));
+    set_traffic(1'b1);
+
+    // Empty buffer: stamp 0 at offset 2, stamp 1 at offset 4, both delivered
+    start = cycle_with_stamp(0, cycle_abs + 8);
+    queue_at(make_flit(S_OFF2, 1'b1, 0), start);
+    queue_at(make_flit(S_OFF4, 1'b1, 0), start + 1);
+    drain();
+    for (int link = 0; link < LINKS; link++) begin
+      apb_check(event_address(link, EV_BANK), 32'd0, '1);
+    end
+
+    // A real read makes the offset-2 copy late; the offset-4 copy behind it meets its group
+    queue_flit(make_flit(S_OFF0, 1'b1, 0), 4);
+    queue_flit(make_flit(S_OFF2, 1'b1, 0), 0);
+    queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
+    drain();
+    for (int link = 0; link < LINKS; link++) begin
+      if (count_min[link][EV_BANK] != 1) begin
+        fail("bench: the directed bank collision was not predicted");
+      end
+    end
+
+    // Sustained offset 2 and the lap offsets, with no drop
+    drops_earlier = total_drops();
+    for (int index = 0; index < 300; index++) begin
+      queue_flit(make_flit(S_OFF2, 1'b1, 0), (index == 0) ? 4 : 0);
+    end
+    for (int index = 0; index < 100; index++) begin
+      queue_flit(make_flit(S_OFF0, 1'b1, 0), (index == 0) ? 2 : 0);
+    end
+    for (int index = 0; index < W + 60; index++) begin
+      queue_flit(make_flit(S_WM3, 1'b1, 0), (index == 0) ? 2 : 0);
+    end
+    for (int index = 0; index < W + 60; index++) begin
+      queue_flit(make_flit(S_WM2, 1'b1, 0), (index == 0) ? 2 : 0);
+    end
+    for (int index = 0; index < W + 60; index++) begin
+      queue_flit(make_flit(S_WM1, 1'b1, 0), (index == 0) ? 2 : 0);
+    end
+    drain();
+    if (total_drops() != drops_earlier) begin
+      fail("bench: the sustained offsets predict drops");
+    end
+
+    // Two copies for one slot
+    queue_flit(make_flit(S_OFF5, 1'b1, 0), 4);
+    queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
+    drain();
+    check_counters();
+    for (int link = 0; link < LINKS; link++) begin
+      if (count_min[link][EV_SLOT] != 1 || count_min[link][EV_BANK] != 1) begin
+        fail($sformatf("slice %0d: expected exactly one slot and one bank collision", link));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: CRC check, rewrite and error injection
+  // ==========================================================================
+  localparam int S_KEEP = 8'h30;
+  localparam int S_ZERO = 8'h31;
+  localparam int S_FIVE = 8'h32;
+  localparam int S_FOUR = 8'h33;
+
+  task automatic test_crc();
+    flit_t       flit;
+    logic [31:0] value;
+
+    power_up();
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, S_KEEP, entry_word(3, (link % 2 == 0) ? 16'hBEEF : 16'h1000 + 16'(link)));
+    end
+    table_write(7, S_ZERO, entry_word(0, 16'($urandom)));
+    table_write(7, S_FIVE, entry_word(5, 16'($urandom)));
+    table_write(7, S_FOUR, entry_word(4, 16'($urandom)));
+    set_traffic(1'b1);
+
+    // Unchanged destination on even slices, rewritten on odd ones; bad flits among them
+    for (int index = 0; index < 40; index++) begin
+      flit              = make_flit(S_KEEP, !(index % 3 == 1 || index == 20 || index == 21), 0);
+      flit.header[23:8] = 16'hBEEF;
+      flit.crc          = crc_serial(flit.header, flit.payload) ^ ((index % 3 == 1 || index == 20 || index == 21) ? 32'h0000_0100 : 32'h0);
+      queue_flit(flit, 0);
+    end
+    for (int index = 0; index < 40; index++) begin
+      flit = make_flit(S_ZERO, (index % 4) != 2, 0);
+      if (index == 30) begin
+        flit.payload[300] = ~flit.payload[300];
+      end
+      queue_flit(flit, 0);
+    end
+
+    // A bad flit never takes a slot; a good one behind it does
+    queue_flit(make_flit(S_FIVE, 1'b0, 0), 4);
+    queue_flit(make_flit(S_FOUR, 1'b1, 0), 0);
+    queue_flit(make_flit(S_FIVE, 1'b1, 0), 4);
+    queue_flit(make_flit(S_FOUR, 1'b0, 0), 0);
+    drain();
+    if (ingress_min == 0) begin
+      fail("bench: no bad flit was sent");
+    end
+    apb_read(REG_INGRESS_CRC, value, 1'b0);
+    if (value != ingress_min) begin
+      fail($sformatf("INGRESS_CRC_ERRORS is %0d, expected %0d", value, ingress_min));
+    end
+    apb_write(REG_INGRESS_CRC, 32'hFFFF_FFFF, 1'b0);
+    ingress_min = 0;
+    ingress_max = 0;
+    apb_check(REG_INGRESS_CRC, 32'd0, '1);
+
+    // Injected errors on slices 0 and 2, slice 2 armed twice
+    inject_errors(6'b000101);
+    inject_errors(6'b000100);
+    apb_check(REG_ERR_INJECT, 32'd0, '1);
+    for (int index = 0; index < 6; index++) begin
+      queue_flit(make_flit(S_ZERO, 1'b1, 0), 0);
+    end
+    drain();
+
+    // The next copy written takes the error, not a dropped one
+    inject_errors(6'b111111);
+    queue_flit(make_flit(S_FIVE, 1'b1, 0), 4);
+    queue_flit(make_flit(S_FOUR, 1'b1, 0), 0);
+    queue_flit(make_flit(S_ZERO, 1'b1, 0), 4);
+    drain();
+    check_counters();
+    for (int link = 0; link < LINKS; link++) begin
+      if (count_min[link][EV_CRC] != ((link == 0 || link == 2) ? 2 : 1)) begin
+        fail($sformatf("slice %0d: unexpected egress CRC mismatch count", link));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: memory BIST
+  // ==========================================================================
+  localparam int S_LONG  = 8'h40;
+  localparam int S_SHORT = 8'h41;
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] pending;
+    logic [31:0] after;
+    logic [31:0] data;
+    logic [31:0] posted;
+
+    power_up();
+    table_write(7, S_LONG, entry_word(600, 16'($urandom)));
+    table_write(7, S_SHORT, entry_word(3, 16'($urandom)));
+    set_traffic(1'b1);
+
+    // Copies pending when BIST starts
+    for (int index = 0; index < 20; index++) begin
+      queue_flit(make_flit(S_LONG, 1'b1, 0), 0);
+      queue_flit(make_flit(S_SHORT, 1'b1, 0), 0);
+    end
+    wait_sent();
+    wait_cycles(40);
+    bist_start(6'b111111);
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+
+    // A table write posted during BIST stays pending
+    posted = entry_word(6, 16'($urandom));
+    set_select(7);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_SHORT), posted, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h3F, 32'h3F);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_LONG), posted, 1'b1);
+
+    // Flits during BIST are ignored by the slices, but the ingress still counts a bad one
+    set_traffic(1'b1);
+    for (int index = 0; index < 10; index++) begin
+      queue_flit(make_flit((index % 2 == 0) ? S_LONG : S_SHORT, index != 5, 0), 0);
+    end
+    wait_sent();
+    set_traffic(1'b0);
+
+    // APB reset during BIST keeps BIST and the pending requests
+    @(negedge apb_clk);
+    #2.2;
+    apb_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    apb_rst_n = 1'b1;
+    apb_check(REG_BIST_STATUS, 32'h3F, 32'h3F);
+    apb_check(REG_TBL_STATUS, 32'h3F, 32'h3F);
+    apb_check(REG_TBL_SELECT, 32'd7, 32'h7);
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+
+    // Pending as long as busy
+    forever begin
+      apb_read(REG_BIST_STATUS, status, 1'b0);
+      apb_read(REG_TBL_STATUS, pending, 1'b0);
+      apb_read(REG_BIST_STATUS, after, 1'b0);
+      if ((after[5:0] & ~pending[5:0]) != 6'b0) begin
+        fail($sformatf("table request done while BIST busy (BIST %08h, table %08h)", after, pending));
+      end
+      if (after[5:0] == 6'b0) begin
+        break;
+      end
+      #(BIST_POLL_NS);
+      if ($realtime > BIST_TIMEOUT_NS + 30000.0) begin
+        fail("BIST did not finish");
+        break;
+      end
+    end
+    bist_wait(6'b111111, status);
+    if (status[21:8] !== {6'b000000, 2'b00, 6'b111111}) begin
+      fail($sformatf("BIST_STATUS %08h: expected done on all slices without fail", status));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      table_entry[link][S_SHORT] = posted;
+    end
+    apb_check(REG_TBL_STATUS, 32'h0, 32'h3F);
+    table_read(2, S_SHORT, data);
+    if (data !== posted) begin
+      fail($sformatf("entry written during BIST reads %08h, expected %08h", data, posted));
+    end
+    table_read(4, S_LONG, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("entry after BIST reads %08h, expected 0", data));
+    end
+
+    // Traffic after BIST, with no stale copy
+    table_write(7, S_LONG, entry_word(10, 16'($urandom)));
+    set_traffic(1'b1);
+    for (int index = 0; index < 30; index++) begin
+      queue_flit(make_flit((index % 2 == 0) ? S_LONG : S_SHORT, 1'b1, 0), 0);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    power_up();
+    bist_start(6'b111111);
+    bist_wait(6'b111111, status);
+    $display("BIST_STATUS %08h", status);
+    if (status[13:8] !== 6'b111111) begin
+      fail($sformatf("BIST_STATUS %08h: not done on every slice", status));
+    end
+    if (status[21:16] === 6'b0) begin
+      fail("BIST missed the planted faults");
+    end else if (status[21:16] !== 6'b101010) begin
+      fail($sformatf("BIST_STATUS %08h: fail expected on slices 1, 3 and 5 only", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: random start
+  // ==========================================================================
+  task automatic test_random_start();
+    int          streams [$];
+    int          stream;
+    int          out_of_range;
+    int          first;
+    logic [31:0] data;
+    bit          taken;
+
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    random_start();
+    reset_both();
+
+    // Read unwritten entries until ten streams and an enabled out-of-range offset are seen
+    out_of_range = 0;
+    while (streams.size() < 10 || (out_of_range == 0 && streams.size() < 24)) begin
+      first = streams.size();
+      while (streams.size() < first + ((first == 0) ? 10 : 4)) begin
+        stream = int'($urandom % 256);
+        taken  = 1'b0;
+        foreach (streams[index]) begin
+          if (streams[index] == stream) begin
+            taken = 1'b1;
+          end
+        end
+        if (!taken) begin
+          streams.push_back(stream);
+        end
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        for (int index = first; index < streams.size(); index++) begin
+          table_read(link, streams[index], data);
+          table_entry[link][streams[index]] = data;
+          table_known[link][streams[index]] = 1'b1;
+          if (data[31] == 1'b1 && int'(data[25:16]) >= W) begin
+            out_of_range++;
+          end
+        end
+      end
+    end
+    $display("random start: %0d streams read, %0d enabled entries out of range", streams.size(), out_of_range);
+    if (out_of_range == 0) begin
+      fail("random start gave no enabled out-of-range entry");
+    end
+    apb_check(REG_TBL_STATUS, 32'h0, 32'h3F);
+
+    set_traffic(1'b1);
+    for (int index = 0; index < 400; index++) begin
+      queue_flit(make_flit(streams[$urandom % streams.size()], ($urandom % 16) != 0, 0), ($urandom % 4 == 0) ? 1 : 0);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+  localparam int S_BACK  = 8'h50;
+  localparam int S_NINE  = 8'h51;
+  localparam int S_EIGHT = 8'h52;
+
+  localparam int KIND_CORE = 0;
+  localparam int KIND_APB  = 1;
+  localparam int KIND_BOTH = 2;
+
+  bit background_on = 1'b0;
+
+  task automatic background_traffic();
+    while (background_on) begin
+      if (flit_queue.size() < 4) begin
+        queue_flit(make_flit(S_BACK, 1'b1, 0), 0);
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic background(input bit on);
+    if (on && !background_on) begin
+      background_on = 1'b1;
+      fork
+        background_traffic();
+      join_none
+    end else if (!on && background_on) begin
+      background_on = 1'b0;
+      drain();
+    end
+  endtask
+
+  task automatic load_reset_tables(input int select);
+    table_write(select, S_BACK, entry_word(4, 16'($urandom)));
+    table_write(select, S_NINE, entry_word(9, 16'($urandom)));
+    table_write(select, S_EIGHT, entry_word(8, 16'($urandom)));
+  endtask
+
+  task automatic slot_collisions(input int count);
+    for (int index = 0; index < count; index++) begin
+      queue_flit(make_flit(S_NINE, 1'b1, 0), 6);
+      queue_flit(make_flit(S_EIGHT, 1'b1, 0), 0);
+    end
+    drain();
+  endtask
+
+  // Asserts the kind's reset, holds it at the minimum length, releases it.
+  // For both, an odd stagger starts the APB reset one apb_clk cycle later.
+  task automatic pulse_reset(input int kind, input bit stagger);
+    if (kind == KIND_CORE) begin
+      core_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+    end else if (kind == KIND_APB) begin
+      apb_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      apb_rst_n = 1'b1;
+    end else if (!stagger) begin
+      core_rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+      apb_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b0;
+      #(2.0 * APB_HALF_NS);
+      apb_rst_n = 1'b0;
+      #(RESET_MIN_NS - 2.0 * APB_HALF_NS);
+      core_rst_n = 1'b1;
+      #(2.0 * APB_HALF_NS);
+      apb_rst_n = 1'b1;
+    end
+  endtask
+
+  // PREADY stays low while the APB side is in reset
+  task automatic watch_apb_reset();
+    @(posedge apb_clk);
+    while (apb_rst_n === 1'b0) begin
+      @(negedge apb_clk);
+      if (apb_rst_n === 1'b0 && apb_pready !== 1'b0) begin
+        fail("PREADY high during the APB reset");
+      end
+    end
+  endtask
+
+  // After the reset, the first access starts in the first apb_clk cycle.
+  task automatic after_reset(input int kind);
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waited;
+    int          select;
+
+    select = (select_shadow == 5) ? 3 : 5;
+    apb_transfer(1'b1, REG_TBL_SELECT, 32'(select), 1'b1, data, error, aborted, waited);
+    if (aborted) begin
+      fail("first access after reset aborted");
+    end else if (error === 1'b0) begin
+      select_shadow = select;
+      if (kind == KIND_CORE) begin
+        fail("first access after a core reset alone ended without PSLVERR");
+      end
+    end else if (kind == KIND_APB) begin
+      fail("first access after an APB reset alone ended with PSLVERR");
+    end else if (kind == KIND_CORE && waited != 0) begin
+      fail($sformatf("first access after a core reset took %0d access cycles, expected 1", waited + 1));
+    end
+    apb_check(REG_TBL_SELECT, 32'(select_shadow), 32'h7);
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+    apb_check(REG_STATUS, 32'd0, 32'h1);
+    apb_check(REG_BIST_STATUS, 32'd0, 32'h003F3F3F);
+    apb_read(event_address(0, EV_SLOT), data, 1'b0);
+    if (data < count_min[0][EV_SLOT] || data > count_max[0][EV_SLOT]) begin
+      fail($sformatf("slot collision counter of slice 0 is %0d after reset, expected %0d", data, count_min[0][EV_SLOT]));
+    end
+  endtask
+
+  // One reset, in cycle position of a crossing transfer (or idle for -1), after parity extra transfers
+  task automatic reset_iteration(input int kind, input int position, input bit parity);
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waited;
+    real         asserted_ns;
+
+    if (parity) begin
+      apb_check(REG_TBL_SELECT, 32'(select_shadow), 32'h7);
+    end
+    if (position < 0) begin
+      apb_write(REG_CTRL, 32'd1, 1'b0);
+      #(IDLE_BEFORE_RESET_NS);
+      if (kind != KIND_CORE) begin
+        fork
+          watch_apb_reset();
+        join_none
+      end
+      pulse_reset(kind, parity);
+    end else begin
+      asserted_ns = 0.0;
+      aborted     = 1'b0;
+      error       = 1'b0;
+      fork
+        apb_transfer(1'b1, REG_CTRL, 32'd1, 1'b0, data, error, aborted, waited);
+        begin
+          @(negedge apb_clk);
+          repeat (position) @(posedge apb_clk);
+          if (parity == 1'b0) begin
+            #(((position == 0) ? APB_HALF_NS : 2.0 * APB_HALF_NS) - 0.05);
+          end else begin
+            #2.5;
+          end
+          asserted_ns = $realtime;
+          if (kind != KIND_CORE) begin
+            fork
+              watch_apb_reset();
+            join_none
+          end
+          pulse_reset(kind, 1'b0);
+        end
+      join
+      if (kind != KIND_CORE && !aborted && apb_end_ns > asserted_ns + 2.0 * APB_HALF_NS) begin
+        fail("transfer completed across an APB reset");
+      end
+      if (kind == KIND_CORE && !aborted && apb_end_ns > asserted_ns + 3.0 * 2.0 * APB_HALF_NS && error !== 1'b1) begin
+        fail($sformatf("transfer met the core reset %0.1f ns before completing without PSLVERR", apb_end_ns - asserted_ns));
+      end
+    end
+    after_reset(kind);
+    set_traffic(1'b1);
+  endtask
+
+  // Core-domain accesses during a long core reset end at once with PSLVERR
+  task automatic long_core_reset();
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waited;
+    @(negedge apb_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    apb_check(REG_STATUS, 32'd1, 32'h1);
+    apb_check(REG_ID, ID_VALUE, '1);
+    apb_transfer(1'b0, REG_CTRL, '0, 1'b0, data, error, aborted, waited);
+    if (error !== 1'b1 || waited != 0) begin
+      fail($sformatf("CTRL read during core reset: PSLVERR %b after %0d wait cycles", error, waited));
+    end
+    apb_transfer(1'b1, REG_TBL_SELECT, 32'd6, 1'b0, data, error, aborted, waited);
+    if (error !== 1'b1 || waited != 0) begin
+      fail($sformatf("TBL_SELECT write during core reset: PSLVERR %b after %0d wait cycles", error, waited));
+    end
+    apb_transfer(1'b0, event_address(1, EV_SLOT), '0, 1'b0, data, error, aborted, waited);
+    if (error !== 1'b1 || waited != 0) begin
+      fail($sformatf("counter read during core reset: PSLVERR %b after %0d wait cycles", error, waited));
+    end
+    core_rst_n = 1'b1;
+    repeat (5) @(posedge apb_clk);
+    apb_check(REG_STATUS, 32'd0, 32'h1);
+    apb_check(REG_TBL_SELECT, 32'd0, 32'h7);
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+  endtask
+
+  task automatic test_resets(input int kind);
+    core_rst_n = 1'b1;
+    apb_rst_n  = 1'b1;
+    random_start();
+
+    // Minimum-length resets from the random state
+    @(negedge apb_clk);
+    #3.3;
+    if (kind == KIND_APB) begin
+      apb_rst_n = 1'b0;
+      #(2.0 * APB_HALF_NS);
+      core_rst_n = 1'b0;
+    end else if (kind == KIND_CORE) begin
+      core_rst_n = 1'b0;
+      #(2.0 * APB_HALF_NS);
+      apb_rst_n = 1'b0;
+    end else begin
+      core_rst_n = 1'b0;
+      apb_rst_n  = 1'b0;
+    end
+    #(RESET_MIN_NS);
+    if (kind == KIND_BOTH) begin
+      core_rst_n = 1'b1;
+      apb_rst_n = 1'b1;
+    end else if (kind == KIND_APB) begin
+      apb_rst_n = 1'b1;
+      #(2.0 * APB_HALF_NS);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      #(2.0 * APB_HALF_NS);
+      apb_rst_n = 1'b1;
+    end
+    judge_out = 1'b1;
+    judge_apb = 1'b1;
+    after_reset(KIND_BOTH);
+
+    load_reset_tables(7);
+    set_traffic(1'b1);
+    slot_collisions(3);
+    if (kind == KIND_CORE) begin
+      long_core_reset();
+      set_traffic(1'b1);
+      slot_collisions(2);
+    end
+
+    // Each cycle of a crossing transfer, and idle, after odd and even transfer counts
+    background(1'b1);
+    for (int position = -1; position < 10; position++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        reset_iteration(kind, position, parity[0]);
+      end
+    end
+
+    // No replayed command: an armed error and a BIST start before the reset
+    if (kind != KIND_APB) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        background(1'b0);
+        if (parity == 1) begin
+          apb_check(REG_TBL_SELECT, 32'(select_shadow), 32'h7);
+        end
+        inject_errors(6'b111111);
+        #(IDLE_BEFORE_RESET_NS);
+        pulse_reset(kind, 1'b0);
+        after_reset(kind);
+        set_traffic(1'b1);
+        background(1'b1);
+        wait_cycles(40);
+      end
+      background(1'b0);
+      bist_start(6'b100000);
+      #(IDLE_BEFORE_RESET_NS);
+      pulse_reset(kind, 1'b0);
+      after_reset(kind);
+      load_reset_tables(5);
+      set_traffic(1'b1);
+      background(1'b1);
+      wait_cycles(40);
+    end
+    background(1'b0);
+    slot_collisions(1);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: register map
+  // ==========================================================================
+  localparam int S_PEND = 8'h60;
+  localparam int S_A    = 8'h70;
+  localparam int S_B    = 8'h71;
+
+  // Wait for an APB clock whose phase against core_clk repeats every eight cycles
+  task automatic align_phase();
+    @(posedge apb_clk);
+    #1;
+    while (apb_cycles % 8 != 7) begin
+      @(posedge apb_clk);
+      #1;
+    end
+  endtask
+
+  // Event offset d against a counter clear; returns the counter afterwards
+  task automatic clear_trial(input int offset, output logic [31:0] value);
+    longint base;
+    align_phase();
+    base = cycle_abs;
+    queue_at(make_flit(S_NINE, 1'b1, 0), base + 3 + offset);
+    queue_at(make_flit(S_EIGHT, 1'b1, 0), base + 4 + offset);
+    repeat (3) @(posedge apb_clk);
+    apb_write(event_address(0, EV_SLOT), 32'd0, 1'b0);
+    drain();
+    apb_read(event_address(0, EV_SLOT), value, 1'b0);
+    if (value > 1) begin
+      fail($sformatf("counter is %0d after a clear and one event", value));
+    end
+    count_min[0][EV_SLOT] = value;
+    count_max[0][EV_SLOT] = value;
+  endtask
+
+  // Event offset d against a counter read; returns 1 when the read misses the event
+  task automatic read_trial(input int offset, output int seen);
+    longint      base;
+    longint      count_earlier;
+    logic [31:0] value;
+    logic [31:0] after;
+    count_earlier = count_min[0][EV_SLOT];
+    align_phase();
+    base = cycle_abs;
+    queue_at(make_flit(S_NINE, 1'b1, 0), base + 3 + offset);
+    queue_at(make_flit(S_EIGHT, 1'b1, 0), base + 4 + offset);
+    repeat (3) @(posedge apb_clk);
+    apb_read(event_address(0, EV_SLOT), value, 1'b0);
+    drain();
+    apb_read(event_address(0, EV_SLOT), after, 1'b0);
+    seen = 1 - (int'(value) - int'(count_earlier));
+    if (seen < 0 || seen > 1) begin
+      fail($sformatf("counter read %0d around one event from %0d", value, count_earlier));
+    end
+    if (after != count_earlier + 1) begin
+      fail($sformatf("counter is %0d after one event from %0d", after, count_earlier));
+    end
+  endtask
+
+  // Smallest event offset that falls after the access, with the step checked on both sides
+  task automatic sweep(input bit clear, input string what);
+    int          low;
+    int          high;
+    int          middle;
+    int          result;
+    logic [31:0] value;
+    low  = 0;
+    high = 240;
+    if (clear) begin
+      clear_trial(low, value);
+      result = int'(value);
+    end else begin
+      read_trial(low, result);
+    end
+    if (result != 0) begin
+      fail($sformatf("%s: event at offset %0d already after the access", what, low));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      if (clear) begin
+        clear_trial(middle, value);
+        result = int'(value);
+      end else begin
+        read_trial(middle, result);
+      end
+      if (result != 0) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    if (clear) begin
+      clear_trial(high, value);
+      result = int'(value);
+    end else begin
+      read_trial(high, result);
+    end
+    if (result != 1) begin
+      fail($sformatf("%s: the step at offset %0d does not repeat", what, high));
+    end
+    $display("%s: event offsets up to %0d are before the access, from %0d after", what, low, high);
+  endtask
+
+  task automatic test_apb_regs();
+    logic [31:0] data;
+    logic [31:0] entry_a;
+    logic [31:0] entry_b;
+    logic [11:0] unmapped [14];
+
+    power_up();
+
+    // Reset values, with reserved bits reading 0
+    apb_check(REG_ID, ID_VALUE, '1);
+    apb_check(REG_STATUS, 32'd0, '1);
+    apb_check(REG_CTRL, 32'd0, '1);
+    apb_check(REG_TBL_SELECT, 32'd0, '1);
+    apb_check(REG_TBL_STATUS, 32'd0, '1);
+    for (int link = 0; link < LINKS; link++) begin
+      apb_check(REG_TBL_RDATA + 12'(4 * link), 32'd0, '1);
+    end
+    apb_check(REG_BIST_STATUS, 32'd0, '1);
+    apb_check(REG_BIST_CTRL, 32'd0, '1);
+    apb_check(REG_ERR_INJECT, 32'd0, '1);
+    apb_check(REG_INGRESS_CRC, 32'd0, '1);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int counter = 0; counter < 4; counter++) begin
+        apb_check(event_address(link, counter), 32'd0, '1);
+      end
+    end
+    select_shadow = 0;
+
+    // Read and write, with reserved bits ignored
+    apb_write(REG_CTRL, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_CTRL, 32'd1, '1);
+    apb_write(REG_CTRL, 32'hFFFF_FFFE, 1'b0);
+    apb_check(REG_CTRL, 32'd0, '1);
+    for (int select = 0; select < 8; select++) begin
+      apb_write(REG_TBL_SELECT, {29'h1555_5555, 3'(select)}, 1'b0);
+      apb_check(REG_TBL_SELECT, 32'(select), '1);
+    end
+    select_shadow = 7;
+
+    // Writes to read-only registers are ignored
+    apb_write(REG_ID, 32'd0, 1'b0);
+    apb_check(REG_ID, ID_VALUE, '1);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_STATUS, 32'd0, '1);
+    apb_write(REG_TBL_STATUS, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'd0, '1);
+    apb_write(REG_TBL_RDATA + 12'h4, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_TBL_RDATA + 12'h4, 32'd0, '1);
+    apb_write(REG_BIST_STATUS, 32'hFFFF_FFFF, 1'b0);
+    apb_check(REG_BIST_STATUS, 32'd0, '1);
+
+    // Unmapped and unaligned addresses
+    unmapped = '{12'h008, 12'h00C, 12'h018, 12'h038, 12'h03C, 12'h04C, 12'h07C, 12'h084, 12'h0FC, 12'h160, 12'h1FC, 12'h3FC, 12'h011, 12'h402};
+    foreach (unmapped[index]) begin
+      apb_read(unmapped[index], data, 1'b1);
+      if (data !== 32'h0) begin
+        fail($sformatf("unmapped %03h reads %08h", unmapped[index], data));
+      end
+      apb_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+    apb_check(REG_TBL_SELECT, 32'd7, 32'h7);
+
+    // Table access refusals
+    entry_a = entry_word(W - 1, 16'h1234);
+    table_write(7, S_A, entry_a);
+    apb_read(REG_TBL_ENTRY + 12'(4 * S_A), data, 1'b1);
+    table_write(6, S_A, entry_word(5, 16'h5555));
+    apb_read(REG_TBL_ENTRY + 12'(4 * S_A), data, 1'b1);
+    table_write(3, S_A, entry_word(W, 16'h6666));
+    table_write(3, S_A, entry_word(1023, 16'h7777));
+    apb_check(REG_TBL_STATUS, 32'd0, 32'h3F);
+    table_read(3, S_A, data);
+    if (data !== entry_a) begin
+      fail($sformatf("refused writes changed entry %0d to %08h", S_A, data));
+    end
+
+    // Requests stay pending under continuous traffic
+    table_write(7, S_PEND, entry_word(7, 16'($urandom)));
+    table_write(7, S_NINE, entry_word(9, 16'($urandom)));
+    table_write(7, S_EIGHT, entry_word(8, 16'($urandom)));
+    set_traffic(1'b1);
+    for (int index = 0; index < 2600; index++) begin
+      queue_flit(make_flit(S_PEND, 1'b1, 0), 0);
+    end
+    wait_cycles(10);
+    entry_a = entry_word(11, 16'h0A0A);
+    entry_b = entry_word(12, 16'h0B0B);
+    set_select(2);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_A), entry_a, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h04, 32'h3F);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b1);
+    apb_read(REG_TBL_ENTRY + 12'(4 * S_B), data, 1'b1);
+    set_select(7);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b1);
+    set_select(3);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h0C, 32'h3F);
+    if (flit_queue.size() < 100) begin
+      fail("bench: traffic ended before the pending checks");
+    end
+    table_entry[2][S_A] = entry_a;
+    table_entry[3][S_B] = entry_b;
+    wait_sent();
+    wait_cycles(4);
+    apb_check(REG_TBL_STATUS, 32'd0, 32'h3F);
+    table_read(2, S_A, data);
+    if (data !== entry_a) begin
+      fail($sformatf("pending write reads back %08h, expected %08h", data, entry_a));
+    end
+    table_read(3, S_B, data);
+    if (data !== entry_b) begin
+      fail($sformatf("pending write reads back %08h, expected %08h", data, entry_b));
+    end
+    drain();
+
+    // Counters against their increment and their clear
+    slot_collisions(3);
+    check_counters();
+    sweep(1'b0, "counter read");
+    sweep(1'b1, "counter clear");
+
+    // Ingress CRC counter clears on a write
+    for (int index = 0; index < 3; index++) begin
+      queue_flit(make_flit(S_PEND, 1'b0, 0), 2);
+    end
+    drain();
+    apb_check(REG_INGRESS_CRC, 32'd3, '1);
+    apb_write(REG_INGRESS_CRC, 32'd0, 1'b0);
+    ingress_min = 0;
+    ingress_max = 0;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    $display("ERROR watchdog: the run did not end within %0.0f ns", WATCHDOG_NS);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    logic [511:0] payload;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+
+    // Reference CRC against the worked example
+    for (int index = 0; index < 64; index++) begin
+      payload[8 * index +: 8] = 8'(index);
+    end
+    if (crc_serial(32'h0, 512'h0) !== 32'h10D76EAD || crc_serial(32'h2A12345C, payload) !== 32'h3CEF11A3 ||
+        crc_serial(32'h2ABEEF5C, payload) !== 32'h2D01E940) begin
+      fail("bench: the reference CRC is wrong");
+    end
+
+    if (test_name == "peak_workload") begin
+      test_peak_workload();
+    end else if (test_name == "cases") begin
+      test_cases();
+    end else if (test_name == "schedule") begin
+      test_schedule();
+    end else if (test_name == "crc") begin
+      test_crc();
+    end else if (test_name == "bist") begin
+      test_bist();
+    end else if (test_name == "bist_fault") begin
+      test_bist_fault();
+    end else if (test_name == "random_start") begin
+      test_random_start();
+    end else if (test_name == "reset_core") begin
+      test_resets(KIND_CORE);
+    end else if (test_name == "reset_apb") begin
+      test_resets(KIND_APB);
+    end else if (test_name == "reset_both") begin
+      test_resets(KIND_BOTH);
+    end else if (test_name == "apb_regs") begin
+      test_apb_regs();
+    end else begin
+      fail($sformatf("unknown test '%s'", test_name));
+    end
+
+    drain();
+    wait_cycles(20);
+    $display("test %s: %0d copies checked, %0d errors, %0.1f us simulated", test_name, copies_seen, errors, $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
