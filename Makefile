@@ -67,7 +67,10 @@ $(BUILD)/%/flow_vars.sh: $(BUILD)/%/synth.sha
 	$(call flow,$*) $(addprefix print-,$(FLOW_VARS)) \
 	  | sed -n "s/^\([A-Z_0-9]*\): \(.*\)$$/export \1='\2'/p" > $@
 
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha $(BUILD)/%/flow_vars.sh
+# Synthesis follows the stamp through the settings file, which is rewritten
+# only with it. Listed here as well, the stamp counted as changed on every
+# run, because make reached it twice, and synthesis ran again each time.
+$(BUILD)/%/synth.v: $(BUILD)/%/flow_vars.sh
 	source $(@D)/flow_vars.sh
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_$*) \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$$WC_NLDM_LIB_FILES" \
@@ -221,15 +224,12 @@ $(SLICE)/final.sha: $(SLICE)/route.odb FORCE
 	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
 	  Makefile tools/tools.mk,)
 
-$(SLICE)/final.odb: $(SLICE)/final.sha
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.sha
 	cp $(SLICE)/route.odb $(SLICE)/results/5_route.odb
 	cp $(SLICE)/route.sdc $(SLICE)/results/5_route.sdc
 	$(slice_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(SLICE)/final.log 2>&1
-	for kind in def v spef sdc; do cp $(SLICE)/results/6_final.$$kind $(SLICE)/final.$$kind; done
-	cp $(SLICE)/results/6_final.odb $@
+	for kind in odb def v spef sdc; do cp $(SLICE)/results/6_final.$$kind $(SLICE)/final.$$kind; done
 	$(call stage_report,final,spef,REPORT_SPEF=$(SLICE)/final.spef)
-
-$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
 # GDS merged from the final DEF with the cells' layouts. The kit has no
 # layout of the SRAMs, so they stay empty cells, as the platform allows.
