@@ -18,7 +18,9 @@ set_wire_rc -clock -layer M5
 # as skew and then removes the latency. The clock gate of each group sits in
 # that branch, so the group's gate is balanced with its SRAMs and not with
 # the registers. The read path gains the lead, and the enables lose it from
-# the slack that their central decision registers have.
+# the slack that their central decision registers have. Asked 90 ps, the
+# routed tree gave about 70 ps at the slow corner and 50 ps at the fast one,
+# and left about 28 ps of hold at the SRAM inputs.
 set sram_lead 90
 
 set sram_clocks {}
