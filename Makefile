@@ -35,7 +35,7 @@ PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/port_regi
 # Variables of the stock flow that synthesis and the sessions read
 FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS \
              TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL TIEHI_CELL_AND_PORT \
-             TIELO_CELL_AND_PORT SYNTH_DONT_USE
+             TIELO_CELL_AND_PORT SYNTH_DONT_USE LAYOUT_DONT_USE
 
 # The stock flow for one level, with its results under build/LEVEL. A second
 # argument names another settings file of the level.
@@ -175,7 +175,8 @@ define stage_report
 	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
 	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
 	REPORT_TYP_LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
-	REPORT_SDC=$(SDC_mcp_slice) REPORT_RC=$$SET_RC_TCL REPORT_DIR=$(SLICE)/reports \
+	REPORT_SDC=$(SDC_mcp_slice) REPORT_RC=$$SET_RC_TCL REPORT_DONT_USE="$$LAYOUT_DONT_USE" \
+	REPORT_DIR=$(SLICE)/reports \
 	$(LAYOUT_SESSION) $(HOOKS)/stage_report.tcl > $(SLICE)/$(1)_report.log 2>&1
 	cat $(SLICE)/reports/$(1)_summary.txt
 endef
@@ -208,7 +209,7 @@ $(SLICE)/grt.odb: $(SLICE)/grt.sha
 # Detailed routing with antenna repair, then filler cells in every gap
 $(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
 	$(call stamp,$< $(SLICE)/grt.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
-	  $(LAYOUT_ROUTE_HOOK) Makefile tools/tools.mk,)
+	  $(HOOKS)/dont_use.tcl $(LAYOUT_ROUTE_HOOK) Makefile tools/tools.mk,)
 
 $(SLICE)/route.odb: $(SLICE)/route.sha
 	cp $(SLICE)/grt.odb $(SLICE)/results/5_1_grt.odb

@@ -40,6 +40,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS)/cts_repair.tcl
 
 # ============================================================================
+# Detailed routing
+# ============================================================================
+# The stock routing step does not bar cells, and the repair on the routed
+# wires then put 1,302 HB1xp67 and HB2xp67 cells into the slice.
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/dont_use.tcl
+
+# ============================================================================
 # Final layout
 # ============================================================================
 # The drop on the supplies is judged at sign-off from the bumps, so the final

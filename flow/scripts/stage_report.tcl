@@ -257,6 +257,31 @@ figure cells           $cells
 figure buffers         $buffers
 figure utilization_pct [format %.1f [expr {100.0 * $used / $core_area}]]
 
+# ============================================================================
+# Barred cells
+# ============================================================================
+# Every repair must keep to the cells that the flow bars. The clock gates
+# that the RTL instantiates are the one exception, and fill cells do not
+# count.
+set barred {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] || [string match *u_clock_gate.u_icg [$inst getName]]} {
+    continue
+  }
+  foreach pattern $::env(REPORT_DONT_USE) {
+    if {[string match $pattern $name]} {
+      lappend barred "[$inst getName] ($name)"
+      break
+    }
+  }
+}
+figure barred_cells [llength $barred]
+
 set file [open $reports/${stage}_summary.txt w]
 puts $file [join $summary "\n"]
 close $file
+
+if {[llength $barred] > 0} {
+  utl::error FLW 965 "stage report: [llength $barred] barred cells, such as [lindex $barred 0]"
+}
