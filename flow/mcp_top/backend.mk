@@ -55,7 +55,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/top_grt_report.tcl
 # ============================================================================
 # Detailed routing
 # ============================================================================
-# Setup and hold are repaired once more on the extracted wires.
+# Setup and hold are repaired once more on the extracted wires. The stock
+# routing step bars no cells, and that repair then put 2,368 HB1xp67 and
+# HB2xp67 cells into the top.
+export PRE_DETAIL_ROUTE_TCL  = $(HOOKS)/dont_use.tcl
 export POST_DETAIL_ROUTE_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_route_repair.tcl)
 export TOP_RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -98,7 +98,7 @@ define top_routed_report
 	REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SPEF=$(3) REPORTS_DIR=$(TOP)/reports \
 	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
 	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
-	REPORT_SDC=$(SDC_mcp_top) REPORT_RC=$$SET_RC_TCL \
+	REPORT_SDC=$(SDC_mcp_top) REPORT_RC=$$SET_RC_TCL REPORT_DONT_USE="$$LAYOUT_DONT_USE" \
 	REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(LAYOUT_SESSION) $(HOOKS)/top_routed_report.tcl > $(TOP)/$(1)_report.log 2>&1
 endef
@@ -141,7 +141,7 @@ $(TOP)/grt.odb: $(TOP)/grt.sha
 # ----------------------------------------------------------------------------
 $(TOP)/route.sha: $(TOP)/grt.odb FORCE
 	$(call stamp,$< $(TOP)/grt.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) \
-	  tools/top_route_repair.tcl flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+	  $(HOOKS)/dont_use.tcl tools/top_route_repair.tcl flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	cp $(TOP)/grt.odb $(TOP)/results/5_1_grt.odb
@@ -200,11 +200,17 @@ $(FLAT)/flat.sha: $(TOP)/final.odb $(SLICE_NETLIST) $(SLICE_SPEF) FORCE
 	$(call stamp,$(TOP)/final.v $(TOP)/final.spef $(SLICE_NETLIST) $(SLICE_SPEF) $(SDC_mcp_top) \
 	  constraints/mcp_top/shift.sdc $(HOOKS)/top_flat_timing.tcl flow/mcp_top/rules.mk tools/tools.mk,)
 
-# The slice's netlist takes the slice's own libraries, SRAMs included.
-$(FLAT)/summary.txt: $(FLAT)/flat.sha $(BUILD)/mcp_slice/flow_vars.sh
-	source $(BUILD)/mcp_slice/flow_vars.sh
-	export FLAT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" FLAT_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS"
-	export FLAT_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" FLAT_REPORTS=$(FLAT)
+# The slice's netlist takes the cells' libraries and its SRAMs' views in
+# place of the slice's own abstract and timing views.
+SLICE_SRAMS    := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+SLICE_SRAM_LIB := $(foreach sram,$(SLICE_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+SLICE_SRAM_LEF := $(foreach sram,$(SLICE_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+
+$(FLAT)/summary.txt: $(FLAT)/flat.sha
+	source $(TOP)/flow_vars.sh
+	export FLAT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)" FLAT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)"
+	export FLAT_LEFS="$$TECH_LEF $$SC_LEF $${ADDITIONAL_LEFS/$(abspath $(SLICE_VIEW_LEF))/} $(SLICE_SRAM_LEF)"
+	export FLAT_REPORTS=$(FLAT)
 	export FLAT_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(SLICE_SPEF))
 	export FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef
 	FLAT_MODE=func FLAT_SDC=$(SDC_mcp_top) $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \

@@ -111,7 +111,8 @@ foreach slice $slices {
 # at the slice's own registers. Against that mean, the latest arrival at an
 # input pin is the input delay that the top really gives, and the output
 # delay that the top really leaves is the period less the uncertainty and
-# the time from that mean to the latest required time at the pin.
+# the time from that mean to the latest required time at the pin. The
+# budgets hold in functional mode at the slow corner.
 proc arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set latest ""
@@ -150,6 +151,7 @@ proc slice_latencies {slices corner} {
   return $means
 }
 
+# Setup uncertainty of core_clk in functional mode, as both levels set it
 set period [get_property [get_clocks core_clk] period]
 set uncertainty 19.2
 set budgets {spine_* input 380 cfg_* input 320 cfg_* output 320 ev_* output 320 out_* output 360}
@@ -159,7 +161,7 @@ foreach corner {slow fast} {
   foreach slice $slices {
     set mean [dict get $means $slice]
     figure $mode $corner $slice register_latency_ps [format %.1f $mean]
-    if {$corner ne "slow"} {
+    if {$mode ne "func" || $corner ne "slow"} {
       continue
     }
     foreach {pattern direction budget} $budgets {
@@ -197,9 +199,11 @@ foreach corner {slow fast} {
 set file [open ${prefix}_summary.txt w]
 puts $file [format "%-12s %-8s %-6s %-24s %s" mode corner scope figure value]
 puts $file [join $summary \n]
-puts $file ""
-puts $file [format "%-12s %-8s %-10s %-7s %8s %8s %8s  %s" mode corner ports side "real_ps" "budget" "margin" "worst pin"]
-puts $file [join $budget_lines \n]
+if {[llength $budget_lines] > 0} {
+  puts $file ""
+  puts $file [format "%-12s %-8s %-10s %-7s %8s %8s %8s  %s" mode corner ports side "real_ps" "budget" "margin" "worst pin"]
+  puts $file [join $budget_lines \n]
+}
 close $file
 
 if {[llength $missing] > 0} {

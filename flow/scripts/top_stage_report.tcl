@@ -122,10 +122,41 @@ lappend summary [format "%-28s %d" cells $cells]
 lappend summary [format "%-28s %d" buffers $buffers]
 lappend summary [format "%-28s %.0f" cell_area_um2 $area]
 
+# ============================================================================
+# Barred cells
+# ============================================================================
+# Every repair must keep to the cells that the flow bars. Fillers, decaps
+# and taps do not count.
+if {[info exists ::env(REPORT_DONT_USE)]} {
+  set patterns $::env(REPORT_DONT_USE)
+} else {
+  set patterns $::env(DONT_USE_CELLS)
+}
+if {[llength $patterns] == 0} {
+  utl::error FLW 992 "top report: no list of barred cells"
+}
+set barred {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      lappend barred "[$inst getName] ($name)"
+      break
+    }
+  }
+}
+lappend summary [format "%-28s %d" barred_cells [llength $barred]]
+
 set file [open ${prefix}_summary.txt w]
 puts $file [join $summary \n]
 close $file
 
 if {[llength $missing] > 0} {
   utl::error FLW 991 "top report: no path across the slice boundary for [lsort -unique $missing]"
+}
+if {[llength $barred] > 0} {
+  utl::error FLW 993 "top report: [llength $barred] barred cells, such as [lindex $barred 0]"
 }
