@@ -57,6 +57,7 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=peak_workload",
       "+test=cases",

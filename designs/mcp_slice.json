@@ -45,6 +45,7 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=peak_workload",

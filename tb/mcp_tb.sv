@@ -195,7 +195,8 @@ module mcp_tb;
   real          phase_last_ns  [4];
 
   // Flits waiting for their cycle
-  flit_t        flit_queue     [$];
+  request_t     flit_queue     [$];
+  flit_t        literals       [$];
   longint       last_queued    = 0;
 
   initial begin : scoreboard_init
@@ -398,7 +399,6 @@ module mcp_tb;
   // Link checks
   // ==========================================================================
   function automatic string describe(input logic [575:0] word);
-    /* verilator no_inline_task */
     return $sformatf("header %08h crc %08h payload[63:0] %016h", word[575:544], word[31:0], word[95:32]);
   endfunction
 
@@ -504,7 +504,6 @@ module mcp_tb;
   // Inbound driver
   // ==========================================================================
   function automatic logic [511:0] random_payload();
-    /* verilator no_inline_task */
     logic [511:0] payload;
     for (int lsb = 0; lsb < 512; lsb += 32) begin
       payload[lsb +: 32] = $urandom;
@@ -513,8 +512,9 @@ module mcp_tb;
   endfunction
 
   always @(negedge core_clk) begin : drive_and_check
-    longint now;
-    flit_t  flit;
+    longint   now;
+    request_t request;
+    flit_t    flit;
     now = cycle_abs + 1;
     if (traffic_state == 2 && traffic_settle != 0 && now >= traffic_settle) begin
       traffic_state  = 0;
@@ -523,10 +523,25 @@ module mcp_tb;
     check_links(now);
     while (flit_queue.size() > 0 && flit_queue[0].cycle < now) begin
       fail("bench: a flit was queued for a cycle already past");
-      flit = flit_queue.pop_front();
+      request = flit_queue.pop_front();
     end
     if (flit_queue.size() > 0 && flit_queue[0].cycle == now) begin
-      flit       = flit_queue.pop_front();
+      request = flit_queue.pop_front();
+      if (request.literal >= 0) begin
+        flit = literals[request.literal];
+      end else begin
+        flit.header  = {request.stream, request.keep_destination ? request.destination : 16'($urandom), 8'($urandom)};
+        flit.payload = random_payload();
+        flit.crc     = crc_serial(flit.header, flit.payload);
+        if (!request.good) begin
+          flit.crc = flit.crc ^ (32'h1 << $urandom_range(31, 0));
+        end
+        if (request.payload_error) begin
+          flit.payload[300] = ~flit.payload[300];
+        end
+      end
+      flit.cycle = now;
+      flit.phase = request.phase;
       in_valid   = 1'b1;
       in_header  = flit.header;
       in_payload = flit.payload;
@@ -540,22 +555,21 @@ module mcp_tb;
     end
   end
 
-  function automatic flit_t make_flit(input int stream, input bit good, input int phase);
-    /* verilator no_inline_task */
-    flit_t flit;
-    flit.cycle   = 0;
-    flit.header  = {8'(stream), 16'($urandom), 8'($urandom)};
-    flit.payload = random_payload();
-    flit.crc     = crc_serial(flit.header, flit.payload);
-    flit.phase   = 8'(phase);
-    if (!good) begin
-      flit.crc = flit.crc ^ (32'h1 << ($urandom % 32));
-    end
-    return flit;
+  function automatic request_t make_flit(input int stream, input bit good, input int phase);
+    request_t request;
+    request.cycle            = 0;
+    request.literal          = -1;
+    request.stream           = 8'(stream);
+    request.destination      = '0;
+    request.phase            = 8'(phase);
+    request.keep_destination = 1'b0;
+    request.good             = good;
+    request.payload_error    = 1'b0;
+    return request;
   endfunction
 
   // Queue a flit gap idle cycles after the last one queued
-  task automatic queue_flit(input flit_t flit, input int gap);
+  task automatic queue_flit(input request_t flit, input int gap);
     longint cycle;
     cycle = last_queued + 1 + gap;
     if (cycle < cycle_abs + 3) begin
@@ -566,7 +580,7 @@ module mcp_tb;
     flit_queue.push_back(flit);
   endtask
 
-  task automatic queue_at(input flit_t flit, input longint cycle);
+  task automatic queue_at(input request_t flit, input longint cycle);
     if (cycle < cycle_abs + 3 || cycle <= last_queued) begin
       fail($sformatf("bench: flit queued out of order for cycle %0d", cycle));
     end
@@ -592,9 +606,10 @@ module mcp_tb;
     end
   endtask
 
+  // Events of a flit reach their counter a few cycles after it, also when it makes no copy.
   task automatic drain();
     wait_sent();
-    while (cycle_abs <= last_expected + 2) begin
+    while (cycle_abs <= last_expected + 2 || cycle_abs <= last_queued + 24) begin
       @(negedge core_clk);
     end
   endtask
@@ -620,6 +635,7 @@ module mcp_tb;
   logic        result_error     = 1'b0;
   bit          result_aborted   = 1'b0;
   int          result_waited    = 0;
+  bit          bus_ended        = 1'b0;
 
   always @(apb_pready or apb_pslverr) begin : pready_stable
     if (judge_apb && !(apb_clk === 1'b1 && $realtime == apb_rise_ns)) begin
@@ -678,20 +694,15 @@ module mcp_tb;
         end
         @(negedge apb_clk);
       end
-      if (!result_aborted) begin
+      apb_end_cycle = cycle_abs;
+      if (result_aborted) begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+      end else begin
         @(posedge apb_clk);
         apb_end_ns = $realtime;
-        @(negedge apb_clk);
-        if (apb_pready !== 1'b0 && apb_rst_n === 1'b1) begin
-          fail($sformatf("PREADY still high in the cycle after the transfer to %03h", request_address));
-        end
+        bus_ended  = 1'b1;
       end
-      apb_end_cycle = cycle_abs;
-      apb_psel      = 1'b0;
-      apb_penable   = 1'b0;
-      apb_pwrite    = 1'b0;
-      apb_paddr     = 12'($urandom);
-      apb_pwdata    = $urandom;
 
       // Checks
       if (request_checked) begin
@@ -717,6 +728,23 @@ module mcp_tb;
         end
       end
       request_go = 1'b0;
+    end
+  end
+
+  // A transfer that follows at once has its setup cycle right after PREADY; otherwise the bus goes idle.
+  always @(negedge apb_clk) begin : apb_idle
+    if (bus_ended) begin
+      bus_ended = 1'b0;
+      if (apb_pready !== 1'b0 && apb_rst_n === 1'b1) begin
+        fail("PREADY still high in the cycle after a transfer");
+      end
+      if (!request_go || request_first) begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = 12'($urandom);
+        apb_pwdata  = $urandom;
+      end
     end
   end
 
@@ -795,7 +823,6 @@ module mcp_tb;
   endtask
 
   function automatic logic [31:0] entry_word(input int offset, input logic [15:0] destination);
-    /* verilator no_inline_task */
     return {1'b1, 5'($urandom), 10'(offset), destination};
   endfunction
 
@@ -1068,7 +1095,6 @@ module mcp_tb;
   // Test: replay of the model's cases
   // ==========================================================================
   function automatic string trimmed(input string text);
-    /* verilator no_inline_task */
     int first;
     int last;
     first = 0;
@@ -1123,6 +1149,7 @@ module mcp_tb;
     logic [639:0] counts  [$];
     bit           found   [4];
     flit_t        flit;
+    request_t     request;
     longint       base;
     longint       last_out;
     logic [31:0]  value;
@@ -1163,11 +1190,15 @@ module mcp_tb;
       if (inputs[line][576] !== 1'b1) begin
         continue;
       end
-      flit.header  = inputs[line][575:544];
-      flit.payload = inputs[line][543:32];
-      flit.crc     = inputs[line][31:0];
-      flit.phase   = 8'd0;
-      queue_at(flit, base + longint'(inputs[line][639:608]));
+      flit.cycle      = 0;
+      flit.header     = inputs[line][575:544];
+      flit.payload    = inputs[line][543:32];
+      flit.crc        = inputs[line][31:0];
+      flit.phase      = 8'd0;
+      request         = make_flit(0, 1'b1, 0);
+      request.literal = literals.size();
+      literals.push_back(flit);
+      queue_at(request, base + longint'(inputs[line][639:608]));
     end
     drain();
     while (cycle_abs <= last_out + 2) begin
@@ -1324,7 +1355,7 @@ module mcp_tb;
   localparam int S_FOUR = 8'h33;
 
   task automatic test_crc();
-    flit_t       flit;
+    request_t    flit;
     logic [31:0] value;
 
     power_up();
@@ -1338,15 +1369,16 @@ module mcp_tb;
 
     // Unchanged destination on even slices, rewritten on odd ones; bad flits among them
     for (int index = 0; index < 40; index++) begin
-      flit              = make_flit(S_KEEP, !(index % 3 == 1 || index == 20 || index == 21), 0);
-      flit.header[23:8] = 16'hBEEF;
-      flit.crc          = crc_serial(flit.header, flit.payload) ^ ((index % 3 == 1 || index == 20 || index == 21) ? 32'h0000_0100 : 32'h0);
+      flit                  = make_flit(S_KEEP, !(index % 3 == 1 || index == 20 || index == 21), 0);
+      flit.destination      = 16'hBEEF;
+      flit.keep_destination = 1'b1;
       queue_flit(flit, 0);
     end
     for (int index = 0; index < 40; index++) begin
       flit = make_flit(S_ZERO, (index % 4) != 2, 0);
       if (index == 30) begin
-        flit.payload[300] = ~flit.payload[300];
+        flit.good          = 1'b1;
+        flit.payload_error = 1'b1;
       end
       queue_flit(flit, 0);
     end
@@ -1527,7 +1559,7 @@ module mcp_tb;
     while (streams.size() < 10 || (out_of_range == 0 && streams.size() < 24)) begin
       first = streams.size();
       while (streams.size() < first + ((first == 0) ? 10 : 4)) begin
-        stream = int'($urandom % 256);
+        stream = int'($urandom_range(255, 0));
         taken  = 1'b0;
         foreach (streams[index]) begin
           if (streams[index] == stream) begin
@@ -1557,7 +1589,7 @@ module mcp_tb;
 
     set_traffic(1'b1);
     for (int index = 0; index < 400; index++) begin
-      queue_flit(make_flit(streams[$urandom % streams.size()], ($urandom % 16) != 0, 0), ($urandom % 4 == 0) ? 1 : 0);
+      queue_flit(make_flit(streams[$urandom_range(streams.size() - 1, 0)], $urandom_range(15, 0) != 0, 0), ($urandom_range(3, 0) == 0) ? 1 : 0);
     end
     drain();
     check_counters();

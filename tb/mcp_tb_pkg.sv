@@ -51,8 +51,20 @@ package mcp_tb_pkg;
     logic [7:0]   phase;
   } flit_t;
 
+  // A queued flit: a literal one from a case file, or one whose payload, low byte,
+  // CRC and (unless kept) destination are drawn when it is driven
+  typedef struct packed {
+    longint       cycle;
+    int           literal;
+    logic [7:0]   stream;
+    logic [15:0]  destination;
+    logic [7:0]   phase;
+    logic         keep_destination;
+    logic         good;
+    logic         payload_error;
+  } request_t;
+
   function automatic logic [11:0] event_address(input int slice, input int counter);
-    /* verilator no_inline_task */
     return REG_EVENTS + 12'(16 * slice + 4 * counter);
   endfunction
 
@@ -61,7 +73,6 @@ package mcp_tb_pkg;
   // ==========================================================================
   // Header bits 0..31 are shifted in first, then payload bits 0..511.
   function automatic logic [31:0] crc_serial(input logic [31:0] header, input logic [511:0] payload);
-    /* verilator no_inline_task */
     logic [31:0] state;
     logic        data_bit;
     state = 32'hFFFFFFFF;
