@@ -402,8 +402,9 @@ module mcp_tb;
     return $sformatf("header %08h crc %08h payload[63:0] %016h", word[575:544], word[31:0], word[95:32]);
   endfunction
 
-  // A copy seen off its predicted cycle is sought nearby, for the latency figure.
-  function automatic void seek_nearby(input int link, input longint now, input logic [575:0] seen);
+  // A copy seen off its predicted cycle is sought nearby, for the latency figure. Entries stay
+  // in the ring until matched, so a late copy is still found after its slot was reported missing.
+  function automatic bit seek_nearby(input int link, input longint now, input logic [575:0] seen);
     int     index;
     longint cycle;
     for (int shift = -8; shift <= 8; shift++) begin
@@ -416,10 +417,10 @@ module mcp_tb;
           latency_worst = LATENCY + shift;
         end
         expected_kind[link][index] = NONE;
-        return;
+        return 1'b1;
       end
     end
-    fail($sformatf("link %0d: unexpected copy: %s", link, describe(seen)));
+    return 1'b0;
   endfunction
 
   function automatic void record_copy(input int link, input longint now, input int index);
@@ -434,15 +435,13 @@ module mcp_tb;
     if (phase != 0 && phase < 4) begin
       if (phase_count[link][phase] == 0) begin
         phase_first[link][phase] = now;
-        if (link == 0) begin
-          phase_first_ns[phase] = $realtime;
-        end
+      end
+      if (phase_first_ns[phase] == 0.0) begin
+        phase_first_ns[phase] = $realtime;
       end
       phase_count[link][phase] = phase_count[link][phase] + 1;
       phase_last[link][phase]  = now;
-      if (link == 0) begin
-        phase_last_ns[phase] = $realtime;
-      end
+      phase_last_ns[phase]     = $realtime;
     end
   endfunction
 
@@ -465,13 +464,18 @@ module mcp_tb;
           fail($sformatf("link %0d: out_valid is unknown", link));
         end else if (valid == 1'b1) begin
           if (!expected) begin
-            seek_nearby(link, now, seen);
+            if (!seek_nearby(link, now, seen)) begin
+              fail($sformatf("link %0d: unexpected copy: %s", link, describe(seen)));
+            end
           end else if (seen !== expected_word[link][index]) begin
-            fail($sformatf("link %0d: copy differs\n    expected %s\n    seen     %s%s", link,
-                           describe(expected_word[link][index]), describe(seen),
-                           (seen[543:32] !== expected_word[link][index][543:32]) ? " (payload differs)" : ""));
+            if (!seek_nearby(link, now, seen)) begin
+              fail($sformatf("link %0d: copy differs\n    expected %s\n    seen     %s%s", link,
+                             describe(expected_word[link][index]), describe(seen),
+                             (seen[543:32] !== expected_word[link][index][543:32]) ? " (payload differs)" : ""));
+            end
           end else begin
             record_copy(link, now, index);
+            expected_kind[link][index] = NONE;
           end
           if (case_active) begin
             if (!listed) begin
@@ -490,9 +494,6 @@ module mcp_tb;
             fail($sformatf("link %0d: case copy missing: %s", link, describe(case_copy[key])));
           end
         end
-      end
-      if (expected_tag[link][index] == now) begin
-        expected_kind[link][index] = NONE;
       end
       if (listed) begin
         case_copy.delete(key);
@@ -1094,26 +1095,12 @@ module mcp_tb;
   // ==========================================================================
   // Test: replay of the model's cases
   // ==========================================================================
-  function automatic string trimmed(input string text);
-    int first;
-    int last;
-    first = 0;
-    last  = text.len() - 1;
-    while (first <= last && (text[first] == " " || text[first] == "\t" || text[first] == "\n" || text[first] == "\r")) begin
-      first++;
-    end
-    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r")) begin
-      last--;
-    end
-    return (last < first) ? "" : text.substr(first, last);
-  endfunction
-
-  // Reads a file of hexadecimal words, one a line; a missing file or an unparsed line fails.
+  // Reads a file of hexadecimal words; a missing file or a word that does not parse fails.
   task automatic read_words(input string path, output logic [639:0] words [$], output bit found);
-    int    file;
-    int    status;
-    string line;
+    int           file;
+    int           status;
     logic [639:0] word;
+    string        rest;
     words = {};
     found = 1'b0;
     file  = $fopen(path, "r");
@@ -1123,21 +1110,21 @@ module mcp_tb;
     end
     found = 1'b1;
     forever begin
-      line = "";
-      if ($fgets(line, file) == 0) begin
+      word   = '0;
+      status = $fscanf(file, "%h", word);
+      if (status != 1) begin
         break;
       end
-      line = trimmed(line);
-      if (line.len() == 0 || line[0] == "#") begin
-        continue;
-      end
-      word   = '0;
-      status = $sscanf(line, "%h", word);
-      if (status != 1) begin
-        fail($sformatf("%s: unparsed line '%s'", path, line));
-        continue;
+      if ($isunknown(word)) begin
+        fail($sformatf("%s: word %0d has x or z digits", path, words.size()));
+        break;
       end
       words.push_back(word);
+    end
+    rest   = "";
+    status = $fscanf(file, "%s", rest);
+    if (status == 1) begin
+      fail($sformatf("%s: cannot parse '%s' after word %0d", path, rest, words.size()));
     end
     $fclose(file);
   endtask
@@ -1234,7 +1221,7 @@ module mcp_tb;
   task automatic test_cases();
     int    file;
     int    ran;
-    string line;
+    string name;
     string names [$];
     file = $fopen("tests/cases/list.txt", "r");
     if (file == 0) begin
@@ -1242,14 +1229,11 @@ module mcp_tb;
       return;
     end
     forever begin
-      line = "";
-      if ($fgets(line, file) == 0) begin
+      name = "";
+      if ($fscanf(file, "%s", name) != 1) begin
         break;
       end
-      line = trimmed(line);
-      if (line.len() != 0 && line[0] != "#") begin
-        names.push_back(line);
-      end
+      names.push_back(name);
     end
     $fclose(file);
     power_up();
