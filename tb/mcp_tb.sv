@@ -1506,12 +1506,41 @@ module mcp_tb;
     check_counters();
   endtask
 
+  // Slice 4 stays out of the first start and carries traffic; the second start must leave the busy
+  // slices running, so they finish before slice 4.
   task automatic test_bist_fault();
     logic [31:0] status;
+    bit          order_seen;
     power_up();
+    table_write(7, S_SHORT, entry_word(5, 16'($urandom)));
+    bist_start(6'b101111);
+    set_traffic(1'b1);
+    for (int index = 0; index < 20; index++) begin
+      queue_flit(make_flit(S_SHORT, 1'b1, 0), 0);
+    end
+    drain();
+    #1500.0;
     bist_start(6'b111111);
+    order_seen = 1'b0;
+    forever begin
+      apb_read(REG_BIST_STATUS, status, 1'b0);
+      if (status[5:0] == 6'b010000) begin
+        order_seen = 1'b1;
+      end
+      if (status[5:0] == 6'b0) begin
+        break;
+      end
+      if ($realtime > BIST_TIMEOUT_NS) begin
+        fail($sformatf("BIST still busy (status %08h)", status));
+        break;
+      end
+      #400.0;
+    end
     bist_wait(6'b111111, status);
     $display("BIST_STATUS %08h", status);
+    if (!order_seen) begin
+      fail("a start for busy slices restarted them, or slice 4 never ran alone");
+    end
     if (status[13:8] !== 6'b111111) begin
       fail($sformatf("BIST_STATUS %08h: not done on every slice", status));
     end
