@@ -618,8 +618,6 @@ module mcp_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  longint      apb_start_cycle = 0;
-  longint      apb_end_cycle   = 0;
   real         apb_end_ns      = 0.0;
 
   // Request and result of the transfer process
@@ -644,9 +642,9 @@ module mcp_tb;
     end
   end
 
-  // All transfers run in this one process. A checked request is held to its PSLVERR,
-  // to its read value under the mask and to the access-cycle count: one cycle for ID
-  // and STATUS, 7 or 8 through the crossing.
+  // All transfers run in this one process. A checked request is held to its PSLVERR, to its
+  // read value under the mask and to its access cycles, which are one for ID and STATUS and
+  // 7 or 8 through the crossing.
   initial begin : apb_master
     forever begin
       wait (request_go == 1'b1);
@@ -665,7 +663,6 @@ module mcp_tb;
       end
 
       // Setup and access phases
-      apb_start_cycle = cycle_abs;
       apb_psel        = 1'b1;
       apb_penable     = 1'b0;
       apb_pwrite      = request_write;
@@ -695,7 +692,6 @@ module mcp_tb;
         end
         @(negedge apb_clk);
       end
-      apb_end_cycle = cycle_abs;
       if (result_aborted) begin
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
@@ -732,7 +728,7 @@ module mcp_tb;
     end
   end
 
-  // A transfer that follows at once has its setup cycle right after PREADY; otherwise the bus goes idle.
+  // A transfer that follows at once has its setup cycle right after PREADY, and otherwise the bus goes idle.
   always @(negedge apb_clk) begin : apb_idle
     if (bus_ended) begin
       bus_ended = 1'b0;
@@ -764,7 +760,7 @@ module mcp_tb;
     wait (request_go == 1'b0);
   endtask
 
-  // Unchecked transfer; with first_cycle set, its setup cycle is the first apb_clk cycle that begins after the call.
+  // Unchecked transfer. With first_cycle set, its setup cycle is the first apb_clk cycle that begins after the call.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input bit first_cycle, output logic [31:0] read_data, output logic error,
                               output bit aborted, output int waited);
@@ -1018,7 +1014,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: peak workload
+  // Run peak_workload
   // ==========================================================================
   // Streams 0 to 127 carry phase 1 at offsets 2, 0, 1 and streams 128 to 255 phase 2 at W-1, W-3, W-2.
   // In each block of three consecutive flits the first is a late write, and the next two write the
@@ -1093,9 +1089,9 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: replay of the model's cases
+  // Run cases
   // ==========================================================================
-  // Reads a file of hexadecimal words; a missing file or a word that does not parse fails.
+  // Reads a file of hexadecimal words. A missing file or a word that does not parse fails.
   task automatic read_words(input string path, output logic [639:0] words [$], output bit found);
     int           file;
     int           status;
@@ -1248,11 +1244,10 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: schedule rules
+  // Run schedule
   // ==========================================================================
   localparam int S_OFF0 = 8'h20;
   localparam int S_OFF2 = 8'h21;
-  localparam int S_OFF1 = 8'h22;
   localparam int S_OFF4 = 8'h23;
   localparam int S_OFF5 = 8'h24;
   localparam int S_WM3  = 8'h25;
@@ -1268,7 +1263,6 @@ module mcp_tb;
     for (int link = 0; link < LINKS; link++) begin
       table_write(link, S_OFF2, entry_word(2, 16'h0A00 + 16'(link)));
     end
-    table_write(7, S_OFF1, entry_word(1, 16'($urandom)));
     table_write(7, S_OFF4, entry_word(4, 16'($urandom)));
     table_write(7, S_OFF5, entry_word(5, 16'($urandom)));
     table_write(7, S_WM3, entry_word(W - 3, 16'($urandom)));
@@ -1276,7 +1270,7 @@ module mcp_tb;
     table_write(7, S_WM1, entry_word(W - 1, 16'($urandom)));
     set_traffic(1'b1);
 
-    // Empty buffer: stamp 0 at offset 2, stamp 1 at offset 4, both delivered
+    // Empty buffer, with stamp 0 at offset 2 and stamp 1 at offset 4, both delivered
     start = cycle_with_stamp(0, cycle_abs + 8);
     queue_at(make_flit(S_OFF2, 1'b1, 0), start);
     queue_at(make_flit(S_OFF4, 1'b1, 0), start + 1);
@@ -1285,7 +1279,7 @@ module mcp_tb;
       apb_check(event_address(link, EV_BANK), 32'd0, '1);
     end
 
-    // A real read makes the offset-2 copy late; the offset-4 copy behind it meets its group
+    // A real read makes the offset-2 copy late, and the offset-4 copy behind it meets its group
     queue_flit(make_flit(S_OFF0, 1'b1, 0), 4);
     queue_flit(make_flit(S_OFF2, 1'b1, 0), 0);
     queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
@@ -1331,7 +1325,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: CRC check, rewrite and error injection
+  // Run crc
   // ==========================================================================
   localparam int S_KEEP = 8'h30;
   localparam int S_ZERO = 8'h31;
@@ -1351,7 +1345,7 @@ module mcp_tb;
     table_write(7, S_FOUR, entry_word(4, 16'($urandom)));
     set_traffic(1'b1);
 
-    // Unchanged destination on even slices, rewritten on odd ones; bad flits among them
+    // Destination kept on even slices and rewritten on odd ones, with bad flits among them
     for (int index = 0; index < 40; index++) begin
       flit                  = make_flit(S_KEEP, !(index % 3 == 1 || index == 20 || index == 21), 0);
       flit.destination      = 16'hBEEF;
@@ -1367,7 +1361,7 @@ module mcp_tb;
       queue_flit(flit, 0);
     end
 
-    // A bad flit never takes a slot; a good one behind it does
+    // A bad flit never takes a slot, so a good one behind it does
     queue_flit(make_flit(S_FIVE, 1'b0, 0), 4);
     queue_flit(make_flit(S_FOUR, 1'b1, 0), 0);
     queue_flit(make_flit(S_FIVE, 1'b1, 0), 4);
@@ -1409,7 +1403,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: memory BIST
+  // Runs bist and bist_fault
   // ==========================================================================
   localparam int S_LONG  = 8'h40;
   localparam int S_SHORT = 8'h41;
@@ -1506,7 +1500,7 @@ module mcp_tb;
     check_counters();
   endtask
 
-  // Slice 4 stays out of the first start and carries traffic; the second start must leave the busy
+  // Slice 4 stays out of the first start and carries traffic. The second start must leave the busy
   // slices running, so they finish before slice 4.
   task automatic test_bist_fault();
     logic [31:0] status;
@@ -1552,7 +1546,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: random start
+  // Run random_start
   // ==========================================================================
   task automatic test_random_start();
     int          streams [$];
@@ -1609,7 +1603,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: resets
+  // Runs reset_core, reset_apb and reset_both
   // ==========================================================================
   localparam int S_BACK  = 8'h50;
   localparam int S_NINE  = 8'h51;
@@ -1656,8 +1650,8 @@ module mcp_tb;
     drain();
   endtask
 
-  // Asserts the kind's reset, holds it at the minimum length, releases it.
-  // For both, an odd stagger starts the APB reset one apb_clk cycle later.
+  // Minimum-length reset of the given kind. With stagger, the APB reset of both starts and ends
+  // one apb_clk cycle after the core reset.
   task automatic pulse_reset(input int kind, input bit stagger);
     if (kind == KIND_CORE) begin
       core_rst_n = 1'b0;
@@ -1865,7 +1859,7 @@ module mcp_tb;
       end
     end
 
-    // No replayed command: an armed error and a BIST start before the reset
+    // Armed error and BIST start before the reset, never replayed
     if (kind != KIND_APB) begin
       for (int parity = 0; parity < 2; parity++) begin
         background(1'b0);
@@ -1896,7 +1890,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Test: register map
+  // Run apb_regs
   // ==========================================================================
   localparam int S_PEND = 8'h60;
   localparam int S_A    = 8'h70;
@@ -1912,7 +1906,7 @@ module mcp_tb;
     end
   endtask
 
-  // Event offset d against a counter clear; returns the counter afterwards
+  // Counter after a clear with an event at the given offset
   task automatic clear_trial(input int offset, output logic [31:0] value);
     longint base;
     align_phase();
@@ -1930,7 +1924,7 @@ module mcp_tb;
     count_max[0][EV_SLOT] = value;
   endtask
 
-  // Event offset d against a counter read; returns 1 when the read misses the event
+  // Whether a counter read misses an event at the given offset
   task automatic read_trial(input int offset, output int seen);
     longint      base;
     longint      count_earlier;
@@ -2134,7 +2128,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Run
+  // Watchdog and test selection
   // ==========================================================================
   initial begin : watchdog
     #(WATCHDOG_NS);
