@@ -39,9 +39,9 @@ $(IR_SOURCES)/sources.txt: $(BUILD)/mcp_top/final.def flow/scripts/ir_sources.tc
 # ============================================================================
 # Maps
 # ============================================================================
-# Figures come from the layout tool's session. The pictures come from a
-# session of the open tool, which solves the same grid again, because the
-# layout tool draws no picture. Arguments: level, LEF files, output folder.
+# Figures and drawings come from the layout tool's session, and the image
+# tool renders the drawings, because the layout tool draws no picture.
+# Arguments: level, LEF files, output folder.
 ir_map_env = IR_LEVEL=$(1) IR_LEFS="$(2)" IR_OUT=$(3) IR_LIBS="$$WC_NLDM_LIB_FILES" \
              IR_DEF=$(BUILD)/$(1)/final.def IR_SPEF=$(BUILD)/$(1)/final.spef IR_SDC=$(SDC_$(1)) \
              IR_RC=$$SET_RC_TCL IR_POINTS=$(IR_SOURCES) IR_SUPPLY=$(IR_SUPPLY) \
@@ -51,7 +51,11 @@ ir_map_env = IR_LEVEL=$(1) IR_LEFS="$(2)" IR_OUT=$(3) IR_LIBS="$$WC_NLDM_LIB_FIL
 # The layout that a map was drawn on, by the hash of its DEF
 ir_layout = printf '%-26s %s\n' layout_sha256 $$(sha256sum $(BUILD)/$(1)/final.def | cut -c1-16) >> $(@D)/summary.txt
 
-IR_OPEN_SESSION := QT_QPA_PLATFORM=offscreen IR_PICTURES=1 openroad -no_init -no_splash -exit -threads 4
+# Pictures of the drop maps, to build/ir
+define ir_pictures
+	for drawing in $(@D)/*.mvg; do convert mvg:$$drawing $${drawing%.mvg}.png; done
+	cp $(@D)/*.png $(IR)/
+endef
 
 IR_INPUTS = $(IR_SOURCES)/sources.txt flow/scripts/ir_map.tcl flow/ir.mk
 
@@ -62,15 +66,10 @@ IR_SLICE_LEFS = $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
 $(IR)/mcp_slice/summary.txt: $(BUILD)/mcp_slice/final.def $(BUILD)/mcp_slice/final.spef $(IR_INPUTS)
 	source $(BUILD)/mcp_slice/flow_vars.sh
-	$(call ir_map_env,mcp_slice,$(IR_SLICE_LEFS),$(@D)) \
+	$(call ir_map_env,mcp_slice,$(IR_SLICE_LEFS),$(@D)) IR_TILE=2 IR_PIXELS_PER_UM=5 \
 	  $(LAYOUT_SESSION) flow/scripts/ir_map.tcl > $(@D).log 2>&1
 	$(call ir_layout,mcp_slice)
-
-$(IR)/mcp_slice/pictures/summary.txt: $(IR)/mcp_slice/summary.txt
-	source $(BUILD)/mcp_slice/flow_vars.sh
-	$(call ir_map_env,mcp_slice,$(IR_SLICE_LEFS),$(@D)) IR_TILE=2 IR_IMAGE_WIDTH=2000 \
-	  $(IR_OPEN_SESSION) flow/scripts/ir_map.tcl > $(@D).log 2>&1
-	cp $(@D)/*.png $(IR)/
+	$(ir_pictures)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -84,17 +83,12 @@ IR_TOP_BLOCK = IR_BLOCK_MASTER=mcp_slice IR_BLOCK_SUMMARY=$(IR)/mcp_slice/summar
 $(IR)/mcp_top/summary.txt: $(BUILD)/mcp_top/final.def $(BUILD)/mcp_top/final.spef $(SLICE_VIEW_LEF) \
                            $(IR)/mcp_slice/summary.txt $(IR_INPUTS)
 	source $(BUILD)/mcp_top/flow_vars.sh
-	$(call ir_map_env,mcp_top,$(IR_TOP_LEFS),$(@D)) $(IR_TOP_BLOCK) \
+	$(call ir_map_env,mcp_top,$(IR_TOP_LEFS),$(@D)) $(IR_TOP_BLOCK) IR_TILE=4 IR_PIXELS_PER_UM=2 \
 	  $(LAYOUT_SESSION) flow/scripts/ir_map.tcl > $(@D).log 2>&1
 	$(call ir_layout,mcp_top)
-
-$(IR)/mcp_top/pictures/summary.txt: $(IR)/mcp_top/summary.txt
-	source $(BUILD)/mcp_top/flow_vars.sh
-	$(call ir_map_env,mcp_top,$(IR_TOP_LEFS),$(@D)) $(IR_TOP_BLOCK) IR_TILE=4 IR_IMAGE_WIDTH=1200 \
-	  $(IR_OPEN_SESSION) flow/scripts/ir_map.tcl > $(@D).log 2>&1
-	cp $(@D)/*.png $(IR)/
+	$(ir_pictures)
 
 .PHONY: ir-sources slice-ir top-ir
 ir-sources: $(IR_SOURCES)/sources.txt
-slice-ir:   $(IR)/mcp_slice/summary.txt $(IR)/mcp_slice/pictures/summary.txt
-top-ir:     $(IR)/mcp_top/summary.txt $(IR)/mcp_top/pictures/summary.txt
+slice-ir:   $(IR)/mcp_slice/summary.txt
+top-ir:     $(IR)/mcp_top/summary.txt

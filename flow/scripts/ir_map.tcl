@@ -103,9 +103,10 @@ figure level        $level
 figure supply_v     [format %.3f $supply]
 figure activity     "$::env(IR_ACTIVITY) on every net but the clocks (estimate)"
 
-# Worst and mean drop over the pins of the voltage file, and the worst at
-# the pins of the SRAMs or hardened blocks
-proc worst_drop {csv_path net supply macro_names} {
+# Worst and mean drop over the pins of the voltage file, the worst at the
+# pins of the SRAMs or hardened blocks, and the worst in each square tile of
+# the picture
+proc worst_drop {csv_path net supply macro_names tile} {
   set file [open $csv_path]
   gets $file header
   set worst -1.0
@@ -113,18 +114,27 @@ proc worst_drop {csv_path net supply macro_names} {
   set total 0.0
   set count 0
   set place {}
+  set tiles [dict create]
   while {[gets $file line] >= 0} {
     set fields [split $line ,]
+    lassign $fields name - - x y
     set volts [lindex $fields end]
     set drop [expr {$net eq "VSS" ? $volts : $supply - $volts}]
     set total [expr {$total + $drop}]
     incr count
     if {$drop > $worst} {
       set worst $drop
-      set place [list [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]]
+      set place [list $name $x $y]
     }
-    if {$drop > $macro_worst && [dict exists $macro_names [lindex $fields 0]]} {
-      set macro_worst $drop
+    if {[dict exists $macro_names $name]} {
+      if {$drop > $macro_worst} {
+        set macro_worst $drop
+      }
+      continue
+    }
+    set key [expr {int($x / $tile)}],[expr {int($y / $tile)}]
+    if {![dict exists $tiles $key] || [dict get $tiles $key] < $drop} {
+      dict set tiles $key $drop
     }
   }
   close $file
@@ -134,9 +144,12 @@ proc worst_drop {csv_path net supply macro_names} {
   if {$macro_worst < 0} {
     utl::error FLW 1006 "ir_map: no SRAM or block pin in $csv_path"
   }
-  return [list $worst [expr {$total / $count}] $macro_worst {*}$place]
+  return [list $worst [expr {$total / $count}] $macro_worst $tiles {*}$place]
 }
 
+set tile $::env(IR_TILE)
+set maps [dict create]
+set scale_mv 0.0
 set macro_names [dict create]
 foreach item $macro_insts {
   dict set macro_names [lindex $item 0] 1
@@ -153,10 +166,10 @@ foreach scale $::env(IR_SCALES) {
     create_clock -name $name -period [expr {$period / $scale}] $sources
   }
 
-  # Random payload toggles each flit bit in half of the cycles. The
-  # testbench gives no activity file yet, so every net but the clocks takes
-  # that rate, which overstates the control logic. The rate is set after the
-  # clocks, since it is taken per cycle of the clock then in force.
+  # Random payload toggles each flit bit in half of the cycles. No activity
+  # file is read, so every net but the clocks takes that rate, which
+  # overstates the control logic. The rate is set after the clocks, since it
+  # is taken per cycle of the clock then in force.
   set_power_activity -global -activity $::env(IR_ACTIVITY)
 
   # SRAMs and blocks
@@ -188,31 +201,95 @@ foreach scale $::env(IR_SCALES) {
     set voltages $out_dir/${net}_$tag.csv
     analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $voltages \
       -error_file $out_dir/${net}_$tag.err
-    lassign [worst_drop $voltages $net $supply $macro_names] worst mean macro_worst inst x y
+    lassign [worst_drop $voltages $net $supply $macro_names $tile] worst mean macro_worst tiles inst x y
+    dict set maps $net $tag [list $tiles $macro_worst $total_mw]
+    set scale_mv [expr {max($scale_mv, $worst * 1e3)}]
     figure ${net}_${tag}_worst_mv [format %.2f [expr {$worst * 1e3}]]
     figure ${net}_${tag}_worst_pct [format %.2f [expr {100.0 * $worst / $supply}]]
     figure ${net}_${tag}_mean_mv [format %.2f [expr {$mean * 1e3}]]
     figure ${net}_${tag}_macro_pins_mv [format %.2f [expr {$macro_worst * 1e3}]]
     figure ${net}_${tag}_worst_at "$x $y $inst"
+  }
+}
 
-    # Drop map on the rails, one colour scale for each picture
-    if {[info exists ::env(IR_PICTURES)]} {
-      gui::set_heatmap IRDrop Net $net
-      gui::set_heatmap IRDrop Layer M1
-      gui::set_heatmap IRDrop GridX $::env(IR_TILE)
-      gui::set_heatmap IRDrop GridY $::env(IR_TILE)
-      gui::set_heatmap IRDrop ShowLegend 1
-      gui::set_heatmap IRDrop Alpha 200
-      gui::set_heatmap IRDrop rebuild
-      save_image -width $::env(IR_IMAGE_WIDTH) \
-        -display_option [list "Heat Maps/IR Drop" true] \
-        -display_option {Nets/Signal false} \
-        -display_option {Nets/Clock false} \
-        -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} \
-        -display_option {Misc/Instances/Names false} \
-        $out_dir/${level}_${net}_$tag.png
+# ============================================================================
+# Pictures
+# ============================================================================
+# Each picture is a drawing of the worst drop in each tile, for the image
+# tool to render. Both loads share one colour scale, up to the worst drop at
+# 1.25 times peak. The SRAMs and blocks are drawn as boxes with the worst
+# drop at their supply pins.
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set pixels $::env(IR_PIXELS_PER_UM)
+set legend 260
+
+proc colour {fraction} {
+  set fraction [expr {min(1.0, max(0.0, $fraction))}]
+  set stops {{0.0 30 30 120} {0.25 40 120 230} {0.5 40 200 120} {0.75 240 220 40} {1.0 220 30 30}}
+  for {set index 1} {$index < [llength $stops]} {incr index} {
+    lassign [lindex $stops [expr {$index - 1}]] f0 r0 g0 b0
+    lassign [lindex $stops $index] f1 r1 g1 b1
+    if {$fraction <= $f1} {
+      set t [expr {($fraction - $f0) / ($f1 - $f0)}]
+      return [format "rgb(%d,%d,%d)" [expr {round($r0 + $t * ($r1 - $r0))}] \
+        [expr {round($g0 + $t * ($g1 - $g0))}] [expr {round($b0 + $t * ($b1 - $b0))}]]
     }
+  }
+}
+
+dict for {net by_tag} $maps {
+  dict for {tag map} $by_tag {
+    lassign $map tiles macro_worst total_mw
+    set image_w [expr {round($width * $pixels) + $legend}]
+    set image_h [expr {round($height * $pixels)}]
+    set file [open $out_dir/${level}_${net}_$tag.mvg w]
+    puts $file "viewbox 0 0 $image_w $image_h"
+    puts $file "fill black rectangle 0,0 $image_w,$image_h"
+    puts $file "fill rgb(40,40,40) rectangle 0,0 [expr {round($width * $pixels)}],$image_h"
+
+    dict for {key drop} $tiles {
+      lassign [split $key ,] column row
+      set x0 [expr {round($column * $tile * $pixels)}]
+      set x1 [expr {round(($column + 1) * $tile * $pixels) - 1}]
+      set y1 [expr {$image_h - round($row * $tile * $pixels)}]
+      set y0 [expr {$image_h - round(($row + 1) * $tile * $pixels) + 1}]
+      puts $file "fill [colour [expr {$drop * 1e3 / $scale_mv}]] rectangle $x0,$y0 $x1,$y1"
+    }
+
+    foreach item $macro_insts {
+      set box [[$block findInst [lindex $item 0]] getBBox]
+      set x0 [expr {round([$box xMin] / double($dbu) * $pixels)}]
+      set x1 [expr {round([$box xMax] / double($dbu) * $pixels)}]
+      set y0 [expr {$image_h - round([$box yMax] / double($dbu) * $pixels)}]
+      set y1 [expr {$image_h - round([$box yMin] / double($dbu) * $pixels)}]
+      puts $file "fill rgb(90,90,90) stroke black rectangle $x0,$y0 $x1,$y1"
+    }
+    puts $file "stroke none"
+
+    # Colour scale and title
+    set bar_x [expr {round($width * $pixels) + 20}]
+    set bar_top 60
+    set bar_h [expr {$image_h - 120}]
+    for {set step 0} {$step < 100} {incr step} {
+      set y0 [expr {$bar_top + round($bar_h * (99 - $step) / 100.0)}]
+      set y1 [expr {$bar_top + round($bar_h * (100 - $step) / 100.0)}]
+      puts $file "fill [colour [expr {$step / 99.0}]] rectangle $bar_x,$y0 [expr {$bar_x + 30}],$y1"
+    }
+    foreach fraction {0.0 0.25 0.5 0.75 1.0} {
+      set y [expr {$bar_top + round($bar_h * (1.0 - $fraction)) + 5}]
+      puts $file [format "fill white font 'DejaVu-Sans' font-size 16 text %d,%d '%.1f mV'" \
+        [expr {$bar_x + 38}] $y [expr {$fraction * $scale_mv}]]
+    }
+    puts $file [format "fill white font 'DejaVu-Sans' font-size 16 text %d,%d '%s %s %s'" \
+      $bar_x 24 $level $net [string map {x1.00 peak x1.25 "1.25 x peak"} $tag]]
+    puts $file [format "fill white font 'DejaVu-Sans' font-size 16 text %d,%d '%.1f mW'" \
+      $bar_x 44 $total_mw]
+    puts $file [format "fill white font 'DejaVu-Sans' font-size 16 text %d,%d 'box pins %.1f mV'" \
+      $bar_x [expr {$image_h - 20}] [expr {$macro_worst * 1e3}]]
+    close $file
   }
 }
 
