@@ -33,10 +33,11 @@ set pin_channel   10.0
 set back_gap      1.0
 set macro_halo    1.0
 
-# Two macros stacked in one column leave this gap between them. Abutted, the
-# lowest M4 pin of the upper macro lay 48 nm above the lower one's top edge,
-# and its wire broke M4 spacing there.
-set stack_gap     0.48
+# Two macros stacked in one column leave two M4 pitches between them, since
+# M4 keeps 0.072 um from wide metal. Abutted, the lowest M4 pin of the upper
+# macro lay 0.048 um above the lower one's top edge, and its wire broke M4
+# spacing there. With one pitch, the two macros' own M4 broke it instead.
+set stack_gap     0.096
 
 # Band for the placed design's use of the core (cells, taps and macros). The
 # routed target is 0.63; placement lands below it by what the clock tree and
