@@ -181,6 +181,19 @@ define stage_report
 	cat $(SLICE)/reports/$(1)_summary.txt
 endef
 
+# Another make of this checkout may need the routed slice at the same time,
+# and two runs of a stage in one results folder spoil each other. Each step
+# below therefore holds a lock on the folder, and does nothing once it has
+# the lock if the other run has brought its target up to date meanwhile.
+# Arguments: target, prerequisites.
+define slice_lock
+	exec 9> $(SLICE)/backend.lock
+	flock 9
+	stale=0
+	for input in $(2); do [ $(1) -nt $$input ] || stale=1; done
+	[ $$stale -eq 1 ] || exit 0
+endef
+
 # Each stage starts from the database that the stage before saved, and saves
 # its own with its constraints.
 $(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
@@ -188,6 +201,7 @@ $(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
 	  Makefile tools/tools.mk,$(LAYOUT_CTS_ARGS))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sha
+	$(call slice_lock,$@,$^)
 	cp $(SLICE)/place.odb $(SLICE)/results/3_place.odb
 	$(slice_flow) do-cts > $(SLICE)/cts.log 2>&1
 	cp $(SLICE)/results/4_cts.sdc $(SLICE)/cts.sdc
@@ -199,6 +213,7 @@ $(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/grt.odb: $(SLICE)/grt.sha
+	$(call slice_lock,$@,$^)
 	cp $(SLICE)/cts.odb $(SLICE)/results/4_cts.odb
 	cp $(SLICE)/cts.sdc $(SLICE)/results/4_cts.sdc
 	$(slice_flow) do-5_1_grt > $(SLICE)/grt.log 2>&1
@@ -212,6 +227,7 @@ $(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
 	  $(HOOKS)/dont_use.tcl $(LAYOUT_ROUTE_HOOK) Makefile tools/tools.mk,)
 
 $(SLICE)/route.odb: $(SLICE)/route.sha
+	$(call slice_lock,$@,$^)
 	cp $(SLICE)/grt.odb $(SLICE)/results/5_1_grt.odb
 	cp $(SLICE)/grt.sdc $(SLICE)/results/5_1_grt.sdc
 	$(slice_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE)/route.log 2>&1
@@ -226,6 +242,7 @@ $(SLICE)/final.sha: $(SLICE)/route.odb FORCE
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.sha
+	$(call slice_lock,$(SLICE)/final.odb,$^)
 	cp $(SLICE)/route.odb $(SLICE)/results/5_route.odb
 	cp $(SLICE)/route.sdc $(SLICE)/results/5_route.sdc
 	$(slice_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(SLICE)/final.log 2>&1
@@ -235,10 +252,12 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(
 # GDS merged from the final DEF with the cells' layouts. The kit has no
 # layout of the SRAMs, so they stay empty cells, as the platform allows.
 $(SLICE)/final.gds: $(SLICE)/final.odb
+	$(call slice_lock,$@,$^)
 	$(slice_flow) do-gds > $(SLICE)/gds.log 2>&1
 	cp $(SLICE)/results/6_final.gds $@
 
 $(SLICE)/final.png: $(SLICE)/final.def $(HOOKS)/picture.tcl
+	$(call slice_lock,$@,$^)
 	source $(SLICE)/flow_vars.sh
 	PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$< PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/picture.tcl \
@@ -254,6 +273,7 @@ $(SLICE)/final.png: $(SLICE)/final.def $(HOOKS)/picture.tcl
 SLICE_VIEWS_OUT := $(SLICE)/views
 
 $(SLICE_VIEWS_OUT)/manifest.txt: $(SLICE)/final.odb $(SLICE)/final.gds $(HOOKS)/abstract.tcl
+	$(call slice_lock,$@,$^)
 	mkdir -p $(@D)
 	source $(SLICE)/flow_vars.sh
 	for corner in slow fast typ; do
