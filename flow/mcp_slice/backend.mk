@@ -15,13 +15,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ============================================================================
 # Timing repair
 # ============================================================================
-# Slack kept in hand for the routed wires, in ps. The repair after detailed
-# routing takes them under names of its own, because the routing step drops
-# the stock ones.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
-export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-export ROUTE_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+# Slack kept in hand, in ps. The spine inputs have narrow windows between
+# setup at the slow corner and hold at the fast one, because their budgets
+# pay 5% of the clock latency on both sides. Up to global routing the repairs
+# keep no setup margin, since the estimates there are late, and ask 20 ps of
+# hold. On the routed wires they keep 5 ps of setup and ask 15 ps of hold.
+# With 10 ps of setup and 15 ps of hold throughout, hold at the spine inputs
+# ended at +0.9 ps. The routing step drops the stock names, so the repair
+# after it takes its margins under names of its own.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN  = 15
 
 # ============================================================================
 # Clock tree

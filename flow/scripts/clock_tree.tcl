@@ -19,8 +19,8 @@ set_wire_rc -clock -layer M5
 # that branch, so the group's gate is balanced with its SRAMs and not with
 # the registers. The read path gains the lead, and the enables lose it from
 # the slack that their central decision registers have. Asked 90 ps, the
-# routed tree gave about 70 ps at the slow corner and 50 ps at the fast one,
-# and left about 28 ps of hold at the SRAM inputs.
+# routed tree gave about 75 ps at the slow corner and 55 ps at the fast one,
+# and left about 35 ps of hold at the SRAM inputs.
 set sram_lead 90
 
 set sram_clocks {}
