@@ -1126,12 +1126,8 @@ module mcp_tb;
   endtask
 
   // Two table words commute unless they write one entry of one slice
-  function automatic bit commute(input logic [639:0] first, input logic [639:0] second);
-    int first_select;
-    int second_select;
-    first_select  = int'(first[47:40]);
-    second_select = int'(second[47:40]);
-    if (first[39:32] != second[39:32] || first_select == 6 || second_select == 6) begin
+  function automatic bit commute(input int first_select, input int first_entry, input int second_select, input int second_entry);
+    if (first_entry != second_entry || first_select == 6 || second_select == 6) begin
       return 1'b1;
     end
     return first_select != 7 && second_select != 7 && first_select != second_select;
@@ -1140,23 +1136,27 @@ module mcp_tb;
   // The words are written with as few TBL_SELECT changes as the file order allows: a word moves
   // ahead only past words that it commutes with, so the tables end exactly as in file order.
   task automatic load_case_table(input logic [639:0] tables [$]);
-    bit done [$];
+    int selects [$];
+    int entries [$];
+    bit done    [$];
     int select;
     int pick;
     int left;
     bit blocked;
     foreach (tables[line]) begin
+      selects.push_back(int'(tables[line][47:40]));
+      entries.push_back(int'(tables[line][39:32]));
       done.push_back(1'b0);
     end
     select = select_shadow;
     left   = tables.size();
     while (left > 0) begin
       pick = -1;
-      for (int line = 0; line < tables.size() && pick < 0; line++) begin
-        if (!done[line] && int'(tables[line][47:40]) == select) begin
+      for (int line = 0; line < selects.size() && pick < 0; line++) begin
+        if (!done[line] && selects[line] == select) begin
           blocked = 1'b0;
-          for (int earlier = 0; earlier < line; earlier++) begin
-            if (!done[earlier] && !commute(tables[earlier], tables[line])) begin
+          for (int earlier = 0; earlier < line && !blocked; earlier++) begin
+            if (!done[earlier] && !commute(selects[earlier], entries[earlier], selects[line], entries[line])) begin
               blocked = 1'b1;
             end
           end
@@ -1166,14 +1166,14 @@ module mcp_tb;
         end
       end
       if (pick < 0) begin
-        for (int line = 0; line < tables.size() && pick < 0; line++) begin
+        for (int line = 0; line < selects.size() && pick < 0; line++) begin
           if (!done[line]) begin
             pick = line;
           end
         end
       end
-      select = int'(tables[pick][47:40]);
-      table_write(select, int'(tables[pick][39:32]), tables[pick][31:0]);
+      select = selects[pick];
+      table_write(select, entries[pick], tables[pick][31:0]);
       done[pick] = 1'b1;
       left--;
     end
