@@ -38,6 +38,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
                       -apply_ndr none -buf_list "$(CTS_BUF_LIST)"
 
+# Cells in front of each slice's clock pin after the tree, nearest the pin
+# last, to clock the slices a little after the top's registers
+export TOP_SLICE_CLOCK_CELLS = BUFx2_ASAP7_75t_R
+
 export PRE_CTS_TCL            = $(HOOKS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl

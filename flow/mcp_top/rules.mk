@@ -209,7 +209,11 @@ SLICE_SRAM_LEF := $(foreach sram,$(SLICE_SRAMS),$(FLOW_HOME)/platforms/asap7/lef
 $(FLAT)/summary.txt: $(FLAT)/flat.sha
 	source $(TOP)/flow_vars.sh
 	export FLAT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)" FLAT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)"
-	export FLAT_LEFS="$$TECH_LEF $$SC_LEF $${ADDITIONAL_LEFS/$(abspath $(SLICE_VIEW_LEF))/} $(SLICE_SRAM_LEF)"
+	lefs="$$TECH_LEF $$SC_LEF $(SLICE_SRAM_LEF)"
+	for lef in $$ADDITIONAL_LEFS; do
+	  if [ "$$lef" != "$(abspath $(SLICE_VIEW_LEF))" ]; then lefs="$$lefs $$lef"; fi
+	done
+	export FLAT_LEFS="$$lefs"
 	export FLAT_REPORTS=$(FLAT)
 	export FLAT_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(SLICE_SPEF))
 	export FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef

@@ -1,15 +1,10 @@
 # ----------------------------------------------------------------------------
-# top_cts.tcl  Clock wires and kept nets ahead of the top's tree
+# top_cts.tcl  Barred cells and kept nets ahead of the top's tree
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] dont_use.tcl]
 
 # Settings that belong to the layout tool itself
 source $::env(TOP_LAYOUT_TCL)
-
-# The platform's clock wire estimate is nearly three times M5's resistance,
-# on which the tree's trunks run, and would make the tree build for delays
-# that the routed wires do not have.
-set_wire_rc -clock -layer M5
 
 # The east strip beside the slices is 5 um wide and holds the outbound port
 # buffers alone. A repair buffer on an outbound net crowds it past what the

@@ -30,11 +30,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}
 # ============================================================================
 # Setup at the slow corner and hold at the fast one, by where they cross.
 # A set that finds no path is a fault of the report.
+set slices [get_cells -filter "ref_name == mcp_slice" u_slice*]
 set interfaces [list \
   spine_in  [list -through [get_pins u_slice*/spine_*]] \
   config_in [list -through [get_pins -filter "direction == input" u_slice*/cfg_*]] \
-  slice_out [list -from [get_cells u_slice*] -to [get_cells u_spine.*]] \
-  outbound  [list -from [get_cells u_slice*] -to [get_ports out*]] \
+  slice_out [list -from $slices -to [get_cells u_spine.*]] \
+  outbound  [list -from $slices -to [get_ports out*]] \
 ]
 set missing {}
 foreach {name selection} $interfaces {
@@ -79,7 +80,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 foreach corner {slow fast} {
   lappend summary [format "%-28s %.1f" register_latency_${corner}_ps [mean_latency $register_pins $corner]]
   set latencies {}
-  foreach slice [get_cells u_slice*] {
+  foreach slice [get_cells -filter "ref_name == mcp_slice" u_slice*] {
     lappend latencies [mean_latency [get_pins -of_objects $slice -filter "name == core_clk"] $corner]
   }
   lappend summary [format "%-28s %.1f to %.1f" slice_pin_latency_${corner}_ps \
