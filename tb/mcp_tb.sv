@@ -785,7 +785,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // Register-level helpers
+  // Register access tasks
   // ==========================================================================
   task automatic set_select(input int select);
     if (select_shadow != select) begin
@@ -958,7 +958,7 @@ module mcp_tb;
   endtask
 
   // ==========================================================================
-  // BIST helpers
+  // BIST tasks
   // ==========================================================================
   task automatic bist_start(input logic [5:0] mask);
     longint start;
