@@ -54,6 +54,29 @@ module mcp_slice
   assign scan_out = '0;
 
   // ==========================================================================
+  // Reset tree
+  // ==========================================================================
+  // The reset port drives one flop, whose copies beside each unit reset the
+  // slice, so that no reset path crosses the slice from the port. The slice
+  // therefore enters and leaves reset two cycles after its port.
+  logic edge_rst_n;
+  logic lookup_rst_n;
+  logic buffer_rst_n;
+  logic egress_rst_n;
+  logic bist_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    edge_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    lookup_rst_n <= edge_rst_n;
+    buffer_rst_n <= edge_rst_n;
+    egress_rst_n <= edge_rst_n;
+    bist_rst_n   <= edge_rst_n;
+  end
+
+  // ==========================================================================
   // BIST
   // ==========================================================================
   logic               bist_busy;
@@ -69,7 +92,7 @@ module mcp_slice
 
   mcp_bist u_bist (
     .core_clk        (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (bist_rst_n),
     .start           (cfg_bist_start),
     .busy            (bist_busy),
     .done            (cfg_bist_done),
@@ -100,7 +123,7 @@ module mcp_slice
 
   mcp_lookup u_lookup (
     .core_clk          (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (lookup_rst_n),
     .scan_en           (scan_en),
     .spine_valid       (spine_valid),
     .spine_stream      (spine_header[HEADER_W-1:STREAM_LSB]),
@@ -138,7 +161,7 @@ module mcp_slice
 
   mcp_copy_buffer u_buffer (
     .core_clk          (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (buffer_rst_n),
     .scan_en           (scan_en),
     .spine_header      (spine_header),
     .spine_payload     (spine_payload),
@@ -172,7 +195,7 @@ module mcp_slice
   // ==========================================================================
   mcp_egress u_egress (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (egress_rst_n),
     .read_valid   (read_valid),
     .read_word    (read_word),
     .out_valid    (out_valid),
