@@ -12,8 +12,10 @@ module mcp_bank_group
   input  logic              access,
   input  logic              write,
   input  logic [ROW_W-1:0]  address,
-  input  logic              load,
   input  logic [FLIT_W-1:0] load_word,
+
+  // Write register load for the edge after next
+  input  logic              early_load,
 
   // BIST command for the next edge
   input  logic              bist_access,
@@ -26,6 +28,13 @@ module mcp_bank_group
 );
 
   localparam int QUARTER_W = PAYLOAD_W / 4;
+  localparam int MACROS    = 5;
+
+  // Macro m holds word bits [QUARTER_W * m +: macro_width(m)]: the four
+  // payload quarters, then the header and stored CRC.
+  function automatic int macro_width(input int m);
+    return (m < 4) ? QUARTER_W : FLIT_W - PAYLOAD_W;
+  endfunction
 
   // ==========================================================================
   // Macro interface registers
@@ -54,12 +63,28 @@ module mcp_bank_group
     macro_address <= bist_access ? bist_address : address;
   end
 
-  // Write register, held for a late write
-  always_ff @(posedge core_clk) begin
-    if (load) begin
-      macro_data <= load_word;
-    end else if (bist_access & bist_write) begin
-      macro_data <= {FLIT_W{bist_data}};
+  // Write register, held for a late write. Each macro's slice has its own
+  // load enable, so that no register drives the whole word.
+  for (genvar m = 0; m < MACROS; m++) begin : by_macro
+    localparam int LSB   = QUARTER_W * m;
+    localparam int WIDTH = macro_width(m);
+
+    logic load_enable;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        load_enable <= 1'b0;
+      end else begin
+        load_enable <= early_load;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (bist_access & bist_write) begin
+        macro_data[LSB +: WIDTH] <= {WIDTH{bist_data}};
+      end else if (load_enable) begin
+        macro_data[LSB +: WIDTH] <= load_word[LSB +: WIDTH];
+      end
     end
   end
 

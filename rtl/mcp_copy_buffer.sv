@@ -31,6 +31,9 @@ module mcp_copy_buffer
   input  logic [ROWS-1:0]      read_row_select,
   input  logic [G-1:0]         read_group_select,
 
+  // Copy group of the next cycle (edge 5)
+  input  logic [G-1:0]         next_copy_select,
+
   // Control
   input  logic                 bist_busy,
   input  logic                 inject,
@@ -191,6 +194,22 @@ module mcp_copy_buffer
   end
 
   // ==========================================================================
+  // Write register loads, a cycle ahead
+  // ==========================================================================
+  // The load of each group is known a cycle early, so it is registered
+  // beside each slice of the write registers and of the occupancy bits
+  // instead of fanning out from the decision.
+  //
+  // The load leaves out BIST busy. A copy that meets a BIST start still
+  // loads its write register and sets its occupancy bit, but it is never
+  // written or read, because both decisions see busy. The flush clears the
+  // bit at the next edge, and the BIST's fill takes the write register
+  // before any load.
+  logic [G-1:0] early_load;
+
+  assign early_load = next_copy_select & ~late_write;
+
+  // ==========================================================================
   // Occupancy update (edge 7)
   // ==========================================================================
   // The read slot is cleared whether or not it held a copy, and a write to
@@ -198,21 +217,35 @@ module mcp_copy_buffer
   // collision finds its bit already set, so the set needs no collision term.
   //
   // Reset and BIST clear the bits through a register, to keep the reset
-  // port off 768 loads. The clear lasts one cycle beyond either, which is
-  // safe because no copy reaches its decision within four cycles of their
-  // end.
-  logic flush;
+  // off 768 loads. The clear lasts one cycle beyond either, which is safe
+  // because no copy reaches its decision within four cycles of their end.
+  // The clear and the set are registered once for each block of rows.
+  localparam int BLOCK_ROWS = 64;
+  localparam int BLOCKS     = ROWS / BLOCK_ROWS;
+
+  logic [G-1:0][BLOCKS-1:0] flush;
+  logic [G-1:0][BLOCKS-1:0] occupancy_set;
 
   always_ff @(posedge core_clk) begin
-    flush <= ~rst_n | bist_busy;
+    flush <= {G * BLOCKS{~rst_n | bist_busy}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int g = 0; g < G; g++) begin
+      if (!rst_n) begin
+        occupancy_set[g] <= '0;
+      end else begin
+        occupancy_set[g] <= {BLOCKS{early_load[g]}};
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
     for (int g = 0; g < G; g++) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (flush) begin
+        if (flush[g][r / BLOCK_ROWS]) begin
           occupancy[g][r] <= 1'b0;
-        end else if (group_load[g] & copy_row_select[r]) begin
+        end else if (occupancy_set[g][r / BLOCK_ROWS] & copy_row_select[r]) begin
           occupancy[g][r] <= 1'b1;
         end else if (read_group_select[g] & read_row_select[r]) begin
           occupancy[g][r] <= 1'b0;
@@ -250,19 +283,19 @@ module mcp_copy_buffer
   assign load_word = {copy_crc, copy_header, copy_payload[PAYLOAD_W-1:1], copy_payload[0] ^ inject_armed};
 
   mcp_bank_group u_group [G-1:0] (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .access       (group_access),
-    .write        (group_write),
-    .address      (group_address),
-    .load         (group_load),
-    .load_word    (load_word),
-    .bist_access  (bist_access),
-    .bist_write   (bist_write),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .read_word    (group_read_word)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .access        (group_access),
+    .write         (group_write),
+    .address       (group_address),
+    .load_word     (load_word),
+    .early_load    (early_load),
+    .bist_access   (bist_access),
+    .bist_write    (bist_write),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .read_word     (group_read_word)
   );
 
   // ==========================================================================

@@ -41,6 +41,9 @@ module mcp_lookup
   // Table entry field (edge 5)
   output logic [DEST_W-1:0]    destination,
 
+  // Valid copy group of the next edge 6, a cycle early
+  output logic [G-1:0]         next_copy_select,
+
   // Release slot and read slot (edge 6)
   output logic                 copy_valid,
   output logic                 copy_range_error,
@@ -272,15 +275,19 @@ module mcp_lookup
   // Release slot and read slot (edge 6)
   // ==========================================================================
   logic range_error;
+  logic next_copy_valid;
 
-  assign range_error = int'(offset) >= W;
+  assign range_error     = int'(offset) >= W;
+  assign next_copy_valid = rst_n & entry_live & ~range_error;
+
+  assign next_copy_select = {G{next_copy_valid}} & (G'(1) << release_group);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       copy_valid       <= 1'b0;
       copy_range_error <= 1'b0;
     end else begin
-      copy_valid       <= entry_live & ~range_error;
+      copy_valid       <= next_copy_valid;
       copy_range_error <= entry_live & range_error;
     end
   end

@@ -110,6 +110,7 @@ module mcp_slice
   // Lookup (edges 3 to 6)
   // ==========================================================================
   logic [DEST_W-1:0] destination;
+  logic [G-1:0]      next_copy_select;
   logic              copy_valid;
   logic              copy_range_error;
   logic              copy_late_class;
@@ -142,6 +143,7 @@ module mcp_slice
     .bist_data         (bist_data),
     .table_read_data   (table_read_data),
     .destination       (destination),
+    .next_copy_select  (next_copy_select),
     .copy_valid        (copy_valid),
     .copy_range_error  (copy_range_error),
     .copy_late_class   (copy_late_class),
@@ -177,6 +179,7 @@ module mcp_slice
     .read_row          (read_row),
     .read_row_select   (read_row_select),
     .read_group_select (read_group_select),
+    .next_copy_select  (next_copy_select),
     .bist_busy         (bist_busy),
     .inject            (cfg_inject),
     .bist_access       (bist_group_access),
