@@ -5,9 +5,7 @@ module mcp_bist
   import mcp_pkg::*;
 #(
   localparam int ENTRY_W  = 32,
-  localparam int TARGET_W = $clog2(G + 1),
-  localparam int CHUNK_W  = 32,
-  localparam int CHUNKS   = FLIT_W / CHUNK_W
+  localparam int TARGET_W = $clog2(G + 1)
 ) (
   input  logic               core_clk,
   input  logic               rst_n,
@@ -25,8 +23,8 @@ module mcp_bist
   output logic [ROW_W-1:0]   address,
   output logic               data,
 
-  // Read data
-  input  logic [FLIT_W-1:0]  read_word,
+  // Read checks: each group's verdict, and the table's read data
+  input  logic [G-1:0]       group_mismatch,
   input  logic [ENTRY_W-1:0] table_read_data
 );
 
@@ -123,64 +121,56 @@ module mcp_bist
   // ==========================================================================
   // Read check pipeline
   // ==========================================================================
-  // A read loaded into the macro registers at edge a is performed at a + 1,
-  // captured at a + 2, reduced at a + 3 and added to the verdict at a + 4.
-  logic [2:0] check_valid;
-  logic [2:0] check_table;
-  logic [2:0] check_expect;
+  // The wrappers register the command beside their macros at edge a. A read
+  // is then loaded at a + 1, performed at a + 2 and captured at a + 3. The
+  // table's read is reduced here and a group's beside the group, both at
+  // a + 4, and either adds to the verdict at a + 5.
+  localparam int CHECK_STAGES = 4;
+
+  logic [CHECK_STAGES-1:0] check_valid;
+  logic [CHECK_STAGES-1:0] check_table;
+  logic [CHECK_STAGES-1:0] check_expect;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       check_valid <= '0;
     end else begin
-      check_valid <= {check_valid[1:0], access_now & ~write};
+      check_valid <= {check_valid[CHECK_STAGES-2:0], access_now & ~write};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    check_table  <= {check_table[1:0], last_target};
-    check_expect <= {check_expect[1:0], data};
+    check_table  <= {check_table[CHECK_STAGES-2:0], last_target};
+    check_expect <= {check_expect[CHECK_STAGES-2:0], data};
   end
 
-  // Chunk and table checks
-  logic [CHUNKS-1:0] chunk_mismatch;
-  logic              table_mismatch;
-  logic              group_check;
-  logic              table_check;
+  // Table check
+  logic table_check;
+  logic table_mismatch;
 
-  assign group_check = check_valid[2] & ~check_table[2];
-  assign table_check = check_valid[2] & check_table[2];
+  assign table_check = check_valid[CHECK_STAGES-1] & check_table[CHECK_STAGES-1];
 
   always_comb begin
-    for (int k = 0; k < CHUNKS; k++) begin
-      if (check_expect[2]) begin
-        chunk_mismatch[k] = group_check & ~&read_word[k * CHUNK_W +: CHUNK_W];
-      end else begin
-        chunk_mismatch[k] = group_check & |read_word[k * CHUNK_W +: CHUNK_W];
-      end
-    end
-    if (check_expect[2]) begin
+    if (check_expect[CHECK_STAGES-1]) begin
       table_mismatch = table_check & ~&table_read_data;
     end else begin
       table_mismatch = table_check & |table_read_data;
     end
   end
 
-  logic [CHUNKS-1:0] reduced_chunk;
-  logic              reduced_table;
-  logic              reduced_valid;
+  logic reduced_table;
+  logic reduced_valid;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       reduced_valid <= 1'b0;
     end else begin
-      reduced_valid <= check_valid[2];
+      reduced_valid <= check_valid[CHECK_STAGES-1];
     end
   end
 
   // Already qualified by the check, so zero from the second reset cycle on
   always_ff @(posedge core_clk) begin
-    reduced_chunk <= chunk_mismatch;
     reduced_table <= table_mismatch;
   end
 
@@ -210,7 +200,7 @@ module mcp_bist
         busy <= 1'b0;
         done <= 1'b1;
       end
-      if (|reduced_chunk | reduced_table) begin
+      if (|group_mismatch | reduced_table) begin
         fail <= 1'b1;
       end
     end

@@ -48,6 +48,9 @@ module mcp_copy_buffer
   output logic                 read_valid,
   output logic [FLIT_W-1:0]    read_word,
 
+  // BIST read check of each group
+  output logic [G-1:0]         group_mismatch,
+
   // Events (edge 7)
   output logic                 ev_slot_collision,
   output logic                 ev_bank_collision,
@@ -295,7 +298,8 @@ module mcp_copy_buffer
     .bist_write    (bist_write),
     .bist_address  (bist_address),
     .bist_data     (bist_data),
-    .read_word     (group_read_word)
+    .read_word     (group_read_word),
+    .bist_mismatch (group_mismatch)
   );
 
   // ==========================================================================

@@ -85,7 +85,7 @@ module mcp_slice
   logic               bist_write;
   logic [ROW_W-1:0]   bist_address;
   logic               bist_data;
-  logic [FLIT_W-1:0]  read_word;
+  logic [G-1:0]       group_mismatch;
   logic [31:0]        table_read_data;
 
   assign cfg_bist_busy = bist_busy;
@@ -102,7 +102,7 @@ module mcp_slice
     .write           (bist_write),
     .address         (bist_address),
     .data            (bist_data),
-    .read_word       (read_word),
+    .group_mismatch  (group_mismatch),
     .table_read_data (table_read_data)
   );
 
@@ -159,7 +159,8 @@ module mcp_slice
   // ==========================================================================
   // Copy buffer (edges 3 to 10 + offset)
   // ==========================================================================
-  logic read_valid;
+  logic              read_valid;
+  logic [FLIT_W-1:0] read_word;
 
   mcp_copy_buffer u_buffer (
     .core_clk          (core_clk),
@@ -188,6 +189,7 @@ module mcp_slice
     .bist_data         (bist_data),
     .read_valid        (read_valid),
     .read_word         (read_word),
+    .group_mismatch    (group_mismatch),
     .ev_slot_collision (ev_slot_collision),
     .ev_bank_collision (ev_bank_collision),
     .ev_offset_range   (ev_offset_range)

@@ -16,7 +16,7 @@ module mcp_table_ram
   input  logic [ROW_W-1:0]   address,
   input  logic [ENTRY_W-1:0] write_data,
 
-  // BIST command for the next edge
+  // BIST command, registered here
   input  logic               bist_access,
   input  logic               bist_write,
   input  logic [ROW_W-1:0]   bist_address,
@@ -25,6 +25,30 @@ module mcp_table_ram
   // Capture register, zero unless read
   output logic [ENTRY_W-1:0] read_data
 );
+
+  // ==========================================================================
+  // BIST command register
+  // ==========================================================================
+  // Registered as in the bank groups, so that every BIST read reaches its
+  // check in the same cycle.
+  logic               local_bist_access;
+  logic               local_bist_write;
+  logic [ROW_W-1:0]   local_bist_address;
+  logic               local_bist_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      local_bist_access <= 1'b0;
+    end else begin
+      local_bist_access <= bist_access;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    local_bist_write   <= bist_write;
+    local_bist_address <= bist_address;
+    local_bist_data    <= bist_data;
+  end
 
   // ==========================================================================
   // Macro interface registers
@@ -43,15 +67,15 @@ module mcp_table_ram
       macro_write  <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      macro_enable <= access | bist_access;
-      macro_write  <= write | (bist_access & bist_write);
+      macro_enable <= access | local_bist_access;
+      macro_write  <= write | (local_bist_access & local_bist_write);
       read_done    <= macro_enable & ~macro_write;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    macro_address <= bist_access ? bist_address : address;
-    macro_data    <= bist_access ? {ENTRY_W{bist_data}} : write_data;
+    macro_address <= local_bist_access ? local_bist_address : address;
+    macro_data    <= local_bist_access ? {ENTRY_W{local_bist_data}} : write_data;
   end
 
   // ==========================================================================
