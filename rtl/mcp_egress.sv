@@ -15,7 +15,7 @@ module mcp_egress
   output logic                 crc_mismatch
 );
 
-  localparam int CHUNKS  = 4;
+  localparam int CHUNKS  = 8;
   localparam int CHUNK_W = MSG_W / CHUNKS;
 
   // ==========================================================================
