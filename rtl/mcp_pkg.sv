@@ -58,9 +58,7 @@ package mcp_pkg;
   function automatic logic [31:0] crc_linear_part(input logic [MSG_W-1:0] message, input int lo, input int hi);
     logic [MSG_W-1:0] window;
     logic [31:0]      sum;
-    for (int i = 0; i < MSG_W; i++) begin
-      window[i] = (i >= lo && i < hi) ? message[i] : 1'b0;
-    end
+    window = message & (({MSG_W{1'b1}} >> (MSG_W - (hi - lo))) << lo);
     for (int j = 0; j < CRC_W; j++) begin
       sum[j] = ^(window & CRC_MASKS[j]);
     end
