@@ -29,15 +29,19 @@ step function_top signoff run signoff/mcp_top.toml --only lock,design,bench,muta
 # Reference model
 step model python3 model/test_model.py
 
-# Slice, then the top on the slice's views
-step slice_flow make slice-place slice-abstract
+# Slice to its routed views, then the top on them; each level's placed
+# design is held to the floorplan targets and to the early sign-off checks
+step slice_place make slice-place
 step slice_check make slice-check
 step slice_early make slice-early
-step top_flow make top-place
+step slice_route make slice-final slice-views
+step top_place make top-place
 step top_check make top-check
 step top_early make top-early
+step top_route make top-final
+step top_flat make top-flat
 
-# Slack of every stage run, against the pending list
+# Slack and router markers of the last stage, against the pending list
 step slack python3 scripts/slack_gate.py mcp_slice mcp_top
 
 # Last netlists against the RTL

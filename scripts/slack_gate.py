@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# slack_gate.py  Fails on negative flow slack not listed as pending
+# slack_gate.py  Fails on flow slack or markers not pending
 # ----------------------------------------------------------------------------
 import argparse
 import pathlib
@@ -57,6 +57,17 @@ for level in args.levels:
     for summary in summaries[:1]:
         stage = summary.name[: -len("_summary.txt")].removeprefix("top_")
         figures = read_summary(summary)
+        for key in [key for key in figures if key.endswith("_violations")]:
+            checked += 1
+            row = f"{level}_{stage}_{key}"
+            if figures[key] == "0":
+                print(f"pass {level} {stage} {key} 0")
+            elif row in pending:
+                print(f"open {level} {stage} {key} {figures[key]} (pending: {row})")
+            else:
+                print(f"FAIL {level} {stage} {key} {figures[key]}, not listed as {row}")
+                misses += 1
+
         found = slack_keys(figures)
         if not found:
             print(f"FAIL {level} {stage}: no slack figure in {summary.name}")
