@@ -21,6 +21,7 @@ module mcp_tb;
   localparam int  APB_RESET_CYCLES  = 4;
   localparam real IDLE_BEFORE_RESET_NS = 13.3;
   localparam int  BIST_MARGIN       = 12;
+  localparam int  RESET_TAIL        = 3;
 
   // ==========================================================================
   // Ports
@@ -877,13 +878,15 @@ module mcp_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // The slices enter reset three edges after the top, so copies launched at the first three edges
+  // after the fall may still appear, and none from the fourth on.
   function automatic void model_core_reset();
     longint now;
     now = cycle_abs + 1;
     for (int link = 0; link < LINKS; link++) begin
       for (int index = 0; index < RING; index++) begin
         if (expected_kind[link][index] != NONE && expected_tag[link][index] > now) begin
-          expected_kind[link][index] = (expected_tag[link][index] == now + 1) ? MAYBE : NONE;
+          expected_kind[link][index] = (expected_tag[link][index] <= now + RESET_TAIL) ? MAYBE : NONE;
         end
       end
       for (int index = 0; index < LATES; index++) begin
