@@ -9,8 +9,8 @@
 # yet at the fast corner the slices' output registers still led the top's
 # registers, and the outbound ports missed hold by 15 ps. Those nets take no
 # repair cells, so the slices are clocked later instead, by a short chain of
-# buffers beside each slice's clock pin. Two RVT buffers add about 40 ps at
-# the slow corner and 18 ps at the fast one.
+# buffers beside each slice's clock pin. One RVT buffer moved the slice
+# pins from 340 to 372 ps at the slow corner in the tree's own report.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
