@@ -50,14 +50,21 @@ set_timing_derate -late  -cell_check 1.10 $srams
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Each budget covers, with a few ps over, what the routed top gives at the
+# slow corner in flat timing, counted from this slice's mean clock arrival.
+# The spine arrives by 398 ps and the configuration inputs by 363 ps. The
+# link needs the top's 320 ps, 25 ps through the east strip, 35 ps of lag
+# from the buffer at each slice's clock pin and 40 ps of OCV on the top's
+# 800 ps clock tree, which is 420 ps.
+
 # Spine, from the bank registers
 set spine [get_ports spine_*]
-set_input_delay {*}$core -max 380 $spine
+set_input_delay {*}$core -max 400 $spine
 set_input_delay {*}$core -min 0   $spine
 
 # Configuration and reset, from the bank registers
 set config_in [concat [get_ports -filter "direction == input" cfg_*] [get_ports core_rst_n]]
-set_input_delay {*}$core -max 320 $config_in
+set_input_delay {*}$core -max 370 $config_in
 set_input_delay {*}$core -min 0   $config_in
 
 # Configuration responses and events, to the bank registers
@@ -67,7 +74,7 @@ set_output_delay {*}$core -min 0   $config_out
 
 # Outbound link
 set outbound [get_ports out_*]
-set_output_delay {*}$core -max 360 $outbound
+set_output_delay {*}$core -max 420 $outbound
 set_output_delay {*}$core -min 0   $outbound
 
 # Scan, timed to the west edge like the configuration ports

@@ -154,7 +154,7 @@ proc slice_latencies {slices corner} {
 # Setup uncertainty of core_clk in functional mode, as both levels set it
 set period [get_property [get_clocks core_clk] period]
 set uncertainty 19.2
-set budgets {spine_* input 380 cfg_* input 320 cfg_* output 320 ev_* output 320 out_* output 360}
+set budgets {spine_* input 400 cfg_* input 370 cfg_* output 320 ev_* output 320 out_* output 420}
 set budget_lines {}
 foreach corner {slow fast} {
   set means [slice_latencies $slices $corner]
