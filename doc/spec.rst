@@ -25,8 +25,8 @@ copy in its copy buffer until the copy's release slot, and sends it through its
 egress. A copy leaves 14 core cycles plus the entry's release offset after its
 flit arrived, the same on all links.
 
-The units are listed below. The cell counts are the plan's estimates, and the
-first synthesis replaces them.
+The units are listed below with the cell counts that the plan estimated for
+them.
 
 ======  ==============  ============  =========================================  ===========================  ============
 Level   Unit            Instance      Function                                   Macros                       Cells (plan)
@@ -40,8 +40,30 @@ slice   egress          u_egress      group mux, CRC regeneration and check     
 slice   memory BIST     u_bist        March C- over the slice's 16 macros        none                                3,000
 ======  ==============  ============  =========================================  ===========================  ============
 
-The port therefore has about 6 x 38,000 + 32,000 = 260,000 cells and 96
-macros.
+The plan therefore put the port at about 6 x 38,000 + 32,000 = 260,000 cells
+and 96 macros. The sizes that synthesis and the layout give are listed below.
+Cells are counted without macros, taps and fillers.
+
+=========================  =======  =========  =======  ============================================
+Figure                     Slice    Top's own  Port     Run
+=========================  =======  =========  =======  ============================================
+macros                     16       none       96       RTL at G = 3
+flip-flops, synthesized    9,513    4,103      61,181   ``make slice-synth`` at abbd4b2,
+                                                        ``make top-synth`` at f1aafd5
+                                                        (``synth_counts.txt``)
+cells, synthesized         29,176   14,638     189,694  as above
+cells, routed              38,929   30,389     263,963  ``make slice-final`` at 1f8bc4f
+                                                        (``final_summary.txt``), ``make top-final``
+                                                        at 76fc3cd (``top_final_summary.txt``)
+=========================  =======  =========  =======  ============================================
+
+The first synthesis gave about 27,800 cells and 9,241 flip-flops a slice
+(commit 7c7f154), and 14,669 cells and 4,103 flip-flops at the top (commit
+c37a25d). The slice's timing fixes of commits 81795b8 to abbd4b2 brought the
+slice to the figures of the table, mainly with registered reset copies, early
+write register loads, registered BIST commands and eight CRC partial sums. The
+routed slice of the table was built from the RTL before those fixes. The top's RTL has not changed since its
+synthesis but for a CRC function of equal logic (commit dd5fdda).
 
 The copy-buffer window W is the design's sizing parameter. It is 256 flits
 times the number of bank groups G, and G may be 2, 3 or 4 (W = 512, 768 or
@@ -49,6 +71,13 @@ times the number of bank groups G, and G may be 2, 3 or 4 (W = 512, 768 or
 window bounds the release offsets that the port can absorb, not its throughput.
 The rules below hold for any G, and their values for G = 3 are given where they
 matter.
+
+G stays at 3 after synthesis, because only G = 3 gives the 96 macros exactly
+(G = 2 gives 66 and G = 4 gives 126). At G = 3 the port has about 190,000 cells
+as synthesized, 27% short of the planned 260,000, and about 264,000 once scan,
+the clock trees, buffering and repair are placed and routed. The planned size
+is corrected to these figures. No logic was added to reach the planned count,
+and no function was removed to save cells.
 
 2. Formats
 ==========
@@ -172,7 +201,8 @@ Edge          Level  Stage
 3             slice  spine capture, table address
 4             slice  table SRAM takes the address, CRC verdict captured
 5             slice  table entry registered
-6             slice  release slot, bank group, header rewrite, CRC adjustment
+6             slice  release slot, bank group, header rewrite, CRC adjustment,
+                     CRC verdict applied
 7             slice  write and read decisions registered, group write register
 8, or 9 late  slice  copy-buffer SRAM write
 8 + off       slice  read decision registered
@@ -188,8 +218,8 @@ the cycle in which its copy is on ``outN_*``. A flit on ``in_*`` in cycle T has
 its copies in cycle T + 14 + off, on all links and whether or not the copy was
 written late. Contention does not move a copy, because a copy is sent in its slot
 or dropped. The ingress verdict travels one cycle behind its flit on
-``spine_crc_error`` and is applied before the write decision, so the CRC check
-adds no stage.
+``spine_crc_error`` and is applied at edge 6, ahead of the write decision, so
+the CRC check adds no stage.
 
 5. Slots and the copy buffer
 ============================
@@ -237,9 +267,11 @@ Each bank group has a write register. The late write of flit s and the
 normal write of flit s + 1 both take place at edge s + 9 when they go to
 different groups. When they go to the same group, which happens when the second
 flit's offset off2 has (off2 + 2) mod G = 0 (offset 2 mod 3 followed by offset
-1 mod 3 for G = 3), the copy of flit s + 1 is dropped as a bank collision. Only
-a copy that is written takes its group's write register, so a flit that is
-dropped or has no copy causes no bank collision.
+1 mod 3 for G = 3), the copy of flit s + 1 is dropped as a bank collision. When
+the two copies are also due in the same slot, the drop counts as a slot
+collision instead, by the precedence of section 6. Only a copy that is written
+takes its group's write register, so a flit that is dropped or has no copy
+causes no bank collision.
 
 Under these rules each copy is read off + 9 edges after its stamp edge, which
 gives the latency of section 4. For off = W - 1 the slot's read edge coincides
@@ -312,8 +344,14 @@ slice's request register, and the slice performs it in the first cycle in which
 its spine capture holds no valid flit and its BIST is not running. Until then
 the request is pending, and the slice's bit in TBL_STATUS reads 1. A request
 therefore stays pending for as long as traffic fills every slot or BIST runs.
-A read result is held in the slice's TBL_RDATA register, which is updated no
-later than the cycle in which the pending bit falls.
+
+A request that takes the table in the cycle ending at edge i reaches the SRAM
+at edge i + 1. At edge i + 3 the slice loads a read result into
+``cfg_tbl_rdata`` and drops ``cfg_tbl_pending``, both at the same edge. The
+earliest such cycle is the one after the slice samples ``cfg_tbl_req``, so a
+request is pending for at least four core cycles at the slice.
+``cfg_tbl_rdata`` resets to 0 and holds the last read result until the next
+read.
 
 The table is cleared by neither reset, and its contents are unknown at
 power-up. TRAFFIC_EN resets to 0 so that no flit is looked up before software
@@ -327,29 +365,50 @@ elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0) and
 with all-zero and all-one data words. It tests the five macros of a bank group
 together, one group after another, and then the table. A macro is accessed in
 at most two cycles of three, so that no macro draws more than it does at peak.
-A run takes about 4 x 10 x 256 x 1.5 = 15,360 core cycles (estimate).
+A run holds busy for 3,840 x (G + 1) + 7 core cycles, which is 15,367 cycles
+(9.83 us) at G = 3, 11,527 at G = 2 and 19,207 at G = 4.
 
-A start clears TRAFFIC_EN, and a start for a slice whose BIST is busy is
-ignored. While the BIST of a slice runs, the slice ignores the spine and makes
-no copies and no events, and its table requests stay pending. BIST clears all
-occupancy bits when it starts and again when it ends, so no copy that was
-waiting at the start is ever sent. Copies read before the start are still sent.
-A flit that reached the slice before the start but was not yet written gets no
-copy, and whether its drop event is counted is left open. Done and fail are
-sticky until the next start or a core reset, and fail is set by any read that
-differs from the expected word. BIST leaves zeros in all its macros, so all
-entries are disabled afterwards and the table must be reloaded.
+The course of a run is given below for a start that the slice samples on
+``cfg_bist_start`` at edge b, at G = 3.
+
+============  ===============================================================
+Edge          Event
+============  ===============================================================
+b             start taken, busy rises, done and fail are cleared
+b + 1         first write and read decisions that see busy
+b + 2         occupancy cleared, and held clear from here on
+b + 5         first macro access
+b + 15,363    last macro access, a table read
+b + 15,366    last read verdict reaches fail
+b + 15,367    busy falls and done rises
+b + 15,368    last edge at which occupancy is cleared
+============  ===============================================================
+
+Decisions registered at edge b or earlier stand. A copy whose read is decided
+by then is read by edge b + 1 and sent. A copy whose write is decided by then is
+written, late writes included, but its slot is cleared and it is never read.
+From edge b + 1 the slice takes no flit from the spine, decides no write or
+read and counts no drop event, so a flit that reached the slice before the
+start but was not yet decided gets no copy and no event. Table requests stay
+pending until busy falls. A start while busy is ignored, and a start clears
+TRAFFIC_EN.
+
+Done and fail are sticky until the next start or a core reset. Fail is set by
+any read that differs from the expected word. BIST leaves zeros in all its
+macros, so all entries are disabled afterwards and the table must be reloaded.
 
 9. Error injection
 ==================
 
-A write to ERR_INJECT arms a one-shot flag in each selected slice. The next
-copy written in that slice is stored with payload bit 0 inverted, after the CRC
-adjustment, so its stored CRC no longer matches. The egress sends that copy in
-its slot with payload bit 0 inverted and the CRC inverted, and counts an egress
-CRC mismatch. A dropped copy leaves the flag armed, and arming an armed flag
-changes nothing, so one copy is corrupted. A core reset clears the flag and an
-APB reset does not.
+A write to ERR_INJECT arms a one-shot flag in each selected slice. The flag is
+taken by the next copy that passes every drop check, at its write decision
+(edge 7). That copy is stored with payload bit 0 inverted, after the CRC
+adjustment, so its stored CRC no longer matches. The egress sends it in its
+slot with payload bit 0 inverted and the CRC inverted, and counts an egress
+CRC mismatch when it sends it. A dropped copy leaves the flag armed, and arming
+an armed flag changes nothing. An arming pulse that reaches the slice in the
+cycle in which the flag is taken arms it again, so a second copy is corrupted.
+A core reset clears the flag, and neither an APB reset nor a BIST start does.
 
 10. Resets
 ==========
@@ -361,10 +420,13 @@ Each clock domain has its own active-low reset port, ``core_rst_n`` and
 ``apb_rst_n``. Each is asserted asynchronously and released through a two-flop
 synchronizer in its domain. All other flip-flops use the synchronized
 reset synchronously, or no reset. The top registers the core reset once more in
-the spine bank on its way to each slice, so a slice enters and leaves reset one
-core cycle after the top. The crossing between the domains is reset in both
-halves by either reset, because a toggle handshake that is reset on one side
-only replays or invents a command. For that, each domain synchronizes the other
+the spine bank on its way to each slice. The slice registers it twice more,
+once behind its port and once beside each unit, so that no reset path crosses
+the slice in one cycle. A slice therefore enters and leaves reset two core
+cycles after its own ``core_rst_n`` and three after the top's synchronizer,
+and the spine banks one cycle after the synchronizer. The crossing between the
+domains is reset in both halves by either reset, because a toggle handshake
+that is reset on one side only replays or invents a command. For that, each domain synchronizes the other
 domain's reset port through two flip-flops.
 
 The state that each reset clears or keeps is given below.
@@ -464,78 +526,123 @@ power-only layers                        M8 and M9
 ------------------
 
 A slice holds 12 macros of 16.72 x 84.0 um, 3 of 16.72 x 42.0 um and one of
-8.36 x 42.0 um, which is 19,312 um2. Its pipeline needs about 8,400 flip-flops
-(the flit in stages 3 to 7, three group write registers and three read capture
-registers of 576 bits, the egress stages and 768 occupancy bits). With the rest
-of its 38,000 cells that gives about 5,700 um2 of synthesized cells. Scan, the
-clock tree and repair add 8 to 24%, so the routed cell area is planned at about
-7,000 um2, the upper end of that range. The 63% utilization counts cells, taps
-and macros over the slice core, so the core is
-(19,312 + 7,000) / 0.63 = 41,800 um2.
+8.36 x 42.0 um, which is 19,312 um2. The 84 um payload macros fit in one row
+only, along the north edge of the core, and the row sets the width. A 10 um
+channel on the west, 14 macro columns of 16.72 um, six 10 um pin channels and
+seven 1 um gaps between the backs of macros make 311.08 um, and the egress
+east of the row takes 27.93 um, so the core is 339.012 um wide (6,278 sites).
+The table and the header macro of bank group 0 are stacked in the westmost
+column, and the header macros of groups 1 and 2 in the column between those
+groups, with 0.096 um (two M4 pitches) between the two macros of a column.
 
-The 84 um payload macros fit in one row only. The macro row and a logic strip
-of about 35 um below it make the slice about 121 um high, and the area then
-gives a width of about 344 um (344 x 121 um, 41,624 um2, 63.2%). The row fits
-that width. Three bank groups of four payload macros, each group with two 10 um
-pin channels, take 3 x (4 x 16.72 + 2 x 10) = 261 um. The header and table
-macros stacked in two pairs with one channel take 43 um. That leaves about
-40 um for the spine capture at the west end and the egress at the east end.
-These are the plan's figures, and they are corrected from the first routed
-slice.
+The height follows from the area. The first synthesis gave 4,449 um2 of cells,
+the scan swap adds 673 um2 and the taps 194 um2, and the clock tree and repair
+were planned to add 8 to 24%, which gives about 6,100 um2 routed. With the
+macros, 63% utilization then needs 40,340 um2, which at the row's width is
+119.07 um (441 rows). That holds the 84 um macro row and a logic strip of
+about 35 um. The die adds 1.08 um on every side, so the slice is
+341.172 x 121.23 um.
+
+The routed slice uses 63.4% of its 40,366 um2 core (``make slice-final`` at
+commit 1f8bc4f, ``final_summary.txt``), so its cells and taps take about
+6,300 um2, 41% more than synthesis gave. At exactly 63% the core would be
+40,620 um2, three rows more, so the outline stands. The plan's figures and the
+built ones are compared below.
+
+==============================  ==================  ===================  ============================
+Item                            Plan                Built                Source
+==============================  ==================  ===================  ============================
+slice core                      344 x 121 um        339.012 x 119.07 um  slice flow settings
+slice die                       not planned         341.172 x 121.23 um  slice flow settings
+routed cells and taps           7,000 um2           about 6,300 um2      routed slice, 1f8bc4f
+slice utilization, routed       63%                 63.4%                routed slice, 1f8bc4f
+top die                         433 x 780 um        436.05 x 786.51 um   ``make top-check`` at
+                                                                         76fc3cd
+channels between slices         10 um               8.37 um              as above
+west strip                      84 um               88.8 um              as above
+east strip                      5 um                5.02 um              as above
+==============================  ==================  ===================  ============================
+
+The routed slice predates the timing fixes of section 1, which add about
+210 um2 of synthesized cells. With those fixes the slice has been taken only
+through global routing, where it also uses 63.4% (``make slice-grt`` at commit
+abbd4b2, ``grt_summary.txt``).
 
 12.3 Die, strips and channels
 -----------------------------
 
-Six slices in one column, slice 0 at the south and slice 5 at the north, all
-placed R0, with 10 um channels between them, are 6 x 121 + 5 x 10 = 776 um
-high. The die is 780 um high, and an outline of about 1:1.8 makes it 433 um
-wide (433 x 780 um, planned). That leaves a west strip of 433 - 344 - 5 = 84 um
-for the top logic and an east strip of 5 um for the buffers of the 3,462
-outbound ports (6 x 577). The ingress sits in the west strip at mid-height
-next to the inbound pins, the register block and the APB pins at the north end
-of the strip, and the scan pins at the south end. At the slice's 0.15 um2 per
-cell the top's 32,000 cells take about 4,800 um2, under a tenth of the strip,
-whose size is set by the outline and the spine's routing rather than by cells.
+Six slices stand in one column on the east edge, slice 0 at the south and
+slice 5 at the north, all placed R0. They stand on steps of 1.728 um in x and
+8.64 um in y, the least common multiples of the site, row and M3 to M7 track
+pitches, so that the top's rows and tracks run on through each slice. The
+slice pitch is the first step that leaves at least 4 um between slices, which
+is 129.6 um and leaves 8.37 um channels. With 8.64 um below the column and
+above it, the die is 8.64 + 5 x 129.6 + 121.23 + 8.64 = 786.51 um high.
+
+A 1:1.8 outline of that height is 436.95 um wide. Less the 5 um east strip
+and the slice, and rounded down to the x step, the column stands at
+x = 89.856 um, and the die is 436.05 um wide (1:1.80). That leaves a west strip
+of 88.8 um inside the core for the top logic and an east strip of 5.02 um for
+the buffers of the 3,462 outbound ports (6 x 577). The ingress and the spine's
+launch register sit in the west strip at mid-height next to the inbound pins,
+the register block and the APB pins at the north end of the strip, and the
+scan pins at the south end. The top's routed cells take 4,054 um2
+(``top_final_summary.txt`` at commit 76fc3cd), about 6% of the strip, whose
+size is set by the outline and the spine's routing rather than by cells.
 
 12.4 Spine and slice port budgets
 ---------------------------------
 
-The spine has two register hops. The launch register in the ingress drives a
-north bank beside slice 4 and a south bank beside slice 1, and each bank drives
-its three slices. The slice pitch is 131 um (121 um and a 10 um channel), so the
-centre of slice k lies 62.5 + 131k um from the south edge and the die centre
-at 390 um. The hop from
-the launch register to either bank is about 197 um, which leaves margin at
-640 ps on M5 and M7. From a bank to the farthest spine pin of its outer slice
-is one slice pitch, up to half a slice height along the west edge and the run
-across the strip, about 250 um in all.
+The spine has two register hops. The launch register drives a north bank
+beside slice 4 and a south bank beside slice 1, and each bank drives its three
+slices. The centre of slice k lies 69.3 + 129.6k um from the south edge and
+the die centre at 393.3 um, so the hop from the launch register to either bank
+is about 195 um, which leaves margin at 640 ps on M5 and M7. From a bank to the
+farthest spine pin of its outer slice is one slice pitch, up to half a slice
+height along the west edge and the run across the strip, about 250 um in all.
 
-The slice port budgets follow from these hops and from the east strip. They are
-listed below.
+The slice port budgets follow from these hops and from the east strip. A spine
+input gets the bank's clock-to-output and up to 250 um of buffered wire, which
+leaves 260 ps of the period in the slice. The configuration and event ports
+are registered at the bank and in the slice, with their pins facing the bank,
+so they split the period evenly. An outbound port gets the top's outbound
+budget and about 40 ps across the east strip. The resulting budgets are listed
+in Wirksworth-MCP Interface, section 3.3.
 
-================  ============  ===============================================
-Ports             Budget        Derivation
-================  ============  ===============================================
-``spine_*`` in    380 ps        bank clock-to-output and up to 250 um of
-                                buffered wire, leaving 260 ps in the slice
-``cfg_*``,        320 ps        registered at the bank and the slice, pins
-``core_rst_n``,                 facing the bank, period split evenly
-``scan_in`` in
-``cfg_*``,        320 ps        as above, in the other direction
-``ev_*``,
-``scan_out`` out
-``out_*`` out     360 ps        the outbound ports' 320 ps (Interface,
-                                section 1) and about 40 ps across the east strip
-all, hold         0 ps          input and output minimum delay
-================  ============  ===============================================
+The flat timing of the routed top decides whether the budgets hold. Run on the
+routed slice of commit 1f8bc4f, it gives the arrivals below at the slice pins
+in func mode at the slow corner (``make top-flat`` at commit 76fc3cd,
+``flat/summary.txt``).
+
+================  ==================  ===========  =======================
+Slice ports       Arrival             Budget       Worst margin
+================  ==================  ===========  =======================
+``spine_*``       320.5 to 398.2 ps   380 ps       -18.2 ps (slice 5)
+``cfg_*`` in      261.8 to 362.5 ps   320 ps       -42.5 ps (slice 0)
+``cfg_*`` out     160.3 to 260.1 ps   320 ps       +59.9 ps (slice 0)
+``ev_*``          142.0 to 295.1 ps   320 ps       +24.9 ps (slice 0)
+``out_*``         351.7 to 415.9 ps   360 ps       -55.9 ps (slice 2)
+================  ==================  ===========  =======================
+
+The spine capture paths still meet timing in the flat run, with +15.6 ps at
+worst, because the slice has slack behind its pins. Three other groups miss it
+at the slow corner. The inbound port misses by 21.7 ps (``in_payload`` to the
+port register), the outbound ports by up to 15.4 ps and the configuration
+inputs of slice 0 by 2.5 ps, and the total is -4,128 ps. In shift mode the
+worst hold is -9.3 ps. Whether the spine, configuration and outbound budgets
+move or the layout is changed to meet them is open.
 
 12.5 Clocking
 -------------
 
-``core_clk`` enters at the centre of the west edge and ``apb_clk`` at its north
-end. The two clocks are asynchronous, and the register block's crossing is the
-only path between them. The top's tree drives the ingress, the spine and the
-clock pin of each slice, and each slice has its own tree. Because the latency is
+``core_clk`` enters on the west edge just south of the inbound pins, and
+``apb_clk`` near its north end just south of the APB pins. The two clocks are
+asynchronous, and the register block's crossing is the only path between them.
+The top's tree drives the ingress, the spine and the clock pin of each slice,
+and each slice has its own tree. Each slice's clock pin is driven through one
+delay buffer more than the tree builder would place, because the outbound nets
+take no repair cells and missed hold at the fast corner without it (commit
+f1aafd5). Because the latency is
 fixed and equal on all links, the near slices gain nothing from being near.
 Inside a slice, the macros of each bank group are clocked ahead of their
 interface flip-flops, so that the hold at the 576 write-data pins of a group is
@@ -551,17 +658,26 @@ buses for tracks, so the strap pitch is set from the track count.
 13. Power grid and IR drop
 ==========================
 
+13.1 Grid and feed points
+-------------------------
+
 The slice grid has M1 followpins, M5 vertical straps that also reach the
 macros' M4 supply pins, and M6 horizontal straps that are the slice's supply
 pins. The top grid has M7 vertical straps that land on the slices' M6 straps,
 M8 horizontal straps and M9 vertical straps. The package bumps form a 50 um
 array over the whole outline, and the bump columns alternate between VDD and
-VSS, so each M9 strap runs under one column and carries one net. A 433 um die
-holds nine columns. With the array centred, the outer columns lie about 16 um
-inside the east and west edges, so one rail has a column by each edge and the
-other has its outer columns about 66 um inside them. Each bump is a feed point
-on an M9 strap as wide as its landing pad (16 um, planned), so that the feed is
-the pad and not a point.
+VSS, so each M9 strap runs under one column and carries one net. Each bump is
+a feed point on an M9 strap as wide as its 16 um landing pad, so that the feed
+is the pad and not a point.
+
+The 436.05 x 786.51 um die holds 9 columns and 16 rows, centred, from
+(18.025, 18.255) um. VDD has the even columns, one of them 18 um inside each
+edge. The outer VSS columns lie 68 um inside both edges, so VSS has no column
+near the east strip, and finding 6 of Wirksworth-MCP Design Review is only
+partly met for that rail.
+
+13.2 Limits and load
+--------------------
 
 The static drop limit is 3% per rail at 1.25 times peak power. Static drop is
 linear in current, so that equals 2.4% at peak, and the IR checks run at peak.
@@ -579,31 +695,57 @@ total    2.4%              15.1 mV
 Peak is every stream sent to all six links with random payload, which is the
 testbench run ``+test=peak_workload``. At peak each slice writes one bank group
 and reads another in each cycle, so each payload macro is accessed in two
-cycles of three. The IR analysis uses 3.0 mW for each accessed 256x128 macro,
+cycles of three. The IR maps use 3.0 mW for each accessed 256x128 macro,
 1.0 mW for each accessed 256x64 or 256x32 and 0.1 mW for an idle macro. That
-gives about 27.5 mW of SRAM power in a slice at peak, and 165 mW for the six
-(estimate). The die's peak power is estimated at 420 to 530 mW, or 1.2 to
-1.6 W/mm2 over its 0.338 mm2. The macros' Liberty views give other figures
-(1.345 pJ for each clock edge and 0.129 mW of leakage), and the first IR run
-records which figures it used.
+gives about 27.5 mW of SRAM power in a slice at peak, and 165 mW for the six.
+The plan estimated the die's peak power at 420 to 530 mW. Sign-off takes the
+macros' Liberty power instead, which gives 50.0 mW for a slice's 16 macros.
+
+13.3 First IR results
+---------------------
+
+The first static IR run is recorded in ``runs/ir/first_ir.rst`` (commit
+01a5d23). It misses the limits on both rails at both levels, as listed below.
+The maps use a default cell activity of 0.5, so their power is an estimate.
+
+=====  ==========================================  ==============  ==============  =============
+Level  Run                                         VDD at peak     VSS at peak     Limit
+=====  ==========================================  ==============  ==============  =============
+slice  sign-off, peak window, 99.1 mW              4.45%           4.21%           0.6%
+slice  map, 92.3 mW                                4.60%           4.58%           0.6%
+top    map, 611.4 mW for the die                   3.78%           3.71%           1.8%
+top    sign-off                                    not run         not run         1.8%
+=====  ==========================================  ==============  ==============  =============
+
+The top's sign-off power and drop checks stopped on its extracted parasitics,
+so the top has map figures only. Most of the drop lies below M6 in both
+levels. Trial grids with M2 followpins and denser M5, M6 and M8 straps reached
+about 0.9% in the slice and 1.3% at the top, which still misses the slice's
+share. The east strip shows the missing VSS column, with 15.3 mV of VSS drop at
+worst against 4.3 mV on VDD. The IR target is open at both levels, and no grid
+change has been made yet.
 
 14. Test
 ========
 
 Every flip-flop is a scan flip-flop except the reset and crossing
-synchronizers. Each slice has S chains and the top T chains of its own, so the
-top has 6S + T chains at its ports, with chain j of slice k on bit kS + j and
-the top's chains on bits 6S to 6S + T - 1. The RTL ties the scan outputs to 0,
-and the chains are stitched in the flow. Where a top chain joins the two clock
-domains, a lockup latch sits at the joint. Clock gates are ASAP7 ICG cells
-behind a wrapper, with the test enable tied to ``scan_en``. All chains must be
-within 5% of each other in length.
+synchronizers. Each slice has S = 9 chains and the top T = 4 chains of its
+own, so the top has 6S + T = 58 chains at its ports, with chain j of slice k on
+bit kS + j and the top's chains on bits 54 to 57. The RTL ties the scan outputs
+to 0, and the chains are stitched in the flow. The top's chain 0 runs from
+apb_clk flip-flops of the register block to core_clk flip-flops, and a lockup
+latch sits at that joint. Clock gates are ASAP7 ICG cells behind a wrapper,
+with the test enable tied to ``scan_en``. All chains must be within 5% of each
+other in length.
 
-S and T are set from the first synthesis's flip-flop counts. The package holds
-the planned values S = 10 and T = 4 (64 chains). With the plan's estimates of
-about 8,400 flip-flops in a slice and 5,300 at the top, these give chains of
-about 840 and 1,325, which are far from balanced. T = 6 would give about 883,
-so T is expected to grow once synthesis gives the counts.
+S and T were set from the first synthesis, which gave 9,241 flip-flops a slice
+and 4,092 scannable ones at the top (commit 7c7f154). The slice's timing fixes
+raised the slice to 9,513, so its chains hold 1,057 flip-flops each
+(``make slice-grt`` at commit abbd4b2, ``scan_chains.txt``), against 1,022 to
+1,023 in the top's chains. That is 3.4% apart. The floorplan check of the
+stitched top (``make top-check`` at commit 76fc3cd) passed with chains of
+1,022 to 1,027 flip-flops, 0.5% apart, on the slice before the fixes, and it
+has not been run with the 1,057-flop chains.
 
 Memory BIST (section 8) covers all 96 macros. It is started and read over APB,
 and it is proven by simulation on the final netlists, once clean and once with a
