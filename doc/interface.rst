@@ -13,8 +13,8 @@ Wirksworth-MCP Interface
 links on its east edge. The flit ports carry the header and CRC formats of
 Wirksworth-MCP Specification, sections 2 and 3. The APB port reaches the
 register map of section 5, and the scan ports are used in shift mode only. The
-ports are listed below. The budgets apply in func mode and are the external
-delays that the constraints give each port.
+ports are listed below. The budgets are the external delays that the
+constraints give each port, and they hold in both modes.
 
 ==========================  ===  ===========  ========  =============  ==================
 Port                        Dir  Width        Clock     Edge           Budget
@@ -39,27 +39,29 @@ apb_pwdata                  in   32           apb_clk   west, north    input del
 apb_prdata                  out  32           apb_clk   west, north    output delay 5 ns
 apb_pready                  out  1            apb_clk   west, north    output delay 5 ns
 apb_pslverr                 out  1            apb_clk   west, north    output delay 5 ns
-scan_en                     in   1            static    west, south    shift mode only
-scan_in                     in   SCAN_CHAINS  both      west, south    shift mode only
-scan_out                    out  SCAN_CHAINS  both      west, south    shift mode only
+scan_en                     in   1            static    west, south    none
+scan_in                     in   SCAN_CHAINS  both      west, south    section 3.3
+scan_out                    out  SCAN_CHAINS  both      west, south    section 3.3
 ==========================  ===  ===========  ========  =============  ==================
 
 A flit is taken in a cycle in which ``in_valid`` is 1, TRAFFIC_EN is 1 and the
 core is out of reset. The other inbound ports are ignored in the remaining
-cycles. A copy is present on link N in a cycle in which ``outN_valid`` is 1,
+cycles, and a flit that is not taken is neither checked nor counted. A copy is present on link N in a cycle in which ``outN_valid`` is 1,
 and ``outN_header``, ``outN_payload`` and ``outN_crc`` carry no meaning in other
-cycles. ``scan_en`` is 0 in func mode. SCAN_CHAINS is 6S + T, with chain j of
-slice k on bit kS + j and the top's own chains above them (Specification,
-section 14). The RTL drives ``scan_out`` to 0, and the flow stitches the chains.
+cycles. ``scan_en`` is 0 in func mode. SCAN_CHAINS is 6S + T = 58, with S = 9
+chains a slice, chain j of slice k on bit kS + j and the top's own T = 4 chains
+on bits 54 to 57 (Specification, section 14). The RTL drives ``scan_out`` to 0,
+and the flow stitches the chains.
 
 2. Slice ports
 ==============
 
 Every port of ``mcp_slice`` is in the core_clk domain, and every output is
 registered. The slice's ``core_rst_n`` is a synchronous reset that the top has
-already synchronized and registered once more in the spine bank. The ports are
-listed below. Their budgets are derived in Wirksworth-MCP Specification,
-section 12.4.
+already synchronized and registered once more in the spine bank. The slice
+registers it twice more before use, so it enters and leaves reset two core
+cycles after its port. The ports are listed below, with S = 9. Their budgets
+are given in section 3.3.
 
 =====================  ===  =====  ====  ==================================================
 Port                   Dir  Width  Edge  Function
@@ -104,17 +106,25 @@ slice and back therefore takes a few core cycles, far less than the two apb_clk
 periods at least between the core-side steps of two APB accesses, so the
 register block always sees the pending state of the previous request.
 
-3. Clocks and resets
-====================
+3. Clocks, resets and constraints
+=================================
 
-The two clocks are asynchronous. Their periods in each mode are given below.
+3.1 Clocks
+----------
 
-=========  ==========  ===========  ==============================================
-Clock      func        shift        Domain
-=========  ==========  ===========  ==============================================
-core_clk   640 ps      10 ns        ingress, spine, slices, counters, control
-apb_clk    10 ns       10 ns        APB slave, ID and STATUS
-=========  ==========  ===========  ==============================================
+The two clocks are asynchronous. Their periods and setup uncertainty in each
+mode are given below. The hold uncertainty is 8 ps on both clocks in both
+modes.
+
+=========  ==========  ===========  ===================  ========================================
+Clock      func        shift        Setup uncertainty    Domain
+=========  ==========  ===========  ===================  ========================================
+core_clk   640 ps      10 ns        19.2 ps, 300 ps      ingress, spine, slices, counters, control
+apb_clk    10 ns       10 ns        300 ps               APB slave, ID and STATUS
+=========  ==========  ===========  ===================  ========================================
+
+3.2 Resets
+----------
 
 The resets are given below. Each is active low, asserted asynchronously and
 released through a two-flop synchronizer in its own domain. The effect of each
@@ -128,6 +138,68 @@ core_rst_n    core_clk   both halves of the crossing, TRAFFIC_EN
 apb_rst_n     apb_clk    both halves of the crossing, TRAFFIC_EN
 ============  =========  ======================================================
 
+3.3 Port budgets
+----------------
+
+The top's budgets are those of section 1. The scan ports of the top have
+4 ns each way in shift mode, and in func mode they are held to the 10 ns shift
+period without a hold check, because only the shift input of a scan flip-flop
+reads ``scan_in``. The slice's budgets are listed below, with the derivation
+of each. They are the same in both modes, except for the scan ports.
+
+=================================  =========  =============================================
+Slice ports                        Budget     Derivation
+=================================  =========  =============================================
+``spine_*`` in                     380 ps     bank clock-to-output and up to 250 um of
+                                              buffered wire, leaving 260 ps in the slice
+``cfg_*`` in, ``core_rst_n``       320 ps     registered at the bank and in the slice,
+                                              pins facing the bank, period split evenly
+``cfg_*`` out, ``ev_*``            320 ps     as above, in the other direction
+``out_*``                          360 ps     the top's 320 ps and about 40 ps across the
+                                              east strip
+``scan_in``, ``scan_out``, func    320 ps     timed to the west edge like ``cfg_*``
+``scan_in``, ``scan_out``, shift   5 ns       the top's 4 ns and up to 1 ns across the top
+=================================  =========  =============================================
+
+Every minimum input and output delay is 0. The routed top exceeds the
+``spine_*``, ``cfg_*`` input and ``out_*`` budgets at some slices, and the
+flat timing across both levels decides whether the design meets timing
+(Specification, section 12.4).
+
+3.4 Exceptions
+--------------
+
+Every timing exception of the top is listed below with its reason. The slice
+has none. Each bound is the value in func mode and in shift mode.
+
+==========================================  ================  ==============================================
+Paths                                       Bound             Reason
+==========================================  ================  ==============================================
+from ``core_rst_n`` and ``apb_rst_n``       640 ps, 10 ns     asynchronous, reach only synchronizers
+request and acknowledge toggles to the      640 ps, 10 ns     first stage of a two-flop synchronizer
+first synchronizer stage
+held command words to core_clk              640 ps, 10 ns     stable from their toggle until the core takes
+                                                              them
+held response words to apb_clk              640 ps, 10 ns     stable from their toggle until the APB side
+                                                              reads them
+``scan_in`` and ``scan_out``, func          10 ns             read only by shift inputs and the tester
+lockup latch to core_clk, func              10 ns             feeds only a shift input
+==========================================  ================  ==============================================
+
+None of these paths has a hold check, because each is captured
+asynchronously or is stable around its capture. ``scan_en`` is held at 0 in
+func mode and at 1 in shift mode.
+
+3.5 Drivers, loads and variation
+--------------------------------
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF, at
+both levels. The slice's timing views leave out the driving cell, so that it is
+not counted into every arc. Cells and nets are derated by 5% early and late.
+The SRAMs have typical views only, so their delays and their setup and hold
+checks are derated by 10% instead, at the top only when both levels are timed
+flat.
+
 4. APB transfers
 ================
 
@@ -138,17 +210,19 @@ The register block is an APB slave with 32-bit data and 12-bit byte
 addresses, and every register sits at a word-aligned address. A transfer has a
 setup cycle, cycle 0, with PSEL 1 and PENABLE 0, and access cycles 1 to n. PREADY
 is 1 in cycle n only, and the transfer ends at the edge that ends cycle n.
-PREADY and PSLVERR are flip-flop outputs. The number of access cycles is given
-below for func mode.
+PREADY and PSLVERR are flip-flop outputs. The number of access cycles and the
+length of each kind of transfer are given below for func mode.
 
-===================================================================  ========  ========
-Transfer                                                             n         PSLVERR
-===================================================================  ========  ========
-ID or STATUS                                                         1         0
-other address, APB side sees the core out of reset throughout        7 or 8    table 4.2
-other address, APB side sees the core in reset at the setup edge     1         1
-other address, APB side first sees the core in reset later on        up to 8   1
-===================================================================  ========  ========
+=============================================================  =======  ===========================  =========
+Transfer                                                       n        Length in apb_clk cycles     PSLVERR
+=============================================================  =======  ===========================  =========
+ID or STATUS                                                   1        2, no wait state             0
+other address, APB side sees the core out of reset throughout  7 or 8   8, with 6 wait states, or 9  table 4.2
+other address, APB side sees the core in reset at the setup    1        2                            1
+edge
+other address, cut by a core reset                             up to 8  ends 2 to 4 periods after    1
+                                                                        ``core_rst_n`` falls
+=============================================================  =======  ===========================  =========
 
 ID and STATUS are answered by the APB side. Every other address, unmapped ones
 included, goes through the crossing to the core side. The APB side takes the
@@ -159,10 +233,15 @@ which is inside cycle 1. The acknowledge passes two apb_clk flip-flops at the
 edges that end cycles 1 and 2, and the APB side sees it at the edge that ends
 cycle 3. It then waits 3 more cycles, so that a core reset that began as the
 acknowledge was sent has reached its core-in-reset flag, and sets PREADY at the
-edge that ends cycle 6. PREADY is therefore 1 in cycle 7,
-or in cycle 8 when the first synchronizer edge misses the acknowledge. A new
-transfer can begin in the cycle after PREADY, so a core-domain access takes
-about 8 apb_clk cycles, and loading 256 table entries takes about 2,000.
+edge that ends cycle 6. PREADY is therefore 1 in cycle 7, or in cycle 8 when
+the first synchronizer edge misses the acknowledge. A new transfer can begin in
+the cycle after PREADY, so loading 256 table entries takes about 2,000 apb_clk
+cycles.
+
+A core reset that falls during a core-domain transfer ends it once the APB side
+sees the reset through its two-flop synchronizer. PREADY is then set at the
+next apb_clk edge, 2 to 4 periods after ``core_rst_n`` falls, with PSLVERR 1
+and PRDATA 0.
 
 4.2 Refused transfers
 ---------------------
@@ -181,9 +260,10 @@ TBL_ENTRY with TBL_SELECT = 7                                        read
 TBL_ENTRY with PWDATA[25:16] of W (768) or more, enabled or not      write
 ===================================================================  ================
 
-With TBL_SELECT = 7 a pending request in any slice refuses the write. A write
-that ends with PSLVERR because the core entered reset may have been performed
-on the core side before the reset began. No other transfer ends with PSLVERR.
+With TBL_SELECT = 7 a pending request in any slice refuses the write. The
+outcome of a transfer that a core reset cuts is unknown. It may or may not have
+been performed on the core side before the reset began, and software must
+allow for either. No other transfer ends with PSLVERR.
 A write to a read-only register and a write to reserved bits are ignored, and
 a read of a write-only register or of reserved bits returns 0. PRDATA carries
 no meaning for a write.
@@ -257,16 +337,28 @@ TBL_ENTRY_e          31:0   ENTRY       P       none        write: entry e, read
 
 STATUS.CORE_RESET is the output of two apb_clk flip-flops that sample
 ``core_rst_n`` and have no reset, so it shows the core reset 2 or 3 apb_clk
-edges late, also during an APB reset. TRAFFIC_EN is also cleared by a
-BIST_CTRL write with a non-zero START field, even when every slice that it
-selects is busy. DONE and FAIL of a slice are also cleared when its BIST
-starts.
+edges late, also during an APB reset. TBL_SELECT lives in the core domain, so
+an APB reset keeps it. TRAFFIC_EN is also cleared by a BIST_CTRL write with a
+non-zero START field, even when every slice that it selects is busy.
+
+A read of TBL_STATUS, TBL_RDATA_k or BIST_STATUS returns the slice state that
+reached the register block one core cycle before the core side performs the
+read. The state reaches it through the slice's output register and the spine
+bank register. BUSY of a slice therefore rises three core cycles after the
+register block sends the start, and DONE rises at the same core edge at which
+BUSY falls, with FAIL final by then. A run lasts the time given in
+Wirksworth-MCP Specification, section 8. DONE and FAIL of a slice are cleared
+when its BIST starts.
 
 A TBL_ENTRY_e write posts a table write of PWDATA into entry e of the slice
 that TBL_SELECT names, or of all six slices for 7. A TBL_ENTRY_e read posts a
 table read of entry e in the selected slice and returns 0. The result appears
 in TBL_RDATA_k once TBL_STATUS bit k has fallen. An entry's reserved bits 30:26
-are stored as written and read back.
+are stored as written and read back. A request that the register block sends at
+core edge k shows as pending in TBL_STATUS from edge k + 4, and a request that
+finds the table free falls again four core cycles later at the earliest. The
+core-side steps of two APB transfers are at least two apb_clk periods apart,
+so the next transfer always sees the pending bit of the one before.
 
 The counters are 32 bits wide and stop at 0xFFFFFFFF. An event reaches its
 counter through the slice's output register, the spine bank register and an
@@ -289,15 +381,17 @@ lookup and APB table request in one slice                  the lookup wins, the 
 lookup of a stream and a table write to its entry          the flit uses the old or the new entry (open), so the testbench changes
                                                            an entry only while its stream is idle
 two copies for one slot in one slice                       the first stays, the second is dropped and counted as a slot collision
-late write of flit s and normal write of flit s + 1        different groups: both written, same group: the copy of flit s + 1 is
-                                                           dropped and counted as a bank collision
+late write of flit s and normal write of flit s + 1        both are written when they go to different groups, and in one group the
+                                                           copy of flit s + 1 is dropped and counted as a bank collision, or as a
+                                                           slot collision when both copies are due in the same slot
 copy write and release read in one bank group              cannot happen, because of the late write (Specification, section 5.3)
 new copy and the read of the copy one lap earlier in its   the slot counts as free, the new copy is stored and nothing is counted
 slot, at the same edge
 BIST and traffic in one slice                              the spine is ignored while BIST runs, occupancy is cleared at its start
                                                            and end, copies read before the start are sent and waiting copies are not
-BIST and a flit that reached the slice before the start    no copy, and whether its drop event is counted is open
-but is not yet written
+BIST and a flit that reached the slice before the start    a copy whose write is decided by the start edge is written but never
+but is not yet written                                     sent, and a later flit gets no copy and no event (Specification,
+                                                           section 8)
 BIST and a table request in one slice                      the request stays pending until BIST ends and is then performed
 BIST start and a busy slice                                that slice ignores the start, the other selected slices start
 BIST start and TRAFFIC_EN                                  the start clears TRAFFIC_EN, a later CTRL write can set it again, and
@@ -311,6 +405,8 @@ TBL_STATUS read and completion of the request              the read returns 1 or
                                                            reads 0
 ERR_INJECT write and an armed flag in the slice            the flag stays armed, and one copy is corrupted
 armed flag and a dropped copy                              the flag stays armed for the next copy that is written
+arming pulse in the core cycle in which a copy takes the   the flag is armed again, and a second copy is corrupted
+flag
 =========================================================  ==========================================================================
 
 An APB access and the next one never overlap, because APB has one master and
@@ -348,8 +444,8 @@ flit after ``core_rst_n`` rises                       ignored until TRAFFIC_EN i
 flit in core_clk cycles 1 to 4 after ``apb_rst_n``    may be taken (open)
 falls
 flit after that, during and after ``apb_rst_n`` low   ignored until TRAFFIC_EN is written to 1
-copies on ``outN_*`` after ``core_rst_n`` falls       copies launched at the first core_clk edge after the fall may still
-                                                      appear, and ``outN_valid`` is 0 from the second edge on
+copies on ``outN_*`` after ``core_rst_n`` falls       copies launched at the first three core_clk edges after the fall may
+                                                      still appear, and ``outN_valid`` is 0 from the fourth edge on
 copies on ``outN_*`` during ``apb_rst_n`` low         sent as scheduled
 table request pending when ``core_rst_n`` falls       discarded, the table keeps its contents
 ====================================================  ==========================================================================
