@@ -12,18 +12,20 @@ Wirksworth-MCP Design Review
 The plan was reviewed against the requirements alone before design work began.
 Each finding was worked through a concrete case, and the plan was corrected
 before the specification was written. The findings are listed below. The last
-column names the test or run that covers each one. Bench runs are named by
-their plusarg, and the flow's placed and IR runs named here are still to come.
+two columns name the test or run that covers each one and what it has shown so
+far. Bench runs are named by their plusarg, and the other runs by the names of
+section 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 30 7 25 20 14
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - Registers were counted from the port register at edge 0 to the outbound
        register at edge 14, which is 15 stages. A flit on ``in_*`` in cycle T
@@ -34,7 +36,8 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
        decision. Latency is counted from port cycle to port cycle
        (Specification, section 4).
      - Latency checked on every copy of every link in every bench run.
-       ``+test=peak_workload`` reports ``latency_cycles`` against the goal of 14.
+       ``+test=peak_workload`` reports ``latency_cycles``.
+     - met, latency 14 at both levels (bench)
    * - 2
      - The CRC adjustment used the full CRC of the header difference, which
        carries the affine constant. A copy with an unchanged destination ID got
@@ -44,8 +47,9 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
      - The adjustment is the linear part alone, and the parallel form adds the
        constant (Specification, sections 3.2 and 3.3).
      - ``model/test_model.py`` (serial, parallel and zlib forms),
-       ``+test=crc``, the links_latency case of ``+test=cases`` (unchanged and
-       rewritten destination IDs), and the serial reference CRC on every copy.
+       ``+test=crc``, the links_latency case of ``+test=cases`` and the serial
+       reference CRC on every copy.
+     - met (model, bench)
    * - 3
      - With every write one cycle before the offset-0 read, a copy with
        (offset + 1) mod 3 = 0 always met the bank group being read. A stream at
@@ -55,9 +59,10 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
      - Such a copy is written one cycle later from its group's own write
        register. The one clash left, offset 2 mod 3 followed by offset 1 mod 3
        in one group, is dropped and counted (Specification, section 5.3).
-     - ``+test=peak_workload`` with offsets in every residue class, against the
-       goal of 800 Gb/s. The offset_residues and bank_collision cases of
-       ``+test=cases``, and ``+test=schedule``.
+     - ``+test=peak_workload`` with offsets in every residue class, the
+       offset_residues and bank_collision cases of ``+test=cases``, and
+       ``+test=schedule``.
+     - met, 800 Gb/s on every link (bench)
    * - 4
      - A copy at offset W - 2 behind a copy one lap earlier was checked against
        a bit that cleared only at the read edge, so it was dropped as a slot
@@ -67,9 +72,9 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
      - Both decisions see the occupancy as it will be at their SRAM edge. A
        pending write counts as set, and a slot read at or before the write edge
        counts as free (Specification, section 5.4).
-     - The lap_offsets case (offsets 0, W - 3, W - 2 and W - 1 with no drop)
-       and the slot_collision case of ``+test=cases``, ``+test=schedule``, and
-       the drop rules of ``model/test_model.py``.
+     - The lap_offsets and slot_collision cases of ``+test=cases``,
+       ``+test=schedule``, and the drop rules of ``model/test_model.py``.
+     - met (model, bench)
    * - 5
      - After one table write, ``core_rst_n`` alone reset the core half of the
        crossing while the APB half kept its toggle, so the last command, a BIST
@@ -84,18 +89,20 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
      - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both``, each
        after an odd and an even number of transfers, in each cycle of a
        transfer and with an access in the first cycle after the reset.
+     - met (bench, reset runs)
    * - 6
      - At about 1.4 W/mm2, with one feed point for each bump and single-net bump
        columns 100 um apart, the top's drop came to 2.4 to 3% against a share
        of 1.6%. It was worst at the east edge, 75 to 85 um beyond the last
        column of one rail.
      - serious
-     - Each bump lands on an M9 strap as wide as its pad (16 um, planned), the
-       array is placed with columns near both edges, and the 2.4% at peak is
-       split as 0.6% in the slice and 1.8% at the top (Specification,
-       section 13).
+     - Each bump lands on an M9 strap as wide as its 16 um pad, the array is
+       placed with columns near both edges, and the 2.4% at peak is split as
+       0.6% in the slice and 1.8% at the top (Specification, section 13).
      - The first IR run at both levels, with the bump array as feed points and
        maps at peak and at 1.25 times peak.
+     - failing, slice 4.45% and top 3.78% at worst, and the VSS columns lie
+       68 um inside both edges, so the fix is in place for VDD only (IR run)
    * - 7
      - The occupancy decision, a 768-to-1 selection from flip-flops with its
        bypass terms, and the 250 um run to the far bank group came to about
@@ -104,8 +111,9 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
      - The decision is registered centrally at edge 7 and drives the macros'
        write and chip enables directly at edge 8. Write data goes through the
        bank group's own write register (Specification, section 4).
-     - The first placed run's slow-corner report of the decision path and the
-       write-enable path.
+     - The placed slice's slow-corner reports of the decision path and the
+       write-enable path (``place_decision.rpt``, ``place_enable.rpt``).
+     - met, +3.8 ps placed and +2.5 ps routed (placed slice, routed slice)
    * - 8
      - Copies pending when BIST started kept their bits, so zeroed entries went
        out as valid copies afterwards. A bank group that BIST accesses in every
@@ -115,8 +123,9 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
        and accesses a macro in at most two cycles of three (Specification,
        section 8).
      - ``+test=bist`` started with copies pending and no copy released after
-       it, and the first IR run with the activity of ``+test=bist`` beside
-       that of ``+test=peak_workload``.
+       it, and the power of ``+test=bist`` beside that of
+       ``+test=peak_workload``.
+     - bench met, the power comparison has not been run
    * - 9
      - The table SRAM starts with random contents and no reset clears it, so an
        enabled entry with an offset of 768 to 1,023 gave a release slot outside
@@ -126,23 +135,26 @@ their plusarg, and the flow's placed and IR runs named here are still to come.
        PSLVERR, and TRAFFIC_EN resets to 0 (Specification, section 6).
      - ``+test=random_start``, which reads the unwritten table back, enables
        traffic and checks each copy and drop against what it read.
+     - met (bench)
    * - 10
      - About 7,200 slice flip-flops over 8 chains gave 900 a chain, while the
        top's estimated 5,300 flip-flops over 8 chains gave 667, 26% shorter,
        where the chains must be within 5% of each other.
      - minor
-     - S and T are set from the first synthesis's flip-flop counts, and the
-       scan port widths follow (Specification, section 14).
-     - The project's scan balance check on the first stitched netlists of both
+     - S and T are set from the first synthesis's flip-flop counts, S = 9 and
+       T = 4, and the scan port widths follow (Specification, section 14).
+     - The project's scan balance check on the stitched netlists of both
        levels.
+     - met, 1,022 to 1,027 flip-flops, 0.5% apart (scan check)
    * - 11
      - 19,312 um2 of macros and 5,400 um2 of cells over a 39,200 um2 core end
        at 65 to 68% once scan, the clock tree and repair add 8 to 24%.
      - minor
-     - The core is sized from the expected routed area, 41,800 um2 or
-       344 x 121 um, with a die of about 433 x 780 um, and is corrected from
-       the first routed slice (Specification, section 12.2).
-     - The project's utilization check on the first routed slice.
+     - The core is sized from the expected routed area and corrected from the
+       first routed slice, which gives 339.012 x 119.07 um in a
+       436.05 x 786.51 um die (Specification, section 12.2).
+     - The routed slice's utilization.
+     - met, 63.4% (routed slice)
 
 2. Second review
 ================
@@ -152,13 +164,14 @@ listed below, lettered so as not to clash with the numbers above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 30 7 25 20 14
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - A
      - The plan did not say whether a copy at offset 2 mod 3 is written late
        when the slot being read is empty. Written late in any case, it took its
@@ -170,6 +183,7 @@ listed below, lettered so as not to clash with the numbers above.
        s + 8 (Specification, section 5.3).
      - The late_write_idle and bank_collision cases of ``+test=cases``,
        ``+test=schedule``, and the drop rules of ``model/test_model.py``.
+     - met (model, bench)
    * - B
      - The APB side's core-in-reset flag was set asynchronously, which is an
        unsynchronized crossing from the core reset into PREADY and PSLVERR.
@@ -183,6 +197,7 @@ listed below, lettered so as not to clash with the numbers above.
        and PSLVERR from flip-flops (Interface, section 4.1).
      - ``+test=reset_core`` with the reset in each cycle of a transfer, and
        the clock-domain crossing check of sign-off.
+     - bench met, the crossing check has not been run
    * - C
      - A posted table request was performed in the first cycle without a
        lookup, and a slice running BIST has no lookups. A table write during
@@ -195,6 +210,7 @@ listed below, lettered so as not to clash with the numbers above.
        (Specification, sections 7 and 8).
      - ``+test=bist`` with a table write posted during BIST and read back after
        it, and ``+test=reset_apb`` with an APB reset during BIST.
+     - met (bench)
    * - D
      - With the traffic enable cleared by the core reset only, an APB reset
        alone left traffic running while software, finding its register block
@@ -207,13 +223,41 @@ listed below, lettered so as not to clash with the numbers above.
        section 10.1).
      - ``+test=reset_core`` and ``+test=reset_apb``, which read CTRL as 0 after
        each reset and see no flit taken until TRAFFIC_EN is written.
+     - met (bench, reset runs)
 
-3. Open points
+3. Runs
+=======
+
+The runs that the status columns name are listed below.
+
+=============  ==========  ===================================  ====================================================
+Run            Commit      Command or report                    Result
+=============  ==========  ===================================  ====================================================
+bench          76fc3cd     ``signoff run --only                 eleven runs pass at both levels (15 of 15 items at
+                           lock,design,bench``, both levels     the top, 14 of 14 at the slice), link_gbps 800,
+                                                                latency_cycles 14
+reset runs     cc8cc09     ``+test=reset_core``,                pass again after the slice's reset moved two cycles
+                           ``+test=reset_both``                 later
+model          dd5fdda     ``python3 model/test_model.py``      22 passed, 0 failed
+placed slice   16badf3     ``make slice-place``                 WNS +3.8 ps at the slow corner
+placed top     c9a5c8e     ``make top-place``                   every functional endpoint met at 640 ps
+routed slice   1f8bc4f     ``make slice-final``,                setup +2.5 ps, hold +12.1 ps, 63.4% used, no router
+                           ``final_summary.txt``                or antenna violation
+scan check     76fc3cd     ``make top-check``                   58 chains, 1,022 to 1,027 flip-flops, 0.5% apart,
+                                                                all 10 checks pass
+IR run         01a5d23     ``runs/ir/first_ir.rst``             slice 4.45% VDD and 4.21% VSS against 0.6%, top
+                                                                maps 3.78% and 3.71% against 1.8%
+=============  ==========  ===================================  ====================================================
+
+The bench and scan check ran on the slice RTL before the timing fixes of
+commits 81795b8 to abbd4b2. After those fixes the reset runs were repeated,
+and the rest of the bench has not been recorded again.
+
+4. Open points
 ==============
 
-The points below were found by reasoning over the corrected plan. They are
-weaknesses that stay, not failing cases, and each has the check that will
-decide it.
+The points below are weaknesses that stay, found by reasoning over the
+corrected plan or by the runs above, with the check that will decide each.
 
 .. list-table::
    :header-rows: 1
@@ -221,21 +265,27 @@ decide it.
 
    * - Point
      - Check
-   * - A 433 um die holds nine bump columns at 50 um. One rail then has its
-       outer columns about 66 um inside the east and west edges, so finding 6
-       is only partly met for that rail.
-     - The first IR run at the top, read at the east edge for both rails.
-   * - The package's planned chain counts, S = 10 and T = 4, give chains of
-       about 840 and 1,325 with the plan's flip-flop estimates, far from the 5%
-       balance.
-     - The scan balance check once S and T are set from synthesis.
+   * - The outer VSS bump columns lie 68 um inside both edges, and the east
+       strip's VSS drops 15.3 mV at worst against 4.3 mV on VDD. Both levels
+       miss their IR shares, and trial grids still leave the slice at about
+       0.9% against 0.6%.
+     - The IR run of both levels after a grid change, and the top's sign-off
+       drop, which stopped on its extracted parasitics.
+   * - In the flat timing of the routed top, spine arrivals reach 398.2 ps
+       against 380 ps, configuration inputs 362.5 ps against 320 ps and
+       outbound ports 415.9 ps against 360 ps. The inbound port misses setup by
+       21.7 ps and the outbound ports by 15.4 ps, and shift-mode hold misses by
+       9.3 ps (Specification, section 12.4).
+     - Flat timing of the routed top with the slice of the current RTL.
+   * - The routed slice predates the timing fixes. After global routing the
+       fixed slice meets setup with +14.1 ps but misses hold at the fast corner
+       by 14.1 ps on the spine inputs (commit abbd4b2).
+     - The routed slice at the current commit.
+   * - The slice's chains grew to 1,057 flip-flops with the timing fixes,
+       against 1,022 to 1,023 in the top's chains. That is 3.4% apart, inside
+       the 5% but not yet checked on a stitched top.
+     - The scan balance check on the top with the fixed slice.
    * - An APB write that the master holds across an APB reset is performed
        again after the release. That changes the state only for ERR_INJECT,
        a counter clear and TBL_ENTRY (Interface, section 8).
      - ``+test=reset_apb``.
-   * - The BIST run length of 15,360 core cycles is an estimate, so the
-       testbench's time-out for BIST is its own choice.
-     - ``+test=bist`` and ``+test=bist_fault``.
-   * - Whether a flit in flight when BIST starts counts a drop event is left
-       open, so the counters of a slice are not checked across a BIST start.
-     - None, because the specification leaves the outcome open.
