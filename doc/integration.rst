@@ -11,19 +11,25 @@ Wirksworth-MCP Integration
 
 The port is handed over as the top level ``mcp_top`` with six placed
 instances of the partition ``mcp_slice``. The chip uses it twelve times. The
-Makefile at the root builds the views below for both levels from a clean
-checkout, and none of them is committed.
+Makefile at the root builds the views below from a clean checkout, and none of
+them is committed.
 
-=========  ==========================================================================
-View       Content
-=========  ==========================================================================
-GDS        layout of each level, the top with the slice layouts merged in
-LEF        abstract of each level, with pins, obstructions and supply straps
-Liberty    timing of each level at the slow and fast corners, in func mode
-netlist    Verilog netlist of each level after routing, with the scan chains
-SPEF       parasitics of each level from the routed layout
-SDC        constraints of each level in func and shift mode
-=========  ==========================================================================
+=========  =====================================================================  =====================
+View       Content                                                                Target
+=========  =====================================================================  =====================
+GDS        layout of each level, the top with the slice layouts merged in         ``slice-gds``,
+                                                                                  ``top-final``
+LEF        abstract of the slice, with pins, obstructions and supply straps       ``slice-views``
+Liberty    timing of the slice at the slow, typical and fast corners, func mode   ``slice-views``
+netlist    Verilog netlist of each level after routing, with the scan chains      ``slice-final``,
+                                                                                  ``top-final``
+SPEF       parasitics of each level from the routed layout                        ``slice-final``,
+                                                                                  ``top-final``
+SDC        constraints of each level in func and shift mode                       ``constraints/``
+=========  =====================================================================  =====================
+
+The top's own LEF abstract and Liberty views are not built yet, so the chip
+can take the port only as its GDS, netlist and parasitics for now.
 
 The SRAM macros have typical timing views only, so the timing of every path
 through them is an estimate with a 10% derate (Wirksworth-MCP Specification,
@@ -37,9 +43,9 @@ edge and ``apb_clk`` at its north end, with the periods of Wirksworth-MCP
 Interface, section 3. The only paths between them are the reset synchronizers
 and the register block's qualified crossing. The port's constraints bound each
 of those paths by one core_clk period of delay and take them out of the hold
-check, and the chip's constraints must keep these exceptions. The port budgets of Interface,
-section 1, are external delays from the clock ports. In shift mode both clocks
-run at 10 ns and ``scan_en`` is 1.
+check (Interface, section 3.4), and the chip's constraints must keep these
+exceptions. The port budgets of Interface, section 1, are external delays from
+the clock ports. In shift mode both clocks run at 10 ns and ``scan_en`` is 1.
 
 The copy of a flit appears on every link 14 cycles plus its offset after it
 arrived, so the links of one port leave in step. The chip's scheduler must know
@@ -64,10 +70,13 @@ Step  Action                                                      Check
 5     write CTRL.TRAFFIC_EN = 1                                   CTRL reads 1
 ====  ==========================================================  ==============================================
 
-BIST leaves every table entry disabled, so step 4 must follow it. A core reset
-alone later in operation loses the copies that are waiting and clears
-TRAFFIC_EN, and the tables keep their contents, so only step 5 is needed
-afterwards. An APB reset alone keeps the copies in flight but clears
+BIST leaves every table entry disabled, so step 4 must follow it. A run takes
+the time given in Specification, section 8. A core reset alone later in
+operation loses the copies that are waiting and clears TRAFFIC_EN, and the
+tables keep their contents, so only step 5 is needed afterwards. The slices
+follow the top's reset synchronizer by three core cycles, so copies can still
+leave on the links for three cycles after ``core_rst_n`` falls (Interface,
+section 8). An APB reset alone keeps the copies in flight but clears
 TRAFFIC_EN, which must then be written again. Each reset must be held for the
 minimum length given in Specification, section 10.2.
 
@@ -75,19 +84,24 @@ minimum length given in Specification, section 10.2.
 =============
 
 The port draws its supply from the package bump array, on a 50 um pitch over
-its whole outline, with bump columns alternating between VDD and VSS. Each
-bump lands on an M9 strap of its own net, as wide as its landing pad (16 um,
-planned). M8 and M9 carry power only and are not free for chip signals over the
-port. The static IR drop limit is 3% per rail at 1.25 times peak power, shared
-between the levels as in Specification, section 13. The peak power of one port
-is estimated at 420 to 530 mW, and the first IR run gives the figure from the
-layout. The package must provide a feed at every bump over the port, because
-the IR analysis takes each bump as a feed point.
+its whole outline, with bump columns alternating between VDD and VSS. The
+array's columns and rows are given in Specification, section 13.1. Each bump
+lands on an M9 strap of its own net, as wide as its 16 um landing pad. M8 and
+M9 carry power only and are not free for chip signals over the port. The
+package must provide a feed at every bump over the port, because the IR
+analysis takes each bump as a feed point.
+
+The static IR drop limit is 3% per rail at 1.25 times peak power, shared
+between the levels as in Specification, section 13. The first IR maps put the
+peak power of one port at about 611 mW with a default cell activity, and the
+port does not yet meet the drop limit at either level (Specification,
+section 13.3).
 
 5. Test access
 ==============
 
-The scan ports carry 6S + T chains, with S and T set from synthesis
-(Specification, section 14). The chains are shifted at 100 MHz in shift mode.
-Memory BIST is started and read over APB through BIST_CTRL and BIST_STATUS
-(Interface, section 6).
+The scan ports carry 58 chains, nine from each slice and four from the top's
+own logic, of about 1,020 to 1,060 flip-flops each (Specification,
+section 14). The chains are shifted at 100 MHz in shift mode. Memory BIST is
+started and read over APB through BIST_CTRL and BIST_STATUS (Interface,
+section 6).
