@@ -601,21 +601,20 @@ is about 195 um, which leaves margin at 640 ps on M5 and M7. From a bank to the
 farthest spine pin of its outer slice is one slice pitch, up to half a slice
 height along the west edge and the run across the strip, about 250 um in all.
 
-The slice port budgets follow from these hops and from the east strip. A spine
-input gets the bank's clock-to-output and up to 250 um of buffered wire, which
-leaves 260 ps of the period in the slice. The configuration and event ports
-are registered at the bank and in the slice, with their pins facing the bank,
-so they split the period evenly. An outbound port gets the top's outbound
-budget and about 40 ps across the east strip. The resulting budgets are listed
-in Wirksworth-MCP Interface, section 3.3.
+The plan derived the slice port budgets from these hops and from the east
+strip. A spine input got the bank's clock-to-output and up to 250 um of
+buffered wire, 380 ps, which left 260 ps in the slice. The configuration and
+event ports, registered at the bank and in the slice, split the period evenly
+at 320 ps. An outbound port got the top's outbound budget and about 40 ps
+across the east strip, 360 ps.
 
 The flat timing of the routed top decides whether the budgets hold. Run on the
 routed slice of commit 1f8bc4f, it gives the arrivals below at the slice pins
 in func mode at the slow corner (``make top-flat`` at commit 76fc3cd,
-``flat/summary.txt``).
+``flat/summary.txt``), against the plan's budgets.
 
 ================  ==================  ===========  =======================
-Slice ports       Arrival             Budget       Worst margin
+Slice ports       Arrival             Plan         Worst margin
 ================  ==================  ===========  =======================
 ``spine_*``       320.5 to 398.2 ps   380 ps       -18.2 ps (slice 5)
 ``cfg_*`` in      261.8 to 362.5 ps   320 ps       -42.5 ps (slice 0)
@@ -624,13 +623,18 @@ Slice ports       Arrival             Budget       Worst margin
 ``out_*``         351.7 to 415.9 ps   360 ps       -55.9 ps (slice 2)
 ================  ==================  ===========  =======================
 
-The spine capture paths still meet timing in the flat run, with +15.6 ps at
-worst, because the slice has slack behind its pins. Three other groups miss it
-at the slow corner. The inbound port misses by 21.7 ps (``in_payload`` to the
-port register), the outbound ports by up to 15.4 ps and the configuration
-inputs of slice 0 by 2.5 ps, and the total is -4,128 ps. In shift mode the
-worst hold is -9.3 ps. Whether the spine, configuration and outbound budgets
-move or the layout is changed to meet them is open.
+The spine, configuration input and outbound budgets were therefore moved to
+cover these arrivals (commit 6f1da86). The outbound budget also takes the lag
+of the delay buffer at each slice's clock pin and the OCV of the top's tree.
+The budgets in force are listed in Wirksworth-MCP Interface, section 3.3. The
+slice has not yet been run against them.
+
+The spine capture paths meet timing in the flat run, with +15.6 ps at worst,
+because the slice has slack behind its pins. Three other groups miss at the
+slow corner. The inbound port misses by 21.7 ps (``in_payload`` to the port
+register), the outbound ports by up to 15.4 ps and the configuration inputs of
+slice 0 by 2.5 ps, and the total is -4,128 ps. In shift mode the worst hold is
+-9.3 ps. These misses are open.
 
 12.5 Clocking
 -------------
