@@ -144,27 +144,28 @@ apb_rst_n     apb_clk    both halves of the crossing, TRAFFIC_EN
 The top's budgets are those of section 1. The scan ports of the top have
 4 ns each way in shift mode, and in func mode they are held to the 10 ns shift
 period without a hold check, because only the shift input of a scan flip-flop
-reads ``scan_in``. The slice's budgets are listed below, with the derivation
-of each. They are the same in both modes, except for the scan ports.
+reads ``scan_in``. The slice's budgets are listed below with the reason for
+each. They are the same in both modes, except for the scan ports. The input
+budgets cover the arrivals that the flat timing of the routed top gives at the
+slow corner (Specification, section 12.4).
 
-=================================  =========  =============================================
-Slice ports                        Budget     Derivation
-=================================  =========  =============================================
-``spine_*`` in                     380 ps     bank clock-to-output and up to 250 um of
-                                              buffered wire, leaving 260 ps in the slice
-``cfg_*`` in, ``core_rst_n``       320 ps     registered at the bank and in the slice,
-                                              pins facing the bank, period split evenly
-``cfg_*`` out, ``ev_*``            320 ps     as above, in the other direction
-``out_*``                          360 ps     the top's 320 ps and about 40 ps across the
-                                              east strip
+=================================  =========  ==============================================
+Slice ports                        Budget     Reason
+=================================  =========  ==============================================
+``spine_*`` in                     400 ps     the worst flat arrival, with a few ps to spare
+``cfg_*`` in, ``core_rst_n``       370 ps     as above
+``cfg_*`` out, ``ev_*``            320 ps     registered at the bank and in the slice, pins
+                                              facing the bank, period split evenly
+``out_*``                          420 ps     the top's 320 ps, 25 ps across the east strip,
+                                              35 ps of lag from the delay buffer at the
+                                              slice's clock pin and 40 ps of OCV on the
+                                              top's clock tree
 ``scan_in``, ``scan_out``, func    320 ps     timed to the west edge like ``cfg_*``
 ``scan_in``, ``scan_out``, shift   5 ns       the top's 4 ns and up to 1 ns across the top
-=================================  =========  =============================================
+=================================  =========  ==============================================
 
-Every minimum input and output delay is 0. The routed top exceeds the
-``spine_*``, ``cfg_*`` input and ``out_*`` budgets at some slices, and the
-flat timing across both levels decides whether the design meets timing
-(Specification, section 12.4).
+Every minimum input and output delay is 0. The budgets are counted from the
+slice's mean clock arrival.
 
 3.4 Exceptions
 --------------
