@@ -272,11 +272,13 @@ corrected plan or by the runs above, with the check that will decide each.
      - The IR run of both levels after a grid change, and the top's sign-off
        drop, which stopped on its extracted parasitics.
    * - In the flat timing of the routed top, spine arrivals reach 398.2 ps
-       against 380 ps, configuration inputs 362.5 ps against 320 ps and
-       outbound ports 415.9 ps against 360 ps. The inbound port misses setup by
-       21.7 ps and the outbound ports by 15.4 ps, and shift-mode hold misses by
-       9.3 ps (Specification, section 12.4).
-     - Flat timing of the routed top with the slice of the current RTL.
+       against the plan's 380 ps, configuration inputs 362.5 ps against 320 ps
+       and outbound ports 415.9 ps against 360 ps, so the slice's budgets were
+       moved to 400, 370 and 420 ps (commit 6f1da86). The inbound port misses
+       setup by 21.7 ps and the outbound ports by 15.4 ps, and shift-mode hold
+       misses by 9.3 ps (Specification, section 12.4).
+     - The slice routed against the moved budgets, and flat timing of the
+       routed top with it.
    * - The routed slice predates the timing fixes. After global routing the
        fixed slice meets setup with +14.1 ps but misses hold at the fast corner
        by 14.1 ps on the spine inputs (commit abbd4b2).
