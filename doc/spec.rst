@@ -753,4 +753,6 @@ has not been run with the 1,057-flop chains.
 
 Memory BIST (section 8) covers all 96 macros. It is started and read over APB,
 and it is proven by simulation on the final netlists, once clean and once with a
-stuck bit planted in one memory model, which must make it report a fail.
+stuck bit planted in one memory model, which must make it report a fail. So
+far both runs have passed on the RTL only (``+test=bist`` and
+``+test=bist_fault``), and the netlist simulation has not been run.
