@@ -12,6 +12,7 @@ module mcp_tb;
   // Timing constants
   // ==========================================================================
   localparam real APB_HALF_NS       = 5.0;
+  localparam real APB_PERIOD_NS     = 2.0 * APB_HALF_NS;
   localparam real APB_FIRST_EDGE_NS = 1.37;
   localparam real RESET_MIN_NS      = 40.0;
   localparam real WATCHDOG_NS       = 400000.0;
@@ -21,6 +22,10 @@ module mcp_tb;
   localparam int  APB_RESET_CYCLES  = 4;
   localparam real IDLE_BEFORE_RESET_NS = 13.3;
   localparam int  BIST_MARGIN       = 12;
+  localparam int  BIST_CYCLES       = 3840 * (G + 1) + 7;
+  localparam int  START_TO_BUSY     = 2;
+  localparam int  STATUS_LAG        = 5;
+  localparam int  DECIDE_TO_OUT     = 6;
   localparam int  RESET_TAIL        = 3;
 
   // ==========================================================================
@@ -117,10 +122,17 @@ module mcp_tb;
   end
 
   // The rise time is taken before the edge, so that every process woken by the edge sees it.
+  // A stretch lengthens one low phase, to place a transfer on a chosen core cycle.
+  real    apb_stretch_ns = 0.0;
+
   initial begin : apb_clock
     #(APB_FIRST_EDGE_NS);
     forever begin
       if (apb_clk == 1'b0) begin
+        if (apb_stretch_ns > 0.0) begin
+          #(apb_stretch_ns);
+          apb_stretch_ns = 0.0;
+        end
         apb_rise_ns = $realtime;
       end
       apb_clk = ~apb_clk;
@@ -179,10 +191,18 @@ module mcp_tb;
   longint       ingress_max    = 0;
   bit           inject_armed   [LINKS];
   int           bist_state     [LINKS];
+  real          bist_start_ns  [LINKS];
   int           traffic_state  = 0;
   longint       traffic_settle = 0;
   longint       last_expected  = 0;
   int           select_shadow  = -1;
+
+  // Uncertain copies around a BIST start, as seen
+  bit           cut_watch      = 1'b0;
+  int           cut_link       [$];
+  longint       cut_in         [$];
+  longint       cut_out        [$];
+  bit           cut_seen       [$];
 
   // Case replay
   bit           case_active    = 1'b0;
@@ -226,8 +246,9 @@ module mcp_tb;
         phase_first[link][counter] = 0;
         phase_last[link][counter]  = 0;
       end
-      inject_armed[link] = 1'b0;
-      bist_state[link]   = 0;
+      inject_armed[link]  = 1'b0;
+      bist_state[link]    = 0;
+      bist_start_ns[link] = -1.0;
     end
     for (int phase = 0; phase < 4; phase++) begin
       phase_first_ns[phase] = 0.0;
@@ -330,7 +351,7 @@ module mcp_tb;
       late = 1'b0;
       if ((offset + 1) % G == 0) begin
         previous = kind_at(link, now + 13);
-        if (previous == MAYBE) begin
+        if (previous == MAYBE && mode != MAYBE) begin
           fail("bench: a late-write decision depends on an uncertain copy");
         end
         late = (previous != NONE);
@@ -460,6 +481,12 @@ module mcp_tb;
       expected = (expected_tag[link][index] == now) && (expected_kind[link][index] != NONE);
       key      = now * 8 + link;
       listed   = case_active && case_copy.exists(key);
+      if (cut_watch && expected && expected_kind[link][index] == MAYBE) begin
+        cut_link.push_back(link);
+        cut_in.push_back(expected_in[link][index]);
+        cut_out.push_back(now);
+        cut_seen.push_back(valid === 1'b1);
+      end
       if (judge_out) begin
         if (valid !== 1'b0 && valid !== 1'b1) begin
           fail($sformatf("link %0d: out_valid is unknown", link));
@@ -620,6 +647,7 @@ module mcp_tb;
   // APB master
   // ==========================================================================
   real         apb_end_ns      = 0.0;
+  real         apb_setup_ns    = 0.0;
 
   // Request and result of the transfer process
   bit          request_go       = 1'b0;
@@ -670,6 +698,7 @@ module mcp_tb;
       apb_paddr       = request_address;
       apb_pwdata      = request_data;
       @(posedge apb_clk);
+      apb_setup_ns = $realtime;
       @(negedge apb_clk);
       apb_penable = 1'b1;
       forever begin
@@ -785,6 +814,19 @@ module mcp_tb;
     apb_request(1'b0, address, '0, 1'b0, 1'b1, 1'b0, expected, mask);
   endtask
 
+  // Stretch apb_clk so that a transfer requested next ends its setup cycle at rise_ns.
+  task automatic apb_setup_at(input real rise_ns);
+    @(posedge apb_clk);
+    while (rise_ns - $realtime >= 2.0 * APB_PERIOD_NS) begin
+      @(posedge apb_clk);
+    end
+    if (rise_ns - $realtime < APB_PERIOD_NS) begin
+      fail($sformatf("bench: an apb_clk edge at %0.3f ns was asked for too late", rise_ns));
+    end else begin
+      apb_stretch_ns = real'(longint'((rise_ns - $realtime - APB_PERIOD_NS) * 1000.0)) / 1000.0;
+    end
+  endtask
+
   // ==========================================================================
   // Register access tasks
   // ==========================================================================
@@ -896,8 +938,9 @@ module mcp_tb;
         count_min[link][counter] = 0;
         count_max[link][counter] = 0;
       end
-      inject_armed[link] = 1'b0;
-      bist_state[link]   = 0;
+      inject_armed[link]  = 1'b0;
+      bist_state[link]    = 0;
+      bist_start_ns[link] = -1.0;
     end
     ingress_min    = 0;
     ingress_max    = 0;
@@ -963,18 +1006,29 @@ module mcp_tb;
   // ==========================================================================
   // BIST tasks
   // ==========================================================================
+  // Copies due from the write on are uncertain until it ends, and those due later are dropped.
   task automatic bist_start(input logic [5:0] mask);
     longint start;
     start = cycle_abs;
     if (traffic_state != 0) begin
       traffic_state = 2;
     end
-    apb_write(REG_BIST_CTRL, 32'(mask), 1'b0);
     for (int link = 0; link < LINKS; link++) begin
       if (mask[link] && bist_state[link] == 0) begin
         for (int index = 0; index < RING; index++) begin
-          if (expected_kind[link][index] != NONE && expected_tag[link][index] >= start) begin
-            expected_kind[link][index] = (expected_tag[link][index] < cycle_abs + BIST_MARGIN) ? MAYBE : NONE;
+          if (expected_kind[link][index] != NONE && expected_tag[link][index] > start) begin
+            expected_kind[link][index] = MAYBE;
+          end
+        end
+      end
+    end
+    apb_write(REG_BIST_CTRL, 32'(mask), 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link] && bist_state[link] == 0) begin
+        bist_start_ns[link] = apb_setup_ns;
+        for (int index = 0; index < RING; index++) begin
+          if (expected_kind[link][index] != NONE && expected_tag[link][index] >= cycle_abs + BIST_MARGIN) begin
+            expected_kind[link][index] = NONE;
           end
         end
         for (int index = 0; index < LATES; index++) begin
@@ -1014,6 +1068,95 @@ module mcp_tb;
         end
       end
     end
+  endtask
+
+  // Read BIST_STATUS with its setup cycle ending at rise_ns. Each slice must be busy for exactly
+  // BIST_CYCLES from its start, counted in core cycles between the setup edges of the start write
+  // and of this read. The start is sent at the edge that ends the write, busy rises START_TO_BUSY
+  // edges later and passes the bank register, and the read, performed one edge earlier than a
+  // write would be, returns what reached the register block an edge before.
+  task automatic bist_sample(input real rise_ns, input logic [5:0] fail_mask);
+    logic [31:0] status;
+    longint      offset;
+    real         span_ns;
+    bit          busy;
+    bit          done;
+    apb_setup_at(rise_ns);
+    apb_read(REG_BIST_STATUS, status, 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      if (bist_start_ns[link] < 0.0) begin
+        busy = 1'b0;
+        done = 1'b0;
+        offset = -1;
+      end else begin
+        span_ns = apb_setup_ns - bist_start_ns[link];
+        offset  = longint'(span_ns / period_ns);
+        if (span_ns - real'(offset) * period_ns > 0.005 || real'(offset) * period_ns - span_ns > 0.005) begin
+          fail($sformatf("bench: BIST sample of slice %0d is not a whole number of core cycles from its start", link));
+        end
+        busy = offset < BIST_CYCLES + STATUS_LAG;
+        done = !busy;
+      end
+      if (status[link] !== busy || status[8 + link] !== done) begin
+        fail($sformatf("slice %0d: BIST_STATUS %08h %0d core cycles after the start, expected busy %b and done %b",
+                       link, status, offset, busy, done));
+      end
+      if (offset >= BIST_CYCLES + STATUS_LAG - 1 && status[16 + link] !== fail_mask[link]) begin
+        fail($sformatf("slice %0d: BIST_STATUS %08h at the end of the run, expected fail %b", link, status, fail_mask[link]));
+      end
+    end
+  endtask
+
+  // The links outside the mask give the edge that sent the start, as the last flit they copied.
+  // On the links in the mask, exactly the copies whose read was decided by the slice's start edge
+  // must have appeared.
+  task automatic check_cut(input logic [5:0] mask);
+    longint sent;
+    longint start_edge;
+    bit     expected;
+    int     seen_count [LINKS];
+    int     lost_count [LINKS];
+    sent = -1;
+    foreach (cut_link[item]) begin
+      if (!mask[cut_link[item]] && cut_seen[item] && cut_in[item] > sent) begin
+        sent = cut_in[item];
+      end
+    end
+    if (sent < 0) begin
+      fail("bench: no copy on a free link around the BIST start");
+      return;
+    end
+    start_edge = sent + START_TO_BUSY;
+    for (int link = 0; link < LINKS; link++) begin
+      seen_count[link] = 0;
+      lost_count[link] = 0;
+    end
+    foreach (cut_link[item]) begin
+      if (mask[cut_link[item]]) begin
+        expected = cut_out[item] - DECIDE_TO_OUT <= start_edge;
+      end else begin
+        expected = cut_in[item] <= sent;
+      end
+      if (cut_seen[item] != expected) begin
+        fail($sformatf("link %0d: copy of the flit of cycle %0d in cycle %0d %s, with the start sent at edge %0d",
+                       cut_link[item], cut_in[item], cut_out[item], cut_seen[item] ? "appeared" : "is missing", sent));
+      end
+      if (cut_seen[item]) begin
+        seen_count[cut_link[item]]++;
+      end else begin
+        lost_count[cut_link[item]]++;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (seen_count[link] == 0 || lost_count[link] == 0) begin
+        fail($sformatf("bench: link %0d has no uncertain copy on one side of the BIST start", link));
+      end
+    end
+    $display("BIST start sent at edge %0d, taken by the slices at edge %0d", sent, start_edge);
+    cut_link.delete();
+    cut_in.delete();
+    cut_out.delete();
+    cut_seen.delete();
   endtask
 
   // ==========================================================================
@@ -1460,30 +1603,56 @@ module mcp_tb;
   // ==========================================================================
   // Runs bist and bist_fault
   // ==========================================================================
-  localparam int S_LONG  = 8'h40;
-  localparam int S_SHORT = 8'h41;
+  localparam int S_LONG       = 8'h40;
+  localparam int S_SHORT      = 8'h41;
+  localparam int S_CUT        = 8'h42;
+  localparam int BIST_STAGGER = 2000;
 
+  // Slices 0 to 4 start under full traffic, so that copies are in every stage and write registers
+  // load right after the start, while slice 5 shows when the start was sent. Slice 5 starts
+  // BIST_STAGGER - 1 cycles later, with the others busy, so that one pair of status reads finds
+  // slices 0 to 4 one cycle before their end and slice 5 at its end.
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] pending;
     logic [31:0] after;
     logic [31:0] data;
     logic [31:0] posted;
+    int          cut_offset [LINKS];
+    real         first_ns;
 
     power_up();
-    table_write(7, S_LONG, entry_word(600, 16'($urandom)));
+    cut_offset = '{0, 2, 5, 40, 600, 1};
+    for (int link = 0; link < LINKS; link++) begin
+      table_write(link, S_CUT, entry_word(cut_offset[link], 16'($urandom)));
+    end
     table_write(7, S_SHORT, entry_word(3, 16'($urandom)));
     set_traffic(1'b1);
 
-    // Copies pending when BIST starts
-    for (int index = 0; index < 20; index++) begin
-      queue_flit(make_flit(S_LONG, 1'b1, 0), 0);
-      queue_flit(make_flit(S_SHORT, 1'b1, 0), 0);
+    // Start under full traffic
+    for (int index = 0; index < 1000; index++) begin
+      queue_flit(make_flit(S_CUT, 1'b1, 0), 0);
     end
-    wait_sent();
-    wait_cycles(40);
-    bist_start(6'b111111);
+    wait_cycles(700);
+    cut_watch = 1'b1;
+    bist_start(6'b011111);
+    first_ns = apb_setup_ns;
     apb_check(REG_CTRL, 32'd0, 32'h1);
+    drain();
+    cut_watch = 1'b0;
+    check_cut(6'b011111);
+
+    // Flits reach only the slice that is not running BIST
+    set_traffic(1'b1);
+    for (int index = 0; index < 30; index++) begin
+      queue_flit(make_flit((index % 2 == 0) ? S_CUT : S_SHORT, 1'b1, 0), 0);
+    end
+    drain();
+    set_traffic(1'b0);
+
+    // The busy slices ignore the second start
+    apb_setup_at(first_ns + real'(BIST_STAGGER - 1) * period_ns);
+    bist_start(6'b111111);
 
     // A table write posted during BIST stays pending
     posted = entry_word(6, 16'($urandom));
@@ -1495,7 +1664,7 @@ module mcp_tb;
     // Flits during BIST are ignored by the slices, but the ingress still counts a bad one
     set_traffic(1'b1);
     for (int index = 0; index < 10; index++) begin
-      queue_flit(make_flit((index % 2 == 0) ? S_LONG : S_SHORT, index != 5, 0), 0);
+      queue_flit(make_flit((index % 2 == 0) ? S_CUT : S_SHORT, index != 5, 0), 0);
     end
     wait_sent();
     set_traffic(1'b0);
@@ -1512,22 +1681,20 @@ module mcp_tb;
     apb_check(REG_CTRL, 32'd0, 32'h1);
 
     // Pending as long as busy
-    forever begin
+    for (int round = 0; round < 3; round++) begin
+      #(BIST_POLL_NS);
       apb_read(REG_BIST_STATUS, status, 1'b0);
       apb_read(REG_TBL_STATUS, pending, 1'b0);
       apb_read(REG_BIST_STATUS, after, 1'b0);
-      if ((after[5:0] & ~pending[5:0]) != 6'b0) begin
-        fail($sformatf("table request done while BIST busy (BIST %08h, table %08h)", after, pending));
-      end
-      if (after[5:0] == 6'b0) begin
-        break;
-      end
-      #(BIST_POLL_NS);
-      if ($realtime > BIST_TIMEOUT_NS + 30000.0) begin
-        fail("BIST did not finish");
-        break;
+      if (after[5:0] != 6'h3F || pending[5:0] != 6'h3F) begin
+        fail($sformatf("table request done or BIST ended early (BIST %08h, table %08h)", after, pending));
       end
     end
+
+    // Exact end of each run, and the requests that wait for it
+    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b000000);
+    apb_check(REG_TBL_STATUS, 32'h20, 32'h3F);
+    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b000000);
     bist_wait(6'b111111, status);
     if (status[21:8] !== {6'b000000, 2'b00, 6'b111111}) begin
       fail($sformatf("BIST_STATUS %08h: expected done on all slices without fail", status));
@@ -1540,56 +1707,43 @@ module mcp_tb;
     if (data !== posted) begin
       fail($sformatf("entry written during BIST reads %08h, expected %08h", data, posted));
     end
-    table_read(4, S_LONG, data);
+    table_read(4, S_CUT, data);
     if (data !== 32'h0) begin
       fail($sformatf("entry after BIST reads %08h, expected 0", data));
     end
 
     // Traffic after BIST, with no stale copy
-    table_write(7, S_LONG, entry_word(10, 16'($urandom)));
+    table_write(7, S_CUT, entry_word(10, 16'($urandom)));
     set_traffic(1'b1);
     for (int index = 0; index < 30; index++) begin
-      queue_flit(make_flit((index % 2 == 0) ? S_LONG : S_SHORT, 1'b1, 0), 0);
+      queue_flit(make_flit((index % 2 == 0) ? S_CUT : S_SHORT, 1'b1, 0), 0);
     end
     drain();
     check_counters();
   endtask
 
-  // Slice 4 stays out of the first start and carries traffic. The second start must leave the busy
-  // slices running, so they finish before slice 4.
+  // Slice 5 stays out of the first start and carries traffic. The second start must leave the busy
+  // slices running, and comes BIST_STAGGER + 1 cycles after the first, so that one pair of status
+  // reads finds slices 0 to 4 at their end and slice 5 one cycle before its end.
   task automatic test_bist_fault();
     logic [31:0] status;
-    bit          order_seen;
+    real         first_ns;
+
     power_up();
     table_write(7, S_SHORT, entry_word(5, 16'($urandom)));
-    bist_start(6'b101111);
+    bist_start(6'b011111);
+    first_ns = apb_setup_ns;
     set_traffic(1'b1);
     for (int index = 0; index < 20; index++) begin
       queue_flit(make_flit(S_SHORT, 1'b1, 0), 0);
     end
     drain();
-    #1500.0;
+    apb_setup_at(first_ns + real'(BIST_STAGGER + 1) * period_ns);
     bist_start(6'b111111);
-    order_seen = 1'b0;
-    forever begin
-      apb_read(REG_BIST_STATUS, status, 1'b0);
-      if (status[5:0] == 6'b010000) begin
-        order_seen = 1'b1;
-      end
-      if (status[5:0] == 6'b0) begin
-        break;
-      end
-      if ($realtime > BIST_TIMEOUT_NS) begin
-        fail($sformatf("BIST still busy (status %08h)", status));
-        break;
-      end
-      #400.0;
-    end
+    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b101010);
+    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b101010);
     bist_wait(6'b111111, status);
     $display("BIST_STATUS %08h", status);
-    if (!order_seen) begin
-      fail("a start for busy slices restarted them, or slice 4 never ran alone");
-    end
     if (status[13:8] !== 6'b111111) begin
       fail($sformatf("BIST_STATUS %08h: not done on every slice", status));
     end
