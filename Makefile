@@ -158,7 +158,8 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/place.def scripts/check_floorplan.py
 # ============================================================================
 SLICE          := $(BUILD)/mcp_slice
 SLICE_SETTINGS := flow/mcp_slice/config.mk flow/mcp_slice/backend.mk flow/mcp_slice/settings.tcl
-CTS_HOOKS      := $(HOOKS)/clock_tree.tcl $(HOOKS)/cts_repair.tcl
+CTS_HOOKS      := $(HOOKS)/clock_tree.tcl $(HOOKS)/cts_repair.tcl $(HOOKS)/scan_enable.tcl
+GRT_HOOKS      := $(HOOKS)/grt_scan_enable.tcl $(HOOKS)/scan_enable.tcl
 
 # The back-end stages read backend.mk, which adds the corners and the stage
 # hooks to the slice's settings. The constraints are read again after the
@@ -209,7 +210,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.sha
 	$(call stage_report,cts,placement)
 
 $(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
-	$(call stamp,$< $(SLICE)/cts.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	$(call stamp,$< $(SLICE)/cts.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(GRT_HOOKS) $(HOOKS)/stage_report.tcl \
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/grt.odb: $(SLICE)/grt.sha

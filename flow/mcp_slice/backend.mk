@@ -18,15 +18,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Slack kept in hand, in ps. The spine inputs have narrow windows between
 # setup at the slow corner and hold at the fast one, because their budgets
 # pay 5% of the clock latency on both sides. Up to global routing the repairs
-# keep no setup margin, since the estimates there are late, and ask 20 ps of
-# hold. On the routed wires they keep 5 ps of setup and ask 15 ps of hold.
-# With 10 ps of setup and 15 ps of hold throughout, hold at the spine inputs
-# ended at +0.9 ps. The routing step drops the stock names, so the repair
-# after it takes its margins under names of its own.
+# keep no setup margin, since the estimates there are late. On the routed
+# wires they keep 5 ps of setup. With 20 ps of hold asked before routing,
+# the spine inputs kept up to 24 ps of hold and missed setup by 7 ps, so
+# 10 ps is asked throughout. The routing step drops the stock names, so the
+# repair after it takes its margins under names of its own.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export ROUTE_SETUP_MARGIN = 5
-export ROUTE_HOLD_MARGIN  = 15
+export ROUTE_HOLD_MARGIN  = 10
 
 # ============================================================================
 # Clock tree
@@ -43,6 +43,13 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL            = $(HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOKS)/cts_repair.tcl
+
+# ============================================================================
+# Global routing
+# ============================================================================
+# The scan enable is repaired once more on the global routes, since the
+# step's own repairs leave a net under case analysis alone.
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_scan_enable.tcl
 
 # ============================================================================
 # Detailed routing

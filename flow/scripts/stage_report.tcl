@@ -84,8 +84,19 @@ foreach corner {slow fast} {
   figure hold_wns_${corner}_ps  [format %.1f [worst_slack -min -scene $corner]]
   figure hold_tns_${corner}_ps  [format %.1f [total_negative_slack -min -scene $corner]]
 }
+
+# ============================================================================
+# Slew, capacitance and fanout
+# ============================================================================
+# The timer takes a net under case analysis as settled and gives it no slew,
+# so the limits are checked with the scan enable free.
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/${stage}_limits.rpt
+set file [open $reports/${stage}_limits.rpt]
+figure limit_violations [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Clock arrival and slew
