@@ -1006,6 +1006,9 @@ module mcp_tb;
   // ==========================================================================
   // BIST tasks
   // ==========================================================================
+  // The memory models read this to switch their planted faults on, so that traffic never meets them.
+  int fault_phase = 0;
+
   // Copies due from the write on are uncertain until it ends, and those due later are dropped.
   task automatic bist_start(input logic [5:0] mask);
     longint start;
@@ -1104,6 +1107,16 @@ module mcp_tb;
       if (offset >= BIST_CYCLES + STATUS_LAG - 1 && status[16 + link] !== fail_mask[link]) begin
         fail($sformatf("slice %0d: BIST_STATUS %08h at the end of the run, expected fail %b", link, status, fail_mask[link]));
       end
+    end
+  endtask
+
+  // BIST_STATUS in the middle of a run, with the fail flags of the faults found by then
+  task automatic bist_probe(input real rise_ns, input logic [5:0] busy_mask, input logic [5:0] fail_mask);
+    logic [31:0] status;
+    apb_setup_at(rise_ns);
+    apb_read(REG_BIST_STATUS, status, 1'b0);
+    if (status[5:0] !== busy_mask || status[21:16] !== fail_mask) begin
+      fail($sformatf("BIST_STATUS %08h, expected busy %06b and fail %06b", status, busy_mask, fail_mask));
     end
   endtask
 
@@ -1446,6 +1459,7 @@ module mcp_tb;
   // ==========================================================================
   localparam int S_OFF0 = 8'h20;
   localparam int S_OFF2 = 8'h21;
+  localparam int S_OFF1 = 8'h22;
   localparam int S_OFF4 = 8'h23;
   localparam int S_OFF5 = 8'h24;
   localparam int S_WM3  = 8'h25;
@@ -1458,6 +1472,7 @@ module mcp_tb;
 
     power_up();
     table_write(7, S_OFF0, entry_word(0, 16'($urandom)));
+    table_write(7, S_OFF1, entry_word(1, 16'($urandom)));
     for (int link = 0; link < LINKS; link++) begin
       table_write(link, S_OFF2, entry_word(2, 16'h0A00 + 16'(link)));
     end
@@ -1514,10 +1529,20 @@ module mcp_tb;
     queue_flit(make_flit(S_OFF5, 1'b1, 0), 4);
     queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
     drain();
+
+    // Two copies for one slot in every slot of the window: offset 1 and then offset 0, a pair every
+    // two cycles, and a second lap shifted by one cycle for the slots of the other parity
+    for (int lap = 0; lap < 2; lap++) begin
+      for (int index = 0; index < W / 2; index++) begin
+        queue_flit(make_flit(S_OFF1, 1'b1, 0), (index > 0) ? 0 : ((lap == 0) ? 4 : 3));
+        queue_flit(make_flit(S_OFF0, 1'b1, 0), 0);
+      end
+    end
+    drain();
     check_counters();
     for (int link = 0; link < LINKS; link++) begin
-      if (count_min[link][EV_SLOT] != 1 || count_min[link][EV_BANK] != 1) begin
-        fail($sformatf("slice %0d: expected exactly one slot and one bank collision", link));
+      if (count_min[link][EV_SLOT] != 1 + W || count_min[link][EV_BANK] != 1) begin
+        fail($sformatf("slice %0d: expected exactly %0d slot collisions and one bank collision", link, 1 + W));
       end
     end
   endtask
@@ -1608,6 +1633,12 @@ module mcp_tb;
   localparam int S_CUT        = 8'h42;
   localparam int BIST_STAGGER = 2000;
 
+  // Core cycles from a start write to a status read: well after the planted fault of bank group 0
+  // is read (word 5, in the second March element), and early in the test of bank group 1, before
+  // its fault is read (word 120, also in the second element)
+  localparam int GROUP_ZERO_READ = 700;
+  localparam int GROUP_ONE_EARLY = BIST_CYCLES / (G + 1) + 300;
+
   // Slices 0 to 4 start under full traffic, so that copies are in every stage and write registers
   // load right after the start, while slice 5 shows when the start was sent. Slice 5 starts
   // BIST_STAGGER - 1 cycles later, with the others busy, so that one pair of status reads finds
@@ -1641,6 +1672,9 @@ module mcp_tb;
     drain();
     cut_watch = 1'b0;
     check_cut(6'b011111);
+
+    // A stuck bit in bank group 2 of slice 0, which only that group's reads can find
+    fault_phase = 1;
 
     // Flits reach only the slice that is not running BIST
     set_traffic(1'b1);
@@ -1692,12 +1726,13 @@ module mcp_tb;
     end
 
     // Exact end of each run, and the requests that wait for it
-    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b000000);
+    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b000001);
     apb_check(REG_TBL_STATUS, 32'h20, 32'h3F);
-    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b000000);
+    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b000001);
     bist_wait(6'b111111, status);
-    if (status[21:8] !== {6'b000000, 2'b00, 6'b111111}) begin
-      fail($sformatf("BIST_STATUS %08h: expected done on all slices without fail", status));
+    fault_phase = 0;
+    if (status[21:8] !== {6'b000001, 2'b00, 6'b111111}) begin
+      fail($sformatf("BIST_STATUS %08h: expected done on all slices and fail on slice 0 only", status));
     end
     for (int link = 0; link < LINKS; link++) begin
       table_entry[link][S_SHORT] = posted;
@@ -1722,14 +1757,31 @@ module mcp_tb;
     check_counters();
   endtask
 
-  // Slice 5 stays out of the first start and carries traffic. The second start must leave the busy
-  // slices running, and comes BIST_STAGGER + 1 cycles after the first, so that one pair of status
-  // reads finds slices 0 to 4 at their end and slice 5 one cycle before its end.
+  // Slice 0 first runs alone with a stuck bit in bank group 0, cut short by a core reset once
+  // that group has been read. In the full run, slice 0 has one in bank group 1, which must not be
+  // found while group 0 is tested, and slices 1, 3 and 5 have faults in the header, payload and table
+  // macros. Slice 5 stays out of the first start and carries traffic. The second start must leave
+  // the busy slices running, and comes BIST_STAGGER + 1 cycles after the first, so that one pair of
+  // status reads finds slices 0 to 4 at their end and slice 5 one cycle before its end.
   task automatic test_bist_fault();
     logic [31:0] status;
     real         first_ns;
 
     power_up();
+
+    // Group 0 of slice 0
+    fault_phase = 2;
+    bist_start(6'b000001);
+    bist_probe(apb_setup_ns + real'(GROUP_ZERO_READ) * period_ns, 6'b000001, 6'b000001);
+    @(negedge apb_clk);
+    #1.3;
+    core_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    repeat (APB_RESET_CYCLES + 1) @(posedge apb_clk);
+    fault_phase = 1;
+
+    // Full run
     table_write(7, S_SHORT, entry_word(5, 16'($urandom)));
     bist_start(6'b011111);
     first_ns = apb_setup_ns;
@@ -1740,17 +1792,19 @@ module mcp_tb;
     drain();
     apb_setup_at(first_ns + real'(BIST_STAGGER + 1) * period_ns);
     bist_start(6'b111111);
-    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b101010);
-    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b101010);
+    bist_probe(first_ns + real'(GROUP_ONE_EARLY) * period_ns, 6'b111111, 6'b001010);
+    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b101011);
+    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b101011);
     bist_wait(6'b111111, status);
+    fault_phase = 0;
     $display("BIST_STATUS %08h", status);
     if (status[13:8] !== 6'b111111) begin
       fail($sformatf("BIST_STATUS %08h: not done on every slice", status));
     end
     if (status[21:16] === 6'b0) begin
       fail("BIST missed the planted faults");
-    end else if (status[21:16] !== 6'b101010) begin
-      fail($sformatf("BIST_STATUS %08h: fail expected on slices 1, 3 and 5 only", status));
+    end else if (status[21:16] !== 6'b101011) begin
+      fail($sformatf("BIST_STATUS %08h: fail expected on slices 0, 1, 3 and 5 only", status));
     end
   endtask
 

@@ -10,34 +10,55 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
-  localparam int          FAULT_SLICE = 1;
-  localparam logic [7:0]  FAULT_WORD  = 8'd165;
-  localparam int          FAULT_BIT   = 40;
-
   logic [63:0] memory [0:255];
-  logic        stuck_bit;
 
-  // Instance name holds the slice, for the planted fault
-  function automatic bit in_slice(input string path, input int slice);
-    string tag;
-    tag = $sformatf("u_slice%0d", slice);
+  // A planted fault is a bit stuck at 1 in one word, while the bench's fault phase is its own.
+  int          fault_phase = 0;
+  logic [7:0]  fault_word  = '0;
+  int          fault_bit   = 0;
+
+  // First digit after tag in the instance name, or -1, to place the planted faults
+  function automatic int index_after(input string path, input string tag);
     for (int i = 0; i + tag.len() <= path.len(); i++) begin
       if (path.substr(i, i + tag.len() - 1) == tag) begin
-        return 1'b1;
+        for (int j = i + tag.len(); j < path.len(); j++) begin
+          if (path[j] >= "0" && path[j] <= "9") begin
+            return int'(path[j]) - int'("0");
+          end
+        end
+        return -1;
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic void plant(input int phase, input logic [7:0] word, input int bit_index);
+    fault_phase = phase;
+    fault_word  = word;
+    fault_bit   = bit_index;
   endfunction
 
   // Power-up contents
   // The array starts random, as a powered-up SRAM does, so that unwritten words read as garbage.
   initial begin
+    string run;
+    int    slice;
+    int    group;
+    int    macro;
     for (int word = 0; word < 256; word++) begin
       for (int lsb = 0; lsb < 64; lsb += 32) begin
         memory[word][lsb +: 32] = $urandom;
       end
     end
-    stuck_bit = $test$plusargs("test=bist_fault") && in_slice($sformatf("%m"), FAULT_SLICE);
+
+    // Planted faults of the BIST runs
+    if (!$value$plusargs("test=%s", run)) begin
+      run = "";
+    end
+    slice = index_after($sformatf("%m"), "u_slice");
+    if (run == "bist_fault" && slice == 1) begin
+      plant(1, 8'd165, 40);
+    end
   end
 
   // Write
@@ -53,8 +74,8 @@ module fakeram_256x64 (
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0) begin
       rd_out <= memory[addr_in];
-      if (stuck_bit && addr_in == FAULT_WORD) begin
-        rd_out[FAULT_BIT] <= 1'b1;
+      if (fault_phase != 0 && mcp_tb.fault_phase == fault_phase && addr_in == fault_word) begin
+        rd_out[fault_bit] <= 1'b1;
       end
     end
   end
