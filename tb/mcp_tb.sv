@@ -1006,9 +1006,6 @@ module mcp_tb;
   // ==========================================================================
   // BIST tasks
   // ==========================================================================
-  // The memory models read this to switch their planted faults on, so that traffic never meets them.
-  int fault_phase = 0;
-
   // Copies due from the write on are uncertain until it ends, and those due later are dropped.
   task automatic bist_start(input logic [5:0] mask);
     longint start;
@@ -1634,8 +1631,8 @@ module mcp_tb;
   localparam int BIST_STAGGER = 2000;
 
   // Core cycles from a start write to a status read: well after the planted fault of bank group 0
-  // is read (word 5, in the second March element), and early in the test of bank group 1, before
-  // its fault is read (word 120, also in the second element)
+  // of the reset runs is read (word 5, in the second March element), and early in the test of bank
+  // group 1, before the fault of bist_fault is read (word 120, also in the second element)
   localparam int GROUP_ZERO_READ = 700;
   localparam int GROUP_ONE_EARLY = BIST_CYCLES / (G + 1) + 300;
 
@@ -1672,9 +1669,6 @@ module mcp_tb;
     drain();
     cut_watch = 1'b0;
     check_cut(6'b011111);
-
-    // A stuck bit in bank group 2 of slice 0, which only that group's reads can find
-    fault_phase = 1;
 
     // Flits reach only the slice that is not running BIST
     set_traffic(1'b1);
@@ -1730,7 +1724,6 @@ module mcp_tb;
     apb_check(REG_TBL_STATUS, 32'h20, 32'h3F);
     bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b000001);
     bist_wait(6'b111111, status);
-    fault_phase = 0;
     if (status[21:8] !== {6'b000001, 2'b00, 6'b111111}) begin
       fail($sformatf("BIST_STATUS %08h: expected done on all slices and fail on slice 0 only", status));
     end
@@ -1757,31 +1750,16 @@ module mcp_tb;
     check_counters();
   endtask
 
-  // Slice 0 first runs alone with a stuck bit in bank group 0, cut short by a core reset once
-  // that group has been read. In the full run, slice 0 has one in bank group 1, which must not be
-  // found while group 0 is tested, and slices 1, 3 and 5 have faults in the header, payload and table
-  // macros. Slice 5 stays out of the first start and carries traffic. The second start must leave
-  // the busy slices running, and comes BIST_STAGGER + 1 cycles after the first, so that one pair of
-  // status reads finds slices 0 to 4 at their end and slice 5 one cycle before its end.
+  // Slice 0 has a stuck bit in bank group 1, which must not be found while group 0 is tested,
+  // and slices 1, 3 and 5 have faults in their header, payload and table macros. Slice 5 stays out
+  // of the first start and carries traffic. The second start must leave the busy slices running,
+  // and comes BIST_STAGGER + 1 cycles after the first, so that one pair of status reads finds
+  // slices 0 to 4 at their end and slice 5 one cycle before its end.
   task automatic test_bist_fault();
     logic [31:0] status;
     real         first_ns;
 
     power_up();
-
-    // Group 0 of slice 0
-    fault_phase = 2;
-    bist_start(6'b000001);
-    bist_probe(apb_setup_ns + real'(GROUP_ZERO_READ) * period_ns, 6'b000001, 6'b000001);
-    @(negedge apb_clk);
-    #1.3;
-    core_rst_n = 1'b0;
-    #(RESET_MIN_NS);
-    core_rst_n = 1'b1;
-    repeat (APB_RESET_CYCLES + 1) @(posedge apb_clk);
-    fault_phase = 1;
-
-    // Full run
     table_write(7, S_SHORT, entry_word(5, 16'($urandom)));
     bist_start(6'b011111);
     first_ns = apb_setup_ns;
@@ -1796,7 +1774,6 @@ module mcp_tb;
     bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b101011);
     bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b101011);
     bist_wait(6'b111111, status);
-    fault_phase = 0;
     $display("BIST_STATUS %08h", status);
     if (status[13:8] !== 6'b111111) begin
       fail($sformatf("BIST_STATUS %08h: not done on every slice", status));
@@ -2140,11 +2117,12 @@ module mcp_tb;
         wait_cycles(40);
       end
       background(1'b0);
-      bist_start(6'b100000);
+      bist_start(6'b100001);
+      bist_probe(apb_setup_ns + real'(GROUP_ZERO_READ) * period_ns, 6'b100001, 6'b000001);
       #(IDLE_BEFORE_RESET_NS);
       pulse_reset(kind, 1'b0);
       after_reset(kind, 1'b1);
-      load_reset_tables(5);
+      load_reset_tables(7);
       set_traffic(1'b1);
       background(1'b1);
       wait_cycles(40);

@@ -12,8 +12,9 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
-  // A planted fault is a bit stuck at 1 in one word, while the bench's fault phase is its own.
-  int          fault_phase = 0;
+  // A planted fault is a bit stuck at 1 in one word. It shows only while the word holds a BIST
+  // background (all zeros or all ones), so that traffic, whose words are random, never meets it.
+  bit          fault_on    = 1'b0;
   logic [7:0]  fault_word  = '0;
   int          fault_bit   = 0;
 
@@ -32,10 +33,10 @@ module fakeram_256x64 (
     return -1;
   endfunction
 
-  function automatic void plant(input int phase, input logic [7:0] word, input int bit_index);
-    fault_phase = phase;
-    fault_word  = word;
-    fault_bit   = bit_index;
+  function automatic void plant(input logic [7:0] word, input int bit_index);
+    fault_on   = 1'b1;
+    fault_word = word;
+    fault_bit  = bit_index;
   endfunction
 
   // Power-up contents
@@ -51,13 +52,13 @@ module fakeram_256x64 (
       end
     end
 
-    // Planted faults of the BIST runs
+    // Planted faults, by run
     if (!$value$plusargs("test=%s", run)) begin
       run = "";
     end
     slice = index_after($sformatf("%m"), "u_slice");
     if (run == "bist_fault" && slice == 1) begin
-      plant(1, 8'd165, 40);
+      plant(8'd165, 40);
     end
   end
 
@@ -70,11 +71,11 @@ module fakeram_256x64 (
   end
 
   // Read
-  // The output holds its value except on a read, with the planted bit stuck at 1.
+  // The output holds its value except on a read.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0) begin
       rd_out <= memory[addr_in];
-      if (fault_phase != 0 && mcp_tb.fault_phase == fault_phase && addr_in == fault_word) begin
+      if (fault_on && addr_in == fault_word && (memory[addr_in] == '0 || memory[addr_in] == '1)) begin
         rd_out[fault_bit] <= 1'b1;
       end
     end
