@@ -86,12 +86,15 @@ set_false_path -hold -from $resets
 set scan_in  [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 
+# scan_in keeps the input delay of shift mode, so that hold repair in the
+# flow, which reads this mode alone, reaches the first flop of each chain.
+set_input_delay {*}$core -max 4000 $scan_in
+set_input_delay {*}$core -min 0    $scan_in
+
 # Scan ports are static in this mode, because only the shift input of a scan
 # flop reads scan_in and only the tester reads scan_out. Both are held to the
 # shift period, which shift mode times properly.
 set_max_delay -ignore_clock_latency 10000 -from $scan_in
-# No hold check, because nothing captures scan_in in this mode.
-set_false_path -hold -from $scan_in
 # Held to the shift period, like scan_in.
 set_max_delay -ignore_clock_latency 10000 -to $scan_out
 # No hold check, because nothing outside samples scan_out in this mode.
