@@ -219,8 +219,10 @@ def main():
         odd = [n for n in macros if ORIENT[components[n][3]] not in ("R0", "MY")]
         report("macro orientation", not wrong and not odd and len(macros) == len(settings["macros"]),
                f"{len(macros)} macros, {len(odd)} not R0 or MY, {len(wrong)} off the plan")
+        # A stacked column stands two M4 pitches taller than the payload
+        # macros, so the row's south edge is allowed half a micron.
         tallest = max(box(n)[3] - box(n)[1] for n in macros)
-        south = [n for n in macros if box(n)[1] < core[3] - tallest - 0.1]
+        south = [n for n in macros if box(n)[1] < core[3] - tallest - 0.5]
         report("macro row", not south, f"{len(south)} macros below the north row")
     else:
         # Slice column: slice N at its planned place, R0, on the east edge
