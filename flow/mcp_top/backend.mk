@@ -49,7 +49,11 @@ export POST_CTS_TCL           = $(HOOKS)/top_cts_repair.tcl
 # ============================================================================
 # Timing repair
 # ============================================================================
-export HOLD_SLACK_MARGIN = 10
+# The repairs before routing pad the inbound ports 15 to 20 ps past the hold
+# margin at the fast corner, so their chains are trimmed back after the tree
+# to the second margin, which covers what the ends lose to the routed wires.
+export HOLD_SLACK_MARGIN       = 10
+export TOP_INBOUND_HOLD_MARGIN = 9
 
 # ============================================================================
 # Global routing
