@@ -80,6 +80,7 @@ foreach corner {slow fast} {
 # to the outbound ports. A set that finds no path is a fault.
 set banks [get_cells {u_spine.u_north.* u_spine.u_south.*}]
 set missing {}
+close [open ${prefix}_boundary.rpt w]
 foreach slice $slices {
   set index [string range $slice end end]
   set sets [list \
