@@ -4,10 +4,16 @@
 include = "signoff/mcp_top.limits.toml"
 design  = "design.json"
 
+# A routed top and the slice views that it was built on, which a run may
+# name with -D when it judges a layout built elsewhere
+[vars]
+top         = "build/mcp_top"
+slice_views = "build/mcp_slice/views"
+
 [files]
-synth = "build/mcp_top/synth.v"
-def   = "build/mcp_top/final.def"
-gds   = "build/mcp_top/final.gds"
+synth = "$top/synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ============================================================================
 # Modes
@@ -58,9 +64,9 @@ output_ns = [0.0, 4.0]
 # The routed slice's hand-off views, and the GDS that its own run signs off
 [[macro]]
 name = "mcp_slice"
-lef  = "build/mcp_slice/views/mcp_slice.lef"
+lef  = "$slice_views/mcp_slice.lef"
 gds  = "build/mcp_slice/final.gds"
-lib  = { slow = "build/mcp_slice/views/mcp_slice_slow.lib", typical = "build/mcp_slice/views/mcp_slice_typ.lib", fast = "build/mcp_slice/views/mcp_slice_fast.lib" }
+lib  = { slow = "$slice_views/mcp_slice_slow.lib", typical = "$slice_views/mcp_slice_typ.lib", fast = "$slice_views/mcp_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
