@@ -22,10 +22,14 @@ module mcp_tb;
   localparam int  APB_RESET_CYCLES  = 4;
   localparam real IDLE_BEFORE_RESET_NS = 13.3;
   localparam int  BIST_MARGIN       = 12;
+
+  // BIST course and the copy cut at its start, in core cycles
   localparam int  BIST_CYCLES       = 3840 * (G + 1) + 7;
   localparam int  START_TO_BUSY     = 2;
   localparam int  STATUS_LAG        = 5;
   localparam int  DECIDE_TO_OUT     = 6;
+
+  // Edges after a core reset falls at which copies may still launch
   localparam int  RESET_TAIL        = 3;
 
   // ==========================================================================
