@@ -1,0 +1,217 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of the slice and top runs
+.. ----------------------------------------------------------------------------
+
+=========
+Run Table
+=========
+
+1. Runs
+=======
+
+Wirksworth-MCP is built as one slice partition (``mcp_slice``), placed six
+times, and a top level (``mcp_top``). The runs of both levels made on
+2026-12-25 are listed in the table of section 2, in the order in which they
+ended. A run is listed if its folder under ``build/`` keeps a sign-off report,
+a console log or a stage summary, or if a commit message gives its figures.
+Trial runs on copies of the tree are listed only where a commit took its
+figures from them.
+
+Each run is named by one commit. A sign-off run is named by the first commit
+whose files equal every input that its report lists. Where its layout was
+built at an earlier commit, the layout's commit stands before a slash. A flow
+run is named by the commit whose message quotes its figures, or else by the
+last commit before the run ended, because some runs read edits that landed a
+few minutes later. The routed slice runs of 0de830a, cd6b7b8 and 1f8bc4f, the
+routed top of 6f4f0c4 and the two macro gap trials are known from their
+commit messages alone. They carry the figures that the messages give, and the
+slice of 1f8bc4f also the cell count that sign-off second read from the same
+layout.
+
+The columns are used as follows:
+
+- Time is the end of the run (UTC), taken from the time of its report or log.
+- Run is the make target or the sign-off groups. An early run is
+  ``signoff run --early`` on the netlist or DEF named. "Layout" stands for
+  the groups placement, macros, grid, routing, antenna, power and ir, and
+  "timing" for corners, parasitics, slack, clocks, electrical, sdc,
+  constrained and exceptions.
+- Views a, b and c are the slice hand-off views that a top run used. Views a
+  come from the routed slice of 1f8bc4f, views b from a slice rebuilt against
+  the port budgets of 6f1da86, and views c from the routed slice of 36e2d92.
+- Setup is the worst and the total negative slack at the slow corner in
+  functional mode, and Hold the worst slack at the fast corner in either
+  mode, both in ps. Flow rows take them from the summary of the last stage
+  reached, and sign-off rows from the slack check. The trial syntheses give
+  the synthesis estimate, with ideal clocks and wires by fan-out.
+- Overflow is the global router's total overflow, DRC the detailed router's
+  violation count, and Cells the cell count of the last stage reached.
+- An empty field was not measured or not given.
+
+2. Table
+========
+
+The runs are listed below.
+
+=====  ===============  =====  =================================  =====================  ==================  =====  ========  =========  ======  ==========
+Time   Commit           Level  Run                                Stage or verdict       Setup WNS / TNS     Hold   Overflow  DRC        Cells   Record
+=====  ===============  =====  =================================  =====================  ==================  =====  ========  =========  ======  ==========
+09:57  1e6ed63          slice  early, trial netlist               FAIL (sdc)                                                                     early_
+09:58  1e6ed63          slice  early, trial netlist               PARTIAL                                                                        early_
+09:58  1e6ed63          top    early, trial netlist               FAIL (sdc)                                                                     early_
+09:58  1e6ed63          top    trial synthesis                    synth, estimate        -16.5 / -67.0                                   14,925  synthesis_
+09:59  74447bc          slice  trial synthesis                    synth, estimate        -46.5 / -3,565.8                                27,935  synthesis_
+09:59  ff81bb2          top    early, trial netlist               PARTIAL                                                                        early_
+10:00  3e39f61          slice  early, placed DEF                  FAIL (no design file)                                                          early_
+10:00  f7170e5          top    early, placed DEF                  FAIL (DEF read)                                                                early_
+10:00  f7170e5          slice  make slice-early                   FAIL (no design file)                                                          early_
+10:02  f7170e5          slice  early, placed DEF                  PARTIAL                                                                33,207  early_
+10:03  f7170e5          slice  make slice-place                   place                  +30.5 / 0                                       33,338  synthesis_
+10:05  f7170e5          top    early, netlist                     PARTIAL                                                                        early_
+10:05  16badf3          slice  make slice-place                   place                  +3.8 / 0                                        33,530  synthesis_
+10:09  02d8f76          both   make netchecks                     PASS
+10:10  c9a5c8e          top    make top-early                     FAIL (no design file)                                                          early_
+10:14  c000ad7          top    make top-place                     place                  -46.1 / -46.1                                   27,845  synthesis_
+10:28  8655e83          top    early, placed DEF                  PARTIAL                                                                27,845  early_
+10:28  d50f4c2          slice  route trial, macro gap             route                                                       2, then 0          slice_
+10:42  0b1ce42          both   make slice-equiv top-equiv         equivalent
+10:44  11a0ae7          top    make top-final                     final                  -83.9 / -28,276.9   -29.9  18        0          37,492  top_
+10:53  6f4f0c4          top    make top-final                     route                  +13.1               +3.4                                top_
+10:56  b0e5a41          slice  early, DEF                         PARTIAL                                                                37,948  early_
+10:56  d1da087          top    early, DEF                         PARTIAL                                                                37,492  early_
+10:56  b2273ca          slice  lock, design                       PARTIAL                                                                        early_
+10:57  b2273ca          slice  lock, design                       PARTIAL                                                                        early_
+10:57  b2273ca          top    make top-final                     final                  -113.0 / -17,428.7  -20.5  24        0          34,619  top_
+10:58  5e1934b          top    lock, design                       PARTIAL                                                                        early_
+10:58  5e1934b          top    lock, design                       PARTIAL                                                                        early_
+11:00  0de830a          slice  make slice-final                   final                  +5.6                +3.7             0                  slice_
+11:01  0de830a          top    early, netlist                     PARTIAL                                                                        early_
+11:01  0de830a          slice  early, netlist                     PARTIAL                                                                        early_
+11:04  0de830a          top    early, DEF                         PARTIAL                                                                34,619  early_
+11:04  0de830a          slice  early, routed DEF                  PARTIAL                                                                37,948  early_
+11:05  0de830a          slice  lock, design                       PARTIAL                                                                        early_
+11:06  0de830a          top    lock, design                       PARTIAL                                                                        early_
+11:11  e738d8c          top    make top-final                     final                  -3.5 / -46.8        +9.3   18        0          30,865  top_
+11:11  e738d8c          top    early, netlist                     PARTIAL                                                                        early_
+11:13  e738d8c          top    early, routed DEF                  PARTIAL                                                                30,865  early_
+11:14  6f9ff3b          top    lock, design                       PARTIAL                                                                        early_
+11:16  6f9ff3b          top    make top-final                     final                  -3.5 / -46.8        +9.3   18        0          30,865  top_
+11:18  0de830a          slice  sign-off, layout, timing           FAIL                   +10.6 / 0           +1.2             0          37,948  slice_
+11:30  e738d8c          top    sign-off, layout, timing           FAIL                   +16.9 / 0           +2.3             0          30,865  top_
+11:35  cd6b7b8          slice  make slice-final                   final                  +5.0                +3.7                                slice_
+11:37  cd6b7b8          top    sign-off, bench                    PARTIAL, 15 of 15                                                              bench_
+11:39  cd6b7b8          top    make top-flat                      FAIL (flat)                                                                    top_
+11:42  cd6b7b8          slice  make slice-grt, no fix             grt                    -23.8 / -95.4       +1.4   859                  37,068  rtl_
+11:43  b08c99b          top    make top-final                     final                  -3.5 / -6.5         +2.0   18        0          31,028  top_
+11:51  90b178b          top    make top-flat                      flat                   -39.4 / -7,064.1    +6.2                                top_
+11:57  81795b8          slice  make slice-grt, reset fix          grt                    +9.5 / 0            -41.5  1,315                37,502  rtl_
+11:58  2dbf015          top    make top-final                     final                  -19.9 / -4,739.3    -14.8  28        0          32,411  top_
+12:09  b47985d          top    sign-off, mutants                  PARTIAL, 28/30, 17/20                                                          bench_
+12:09  f07741f          top    make top-final                     FAIL (cts)                                                                     top_
+12:10  5fdd000          slice  route trial, macro gap             route                                                       4, then 0          slice_
+12:10  1f8bc4f          slice  make slice-final                   final                  +2.5                +12.1            0          38,929  slice_
+12:14  0a4782b          top    make top-final                     final                  -15.6 / -519.7      +0.7   29        0          31,775  top_
+12:14  8961b21          slice  make slice-grt, enable fix         grt                    +7.8 / 0            -0.4   1,062                36,798  rtl_
+12:17  b8fe781          slice  make slice-grt, BIST fix           grt                    +14.8 / 0           -20.6  846                  37,662  rtl_
+12:18  f1aafd5          top    make top-final                     final                  -14.4 / -2,517.3    +5.4   29        0          31,844  top_
+12:20  abbd4b2          slice  make slice-grt, CRC fix            grt                    +14.1 / 0           -14.1  965                  37,096  rtl_
+12:21  76fc3cd          top    sign-off, lock, design, bench      PARTIAL, 15 of 15                                                              bench_
+12:22  76fc3cd          slice  sign-off, lock, design, bench      PARTIAL, 14 of 14                                                              bench_
+12:23  76fc3cd          top    make top-final                     final                  -17.8 / -351.2      +10.5  13        0          30,389  top_
+12:23  76fc3cd          top    make top-check                     PASS
+12:26  01a5d23          both   IR maps, sign-off grid, power, ir  FAIL (ir)                                                                      ir_
+12:29  dd5fdda          top    sign-off, bench                    FAIL (2 runs)                                                                  bench_
+12:37  76fc3cd/cc8cc09  top    sign-off, layout, timing           FAIL                   -15.1 / -743.8      -31.0            0          30,389  top_
+12:38  1f8bc4f/cc8cc09  slice  sign-off, layout, timing           FAIL                   +3.5 / 0            +10.8            0          38,929  slice_
+12:45  cc8cc09          top    sign-off, mutants                  PARTIAL, 28/30, 17/20                                                          bench_
+12:56  60531da          slice  sign-off, mutants                  FAIL, 24/30, 18/20                                                             bench_
+13:13  36e2d92          top    make top-final, views a            final                  -65.3 / -43,129.4   +8.7   25        0          32,586  top_
+13:14  36e2d92          slice  make slice-final                   final                  +1.1 / 0            +1.8   727       0          37,743  slice_
+13:23  82c5423          top    make top-final, views b            final                  -22.6 / -11,205.2   +7.3   23        0          29,764  top_
+13:29  f76912d          top    sign-off, timing, views a          FAIL                   -7.9 / -29.1        +9.3                                top_
+13:31  0459f4a          top    sign-off, bench                    PARTIAL, 15 of 15                                                              bench_
+13:36  36e2d92/93421df  slice  sign-off, layout, timing           FAIL                   +6.3 / 0            -2.2             0          37,743  slice_
+13:39  93421df          top    sign-off, mutants                  PARTIAL, 29/30, 18/20                                                          bench_
+13:42  82c5423          top    sign-off, timing, views b          PARTIAL                +30.0 / 0           +6.7                                top_
+13:43  93421df          slice  sign-off, mutants                  PARTIAL, 30/30, 20/20                                                          bench_
+13:46  93421df          top    sign-off, coverage                 PARTIAL, 100%                                                                  bench_
+13:48  93421df          top    make top-final, views c            final                  -18.1 / -9,637.5    +2.7   28        0          30,979  top_
+=====  ===============  =====  =================================  =====================  ==================  =====  ========  =========  ======  ==========
+
+.. _synthesis: first_synthesis.rst
+.. _early: early_runs.rst
+.. _rtl: slice_rtl_timing.rst
+.. _slice: slice_routed.rst
+.. _top: top_routed.rst
+.. _bench: bench_mutants.rst
+.. _ir: ir/first_ir.rst
+
+Not listed are the grid trials of the IR work, which ``ir/first_ir.rst``
+records, the testbench's own simulations outside sign-off, and the
+placement trials on copies of the tree that no commit quotes.
+
+3. Records
+==========
+
+Each run that decided something has a short record beside this table. The
+records are listed below.
+
+========================  =======================================================
+Record                    Runs
+========================  =======================================================
+``first_synthesis.rst``   trial syntheses, the first placements, G, S and T
+``early_runs.rst``        early constraint runs and the design description checks
+``slice_rtl_timing.rst``  slice RTL timing fixes at global routing
+``slice_routed.rst``      routed slice runs and the three slice sign-off runs
+``top_routed.rst``        routed top runs, top sign-off runs and the closure runs
+``bench_mutants.rst``     testbench, mutant and coverage runs
+``ir/first_ir.rst``       first static IR maps and sign-off drop
+========================  =======================================================
+
+4. Sign-off excerpts
+====================
+
+The verdict lines and the failing items of the main sign-off runs are kept in
+``signoff/``, one file a run. The first line of each names the run folder and
+the commit. The files are listed below.
+
+================================  =============================================
+File                              Run folder
+================================  =============================================
+``mcp_slice_early_first.txt``     ``build/signoff_sdc/mcp_slice.early.scratch``
+``mcp_top_early_first.txt``       ``build/signoff_sdc/mcp_top.early.scratch``
+``mcp_top_early_def.txt``         ``build/signoff_sdc/mcp_top.early.scratch``
+``mcp_slice_first.txt``           ``build/signoff_slice/first``
+``mcp_slice_second.txt``          ``build/signoff_slice/second``
+``mcp_slice_third.txt``           ``build/signoff_slice/third``
+``mcp_top_first.txt``             ``build/signoff_top/first``
+``mcp_top_second.txt``            ``build/signoff_top/second``
+``mcp_top_closure_1.txt``         ``build/signoff_top/closure_1``
+``mcp_top_closure_2.txt``         ``build/signoff_top/closure_2``
+``mcp_top_bench_first.txt``       ``build/signoff_tb/top``
+``mcp_slice_bench_first.txt``     ``build/signoff_tb/slice``
+``mcp_top_bench_second.txt``      ``build/bench2/top_bench``
+``mcp_top_mutants_first.txt``     ``build/bench2/top_mut1``
+``mcp_top_mutants_second.txt``    ``build/bench2/top_mut2``
+``mcp_slice_mutants_first.txt``   ``build/bench2/slice_mut1``
+``mcp_slice_mutants_second.txt``  ``build/bench2/slice_mut2``
+``mcp_top_coverage.txt``          ``build/bench2/top_cov``
+================================  =============================================
+
+5. Layout pictures
+==================
+
+The two pictures beside this table are the flow's final pictures, reduced to
+800 pixels on the long side.
+
+``mcp_slice_final.png`` shows the routed slice of commit 36e2d92, written by
+``make slice-final`` at 13:14 (DEF hash b6a430b1a1fe185b). Sign-off third
+judged the same layout.
+
+.. image:: mcp_slice_final.png
+
+``mcp_top_final.png`` shows the routed top of commit 93421df with slice views
+c, written by ``make top-final`` at 13:48 (DEF hash d1910a6d5cde8308). No
+sign-off run has judged this layout yet.
+
+.. image:: mcp_top_final.png
