@@ -183,12 +183,16 @@ held command words to core_clk              640 ps, 10 ns     stable from their 
                                                               them
 held response words to apb_clk              640 ps, 10 ns     stable from their toggle until the APB side
                                                               reads them
-``scan_in`` and ``scan_out``, func          10 ns             read only by shift inputs and the tester
+``scan_in``, func                           10 ns             read only by shift inputs; keeps its hold
+                                                              check (input delay 0 to 4 ns)
+``scan_out``, func                          10 ns             read only by the tester
 lockup latch to core_clk, func              10 ns             feeds only a shift input
 ==========================================  ================  ==============================================
 
-None of these paths has a hold check, because each is captured
-asynchronously or is stable around its capture. ``scan_en`` is held at 0 in
+None of these paths but ``scan_in`` has a hold check, because each is
+captured asynchronously or is stable around its capture. ``scan_in`` keeps
+the input delay of shift mode in func mode, so that the flow's hold repair
+reaches the first flip-flop of each chain. ``scan_en`` is held at 0 in
 func mode and at 1 in shift mode.
 
 3.5 Drivers, loads and variation

@@ -32,16 +32,16 @@ load_ff = 4
 # The same budgets hold in both modes, but for scan
 [[timing.port]]
 name     = "spine_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.32]
+input_ns  = [0.0, 0.37]
 output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name     = "core_rst_n"
-input_ns = [0.0, 0.32]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name      = "ev_*"
@@ -49,7 +49,7 @@ output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name      = "out_*"
-output_ns = [0.0, 0.36]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name      = "scan_*"
