@@ -22,9 +22,9 @@ step() {
   fi
 }
 
-# RTL and bench sign-off, beside the flow
-step function_slice signoff run signoff/mcp_slice.toml --only lock,design,bench,mutants --out build/ci/function_slice &
-step function_top signoff run signoff/mcp_top.toml --only lock,design,bench,mutants --out build/ci/function_top &
+# RTL and bench sign-off with coverage (from RTL freeze on), beside the flow
+step function_slice signoff run signoff/mcp_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/function_slice &
+step function_top signoff run signoff/mcp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top &
 
 # Reference model
 step model python3 model/test_model.py
