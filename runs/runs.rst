@@ -211,7 +211,32 @@ judged the same layout.
 .. image:: mcp_slice_final.png
 
 ``mcp_top_final.png`` shows the routed top of commit 93421df with slice views
-c, written by ``make top-final`` at 13:48 (DEF hash d1910a6d5cde8308). No
-sign-off run has judged this layout yet.
+c, written by ``make top-final`` at 13:48 (DEF hash d1910a6d5cde8308). The
+whole top sign-off run at 896ef87 judged this layout
+(``signoff/mcp_top_whole_first.txt``).
 
 .. image:: mcp_top_final.png
+
+6. Clean runs and whole sign-off runs
+=====================================
+
+The runs below were made last, each from committed files. The CI runs ran
+``.ci/run`` in a fresh clone with an empty home folder and a fresh build
+folder.
+
+========  ========  =====  =================================================  ==========================================
+Time      Commit    Level  Run                                                Result
+========  ========  =====  =================================================  ==========================================
+13:51     0b31559   both   ``.ci/run``                                        10 passed, 5 failed: the SRAM models named
+                                                                              the testbench (fixed in 0459f4a), the
+                                                                              floorplan check's north-row allowance
+                                                                              (fixed in 1be650b), the top's flow setup
+                                                                              figure (listed as pending in 8c09d1e)
+14:02     0b31559   slice  ``signoff run`` (whole) in that clone              17 passed; slack, drc, record and the
+                                                                              model-dependent checks failed
+                                                                              (``signoff/mcp_slice_whole_first.txt``)
+14:45     896ef87   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes
+15:14     896ef87   top    ``signoff run`` (whole) on ``build/mcp_top``       every judged check passed but ir
+                                                                              (3.27% and 3.28%), drc still running
+                                                                              (``signoff/mcp_top_whole_first.txt``)
+========  ========  =====  =================================================  ==========================================

@@ -28,13 +28,14 @@ from the flow's own stage reports; each names its commit, and the run table
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 640 ps at SS, 5% OCV | setup +6.3 ps (SS); hold -2.2 ps at FF on two spine inputs (open) | whole sign-off, 0b31559 |
-| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +12.6 ps SS, hold +9.1 ps FF) | sign-off timing, closure_3, 8c09d1e |
+| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +12.6 ps SS, hold +9.1 ps FF) | sign-off timing, closure_3, 8c09d1e; whole top sign-off, 896ef87 |
 | Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload`, 0459f4a |
 | Latency | 14 cycles plus the offset | 14 on every copy | bench, every run, 0459f4a |
 | Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 189,286 cells synthesized (6 x 29,116 + 14,590), 257,437 routed (6 x 37,743 + 30,979) | `make slice-final top-final`, 93421df |
 | Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | routed slice, 36e2d92 |
 | Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check`, 93421df |
-| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 4.45% VDD, 4.21% VSS; top 3.46% VDD, 3.30% VSS (open) | sign-off ir, [runs/ir/first_ir.rst](runs/ir/first_ir.rst) |
+| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 4.45% VDD, 4.21% VSS (open) | sign-off ir, [runs/ir/first_ir.rst](runs/ir/first_ir.rst) |
+| | | top 3.27% VDD, 3.28% VSS (open) | whole top sign-off, 896ef87 |
 | SLVT share | at most 25% of cells | 6.9% of the whole port | `make top-slvt`, placed netlists |
 | Scan balance | chains within 5% | 58 chains of 1,022 to 1,057 flip-flops (3.4%) | `make top-check`, 93421df |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, 0459f4a |
@@ -70,12 +71,17 @@ Closed:
 
 Open:
 
-- Static IR drop at both levels, several times the limits; a grid with
-  denser lower straps is being tried (runs/ir).
+- Static IR drop at both levels, several times the limits. Grid trials on
+  the routed layouts point to denser straps below M6
+  ([runs/ir/first_ir.rst](runs/ir/first_ir.rst), section 4); no grid change
+  has landed yet.
 - Slice hold of -2.2 ps at the fast corner on two spine inputs, and 52
   V1.S.3 spacing markers in the slice's DRC.
-- The top's whole sign-off run rests on a slice whose own run does not pass
-  (`levels`), and runs/signoff.csv has not been recorded.
+- The top's whole sign-off run at 896ef87 passed every check it had judged
+  but ir when its excerpt was taken, with drc still running
+  ([runs/signoff/mcp_top_whole_first.txt](runs/signoff/mcp_top_whole_first.txt)).
+  Its `levels` check rests on a slice whose own run does not pass, and
+  runs/signoff.csv has not been recorded.
 
 ## Building and testing
 
