@@ -13,11 +13,11 @@ set_wire_rc -clock -layer M5
 # clock-to-output of the write-data, address and enable registers beside
 # the macros does not give at the fast corner. Each bank group's SRAMs, and
 # the table, are therefore clocked ahead of their interface registers rather
-# than given hold buffers. The lead is asked for here as a negative latency
+# than given hold buffers. This clock lead is asked for as a negative latency
 # on the SRAM clock pins, at the slow corner, and the tree builder builds it
 # as skew and then removes the latency. The clock gate of each group sits in
 # that branch, so the group's gate is balanced with its SRAMs and not with
-# the registers. The read path gains the lead, and the enables lose it from
+# the registers. The read path gains this lead, and the enables lose it from
 # the slack that their central decision registers have. Asked 90 ps, the
 # routed tree gave about 75 ps at the slow corner and 55 ps at the fast one,
 # and left about 35 ps of hold at the SRAM inputs.
