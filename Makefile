@@ -332,3 +332,4 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 -include tools/equiv.mk
+-include flow/ir.mk
