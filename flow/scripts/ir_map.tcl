@@ -21,10 +21,11 @@ read_def $::env(IR_DEF)
 read_sdc $::env(IR_SDC)
 source $::env(IR_RC)
 
-# The platform gives M8 and M9 no resistance, so they take the values of
-# the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform gives M8 and M9 no resistance. They take the 0.4 ohm a
+# square that sign-off takes, where the extraction rules' values had made
+# them 16% and 11% lower.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 read_spef $::env(IR_SPEF)
 
 set block [ord::get_db_block]
