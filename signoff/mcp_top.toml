@@ -133,114 +133,78 @@ corner  = "SS"
 from_ns = "peak_from_ns"
 to_ns   = "peak_to_ns"
 sources.VDD = [
-  ["M9", 18.025, 11.062], ["M9", 18.025, 16.462], ["M9", 18.025, 21.862], ["M9", 18.025, 65.062],
-  ["M9", 18.025, 70.462], ["M9", 18.025, 75.862], ["M9", 18.025, 113.662], ["M9", 18.025, 119.062],
-  ["M9", 18.025, 124.462], ["M9", 18.025, 162.262], ["M9", 18.025, 167.662], ["M9", 18.025, 173.062],
-  ["M9", 18.025, 210.862], ["M9", 18.025, 216.262], ["M9", 18.025, 221.662], ["M9", 18.025, 264.862],
-  ["M9", 18.025, 270.262], ["M9", 18.025, 275.662], ["M9", 18.025, 313.462], ["M9", 18.025, 318.862],
-  ["M9", 18.025, 324.262], ["M9", 18.025, 362.062], ["M9", 18.025, 367.462], ["M9", 18.025, 372.862],
-  ["M9", 18.025, 410.662], ["M9", 18.025, 416.062], ["M9", 18.025, 421.462], ["M9", 18.025, 464.662],
-  ["M9", 18.025, 470.062], ["M9", 18.025, 475.462], ["M9", 18.025, 513.262], ["M9", 18.025, 518.662],
-  ["M9", 18.025, 524.062], ["M9", 18.025, 561.862], ["M9", 18.025, 567.262], ["M9", 18.025, 572.662],
-  ["M9", 18.025, 610.462], ["M9", 18.025, 615.862], ["M9", 18.025, 621.262], ["M9", 18.025, 664.462],
-  ["M9", 18.025, 669.862], ["M9", 18.025, 675.262], ["M9", 18.025, 713.062], ["M9", 18.025, 718.462],
-  ["M9", 18.025, 723.862], ["M9", 18.025, 761.662], ["M9", 18.025, 767.062], ["M9", 18.025, 772.462],
-  ["M9", 118.025, 11.062], ["M9", 118.025, 16.462], ["M9", 118.025, 21.862], ["M9", 118.025, 65.062],
-  ["M9", 118.025, 70.462], ["M9", 118.025, 75.862], ["M9", 118.025, 113.662], ["M9", 118.025, 119.062],
-  ["M9", 118.025, 124.462], ["M9", 118.025, 162.262], ["M9", 118.025, 167.662], ["M9", 118.025, 173.062],
-  ["M9", 118.025, 210.862], ["M9", 118.025, 216.262], ["M9", 118.025, 221.662], ["M9", 118.025, 264.862],
-  ["M9", 118.025, 270.262], ["M9", 118.025, 275.662], ["M9", 118.025, 313.462], ["M9", 118.025, 318.862],
-  ["M9", 118.025, 324.262], ["M9", 118.025, 362.062], ["M9", 118.025, 367.462], ["M9", 118.025, 372.862],
-  ["M9", 118.025, 410.662], ["M9", 118.025, 416.062], ["M9", 118.025, 421.462], ["M9", 118.025, 464.662],
-  ["M9", 118.025, 470.062], ["M9", 118.025, 475.462], ["M9", 118.025, 513.262], ["M9", 118.025, 518.662],
-  ["M9", 118.025, 524.062], ["M9", 118.025, 561.862], ["M9", 118.025, 567.262], ["M9", 118.025, 572.662],
-  ["M9", 118.025, 610.462], ["M9", 118.025, 615.862], ["M9", 118.025, 621.262], ["M9", 118.025, 664.462],
-  ["M9", 118.025, 669.862], ["M9", 118.025, 675.262], ["M9", 118.025, 713.062], ["M9", 118.025, 718.462],
-  ["M9", 118.025, 723.862], ["M9", 118.025, 761.662], ["M9", 118.025, 767.062], ["M9", 118.025, 772.462],
-  ["M9", 218.025, 11.062], ["M9", 218.025, 16.462], ["M9", 218.025, 21.862], ["M9", 218.025, 65.062],
-  ["M9", 218.025, 70.462], ["M9", 218.025, 75.862], ["M9", 218.025, 113.662], ["M9", 218.025, 119.062],
-  ["M9", 218.025, 124.462], ["M9", 218.025, 162.262], ["M9", 218.025, 167.662], ["M9", 218.025, 173.062],
-  ["M9", 218.025, 210.862], ["M9", 218.025, 216.262], ["M9", 218.025, 221.662], ["M9", 218.025, 264.862],
-  ["M9", 218.025, 270.262], ["M9", 218.025, 275.662], ["M9", 218.025, 313.462], ["M9", 218.025, 318.862],
-  ["M9", 218.025, 324.262], ["M9", 218.025, 362.062], ["M9", 218.025, 367.462], ["M9", 218.025, 372.862],
-  ["M9", 218.025, 410.662], ["M9", 218.025, 416.062], ["M9", 218.025, 421.462], ["M9", 218.025, 464.662],
-  ["M9", 218.025, 470.062], ["M9", 218.025, 475.462], ["M9", 218.025, 513.262], ["M9", 218.025, 518.662],
-  ["M9", 218.025, 524.062], ["M9", 218.025, 561.862], ["M9", 218.025, 567.262], ["M9", 218.025, 572.662],
-  ["M9", 218.025, 610.462], ["M9", 218.025, 615.862], ["M9", 218.025, 621.262], ["M9", 218.025, 664.462],
-  ["M9", 218.025, 669.862], ["M9", 218.025, 675.262], ["M9", 218.025, 713.062], ["M9", 218.025, 718.462],
-  ["M9", 218.025, 723.862], ["M9", 218.025, 761.662], ["M9", 218.025, 767.062], ["M9", 218.025, 772.462],
-  ["M9", 318.025, 11.062], ["M9", 318.025, 16.462], ["M9", 318.025, 21.862], ["M9", 318.025, 65.062],
-  ["M9", 318.025, 70.462], ["M9", 318.025, 75.862], ["M9", 318.025, 113.662], ["M9", 318.025, 119.062],
-  ["M9", 318.025, 124.462], ["M9", 318.025, 162.262], ["M9", 318.025, 167.662], ["M9", 318.025, 173.062],
-  ["M9", 318.025, 210.862], ["M9", 318.025, 216.262], ["M9", 318.025, 221.662], ["M9", 318.025, 264.862],
-  ["M9", 318.025, 270.262], ["M9", 318.025, 275.662], ["M9", 318.025, 313.462], ["M9", 318.025, 318.862],
-  ["M9", 318.025, 324.262], ["M9", 318.025, 362.062], ["M9", 318.025, 367.462], ["M9", 318.025, 372.862],
-  ["M9", 318.025, 410.662], ["M9", 318.025, 416.062], ["M9", 318.025, 421.462], ["M9", 318.025, 464.662],
-  ["M9", 318.025, 470.062], ["M9", 318.025, 475.462], ["M9", 318.025, 513.262], ["M9", 318.025, 518.662],
-  ["M9", 318.025, 524.062], ["M9", 318.025, 561.862], ["M9", 318.025, 567.262], ["M9", 318.025, 572.662],
-  ["M9", 318.025, 610.462], ["M9", 318.025, 615.862], ["M9", 318.025, 621.262], ["M9", 318.025, 664.462],
-  ["M9", 318.025, 669.862], ["M9", 318.025, 675.262], ["M9", 318.025, 713.062], ["M9", 318.025, 718.462],
-  ["M9", 318.025, 723.862], ["M9", 318.025, 761.662], ["M9", 318.025, 767.062], ["M9", 318.025, 772.462],
-  ["M9", 418.025, 11.062], ["M9", 418.025, 16.462], ["M9", 418.025, 21.862], ["M9", 418.025, 65.062],
-  ["M9", 418.025, 70.462], ["M9", 418.025, 75.862], ["M9", 418.025, 113.662], ["M9", 418.025, 119.062],
-  ["M9", 418.025, 124.462], ["M9", 418.025, 162.262], ["M9", 418.025, 167.662], ["M9", 418.025, 173.062],
-  ["M9", 418.025, 210.862], ["M9", 418.025, 216.262], ["M9", 418.025, 221.662], ["M9", 418.025, 264.862],
-  ["M9", 418.025, 270.262], ["M9", 418.025, 275.662], ["M9", 418.025, 313.462], ["M9", 418.025, 318.862],
-  ["M9", 418.025, 324.262], ["M9", 418.025, 362.062], ["M9", 418.025, 367.462], ["M9", 418.025, 372.862],
-  ["M9", 418.025, 410.662], ["M9", 418.025, 416.062], ["M9", 418.025, 421.462], ["M9", 418.025, 464.662],
-  ["M9", 418.025, 470.062], ["M9", 418.025, 475.462], ["M9", 418.025, 513.262], ["M9", 418.025, 518.662],
-  ["M9", 418.025, 524.062], ["M9", 418.025, 561.862], ["M9", 418.025, 567.262], ["M9", 418.025, 572.662],
-  ["M9", 418.025, 610.462], ["M9", 418.025, 615.862], ["M9", 418.025, 621.262], ["M9", 418.025, 664.462],
-  ["M9", 418.025, 669.862], ["M9", 418.025, 675.262], ["M9", 418.025, 713.062], ["M9", 418.025, 718.462],
-  ["M9", 418.025, 723.862], ["M9", 418.025, 761.662], ["M9", 418.025, 767.062], ["M9", 418.025, 772.462],
+  ["M9", 18.025, 14.280], ["M9", 18.025, 22.280], ["M9", 18.025, 62.280], ["M9", 18.025, 70.280],
+  ["M9", 18.025, 110.280], ["M9", 18.025, 118.280], ["M9", 18.025, 166.280], ["M9", 18.025, 174.280],
+  ["M9", 18.025, 214.280], ["M9", 18.025, 222.280], ["M9", 18.025, 262.280], ["M9", 18.025, 270.280],
+  ["M9", 18.025, 310.280], ["M9", 18.025, 318.280], ["M9", 18.025, 366.280], ["M9", 18.025, 374.280],
+  ["M9", 18.025, 414.280], ["M9", 18.025, 422.280], ["M9", 18.025, 462.280], ["M9", 18.025, 470.280],
+  ["M9", 18.025, 510.280], ["M9", 18.025, 518.280], ["M9", 18.025, 566.280], ["M9", 18.025, 574.280],
+  ["M9", 18.025, 614.280], ["M9", 18.025, 622.280], ["M9", 18.025, 662.280], ["M9", 18.025, 670.280],
+  ["M9", 18.025, 710.280], ["M9", 18.025, 718.280], ["M9", 18.025, 766.280], ["M9", 18.025, 774.280],
+  ["M9", 118.025, 14.280], ["M9", 118.025, 22.280], ["M9", 118.025, 62.280], ["M9", 118.025, 70.280],
+  ["M9", 118.025, 110.280], ["M9", 118.025, 118.280], ["M9", 118.025, 166.280], ["M9", 118.025, 174.280],
+  ["M9", 118.025, 214.280], ["M9", 118.025, 222.280], ["M9", 118.025, 262.280], ["M9", 118.025, 270.280],
+  ["M9", 118.025, 310.280], ["M9", 118.025, 318.280], ["M9", 118.025, 366.280], ["M9", 118.025, 374.280],
+  ["M9", 118.025, 414.280], ["M9", 118.025, 422.280], ["M9", 118.025, 462.280], ["M9", 118.025, 470.280],
+  ["M9", 118.025, 510.280], ["M9", 118.025, 518.280], ["M9", 118.025, 566.280], ["M9", 118.025, 574.280],
+  ["M9", 118.025, 614.280], ["M9", 118.025, 622.280], ["M9", 118.025, 662.280], ["M9", 118.025, 670.280],
+  ["M9", 118.025, 710.280], ["M9", 118.025, 718.280], ["M9", 118.025, 766.280], ["M9", 118.025, 774.280],
+  ["M9", 218.025, 14.280], ["M9", 218.025, 22.280], ["M9", 218.025, 62.280], ["M9", 218.025, 70.280],
+  ["M9", 218.025, 110.280], ["M9", 218.025, 118.280], ["M9", 218.025, 166.280], ["M9", 218.025, 174.280],
+  ["M9", 218.025, 214.280], ["M9", 218.025, 222.280], ["M9", 218.025, 262.280], ["M9", 218.025, 270.280],
+  ["M9", 218.025, 310.280], ["M9", 218.025, 318.280], ["M9", 218.025, 366.280], ["M9", 218.025, 374.280],
+  ["M9", 218.025, 414.280], ["M9", 218.025, 422.280], ["M9", 218.025, 462.280], ["M9", 218.025, 470.280],
+  ["M9", 218.025, 510.280], ["M9", 218.025, 518.280], ["M9", 218.025, 566.280], ["M9", 218.025, 574.280],
+  ["M9", 218.025, 614.280], ["M9", 218.025, 622.280], ["M9", 218.025, 662.280], ["M9", 218.025, 670.280],
+  ["M9", 218.025, 710.280], ["M9", 218.025, 718.280], ["M9", 218.025, 766.280], ["M9", 218.025, 774.280],
+  ["M9", 318.025, 14.280], ["M9", 318.025, 22.280], ["M9", 318.025, 62.280], ["M9", 318.025, 70.280],
+  ["M9", 318.025, 110.280], ["M9", 318.025, 118.280], ["M9", 318.025, 166.280], ["M9", 318.025, 174.280],
+  ["M9", 318.025, 214.280], ["M9", 318.025, 222.280], ["M9", 318.025, 262.280], ["M9", 318.025, 270.280],
+  ["M9", 318.025, 310.280], ["M9", 318.025, 318.280], ["M9", 318.025, 366.280], ["M9", 318.025, 374.280],
+  ["M9", 318.025, 414.280], ["M9", 318.025, 422.280], ["M9", 318.025, 462.280], ["M9", 318.025, 470.280],
+  ["M9", 318.025, 510.280], ["M9", 318.025, 518.280], ["M9", 318.025, 566.280], ["M9", 318.025, 574.280],
+  ["M9", 318.025, 614.280], ["M9", 318.025, 622.280], ["M9", 318.025, 662.280], ["M9", 318.025, 670.280],
+  ["M9", 318.025, 710.280], ["M9", 318.025, 718.280], ["M9", 318.025, 766.280], ["M9", 318.025, 774.280],
+  ["M9", 418.025, 14.280], ["M9", 418.025, 22.280], ["M9", 418.025, 62.280], ["M9", 418.025, 70.280],
+  ["M9", 418.025, 110.280], ["M9", 418.025, 118.280], ["M9", 418.025, 166.280], ["M9", 418.025, 174.280],
+  ["M9", 418.025, 214.280], ["M9", 418.025, 222.280], ["M9", 418.025, 262.280], ["M9", 418.025, 270.280],
+  ["M9", 418.025, 310.280], ["M9", 418.025, 318.280], ["M9", 418.025, 366.280], ["M9", 418.025, 374.280],
+  ["M9", 418.025, 414.280], ["M9", 418.025, 422.280], ["M9", 418.025, 462.280], ["M9", 418.025, 470.280],
+  ["M9", 418.025, 510.280], ["M9", 418.025, 518.280], ["M9", 418.025, 566.280], ["M9", 418.025, 574.280],
+  ["M9", 418.025, 614.280], ["M9", 418.025, 622.280], ["M9", 418.025, 662.280], ["M9", 418.025, 670.280],
+  ["M9", 418.025, 710.280], ["M9", 418.025, 718.280], ["M9", 418.025, 766.280], ["M9", 418.025, 774.280],
 ]
 sources.VSS = [
-  ["M9", 68.025, 13.762], ["M9", 68.025, 19.162], ["M9", 68.025, 24.562], ["M9", 68.025, 62.362],
-  ["M9", 68.025, 67.762], ["M9", 68.025, 73.162], ["M9", 68.025, 110.962], ["M9", 68.025, 116.362],
-  ["M9", 68.025, 121.762], ["M9", 68.025, 164.962], ["M9", 68.025, 170.362], ["M9", 68.025, 175.762],
-  ["M9", 68.025, 213.562], ["M9", 68.025, 218.962], ["M9", 68.025, 224.362], ["M9", 68.025, 262.162],
-  ["M9", 68.025, 267.562], ["M9", 68.025, 272.962], ["M9", 68.025, 310.762], ["M9", 68.025, 316.162],
-  ["M9", 68.025, 321.562], ["M9", 68.025, 364.762], ["M9", 68.025, 370.162], ["M9", 68.025, 375.562],
-  ["M9", 68.025, 413.362], ["M9", 68.025, 418.762], ["M9", 68.025, 424.162], ["M9", 68.025, 461.962],
-  ["M9", 68.025, 467.362], ["M9", 68.025, 472.762], ["M9", 68.025, 510.562], ["M9", 68.025, 515.962],
-  ["M9", 68.025, 521.362], ["M9", 68.025, 564.562], ["M9", 68.025, 569.962], ["M9", 68.025, 575.362],
-  ["M9", 68.025, 613.162], ["M9", 68.025, 618.562], ["M9", 68.025, 623.962], ["M9", 68.025, 661.762],
-  ["M9", 68.025, 667.162], ["M9", 68.025, 672.562], ["M9", 68.025, 710.362], ["M9", 68.025, 715.762],
-  ["M9", 68.025, 721.162], ["M9", 68.025, 764.362], ["M9", 68.025, 769.762], ["M9", 68.025, 775.162],
-  ["M9", 168.025, 13.762], ["M9", 168.025, 19.162], ["M9", 168.025, 24.562], ["M9", 168.025, 62.362],
-  ["M9", 168.025, 67.762], ["M9", 168.025, 73.162], ["M9", 168.025, 110.962], ["M9", 168.025, 116.362],
-  ["M9", 168.025, 121.762], ["M9", 168.025, 164.962], ["M9", 168.025, 170.362], ["M9", 168.025, 175.762],
-  ["M9", 168.025, 213.562], ["M9", 168.025, 218.962], ["M9", 168.025, 224.362], ["M9", 168.025, 262.162],
-  ["M9", 168.025, 267.562], ["M9", 168.025, 272.962], ["M9", 168.025, 310.762], ["M9", 168.025, 316.162],
-  ["M9", 168.025, 321.562], ["M9", 168.025, 364.762], ["M9", 168.025, 370.162], ["M9", 168.025, 375.562],
-  ["M9", 168.025, 413.362], ["M9", 168.025, 418.762], ["M9", 168.025, 424.162], ["M9", 168.025, 461.962],
-  ["M9", 168.025, 467.362], ["M9", 168.025, 472.762], ["M9", 168.025, 510.562], ["M9", 168.025, 515.962],
-  ["M9", 168.025, 521.362], ["M9", 168.025, 564.562], ["M9", 168.025, 569.962], ["M9", 168.025, 575.362],
-  ["M9", 168.025, 613.162], ["M9", 168.025, 618.562], ["M9", 168.025, 623.962], ["M9", 168.025, 661.762],
-  ["M9", 168.025, 667.162], ["M9", 168.025, 672.562], ["M9", 168.025, 710.362], ["M9", 168.025, 715.762],
-  ["M9", 168.025, 721.162], ["M9", 168.025, 764.362], ["M9", 168.025, 769.762], ["M9", 168.025, 775.162],
-  ["M9", 268.025, 13.762], ["M9", 268.025, 19.162], ["M9", 268.025, 24.562], ["M9", 268.025, 62.362],
-  ["M9", 268.025, 67.762], ["M9", 268.025, 73.162], ["M9", 268.025, 110.962], ["M9", 268.025, 116.362],
-  ["M9", 268.025, 121.762], ["M9", 268.025, 164.962], ["M9", 268.025, 170.362], ["M9", 268.025, 175.762],
-  ["M9", 268.025, 213.562], ["M9", 268.025, 218.962], ["M9", 268.025, 224.362], ["M9", 268.025, 262.162],
-  ["M9", 268.025, 267.562], ["M9", 268.025, 272.962], ["M9", 268.025, 310.762], ["M9", 268.025, 316.162],
-  ["M9", 268.025, 321.562], ["M9", 268.025, 364.762], ["M9", 268.025, 370.162], ["M9", 268.025, 375.562],
-  ["M9", 268.025, 413.362], ["M9", 268.025, 418.762], ["M9", 268.025, 424.162], ["M9", 268.025, 461.962],
-  ["M9", 268.025, 467.362], ["M9", 268.025, 472.762], ["M9", 268.025, 510.562], ["M9", 268.025, 515.962],
-  ["M9", 268.025, 521.362], ["M9", 268.025, 564.562], ["M9", 268.025, 569.962], ["M9", 268.025, 575.362],
-  ["M9", 268.025, 613.162], ["M9", 268.025, 618.562], ["M9", 268.025, 623.962], ["M9", 268.025, 661.762],
-  ["M9", 268.025, 667.162], ["M9", 268.025, 672.562], ["M9", 268.025, 710.362], ["M9", 268.025, 715.762],
-  ["M9", 268.025, 721.162], ["M9", 268.025, 764.362], ["M9", 268.025, 769.762], ["M9", 268.025, 775.162],
-  ["M9", 368.025, 13.762], ["M9", 368.025, 19.162], ["M9", 368.025, 24.562], ["M9", 368.025, 62.362],
-  ["M9", 368.025, 67.762], ["M9", 368.025, 73.162], ["M9", 368.025, 110.962], ["M9", 368.025, 116.362],
-  ["M9", 368.025, 121.762], ["M9", 368.025, 164.962], ["M9", 368.025, 170.362], ["M9", 368.025, 175.762],
-  ["M9", 368.025, 213.562], ["M9", 368.025, 218.962], ["M9", 368.025, 224.362], ["M9", 368.025, 262.162],
-  ["M9", 368.025, 267.562], ["M9", 368.025, 272.962], ["M9", 368.025, 310.762], ["M9", 368.025, 316.162],
-  ["M9", 368.025, 321.562], ["M9", 368.025, 364.762], ["M9", 368.025, 370.162], ["M9", 368.025, 375.562],
-  ["M9", 368.025, 413.362], ["M9", 368.025, 418.762], ["M9", 368.025, 424.162], ["M9", 368.025, 461.962],
-  ["M9", 368.025, 467.362], ["M9", 368.025, 472.762], ["M9", 368.025, 510.562], ["M9", 368.025, 515.962],
-  ["M9", 368.025, 521.362], ["M9", 368.025, 564.562], ["M9", 368.025, 569.962], ["M9", 368.025, 575.362],
-  ["M9", 368.025, 613.162], ["M9", 368.025, 618.562], ["M9", 368.025, 623.962], ["M9", 368.025, 661.762],
-  ["M9", 368.025, 667.162], ["M9", 368.025, 672.562], ["M9", 368.025, 710.362], ["M9", 368.025, 715.762],
-  ["M9", 368.025, 721.162], ["M9", 368.025, 764.362], ["M9", 368.025, 769.762], ["M9", 368.025, 775.162],
+  ["M9", 68.025, 10.280], ["M9", 68.025, 18.280], ["M9", 68.025, 66.280], ["M9", 68.025, 74.280],
+  ["M9", 68.025, 114.280], ["M9", 68.025, 122.280], ["M9", 68.025, 162.280], ["M9", 68.025, 170.280],
+  ["M9", 68.025, 210.280], ["M9", 68.025, 218.280], ["M9", 68.025, 266.280], ["M9", 68.025, 274.280],
+  ["M9", 68.025, 314.280], ["M9", 68.025, 322.280], ["M9", 68.025, 362.280], ["M9", 68.025, 370.280],
+  ["M9", 68.025, 410.280], ["M9", 68.025, 418.280], ["M9", 68.025, 466.280], ["M9", 68.025, 474.280],
+  ["M9", 68.025, 514.280], ["M9", 68.025, 522.280], ["M9", 68.025, 562.280], ["M9", 68.025, 570.280],
+  ["M9", 68.025, 610.280], ["M9", 68.025, 618.280], ["M9", 68.025, 666.280], ["M9", 68.025, 674.280],
+  ["M9", 68.025, 714.280], ["M9", 68.025, 722.280], ["M9", 68.025, 762.280], ["M9", 68.025, 770.280],
+  ["M9", 168.025, 10.280], ["M9", 168.025, 18.280], ["M9", 168.025, 66.280], ["M9", 168.025, 74.280],
+  ["M9", 168.025, 114.280], ["M9", 168.025, 122.280], ["M9", 168.025, 162.280], ["M9", 168.025, 170.280],
+  ["M9", 168.025, 210.280], ["M9", 168.025, 218.280], ["M9", 168.025, 266.280], ["M9", 168.025, 274.280],
+  ["M9", 168.025, 314.280], ["M9", 168.025, 322.280], ["M9", 168.025, 362.280], ["M9", 168.025, 370.280],
+  ["M9", 168.025, 410.280], ["M9", 168.025, 418.280], ["M9", 168.025, 466.280], ["M9", 168.025, 474.280],
+  ["M9", 168.025, 514.280], ["M9", 168.025, 522.280], ["M9", 168.025, 562.280], ["M9", 168.025, 570.280],
+  ["M9", 168.025, 610.280], ["M9", 168.025, 618.280], ["M9", 168.025, 666.280], ["M9", 168.025, 674.280],
+  ["M9", 168.025, 714.280], ["M9", 168.025, 722.280], ["M9", 168.025, 762.280], ["M9", 168.025, 770.280],
+  ["M9", 268.025, 10.280], ["M9", 268.025, 18.280], ["M9", 268.025, 66.280], ["M9", 268.025, 74.280],
+  ["M9", 268.025, 114.280], ["M9", 268.025, 122.280], ["M9", 268.025, 162.280], ["M9", 268.025, 170.280],
+  ["M9", 268.025, 210.280], ["M9", 268.025, 218.280], ["M9", 268.025, 266.280], ["M9", 268.025, 274.280],
+  ["M9", 268.025, 314.280], ["M9", 268.025, 322.280], ["M9", 268.025, 362.280], ["M9", 268.025, 370.280],
+  ["M9", 268.025, 410.280], ["M9", 268.025, 418.280], ["M9", 268.025, 466.280], ["M9", 268.025, 474.280],
+  ["M9", 268.025, 514.280], ["M9", 268.025, 522.280], ["M9", 268.025, 562.280], ["M9", 268.025, 570.280],
+  ["M9", 268.025, 610.280], ["M9", 268.025, 618.280], ["M9", 268.025, 666.280], ["M9", 268.025, 674.280],
+  ["M9", 268.025, 714.280], ["M9", 268.025, 722.280], ["M9", 268.025, 762.280], ["M9", 268.025, 770.280],
+  ["M9", 368.025, 10.280], ["M9", 368.025, 18.280], ["M9", 368.025, 66.280], ["M9", 368.025, 74.280],
+  ["M9", 368.025, 114.280], ["M9", 368.025, 122.280], ["M9", 368.025, 162.280], ["M9", 368.025, 170.280],
+  ["M9", 368.025, 210.280], ["M9", 368.025, 218.280], ["M9", 368.025, 266.280], ["M9", 368.025, 274.280],
+  ["M9", 368.025, 314.280], ["M9", 368.025, 322.280], ["M9", 368.025, 362.280], ["M9", 368.025, 370.280],
+  ["M9", 368.025, 410.280], ["M9", 368.025, 418.280], ["M9", 368.025, 466.280], ["M9", 368.025, 474.280],
+  ["M9", 368.025, 514.280], ["M9", 368.025, 522.280], ["M9", 368.025, 562.280], ["M9", 368.025, 570.280],
+  ["M9", 368.025, 610.280], ["M9", 368.025, 618.280], ["M9", 368.025, 666.280], ["M9", 368.025, 674.280],
+  ["M9", 368.025, 714.280], ["M9", 368.025, 722.280], ["M9", 368.025, 762.280], ["M9", 368.025, 770.280],
 ]

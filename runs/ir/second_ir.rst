@@ -268,3 +268,15 @@ decides and the grid does not.
 - Current density was not judged, because the kit states no limit.
 - The trials of section 5 left the signal wires in place, so shorts and the
   loss of tracks were not checked there.
+
+Outcome
+=======
+
+The second grid was taken out of the flow again after this run (the grid
+scripts and feed points of commit 896ef87 stand), because it moved the
+slice's flow setup from +1.1 to -10.4 ps and the top's from -18.1 to -41.6
+ps, and the top's flat timing from -19.5 to -64.4 ps of inbound setup, on a
+layout that no sign-off timing run had judged. The scripts are kept in
+commits 6856188 and bac12b9. Adopting them needs the slice's clock tree to
+come out as shallow on the new placement as on the old one, and a timing
+run of both levels on it.
