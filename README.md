@@ -71,10 +71,12 @@ Closed:
 
 Open:
 
-- Static IR drop at both levels, several times the limits. Grid trials on
-  the routed layouts point to denser straps below M6
-  ([runs/ir/first_ir.rst](runs/ir/first_ir.rst), section 4); no grid change
-  has landed yet.
+- Static IR drop at both levels, several times the limits with the grid in
+  the flow. A second grid (M2 followpins, M5 every 2.7 um) read 0.774% and
+  1.415% in the slice and 1.278% and 1.159% at the top (without the slices'
+  current), but cost 11.5 ps of slice setup and 23.5 ps of top setup, so it
+  is recorded in [runs/ir/second_ir.rst](runs/ir/second_ir.rst) and not yet
+  in the flow.
 - Slice hold of -2.2 ps at the fast corner on two spine inputs, and 52
   V1.S.3 spacing markers in the slice's DRC.
 - The top's whole sign-off run at 896ef87 passed every check it had judged
