@@ -97,7 +97,7 @@ detailed routing with the floorplan check and the early sign-off checks on
 each placed design, the top's flat timing, a gate on the last stage's slack
 and router markers against `signoff/pending`, the equivalence proof of each
 level's last netlist against the RTL, and the scan shift, reset and SLVT
-checks on the netlists. A clean run of commit 896ef87 passed all 15 steps in
+checks on the netlists. A clean run of commit 5c2a497 passed all 15 steps in
 about 20 minutes on 15 cores.
 
 The main make targets are listed below.
