@@ -236,7 +236,11 @@ Time      Commit    Level  Run                                                Re
                                                                               model-dependent checks failed
                                                                               (``signoff/mcp_slice_whole_first.txt``)
 14:45     896ef87   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes
-15:14     896ef87   top    ``signoff run`` (whole) on ``build/mcp_top``       every judged check passed but ir
-                                                                              (3.27% and 3.28%), drc still running
+15:23     896ef87   top    ``signoff run`` (whole) on ``build/mcp_top``       26 passed; ir (3.27% and 3.28%) and drc
+                                                                              (V1.S.3, M4.S.2, M9.W.5) failed
                                                                               (``signoff/mcp_top_whole_first.txt``)
+15:50     896ef87   both   grid trial h1 (``BUILD=build/grid_work``)          IR down to 0.774% and 1.415% (slice), setup
+                                                                              -10.4 ps slice, -41.6 ps top; not kept
+                                                                              (``ir/second_ir.rst``)
+16:18     5c2a497   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes
 ========  ========  =====  =================================================  ==========================================

@@ -42,6 +42,7 @@ from the flow's own stage reports; each names its commit, and the run table
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 18/20, slice 30/30 and 20/20 | sign-off mutants, 0459f4a |
 | Equivalence | last netlist equal to the RTL | proved at both levels | `make slice-equiv top-equiv`, CI |
 | LVS, DRC (slice) | no error beyond a stock block's | LVS passes; DRC 52 V1.S.3 markers (open) | whole sign-off, 0b31559 |
+| LVS, DRC (top) | no error beyond a stock block's | LVS passes; DRC 254 V1.S.3, 80 M4.S.2, 9 M9.W.5 markers (open) | whole sign-off, 896ef87 |
 
 ## Status
 
@@ -79,8 +80,9 @@ Open:
   in the flow.
 - Slice hold of -2.2 ps at the fast corner on two spine inputs, and 52
   V1.S.3 spacing markers in the slice's DRC.
-- The top's whole sign-off run at 896ef87 passed every check it had judged
-  but ir when its excerpt was taken, with drc still running
+- The top's whole sign-off run at 896ef87 passed 26 checks and failed ir
+  and drc: 254 V1.S.3, 80 M4.S.2 and 9 M9.W.5 markers, the last because the
+  16 um M9 bump straps exceed the deck's 2 um maximum width
   ([runs/signoff/mcp_top_whole_first.txt](runs/signoff/mcp_top_whole_first.txt)).
   Its `levels` check rests on a slice whose own run does not pass, and
   runs/signoff.csv has not been recorded.
