@@ -154,28 +154,6 @@ module mcp_lookup
   end
 
   // ==========================================================================
-  // Table (edges 3 to 5)
-  // ==========================================================================
-  logic [ROW_W-1:0] table_address;
-
-  assign table_address = spine_valid ? spine_stream : request_address;
-
-  mcp_table_ram u_table (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .access       (lookup | request_issue),
-    .write        (request_issue & request_write),
-    .address      (table_address),
-    .write_data   (request_data),
-    .bist_access  (bist_access),
-    .bist_write   (bist_write),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .read_data    (table_read_data)
-  );
-
-  // ==========================================================================
   // Flit state and stamp (edges 3 to 5)
   // ==========================================================================
   logic                     capture_valid;
@@ -207,6 +185,37 @@ module mcp_lookup
     entry_stamp      <= ENTRY_STAMP_W'(access_stamp);
     entry_crc_error  <= access_crc_error;
   end
+
+  // ==========================================================================
+  // Table (edges 3 to 5)
+  // ==========================================================================
+  // The table's command is taken from registers of edge 3 and selected after
+  // them. With the selection ahead of the macro's own registers, spine_valid
+  // reached them through two gates beside the setup-critical stream bits,
+  // which left no window between setup and hold at the spine's budgets.
+  logic [STREAM_W-1:0] capture_stream;
+  logic [ROW_W-1:0]    table_address;
+
+  always_ff @(posedge core_clk) begin
+    capture_stream <= spine_stream;
+  end
+
+  assign table_address = capture_valid ? capture_stream : request_address;
+
+  mcp_table_ram u_table (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .access       (capture_valid | request_loaded),
+    .write        (request_loaded & request_write),
+    .address      (table_address),
+    .write_data   (request_data),
+    .bist_access  (bist_access),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data),
+    .read_data    (table_read_data)
+  );
 
   // ==========================================================================
   // Entry fields (edge 5)

@@ -10,7 +10,7 @@ module mcp_table_ram
   input  logic               rst_n,
   input  logic               scan_en,
 
-  // Functional command for the next edge
+  // Functional command, from registers, for the macro's next edge
   input  logic               access,
   input  logic               write,
   input  logic [ROW_W-1:0]   address,
@@ -27,20 +27,27 @@ module mcp_table_ram
 );
 
   // ==========================================================================
-  // BIST command register
+  // BIST command registers
   // ==========================================================================
-  // Registered as in the bank groups, so that every BIST read reaches its
-  // check in the same cycle.
+  // Two stages, as the functional command passes the caller's register and
+  // then the macro's pins, so that every BIST read reaches its check in the
+  // same cycle as in the bank groups.
   logic               local_bist_access;
   logic               local_bist_write;
   logic [ROW_W-1:0]   local_bist_address;
   logic               local_bist_data;
+  logic               macro_bist_access;
+  logic               macro_bist_write;
+  logic [ROW_W-1:0]   macro_bist_address;
+  logic               macro_bist_data;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       local_bist_access <= 1'b0;
+      macro_bist_access <= 1'b0;
     end else begin
       local_bist_access <= bist_access;
+      macro_bist_access <= local_bist_access;
     end
   end
 
@@ -48,10 +55,13 @@ module mcp_table_ram
     local_bist_write   <= bist_write;
     local_bist_address <= bist_address;
     local_bist_data    <= bist_data;
+    macro_bist_write   <= local_bist_write;
+    macro_bist_address <= local_bist_address;
+    macro_bist_data    <= local_bist_data;
   end
 
   // ==========================================================================
-  // Macro interface registers
+  // Macro command
   // ==========================================================================
   // Lookups and table requests wait while the BIST runs, so the enables are
   // merged with a plain OR.
@@ -61,21 +71,17 @@ module mcp_table_ram
   logic [ENTRY_W-1:0] macro_data;
   logic               read_done;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      macro_enable <= 1'b0;
-      macro_write  <= 1'b0;
-      read_done    <= 1'b0;
-    end else begin
-      macro_enable <= access | local_bist_access;
-      macro_write  <= write | (local_bist_access & local_bist_write);
-      read_done    <= macro_enable & ~macro_write;
-    end
-  end
+  assign macro_enable  = access | macro_bist_access;
+  assign macro_write   = write | (macro_bist_access & macro_bist_write);
+  assign macro_address = macro_bist_access ? macro_bist_address : address;
+  assign macro_data    = macro_bist_access ? {ENTRY_W{macro_bist_data}} : write_data;
 
   always_ff @(posedge core_clk) begin
-    macro_address <= local_bist_access ? local_bist_address : address;
-    macro_data    <= local_bist_access ? {ENTRY_W{local_bist_data}} : write_data;
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= macro_enable & ~macro_write;
+    end
   end
 
   // ==========================================================================
