@@ -28,7 +28,7 @@ CHAINS_mcp_top   := $(call package_value,SCAN_TOP_CHAINS)
 
 HOOKS           := flow/scripts
 FLOORPLAN_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/macro_row.tcl $(HOOKS)/channels.tcl $(HOOKS)/port_regions.tcl \
-                   $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/scan_swap.tcl
+                   $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/scan_swap.tcl
 PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/port_regions.tcl \
                    $(HOOKS)/dont_use.tcl
 

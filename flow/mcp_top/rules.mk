@@ -21,7 +21,7 @@ $(SLICE_VIEW_ALL): $(BUILD)/mcp_slice/views/manifest.txt
 endif
 
 TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
-             $(HOOKS)/top_grid.tcl $(HOOKS)/top_scan_swap.tcl $(HOOKS)/scan_swap.tcl
+             $(HOOKS)/top_grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/top_scan_swap.tcl $(HOOKS)/scan_swap.tcl
 
 # ============================================================================
 # Synthesis

@@ -74,9 +74,9 @@ proc write_points {path points size} {
 # ============================================================================
 # Top: the bumps
 # ============================================================================
-# Each bump feeds the M9 strap under it over its whole pad. The feed points
-# for sign-off are the pad's M8 crossings on the strap centre line, which
-# are the grid's own nodes under the pad.
+# Each bump feeds the M9 straps under it over its whole pad. The feed
+# points for sign-off are the pad's M8 crossings on those straps' centre
+# lines, which are the grid's own nodes under the pad.
 set tolerance 0.01
 array set bump_points {VDD {} VSS {}}
 array set pad_points  {VDD {} VSS {}}
@@ -84,13 +84,13 @@ for {set column 0} {$column < $bump_columns} {incr column} {
   set name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
   set x [expr {$bump_x0 + $column * $bump_pitch}]
 
-  set strap_found 0
-  foreach strap_x $m9_xs($name) {
-    if {abs($strap_x - $x) < $tolerance} {
-      set strap_found 1
+  set pad_straps {}
+  foreach strap_x [lsort -real -unique $m9_xs($name)] {
+    if {abs($strap_x - $x) <= $bump_pad / 2.0 + $tolerance} {
+      lappend pad_straps $strap_x
     }
   }
-  if {!$strap_found} {
+  if {[llength $pad_straps] == 0} {
     error [format "ir_sources: no %s M9 strap under the bump column at x = %.3f um" $name $x]
   }
 
@@ -99,10 +99,12 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     lappend bump_points($name) [list $x $y]
 
     set crossings 0
-    foreach strap_y [lsort -real $m8_ys($name)] {
+    foreach strap_y [lsort -real -unique $m8_ys($name)] {
       if {abs($strap_y - $y) <= $bump_pad / 2.0 + $tolerance} {
-        lappend pad_points($name) [list $x $strap_y]
-        incr crossings
+        foreach strap_x $pad_straps {
+          lappend pad_points($name) [list $strap_x $strap_y]
+          incr crossings
+        }
       }
     }
     if {$crossings == 0} {

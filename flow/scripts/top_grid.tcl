@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_grid.tcl  Top power grid: M1 rails, M5 to M9 straps, slices
+# top_grid.tcl  Top power grid: M1 and M2 rails, M5 to M9 straps, slices
 # ----------------------------------------------------------------------------
 source $::env(LEVEL_SETTINGS)
 
@@ -18,32 +18,66 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The supply pins of the top are its M9 straps, one under each bump column.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# Rails and the lower straps serve the strips and channels, as in the slice.
+# Rails and the lower straps serve the strips and channels as in the slice.
+# In the west strip M5 at 2.7 um closes 16% of the tracks, where the spine's
+# north-south runs use at most 508 of the 1,850 at any cut.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+source [file join [file dirname [info script]] strap_offset.tcl]
+set m5_offset [strap_offset 2.7 0.12 0.072]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
+foreach extra [edge_strap_offsets 2.7 0.12 0.072 $m5_offset] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $extra -number_of_straps 1
+}
 
-# M7 crosses every slice's M6 supply pins, which repeat every 10.8 um, so
-# each M7 strap meets a strap of its own net every 10.8 um. A VDD and VSS
-# pair every 10.8 um closes 20 of the 169 M7 tracks there, which leaves 88%
-# of M7 to the spine's north-south runs in the west strip.
+# Every second M6 pair continues one of the slices' own, whose first pair
+# lies 6.28 um above each slice's origin. The slice pitch is a whole number
+# of M6 pitches, so one offset serves all six, and no top strap ends in
+# front of a slice's M6 pins on its west edge.
+set m6_pitch 5.4
+if {abs(fmod($slice_pitch / $m6_pitch + 0.5, 1.0) - 0.5) > 1e-6} {
+  error "top_grid: slice pitch $slice_pitch um is no multiple of the $m6_pitch um M6 pitch"
+}
+set m6_offset [expr {fmod([lindex $slice_ys 0] + 6.28 - $core_margin, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+
+# The core grid's M7 serves the strips and channels. A VDD and VSS pair
+# every 10.8 um closes 20 of the 169 M7 tracks there, which leaves 88% of M7
+# to the spine's north-south runs in the west strip.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.4
 
 # M8 and M9 carry no signals. M8 stays under its 2 um width limit and below
-# the 1.805 um at which it would need two cuts a via.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 1.2
+# the 1.805 um at which it would need two cuts a via, and straps over 1 um
+# wide need 1 um between them. M8 takes the M6 pitch, with the gap between
+# its straps over each M6 pair. Where an M8 strap of the other net lay over
+# the end of an M7 strap in a channel, the grid generator added two thin
+# V6 arrays beside the full one, and the router flagged 448 cut spacing
+# faults between them.
+set m6_pair_centre [expr {$m6_offset + (0.288 + 0.096) / 2}]
+set m8_gap_centre  [expr {(1.6 + 1.1) / 2}]
+set m8_offset      [expr {fmod($m6_pair_centre - $m8_gap_centre + $m6_pitch, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $m6_pitch -offset $m8_offset
 
-# One 16 um M9 strap under each bump column, as wide as the bump's landing
-# pad, so that each bump feeds its strap over the pad and not at a point.
-# The offset runs from the core edge to the strap's centre line.
-set m9_offset [expr {$bump_x0 - $core_margin}]
-add_pdn_stripe -grid core -layer M9 -width $bump_pad -spacing [expr {$bump_pitch - $bump_pad}] \
-  -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
+# Each bump column lands on three M9 straps of its net, 2 um wide at a
+# 7 um pitch, which span the 16 um landing pad, so that the bump feeds the
+# grid over the pad and not at a point. One strap as wide as the pad breaks
+# the kit's 2 um maximum M9 width (M9.W.5). At a 3.5 um pitch the grid
+# generator left out every second strap. The offsets run from the core
+# edge to a strap's centre line.
+set m9_width  2.0
+set m9_pitch  7.0
+set m9_straps [expr {int(floor(($bump_pad - $m9_width) / $m9_pitch)) + 1}]
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+  set m9_offset [expr {$bump_x0 - $core_margin + ($strap - ($m9_straps - 1) / 2.0) * $m9_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
+}
 
 # Vias above M6 stand at the cut pitches that the kit's spacing rules need,
 # since the default arrays put the V6 cuts too close and the V8 cuts off the
 # grid that the GDS needs.
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -55,8 +89,11 @@ utl::info FLW 981 [format "grid: %d by %d bumps from (%.3f, %.3f) at %.0f um, VD
 # ============================================================================
 # Slices
 # ============================================================================
-# Each slice's supply pins are its M6 straps, which the core grid's M7
-# straps cross.
+# Each slice's supply pins are its M6 straps. Over the slices M7 carries
+# next to no signals, so its straps there are twice as dense as in the core
+# grid and land on the slice's M6 every 5.4 um along each strap.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mcp_slice \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -pitch 5.4 -offset 2.4
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
