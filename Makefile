@@ -236,15 +236,36 @@ $(SLICE)/route.odb: $(SLICE)/route.sha
 	cp $(SLICE)/results/5_route.odb $@
 	$(call stage_report,route,extract,REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 
+# Hold misses that the routed repair leaves, buffered on their own branch
+# and routed again. Margins in ps: sign-off's extraction read the slice's
+# hold up to 4 ps worse than the flow's, and its setup some 5 ps better.
+ECO_HOLD_MARGIN  := 5
+ECO_SETUP_MARGIN := 2
+ECO_BUFFER       := BUFx2_ASAP7_75t_R
+
+$(SLICE)/eco.sha: $(SLICE)/route.odb FORCE
+	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/eco_hold.tcl \
+	  $(HOOKS)/stage_report.tcl Makefile tools/tools.mk,)
+
+$(SLICE)/eco.odb: $(SLICE)/eco.sha
+	$(call slice_lock,$@,$^)
+	source $(SLICE)/flow_vars.sh
+	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	ECO_DB=$(SLICE)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_slice) ECO_RC=$$SET_RC_TCL \
+	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER=$(ECO_BUFFER) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 \
+	ECO_MIN_CLOCK_LAYER=M4 $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(SLICE)/eco.log 2>&1
+	$(call stage_report,eco,extract,REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
+
 # Final database, DEF without routing obstructions, netlist and extracted
 # parasitics
-$(SLICE)/final.sha: $(SLICE)/route.odb FORCE
+$(SLICE)/final.sha: $(SLICE)/eco.odb FORCE
 	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.sha
 	$(call slice_lock,$(SLICE)/final.odb,$^)
-	cp $(SLICE)/route.odb $(SLICE)/results/5_route.odb
+	cp $(SLICE)/eco.odb $(SLICE)/results/5_route.odb
 	cp $(SLICE)/route.sdc $(SLICE)/results/5_route.sdc
 	$(slice_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(SLICE)/final.log 2>&1
 	for kind in odb def v spef sdc; do cp $(SLICE)/results/6_final.$$kind $(SLICE)/final.$$kind; done
@@ -297,10 +318,11 @@ $(SLICE_VIEWS_OUT)/manifest.txt: $(SLICE)/final.odb $(SLICE)/final.gds $(HOOKS)/
 	sha256sum mcp_slice.lef mcp_slice_slow.lib mcp_slice_fast.lib mcp_slice_typ.lib \
 	  mcp_slice.gds mcp_slice.v mcp_slice.spef mcp_slice.sdc scan_chains.txt > $(@F)
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-gds slice-views
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views
 slice-cts:   $(SLICE)/cts.odb
 slice-grt:   $(SLICE)/grt.odb
 slice-route: $(SLICE)/route.odb
+slice-eco:   $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.png
 slice-gds:   $(SLICE)/final.gds
 slice-views: $(SLICE_VIEWS_OUT)/manifest.txt

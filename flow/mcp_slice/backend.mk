@@ -21,12 +21,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # keep no setup margin, since the estimates there are late. On the routed
 # wires they keep 5 ps of setup. With 20 ps of hold asked before routing,
 # the spine inputs kept up to 24 ps of hold and missed setup by 7 ps, so
-# 10 ps is asked throughout. The routing step drops the stock names, so the
-# repair after it takes its margins under names of its own.
+# 10 ps was asked. With 10 ps the hold buffers on those inputs, 40 ps each
+# at the slow corner, overshot and left up to 11 ps of setup misses on them
+# once routed, so 5 ps is asked, and the ECO after routing mends what is
+# left. The routing step drops the stock names, so the repair after it takes
+# its margins under names of its own.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 5
 export ROUTE_SETUP_MARGIN = 5
-export ROUTE_HOLD_MARGIN  = 10
+export ROUTE_HOLD_MARGIN  = 5
 
 # ============================================================================
 # Clock tree

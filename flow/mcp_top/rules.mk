@@ -154,16 +154,35 @@ $(TOP)/route.odb: $(TOP)/route.sha
 	cat $(TOP)/reports/top_route_summary.txt
 
 # ----------------------------------------------------------------------------
+# Hold misses that the routed repair leaves, mended as in the slice
+# ----------------------------------------------------------------------------
+$(TOP)/eco.sha: $(TOP)/route.odb FORCE
+	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/eco_hold.tcl \
+	  $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) flow/mcp_top/rules.mk Makefile tools/tools.mk,)
+
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	source $(TOP)/flow_vars.sh
+	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
+	ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
+	ECO_DB=$(TOP)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_top) ECO_RC=$$SET_RC_TCL \
+	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER=$(ECO_BUFFER) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 \
+	ECO_MIN_CLOCK_LAYER=M4 $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(TOP)/eco.log 2>&1
+	rm -f $(TOP)/eco.spef
+	$(call top_routed_report,eco,$@,$(TOP)/eco.spef)
+	cat $(TOP)/reports/top_eco_summary.txt
+
+# ----------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 # The GDS takes the slice's own layout, whose SRAMs are empty cells in the
 # kit.
-$(TOP)/final.sha: $(TOP)/route.odb $(SLICE_VIEWS)/mcp_slice.gds FORCE
+$(TOP)/final.sha: $(TOP)/eco.odb $(SLICE_VIEWS)/mcp_slice.gds FORCE
 	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) \
 	  $(SLICE_VIEWS)/mcp_slice.gds flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
 $(TOP)/final.odb: $(TOP)/final.sha
-	cp $(TOP)/route.odb $(TOP)/results/5_route.odb
+	cp $(TOP)/eco.odb $(TOP)/results/5_route.odb
 	cp $(TOP)/route.sdc $(TOP)/results/5_route.sdc
 	$(top_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TOP)/final.log 2>&1
 	$(top_flow) do-gds > $(TOP)/gds.log 2>&1
@@ -181,10 +200,11 @@ $(TOP)/final.png: $(TOP)/final.def $(HOOKS)/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(HOOKS)/top_picture.tcl \
 	  > $(@D)/final_picture.log 2>&1
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.png
 
 # ============================================================================

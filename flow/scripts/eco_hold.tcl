@@ -1,0 +1,303 @@
+# ----------------------------------------------------------------------------
+# eco_hold.tcl  Routed-layout ECO for hold and setup misses
+# ----------------------------------------------------------------------------
+# The routed repair buffers a hold miss at the register's input, which also
+# delays every other path into that register, and its hold buffers come in
+# steps of about 40 ps at the slow corner. On the spine inputs, where hold at
+# the fast corner and setup at the slow one leave a narrow window, it either
+# stopped short or overshot. This stage mends what is left, in three moves:
+# faster threshold voltages on hold buffers of paths that miss setup, slower
+# threshold voltages or larger sizes on buffers of paths that miss hold, and
+# new buffers on the missing branch alone. Each move stands only if the
+# other check keeps its margin.
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_RC)
+# Each corner reads the extracted parasitics, as the stage reports do.
+extract_parasitics -ext_model_file $::env(ECO_RCX)
+set spef [file rootname $::env(ECO_DB_OUT)].in.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set buffer_cell  $::env(ECO_BUFFER)
+set most_buffers 6
+
+# ============================================================================
+# Faster hold buffers on the paths that now miss setup
+# ============================================================================
+# Hold repair on the spine inputs can leave more delay than the window
+# between hold at the fast corner and setup at the slow one allows. Each
+# hold buffer on such a path is moved to a faster threshold voltage of the
+# same size, which keeps its footprint and wires, as long as the hold
+# slack through it stays above the margin.
+proc worst_hold_through {pin} {
+  set worst 1e9
+  foreach corner $::corners {
+    set paths [find_timing_paths -through $pin -path_delay min -scene $corner]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+set swapped 0
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max 0] {
+  set end_pin [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [$pin instance]
+    if {![string match hold* [get_full_name $cell]]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    foreach faster [list [regsub {_R$} $master _L] [regsub {_(R|L)$} $master _SL]] {
+      if {$faster eq $master || [llength [get_lib_cells -quiet */$faster]] == 0} {
+        continue
+      }
+      set before [get_property $cell ref_name]
+      replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+      if {[worst_hold_through $pin] < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$before] 0]
+        break
+      }
+      incr swapped
+    }
+    set slack [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
+    if {$slack >= 0} {
+      break
+    }
+  }
+}
+utl::info FLW 995 "eco: $swapped hold buffers moved to a faster threshold voltage"
+
+# ============================================================================
+# Hold misses and their branch pins
+# ============================================================================
+# Worst hold path into a pin over both corners
+proc worst_hold_path {pin} {
+  set worst ""
+  foreach corner $::corners {
+    set paths [find_timing_paths -to $pin -path_delay min -scene $corner]
+    if {[llength $paths] > 0 && ($worst eq "" || [get_property [lindex $paths 0] slack] < [get_property $worst slack])} {
+      set worst [lindex $paths 0]
+    }
+  }
+  return $worst
+}
+
+proc setup_through {pin} {
+  set worst 1e9
+  foreach corner $::corners {
+    set paths [find_timing_paths -through $pin -path_delay max -scene $corner]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# The input pin of the cell that drives the endpoint, on the worst hold path
+proc branch_pin {path} {
+  set pins [lmap point [get_property $path points] {get_property $point pin}]
+  if {[llength $pins] < 3} {
+    return ""
+  }
+  set pin [lindex $pins end-2]
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+    return ""
+  }
+  return $pin
+}
+
+# Ends that miss hold at either corner; each is mended up to the margin.
+set misses {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![dict exists $misses $end]} {
+      dict set misses $end $path
+    }
+  }
+}
+utl::info FLW 991 "eco: [dict size $misses] endpoints miss hold"
+
+# ============================================================================
+# Buffers on each branch, one at a time
+# ============================================================================
+set global_route_started 0
+set inserted 0
+set resized 0
+set touched {}
+set movable {}
+set left {}
+set count 0
+# Fillers come out and incremental global routing starts before any cell
+# changes its size or a buffer goes in.
+if {[dict size $misses] > 0} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      lappend fillers [[$inst getMaster] getName]
+    }
+  }
+  set fillers [lsort -unique $fillers]
+  remove_fillers
+  set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) \
+    -clock $::env(ECO_MIN_CLOCK_LAYER)-$::env(ECO_MAX_LAYER)
+  global_route -start_incremental
+  set global_route_started 1
+}
+
+dict for {end path} $misses {
+  set end_pin [get_pins $end]
+  set added 0
+  while {$added < $most_buffers} {
+    set path [worst_hold_path $end_pin]
+    if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+      break
+    }
+    # A buffer already on the path is made slower first, by a slower
+    # threshold voltage of the same size or a larger size: steps of 3 to
+    # 5 ps at the fast corner, where a new buffer adds 12 ps and costs
+    # about 28 ps of setup.
+    set slowed 0
+    foreach point [get_property $path points] {
+      set out [get_property $point pin]
+      if {[get_property $out direction] ne "output"} {
+        continue
+      }
+      set cell [$out instance]
+      set master [get_property $cell ref_name]
+      if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        continue
+      }
+      set candidates {}
+      if {$vt eq "SL"} {
+        lappend candidates [regsub {_SL$} $master _L]
+      }
+      if {$vt ne "R"} {
+        lappend candidates [regsub {_(L|SL)$} $master _R]
+      }
+      foreach larger {3 4} {
+        if {$larger > $size} {
+          lappend candidates BUFx${larger}_ASAP7_75t_R
+        }
+      }
+      set before_hold [get_property [worst_hold_path $end_pin] slack]
+      foreach candidate $candidates {
+        if {[llength [get_lib_cells -quiet */$candidate]] == 0} {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+        if {[setup_through $out] < $setup_margin || [get_property [worst_hold_path $end_pin] slack] <= $before_hold} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        set slowed 1
+        incr resized
+        set odb_inst [$block findInst [get_full_name $cell]]
+        dict set movable [$odb_inst getName] 1
+        foreach iterm [$odb_inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [$iterm getNet]
+          }
+        }
+        break
+      }
+      if {$slowed} {
+        break
+      }
+    }
+    if {$slowed} {
+      continue
+    }
+
+    set pin [branch_pin $path]
+    if {$pin eq "" || [setup_through $pin] < $setup_margin} {
+      break
+    }
+
+    # The buffer stands at the cell that it feeds, so that its wires stay short.
+    set load [[$block findInst [get_full_name [$pin instance]]] getLocation]
+    set location [list [expr {[lindex $load 0] / double([$block getDbUnitsPerMicron])}] \
+                       [expr {[lindex $load 1] / double([$block getDbUnitsPerMicron])}]]
+    set name [get_full_name $pin]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+                  -buffer_name eco_hold_$count -net_name eco_hold_net_$count]
+    incr count
+
+    # A buffer that takes the setup slack through the branch under the
+    # margin is taken out again, and the end is left as it stands.
+    if {[setup_through [get_pins $name]] < $setup_margin} {
+      set undone [get_cells -quiet [$buffer getName]]
+      if {[llength $undone] != 1} {
+        utl::error FLW 994 "eco: buffer [$buffer getName] not found to take out"
+      }
+      remove_buffers $undone
+      break
+    }
+    incr added
+    incr inserted
+    lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+  }
+  set path [worst_hold_path $end_pin]
+  if {$path ne "" && [get_property $path slack] < 0} {
+    lappend left [format "%s (%.1f ps after %d buffers)" $end [get_property $path slack] $added]
+  }
+}
+utl::info FLW 992 "eco: $inserted buffers inserted, $resized buffers made slower"
+foreach miss $left {
+  utl::warn FLW 993 "eco: hold still missed at $miss"
+}
+
+# ============================================================================
+# Legalize and route the changed nets
+# ============================================================================
+if {$global_route_started} {
+  set routing [$block getInsts]
+  foreach inst $routing {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]] \
+        && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $routing {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
+    -verbose 0
+  filler_placement $fillers
+  global_connect
+}
+
+write_db $::env(ECO_DB_OUT)
