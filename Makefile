@@ -236,15 +236,10 @@ $(SLICE)/route.odb: $(SLICE)/route.sha
 	cp $(SLICE)/results/5_route.odb $@
 	$(call stage_report,route,extract,REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 
-# Hold misses that the routed repair leaves, buffered on their own branch
-# and routed again. Margins in ps: sign-off's extraction read the slice's
-# hold up to 4 ps worse than the flow's, and its setup some 5 ps better.
-ECO_HOLD_MARGIN  := 5
-ECO_SETUP_MARGIN := 2
-ECO_BUFFER       := BUFx2_ASAP7_75t_R
-
+# Misses that the routed repair leaves, mended on the routed layout by the
+# ECO with the settings of flow/mcp_slice/eco.tcl
 $(SLICE)/eco.sha: $(SLICE)/route.odb FORCE
-	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/eco_hold.tcl \
+	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/eco_hold.tcl flow/mcp_slice/eco.tcl \
 	  $(HOOKS)/stage_report.tcl Makefile tools/tools.mk,)
 
 $(SLICE)/eco.odb: $(SLICE)/eco.sha
@@ -252,9 +247,8 @@ $(SLICE)/eco.odb: $(SLICE)/eco.sha
 	source $(SLICE)/flow_vars.sh
 	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
 	ECO_DB=$(SLICE)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_slice) ECO_RC=$$SET_RC_TCL \
-	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER=$(ECO_BUFFER) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 \
-	ECO_MIN_CLOCK_LAYER=M4 $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(SLICE)/eco.log 2>&1
+	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	ECO_SETTINGS=flow/mcp_slice/eco.tcl $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(SLICE)/eco.log 2>&1
 	$(call stage_report,eco,extract,REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 
 # Final database, DEF without routing obstructions, netlist and extracted

@@ -157,7 +157,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 # Hold misses that the routed repair leaves, mended as in the slice
 # ----------------------------------------------------------------------------
 $(TOP)/eco.sha: $(TOP)/route.odb FORCE
-	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/eco_hold.tcl \
+	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/eco_hold.tcl flow/mcp_top/eco.tcl \
 	  $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
 $(TOP)/eco.odb: $(TOP)/eco.sha
@@ -165,9 +165,8 @@ $(TOP)/eco.odb: $(TOP)/eco.sha
 	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
 	ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
 	ECO_DB=$(TOP)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_top) ECO_RC=$$SET_RC_TCL \
-	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BUFFER=$(ECO_BUFFER) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 \
-	ECO_MIN_CLOCK_LAYER=M4 $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(TOP)/eco.log 2>&1
+	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	ECO_SETTINGS=flow/mcp_top/eco.tcl $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(TOP)/eco.log 2>&1
 	rm -f $(TOP)/eco.spef
 	$(call top_routed_report,eco,$@,$(TOP)/eco.spef)
 	cat $(TOP)/reports/top_eco_summary.txt

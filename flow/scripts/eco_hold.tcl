@@ -31,9 +31,8 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set buffer_cell  $::env(ECO_BUFFER)
+# Margins, buffer and routing layers of the level
+source $::env(ECO_SETTINGS)
 set most_buffers 6
 
 # ============================================================================
@@ -41,9 +40,9 @@ set most_buffers 6
 # ============================================================================
 # Hold repair on the spine inputs can leave more delay than the window
 # between hold at the fast corner and setup at the slow one allows. Each
-# hold buffer on such a path is moved to a faster threshold voltage of the
-# same size, which keeps its footprint and wires, as long as the hold
-# slack through it stays above the margin.
+# hold buffer on a path under the setup margin is moved to a faster
+# threshold voltage of the same size, which keeps its footprint and wires,
+# as long as the hold slack through it stays above the hold margin.
 proc worst_hold_through {pin} {
   set worst 1e9
   foreach corner $::corners {
@@ -55,9 +54,14 @@ proc worst_hold_through {pin} {
   return $worst
 }
 
+# Where the buffer feeds several registers, the one clocked earliest sets
+# setup and the one clocked latest sets hold. The swap may then take hold
+# under the margin by up to the loan, which the hold pass below pays back
+# on the late register's own branch.
+set ::hold_loan $hold_loan
 set swapped 0
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
-                -endpoint_path_count 1 -slack_max 0] {
+                -endpoint_path_count 1 -slack_max $setup_margin] {
   set end_pin [get_property $path endpoint]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -75,14 +79,14 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10
       }
       set before [get_property $cell ref_name]
       replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-      if {[worst_hold_through $pin] < $hold_margin} {
+      if {[worst_hold_through $pin] < $hold_margin - $::hold_loan} {
         replace_cell $cell [lindex [get_lib_cells */$before] 0]
         break
       }
       incr swapped
     }
     set slack [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
-    if {$slack >= 0} {
+    if {$slack >= $setup_margin} {
       break
     }
   }
@@ -162,8 +166,8 @@ if {[dict size $misses] > 0} {
   }
   set fillers [lsort -unique $fillers]
   remove_fillers
-  set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) \
-    -clock $::env(ECO_MIN_CLOCK_LAYER)-$::env(ECO_MAX_LAYER)
+  set_routing_layers -signal $min_layer-$max_layer \
+    -clock $min_clock_layer-$max_layer
   global_route -start_incremental
   set global_route_started 1
 }
@@ -294,7 +298,7 @@ if {$global_route_started} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -verbose 0
   filler_placement $fillers
   global_connect
