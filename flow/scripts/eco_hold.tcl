@@ -69,7 +69,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10
       continue
     }
     set cell [$pin instance]
-    if {![string match hold* [get_full_name $cell]]} {
+    if {![string match hold* [get_full_name $cell]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
       continue
     }
     set master [get_property $cell ref_name]
@@ -192,6 +192,9 @@ dict for {end path} $misses {
       }
       set cell [$out instance]
       set master [get_property $cell ref_name]
+      if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        continue
+      }
       if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
         continue
       }
