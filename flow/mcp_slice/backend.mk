@@ -36,10 +36,13 @@ export ROUTE_HOLD_MARGIN  = 5
 # ============================================================================
 # LVT buffers gave about 80 ps less latency than RVT at the slow corner, and
 # with it less of the variation that the port budgets pay on both sides of
-# each port. The tree builder's own options come from the command line.
+# each port. BUFx24 is left out: three of them, about 57 uA each, stood in
+# adjacent rows beside the table and gave the slice its worst static drop
+# (3.82 mV against 3.78). The tree builder's own options come from the
+# command line.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                       BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+                      BUFx16f_ASAP7_75t_L
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
                       -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
 

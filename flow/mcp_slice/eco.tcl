@@ -4,7 +4,7 @@
 # Margins in ps. Sign-off's extraction and its choice of reference register
 # have read the slice's hold up to 4 ps worse than the flow's, and its setup
 # on the spine inputs from 5 ps better to 5 ps worse.
-set hold_margin  3
+set hold_margin  4
 set setup_margin 6
 
 # Hold that a faster hold buffer may take from the late one of the

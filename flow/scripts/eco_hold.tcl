@@ -132,18 +132,18 @@ proc branch_pin {path} {
   return $pin
 }
 
-# Ends that miss hold at either corner; each is mended up to the margin.
+# Ends under the hold margin at either corner, each mended up to it
 set misses {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 10000 \
-                  -endpoint_path_count 1 -slack_max 0] {
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
     set end [get_full_name [get_property $path endpoint]]
     if {![dict exists $misses $end]} {
       dict set misses $end $path
     }
   }
 }
-utl::info FLW 991 "eco: [dict size $misses] endpoints miss hold"
+utl::info FLW 991 "eco: [dict size $misses] endpoints under $hold_margin ps of hold"
 
 # ============================================================================
 # Buffers on each branch, one at a time
