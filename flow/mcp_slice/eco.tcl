@@ -10,6 +10,7 @@ set setup_margin 6
 # Hold that a faster hold buffer may take from the late one of the
 # registers that it feeds, to be paid back on that register's branch
 set hold_loan    15
+set setup_pass   1
 
 set buffer_cell  BUFx2_ASAP7_75t_R
 set min_layer    M2

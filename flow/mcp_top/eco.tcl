@@ -5,9 +5,12 @@
 set hold_margin  3
 set setup_margin 6
 
-# Hold that a faster hold buffer may take from the late one of the
-# registers that it feeds, to be paid back on that register's branch
-set hold_loan    15
+# No setup pass at the top. The flow's own report times the outbound ports
+# from the reference register's early clock, so their misses there are not
+# real (sign-off gives them over 70 ps), and speeding up hold buffers for
+# them only took hold from the inbound ports.
+set setup_pass   0
+set hold_loan    0
 
 set buffer_cell  BUFx2_ASAP7_75t_R
 set min_layer    M2

@@ -60,8 +60,12 @@ proc worst_hold_through {pin} {
 # on the late register's own branch.
 set ::hold_loan $hold_loan
 set swapped 0
-foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
-                -endpoint_path_count 1 -slack_max $setup_margin] {
+set setup_paths {}
+if {$setup_pass} {
+  set setup_paths [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
+                     -endpoint_path_count 1 -slack_max $setup_margin]
+}
+foreach path $setup_paths {
   set end_pin [get_property $path endpoint]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -241,6 +245,10 @@ dict for {end path} $misses {
 
     set pin [branch_pin $path]
     if {$pin eq "" || [setup_through $pin] < $setup_margin} {
+      break
+    }
+    set load [$block findInst [get_full_name [$pin instance]]]
+    if {[$load isDoNotTouch] || [[[$load findITerm [get_property $pin lib_pin_name]] getNet] isDoNotTouch]} {
       break
     }
 
