@@ -665,14 +665,39 @@ buses for tracks, so the strap pitch is set from the track count.
 13.1 Grid and feed points
 -------------------------
 
-The slice grid has M1 followpins, M5 vertical straps that also reach the
-macros' M4 supply pins, and M6 horizontal straps that are the slice's supply
-pins. The top grid has M7 vertical straps that land on the slices' M6 straps,
-M8 horizontal straps and M9 vertical straps. The package bumps form a 50 um
-array over the whole outline, and the bump columns alternate between VDD and
-VSS, so each M9 strap runs under one column and carries one net. Each bump is
-a feed point on an M9 strap as wide as its 16 um landing pad, so that the feed
-is the pad and not a point.
+The slice grid has M1 and M2 followpins, M5 vertical straps and M6 horizontal
+straps, listed below. The M5 straps also reach the macros' M4 supply pins, and
+the M6 straps are the slice's supply pins. The grid script chooses the M5
+offset so that no strap lies over a macro's pin edge, where its via onto the
+macro's supply pins would stand within 40 nm of the signal pins, or over the
+cell at the end of a row, where the via stacks from M2 to M5 are left out. A
+further M5 pair stands just inside each row end that lies more than 1 um from
+a strap, at the edges of the pin channels and beside the table.
+
+=====  =====  ==========  ==============  ==================================
+Level  Layer  Width (um)  Pitch (um)      Remark
+=====  =====  ==========  ==============  ==================================
+slice  M1     0.018       0.54            followpins
+slice  M2     0.018       0.54            followpins
+slice  M5     0.12        2.7             pairs, offset clear of pin edges
+                                          and row ends
+slice  M6     0.288       10.8            pairs, centred, supply pins
+top    M1     0.018       0.54            followpins
+top    M2     0.018       0.54            followpins
+top    M5     0.12        2.7             as in the slice
+top    M6     0.288       5.4             pairs in line with the slices'
+top    M7     0.544       10.8, 5.4       in the strips, over the slices
+top    M8     1.6         5.4             gaps over the M6 pairs
+top    M9     2.0         7.0             three straps under each column
+=====  =====  ==========  ==============  ==================================
+
+The top's M7 straps over the slices land on the slices' M6 pins every 5.4 um
+along each pin, and those landings are the slice's feed points in its IR
+analysis. The package bumps form a 50 um array over the whole outline, and the
+bump columns alternate between VDD and VSS. Each column lands on three M9
+straps of its net that span its 16 um landing pad, because the kit allows M9
+no wider than 2 um. The top's feed points are the M8 crossings of those straps
+under each pad, so that the feed is the pad and not a point.
 
 The 436.05 x 786.51 um die holds 9 columns and 16 rows, centred, from
 (18.025, 18.255) um. VDD has the even columns, one of them 18 um inside each

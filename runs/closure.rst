@@ -1,0 +1,147 @@
+.. ----------------------------------------------------------------------------
+.. closure.rst  Grid, table command and routed ECO of both levels
+.. ----------------------------------------------------------------------------
+
+=========================================
+Closure of the Grid, Table Path and Slack
+=========================================
+
+1. Starting point
+=================
+
+The whole sign-off runs of the first pass (slice at 0b31559, top at 896ef87)
+left three kinds of fault. Static IR drop missed at both levels (slice 4.27%
+and 4.54% against 0.6%, top 3.27% and 3.28% against 1.8%). The deck found
+V1.S.3 markers at both levels, M4.S.2 markers inside the slices and M9.W.5
+markers at the top. The slice missed hold by 2.2 ps at the fast corner on
+spine_valid into the table's address registers. This record covers the runs
+that closed them, all built with the flow's stock thread counts, and the
+layouts called E1 to E8 below are those of the slice unless a top is named.
+
+2. Causes and fixes
+===================
+
+2.1 Deck markers
+----------------
+
+Each V1.S.3 marker stood between a V1 cut of a supply via stack (M1 rail to
+M5) and a V1 cut inside a scan flip-flop, 27 nm apart corner to corner. The
+stock grid's M2 followpins cover such cuts with an M2 end cap, which turns the
+pair into the V1.S.4 case that stock blocks show. The second grid of
+``ir/second_ir.rst`` has those followpins, and no V1.S.3 marker came back.
+
+The 80 M4.S.2 markers all lay at x = 55.536 um inside a slice, every 2.304 um
+up the west edge of ``u_group[0].u_payload1``. An M5 strap crossed the macro's
+M4 supply pins 24 nm inside its pin edge, and its VIA45 landing stood 37 nm
+from the wires on the signal pins, where M4 needs 40 nm. The grid script now
+chooses the M5 offset by query (``flow/scripts/strap_offset.tcl``), so that no
+strap's centre lies from 12 nm outside to 87 nm inside any macro's pin edge.
+
+The nine M9.W.5 markers were the 16 um M9 straps under the bump columns, where
+the deck allows 2 um. Each column now lands on three 2 um straps at a 7 um
+pitch across its pad. At a 3.5 um pitch the grid generator left out every
+second strap.
+
+2.2 Slice drop
+--------------
+
+The second grid brought the slice under 1%, and three local faults set what
+was left, each at the worst instance of one run (table of section 3):
+
+- Over the end cell of a row the grid generator leaves out the via stack
+  from M2 to M5. With the first offset (E1) the edge straps of the pin
+  channel at x = 91 um reached only one rail in five, and the channel's
+  interface flip-flops dropped 4.9 mV. The offset now also keeps clear of
+  every row end (E2).
+- Where the pitch left a channel's end row more than 1 um from a strap, a
+  clock buffer there drew its current along 2 um of rail, about 60 ohm of M1
+  and M2 together, and dropped 5.05 mV (E2). An extra M5 pair now stands just
+  inside each such row end (E3).
+- Three BUFx24 leaf buffers of the clock tree, about 57 uA each, stood in
+  adjacent rows east of the table and dropped 3.82 mV against 3.78 mV (E5).
+  The tree is now built from BUFx16f and smaller (E7).
+
+2.3 Table path
+--------------
+
+The table's address, enable and write registers took spine_valid through two
+gates, beside the stream bits that set their setup. Hold at the fast corner
+and setup at the slow one then left no window on those registers: in E3 the
+address bits had 3.6 to 18 ps of setup and missed hold by 2 to 4 ps, and no
+buffer fits that. The RTL now registers the stream at edge 3 and selects the
+table's command after the registers (951512e). The macro sees the same
+command in the same cycle, the BIST command keeps its two stages, and the
+bench, coverage and mutant checks pass at both levels.
+
+2.4 Routed ECO
+--------------
+
+On the spine inputs the routed repair adds hold buffers of about 40 ps at the
+slow corner, and the window between hold at the fast corner and setup at the
+slow one is narrower than a few of them. In E4 it left 223 spine inputs
+missing setup by up to 10.9 ps at sign-off. The ECO stage
+(``flow/scripts/eco_hold.tcl``, settings in ``flow/LEVEL/eco.tcl``) runs on
+the routed layout. It moves hold buffers on paths under 6 ps of setup to a
+faster threshold voltage, moves buffers on paths under the hold margin to a
+slower one or a larger size, and buffers a missing branch alone. Each move
+stands only while the other check keeps its margin, and the changed nets are
+routed again. The slice's hold margin before routing went from 10 to 5 ps.
+
+3. Runs
+=======
+
+The slice runs are listed below. Setup and hold are the flow's own worst
+slack after the last stage that ran, at the slow and the fast corner, in ps.
+IR is sign-off's drop (``--only grid,power,ir``) on VDD and VSS, and slack
+sign-off's slack check.
+
+====  =====================================  ==============  ==================  =================================
+Run   Change                                 Setup / hold    IR (%)              Sign-off slack
+====  =====================================  ==============  ==================  =================================
+E1    second grid, offset clear of pins      +2.9 / -2.5     0.779 / 0.673       not run
+E2    offset clear of row ends               -1.8 / -17.5    0.801 / 0.733       not run
+E3    extra pairs at row ends                -0.5 / -10.9    0.479 / 0.522       not run
+E4    table command after registers          -6.4 / -2.3                         setup -10.9, hold -4.2
+E5    ECO, hold margin 5 before routing      +1.1 / +4.4     0.607 / 0.553       setup -4.1 (15 ends)
+E7    no BUFx24 in the tree, ECO at 6 / 3    +1.4 / +1.3     0.450 / 0.559       hold -1.9 (2 ends)
+E8    ECO mends every end under 4 ps         +1.4 / +4.7                         36 of 36 items pass
+====  =====================================  ==============  ==================  =================================
+
+E1 to E3 carry the RTL of 896ef87, E4 on that of 951512e. The deck's sample
+of E1 (91 of 455 windows) found no V1.S.3 or M4.S.2 marker. E8 has E7's
+placement and tree, with the ECO's last moves, so its drop was not measured
+again before the whole run of section 4.
+
+The tops built on E3, E5, E6 and E7 ended with 0 router markers. Their flow
+figures are listed below.
+
+=====  =============  =================  ===========================================
+Slice  Top setup      Top hold (fast)    Remark
+=====  =============  =================  ===========================================
+E3     +4.9           -9.2               inbound ports, before the top's ECO stage
+E5     +5.3           +2.0
+E6     +1.4           +8.3
+E7     -7.1           +6.9               outbound ports, timed from the early clock
+=====  =============  =================  ===========================================
+
+The flow's report times an output port from the reference register's early
+clock and sign-off from its late clock, so the outbound figure of E7 is not a
+miss at sign-off (the row ``mcp_top_final_setup_wns_slow_ps`` in
+``signoff/pending``). A first top ECO on E8 also sped up hold buffers for
+those ports and took hold from the inbound ports, and then stopped on a
+dont_touch hold buffer, so the top runs no setup pass and leaves dont_touch
+cells alone.
+
+4. Whole sign-off runs
+======================
+
+To be filled from the whole runs of both levels.
+
+5. Not checked
+==============
+
+- Each layout was built once. The flow repeats exactly at a fixed thread
+  count, but a change anywhere upstream moves the placement and the tree, and
+  the slice's drop moved from 0.479% to 0.607% between E3 and E5 with the
+  same grid.
+- The deck ran on its sample of windows only, as sign-off does.
