@@ -58,12 +58,7 @@ export TOP_INBOUND_HOLD_MARGIN = 9
 # ============================================================================
 # Global routing
 # ============================================================================
-# No repair on the global routes. Their estimate put one slice's clock pin
-# 147 ps later than the routed wires did (543 against 429 ps at the slow
-# corner), and the hold buffers that repair added for it cost 40 ps of setup
-# once routed. The routed repair and the ECO work from extracted wires.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(HOOKS)/top_grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/top_grt_report.tcl
 
 # ============================================================================
 # Detailed routing
