@@ -12,6 +12,9 @@ set setup_margin 6
 set hold_loan    15
 set setup_pass   1
 
+# Repeater sizing on setup misses is left to the routed repair here.
+set setup_sizing 0
+
 set buffer_cell  BUFx2_ASAP7_75t_R
 set min_layer    M2
 set max_layer    M6

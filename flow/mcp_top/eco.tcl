@@ -12,6 +12,9 @@ set setup_margin 6
 set setup_pass   0
 set hold_loan    0
 
+# Repeaters on the spine runs to the far slices are sized up on setup misses.
+set setup_sizing 1
+
 set buffer_cell  BUFx2_ASAP7_75t_R
 set min_layer    M2
 set max_layer    M7

@@ -125,10 +125,14 @@ $(TOP)/grt.sha: $(TOP)/cts.odb FORCE
 	$(call stamp,$< $(TOP)/cts.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/top_grt_report.tcl $(TOP_REPORT) \
 	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
+# Repair on the global routes mends setup only. Their estimate once put one
+# slice's clock pin 147 ps later than the routed wires did (543 against
+# 429 ps at the slow corner), and the hold buffers added for it cost 40 ps
+# of setup once routed. Hold is mended on extracted wires after routing.
 $(TOP)/grt.odb: $(TOP)/grt.sha
 	cp $(TOP)/cts.odb $(TOP)/results/4_cts.odb
 	cp $(TOP)/cts.sdc $(TOP)/results/4_cts.sdc
-	$(top_flow) do-5_1_grt > $(TOP)/grt.log 2>&1
+	$(top_flow) HOLD_SLACK_MARGIN=-1000 do-5_1_grt > $(TOP)/grt.log 2>&1
 	cp $(TOP)/results/5_1_grt.sdc $(TOP)/grt.sdc
 	cp $(TOP)/results/5_1_grt.odb $@
 	overflow=$$(awk '/^Total / {total = $$NF} END {print total}' $(TOP)/logs/5_1_grt.log)

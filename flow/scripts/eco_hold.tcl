@@ -98,6 +98,104 @@ foreach path $setup_paths {
 utl::info FLW 995 "eco: $swapped hold buffers moved to a faster threshold voltage"
 
 # ============================================================================
+# Larger repeaters on long paths that miss setup
+# ============================================================================
+# At the top, the repair left two-input-strength repeaters with 120 to
+# 140 ps of slew on the spine's longest runs to slices 0 and 5. Each buffer
+# or inverter on a path under the setup margin, other than one into an
+# output port, takes the next larger size of its own threshold voltage while
+# the path gains and hold keeps its margin.
+set global_route_started 0
+set touched {}
+set movable {}
+
+# Fillers come out and incremental global routing starts before the first
+# change of a footprint or a new buffer.
+proc begin_changes {} {
+  global global_route_started fillers block min_layer max_layer min_clock_layer
+  if {$global_route_started} {
+    return
+  }
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      lappend fillers [[$inst getMaster] getName]
+    }
+  }
+  set fillers [lsort -unique $fillers]
+  remove_fillers
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  global_route -start_incremental
+  set global_route_started 1
+}
+
+proc next_sizes {master} {
+  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size suffix vt]} {
+    return {}
+  }
+  set larger {}
+  foreach step {3 4 5 6 8 10 12 16} {
+    if {$step <= $size} {
+      continue
+    }
+    foreach name [list ${kind}x${step}_ASAP7_75t_$vt ${kind}x${step}f_ASAP7_75t_$vt] {
+      if {[llength [get_lib_cells -quiet */$name]] > 0} {
+        lappend larger $name
+        break
+      }
+    }
+  }
+  return [lrange $larger 0 1]
+}
+
+set upsized 0
+set sizing_paths {}
+if {$setup_sizing} {
+  set sizing_paths [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin]
+}
+foreach path $sizing_paths {
+  set end_pin [get_property $path endpoint]
+  if {[get_property $end_pin is_port]} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set cell [$pin instance]
+    set odb_inst [$block findInst [get_full_name $cell]]
+    if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [get_property $cell is_sequential]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set slack [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
+    foreach larger [next_sizes $master] {
+      begin_changes
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      set gained [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
+      if {$gained <= $slack + 0.5 || [worst_hold_through $pin] < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr upsized
+      dict set movable [$odb_inst getName] 1
+      foreach iterm [$odb_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [$iterm getNet]
+        }
+      }
+      break
+    }
+    if {[get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack] >= $setup_margin} {
+      break
+    }
+  }
+}
+utl::info FLW 996 "eco: $upsized repeaters made larger"
+
+# ============================================================================
 # Hold misses and their branch pins
 # ============================================================================
 # Worst hold path into a pin over both corners
@@ -152,28 +250,12 @@ utl::info FLW 991 "eco: [dict size $misses] endpoints under $hold_margin ps of h
 # ============================================================================
 # Buffers on each branch, one at a time
 # ============================================================================
-set global_route_started 0
 set inserted 0
 set resized 0
-set touched {}
-set movable {}
 set left {}
 set count 0
-# Fillers come out and incremental global routing starts before any cell
-# changes its size or a buffer goes in.
 if {[dict size $misses] > 0} {
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      lappend fillers [[$inst getMaster] getName]
-    }
-  }
-  set fillers [lsort -unique $fillers]
-  remove_fillers
-  set_routing_layers -signal $min_layer-$max_layer \
-    -clock $min_clock_layer-$max_layer
-  global_route -start_incremental
-  set global_route_started 1
+  begin_changes
 }
 
 dict for {end path} $misses {
