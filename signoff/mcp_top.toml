@@ -124,8 +124,8 @@ reason = "lockup latch where the first top chain passes from its apb_clk registe
 # The drop is judged at the slow corner, whose 0.63 V supply the timing
 # targets also use, over the window in which the workload holds every link
 # at full rate, because the run loads the tables first. Each bump feeds the
-# M9 strap under it over its 16 um pad, so its sources are the pad's
-# crossings with the M8 straps of its net, on the strap's centre line. The
+# three M9 straps under it over its 16 um pad, so its sources are the pad's
+# crossings with the M8 straps of its net, on the straps' centre lines. The
 # points are written by flow/scripts/ir_sources.tcl from the routed top
 # (make ir-sources). Each slice draws the power of its own sign-off run.
 [power]
@@ -133,78 +133,330 @@ corner  = "SS"
 from_ns = "peak_from_ns"
 to_ns   = "peak_to_ns"
 sources.VDD = [
-  ["M9", 18.025, 14.280], ["M9", 18.025, 22.280], ["M9", 18.025, 62.280], ["M9", 18.025, 70.280],
-  ["M9", 18.025, 110.280], ["M9", 18.025, 118.280], ["M9", 18.025, 166.280], ["M9", 18.025, 174.280],
-  ["M9", 18.025, 214.280], ["M9", 18.025, 222.280], ["M9", 18.025, 262.280], ["M9", 18.025, 270.280],
-  ["M9", 18.025, 310.280], ["M9", 18.025, 318.280], ["M9", 18.025, 366.280], ["M9", 18.025, 374.280],
-  ["M9", 18.025, 414.280], ["M9", 18.025, 422.280], ["M9", 18.025, 462.280], ["M9", 18.025, 470.280],
-  ["M9", 18.025, 510.280], ["M9", 18.025, 518.280], ["M9", 18.025, 566.280], ["M9", 18.025, 574.280],
-  ["M9", 18.025, 614.280], ["M9", 18.025, 622.280], ["M9", 18.025, 662.280], ["M9", 18.025, 670.280],
-  ["M9", 18.025, 710.280], ["M9", 18.025, 718.280], ["M9", 18.025, 766.280], ["M9", 18.025, 774.280],
-  ["M9", 118.025, 14.280], ["M9", 118.025, 22.280], ["M9", 118.025, 62.280], ["M9", 118.025, 70.280],
-  ["M9", 118.025, 110.280], ["M9", 118.025, 118.280], ["M9", 118.025, 166.280], ["M9", 118.025, 174.280],
-  ["M9", 118.025, 214.280], ["M9", 118.025, 222.280], ["M9", 118.025, 262.280], ["M9", 118.025, 270.280],
-  ["M9", 118.025, 310.280], ["M9", 118.025, 318.280], ["M9", 118.025, 366.280], ["M9", 118.025, 374.280],
-  ["M9", 118.025, 414.280], ["M9", 118.025, 422.280], ["M9", 118.025, 462.280], ["M9", 118.025, 470.280],
-  ["M9", 118.025, 510.280], ["M9", 118.025, 518.280], ["M9", 118.025, 566.280], ["M9", 118.025, 574.280],
-  ["M9", 118.025, 614.280], ["M9", 118.025, 622.280], ["M9", 118.025, 662.280], ["M9", 118.025, 670.280],
-  ["M9", 118.025, 710.280], ["M9", 118.025, 718.280], ["M9", 118.025, 766.280], ["M9", 118.025, 774.280],
-  ["M9", 218.025, 14.280], ["M9", 218.025, 22.280], ["M9", 218.025, 62.280], ["M9", 218.025, 70.280],
-  ["M9", 218.025, 110.280], ["M9", 218.025, 118.280], ["M9", 218.025, 166.280], ["M9", 218.025, 174.280],
-  ["M9", 218.025, 214.280], ["M9", 218.025, 222.280], ["M9", 218.025, 262.280], ["M9", 218.025, 270.280],
-  ["M9", 218.025, 310.280], ["M9", 218.025, 318.280], ["M9", 218.025, 366.280], ["M9", 218.025, 374.280],
-  ["M9", 218.025, 414.280], ["M9", 218.025, 422.280], ["M9", 218.025, 462.280], ["M9", 218.025, 470.280],
-  ["M9", 218.025, 510.280], ["M9", 218.025, 518.280], ["M9", 218.025, 566.280], ["M9", 218.025, 574.280],
-  ["M9", 218.025, 614.280], ["M9", 218.025, 622.280], ["M9", 218.025, 662.280], ["M9", 218.025, 670.280],
-  ["M9", 218.025, 710.280], ["M9", 218.025, 718.280], ["M9", 218.025, 766.280], ["M9", 218.025, 774.280],
-  ["M9", 318.025, 14.280], ["M9", 318.025, 22.280], ["M9", 318.025, 62.280], ["M9", 318.025, 70.280],
-  ["M9", 318.025, 110.280], ["M9", 318.025, 118.280], ["M9", 318.025, 166.280], ["M9", 318.025, 174.280],
-  ["M9", 318.025, 214.280], ["M9", 318.025, 222.280], ["M9", 318.025, 262.280], ["M9", 318.025, 270.280],
-  ["M9", 318.025, 310.280], ["M9", 318.025, 318.280], ["M9", 318.025, 366.280], ["M9", 318.025, 374.280],
-  ["M9", 318.025, 414.280], ["M9", 318.025, 422.280], ["M9", 318.025, 462.280], ["M9", 318.025, 470.280],
-  ["M9", 318.025, 510.280], ["M9", 318.025, 518.280], ["M9", 318.025, 566.280], ["M9", 318.025, 574.280],
-  ["M9", 318.025, 614.280], ["M9", 318.025, 622.280], ["M9", 318.025, 662.280], ["M9", 318.025, 670.280],
-  ["M9", 318.025, 710.280], ["M9", 318.025, 718.280], ["M9", 318.025, 766.280], ["M9", 318.025, 774.280],
-  ["M9", 418.025, 14.280], ["M9", 418.025, 22.280], ["M9", 418.025, 62.280], ["M9", 418.025, 70.280],
-  ["M9", 418.025, 110.280], ["M9", 418.025, 118.280], ["M9", 418.025, 166.280], ["M9", 418.025, 174.280],
-  ["M9", 418.025, 214.280], ["M9", 418.025, 222.280], ["M9", 418.025, 262.280], ["M9", 418.025, 270.280],
-  ["M9", 418.025, 310.280], ["M9", 418.025, 318.280], ["M9", 418.025, 366.280], ["M9", 418.025, 374.280],
-  ["M9", 418.025, 414.280], ["M9", 418.025, 422.280], ["M9", 418.025, 462.280], ["M9", 418.025, 470.280],
-  ["M9", 418.025, 510.280], ["M9", 418.025, 518.280], ["M9", 418.025, 566.280], ["M9", 418.025, 574.280],
-  ["M9", 418.025, 614.280], ["M9", 418.025, 622.280], ["M9", 418.025, 662.280], ["M9", 418.025, 670.280],
-  ["M9", 418.025, 710.280], ["M9", 418.025, 718.280], ["M9", 418.025, 766.280], ["M9", 418.025, 774.280],
+  ["M9", 11.025, 11.062], ["M9", 18.025, 11.062], ["M9", 25.025, 11.062], ["M9", 11.025, 16.462],
+  ["M9", 18.025, 16.462], ["M9", 25.025, 16.462], ["M9", 11.025, 21.862], ["M9", 18.025, 21.862],
+  ["M9", 25.025, 21.862], ["M9", 11.025, 65.062], ["M9", 18.025, 65.062], ["M9", 25.025, 65.062],
+  ["M9", 11.025, 70.462], ["M9", 18.025, 70.462], ["M9", 25.025, 70.462], ["M9", 11.025, 75.862],
+  ["M9", 18.025, 75.862], ["M9", 25.025, 75.862], ["M9", 11.025, 113.662], ["M9", 18.025, 113.662],
+  ["M9", 25.025, 113.662], ["M9", 11.025, 119.062], ["M9", 18.025, 119.062], ["M9", 25.025, 119.062],
+  ["M9", 11.025, 124.462], ["M9", 18.025, 124.462], ["M9", 25.025, 124.462], ["M9", 11.025, 162.262],
+  ["M9", 18.025, 162.262], ["M9", 25.025, 162.262], ["M9", 11.025, 167.662], ["M9", 18.025, 167.662],
+  ["M9", 25.025, 167.662], ["M9", 11.025, 173.062], ["M9", 18.025, 173.062], ["M9", 25.025, 173.062],
+  ["M9", 11.025, 210.862], ["M9", 18.025, 210.862], ["M9", 25.025, 210.862], ["M9", 11.025, 216.262],
+  ["M9", 18.025, 216.262], ["M9", 25.025, 216.262], ["M9", 11.025, 221.662], ["M9", 18.025, 221.662],
+  ["M9", 25.025, 221.662], ["M9", 11.025, 264.862], ["M9", 18.025, 264.862], ["M9", 25.025, 264.862],
+  ["M9", 11.025, 270.262], ["M9", 18.025, 270.262], ["M9", 25.025, 270.262], ["M9", 11.025, 275.662],
+  ["M9", 18.025, 275.662], ["M9", 25.025, 275.662], ["M9", 11.025, 313.462], ["M9", 18.025, 313.462],
+  ["M9", 25.025, 313.462], ["M9", 11.025, 318.862], ["M9", 18.025, 318.862], ["M9", 25.025, 318.862],
+  ["M9", 11.025, 324.262], ["M9", 18.025, 324.262], ["M9", 25.025, 324.262], ["M9", 11.025, 362.062],
+  ["M9", 18.025, 362.062], ["M9", 25.025, 362.062], ["M9", 11.025, 367.462], ["M9", 18.025, 367.462],
+  ["M9", 25.025, 367.462], ["M9", 11.025, 372.862], ["M9", 18.025, 372.862], ["M9", 25.025, 372.862],
+  ["M9", 11.025, 410.662], ["M9", 18.025, 410.662], ["M9", 25.025, 410.662], ["M9", 11.025, 416.062],
+  ["M9", 18.025, 416.062], ["M9", 25.025, 416.062], ["M9", 11.025, 421.462], ["M9", 18.025, 421.462],
+  ["M9", 25.025, 421.462], ["M9", 11.025, 464.662], ["M9", 18.025, 464.662], ["M9", 25.025, 464.662],
+  ["M9", 11.025, 470.062], ["M9", 18.025, 470.062], ["M9", 25.025, 470.062], ["M9", 11.025, 475.462],
+  ["M9", 18.025, 475.462], ["M9", 25.025, 475.462], ["M9", 11.025, 513.262], ["M9", 18.025, 513.262],
+  ["M9", 25.025, 513.262], ["M9", 11.025, 518.662], ["M9", 18.025, 518.662], ["M9", 25.025, 518.662],
+  ["M9", 11.025, 524.062], ["M9", 18.025, 524.062], ["M9", 25.025, 524.062], ["M9", 11.025, 561.862],
+  ["M9", 18.025, 561.862], ["M9", 25.025, 561.862], ["M9", 11.025, 567.262], ["M9", 18.025, 567.262],
+  ["M9", 25.025, 567.262], ["M9", 11.025, 572.662], ["M9", 18.025, 572.662], ["M9", 25.025, 572.662],
+  ["M9", 11.025, 610.462], ["M9", 18.025, 610.462], ["M9", 25.025, 610.462], ["M9", 11.025, 615.862],
+  ["M9", 18.025, 615.862], ["M9", 25.025, 615.862], ["M9", 11.025, 621.262], ["M9", 18.025, 621.262],
+  ["M9", 25.025, 621.262], ["M9", 11.025, 664.462], ["M9", 18.025, 664.462], ["M9", 25.025, 664.462],
+  ["M9", 11.025, 669.862], ["M9", 18.025, 669.862], ["M9", 25.025, 669.862], ["M9", 11.025, 675.262],
+  ["M9", 18.025, 675.262], ["M9", 25.025, 675.262], ["M9", 11.025, 713.062], ["M9", 18.025, 713.062],
+  ["M9", 25.025, 713.062], ["M9", 11.025, 718.462], ["M9", 18.025, 718.462], ["M9", 25.025, 718.462],
+  ["M9", 11.025, 723.862], ["M9", 18.025, 723.862], ["M9", 25.025, 723.862], ["M9", 11.025, 761.662],
+  ["M9", 18.025, 761.662], ["M9", 25.025, 761.662], ["M9", 11.025, 767.062], ["M9", 18.025, 767.062],
+  ["M9", 25.025, 767.062], ["M9", 11.025, 772.462], ["M9", 18.025, 772.462], ["M9", 25.025, 772.462],
+  ["M9", 111.025, 11.062], ["M9", 118.025, 11.062], ["M9", 125.025, 11.062], ["M9", 111.025, 16.462],
+  ["M9", 118.025, 16.462], ["M9", 125.025, 16.462], ["M9", 111.025, 21.862], ["M9", 118.025, 21.862],
+  ["M9", 125.025, 21.862], ["M9", 111.025, 65.062], ["M9", 118.025, 65.062], ["M9", 125.025, 65.062],
+  ["M9", 111.025, 70.462], ["M9", 118.025, 70.462], ["M9", 125.025, 70.462], ["M9", 111.025, 75.862],
+  ["M9", 118.025, 75.862], ["M9", 125.025, 75.862], ["M9", 111.025, 113.662], ["M9", 118.025, 113.662],
+  ["M9", 125.025, 113.662], ["M9", 111.025, 119.062], ["M9", 118.025, 119.062], ["M9", 125.025, 119.062],
+  ["M9", 111.025, 124.462], ["M9", 118.025, 124.462], ["M9", 125.025, 124.462], ["M9", 111.025, 162.262],
+  ["M9", 118.025, 162.262], ["M9", 125.025, 162.262], ["M9", 111.025, 167.662], ["M9", 118.025, 167.662],
+  ["M9", 125.025, 167.662], ["M9", 111.025, 173.062], ["M9", 118.025, 173.062], ["M9", 125.025, 173.062],
+  ["M9", 111.025, 210.862], ["M9", 118.025, 210.862], ["M9", 125.025, 210.862], ["M9", 111.025, 216.262],
+  ["M9", 118.025, 216.262], ["M9", 125.025, 216.262], ["M9", 111.025, 221.662], ["M9", 118.025, 221.662],
+  ["M9", 125.025, 221.662], ["M9", 111.025, 264.862], ["M9", 118.025, 264.862], ["M9", 125.025, 264.862],
+  ["M9", 111.025, 270.262], ["M9", 118.025, 270.262], ["M9", 125.025, 270.262], ["M9", 111.025, 275.662],
+  ["M9", 118.025, 275.662], ["M9", 125.025, 275.662], ["M9", 111.025, 313.462], ["M9", 118.025, 313.462],
+  ["M9", 125.025, 313.462], ["M9", 111.025, 318.862], ["M9", 118.025, 318.862], ["M9", 125.025, 318.862],
+  ["M9", 111.025, 324.262], ["M9", 118.025, 324.262], ["M9", 125.025, 324.262], ["M9", 111.025, 362.062],
+  ["M9", 118.025, 362.062], ["M9", 125.025, 362.062], ["M9", 111.025, 367.462], ["M9", 118.025, 367.462],
+  ["M9", 125.025, 367.462], ["M9", 111.025, 372.862], ["M9", 118.025, 372.862], ["M9", 125.025, 372.862],
+  ["M9", 111.025, 410.662], ["M9", 118.025, 410.662], ["M9", 125.025, 410.662], ["M9", 111.025, 416.062],
+  ["M9", 118.025, 416.062], ["M9", 125.025, 416.062], ["M9", 111.025, 421.462], ["M9", 118.025, 421.462],
+  ["M9", 125.025, 421.462], ["M9", 111.025, 464.662], ["M9", 118.025, 464.662], ["M9", 125.025, 464.662],
+  ["M9", 111.025, 470.062], ["M9", 118.025, 470.062], ["M9", 125.025, 470.062], ["M9", 111.025, 475.462],
+  ["M9", 118.025, 475.462], ["M9", 125.025, 475.462], ["M9", 111.025, 513.262], ["M9", 118.025, 513.262],
+  ["M9", 125.025, 513.262], ["M9", 111.025, 518.662], ["M9", 118.025, 518.662], ["M9", 125.025, 518.662],
+  ["M9", 111.025, 524.062], ["M9", 118.025, 524.062], ["M9", 125.025, 524.062], ["M9", 111.025, 561.862],
+  ["M9", 118.025, 561.862], ["M9", 125.025, 561.862], ["M9", 111.025, 567.262], ["M9", 118.025, 567.262],
+  ["M9", 125.025, 567.262], ["M9", 111.025, 572.662], ["M9", 118.025, 572.662], ["M9", 125.025, 572.662],
+  ["M9", 111.025, 610.462], ["M9", 118.025, 610.462], ["M9", 125.025, 610.462], ["M9", 111.025, 615.862],
+  ["M9", 118.025, 615.862], ["M9", 125.025, 615.862], ["M9", 111.025, 621.262], ["M9", 118.025, 621.262],
+  ["M9", 125.025, 621.262], ["M9", 111.025, 664.462], ["M9", 118.025, 664.462], ["M9", 125.025, 664.462],
+  ["M9", 111.025, 669.862], ["M9", 118.025, 669.862], ["M9", 125.025, 669.862], ["M9", 111.025, 675.262],
+  ["M9", 118.025, 675.262], ["M9", 125.025, 675.262], ["M9", 111.025, 713.062], ["M9", 118.025, 713.062],
+  ["M9", 125.025, 713.062], ["M9", 111.025, 718.462], ["M9", 118.025, 718.462], ["M9", 125.025, 718.462],
+  ["M9", 111.025, 723.862], ["M9", 118.025, 723.862], ["M9", 125.025, 723.862], ["M9", 111.025, 761.662],
+  ["M9", 118.025, 761.662], ["M9", 125.025, 761.662], ["M9", 111.025, 767.062], ["M9", 118.025, 767.062],
+  ["M9", 125.025, 767.062], ["M9", 111.025, 772.462], ["M9", 118.025, 772.462], ["M9", 125.025, 772.462],
+  ["M9", 211.025, 11.062], ["M9", 218.025, 11.062], ["M9", 225.025, 11.062], ["M9", 211.025, 16.462],
+  ["M9", 218.025, 16.462], ["M9", 225.025, 16.462], ["M9", 211.025, 21.862], ["M9", 218.025, 21.862],
+  ["M9", 225.025, 21.862], ["M9", 211.025, 65.062], ["M9", 218.025, 65.062], ["M9", 225.025, 65.062],
+  ["M9", 211.025, 70.462], ["M9", 218.025, 70.462], ["M9", 225.025, 70.462], ["M9", 211.025, 75.862],
+  ["M9", 218.025, 75.862], ["M9", 225.025, 75.862], ["M9", 211.025, 113.662], ["M9", 218.025, 113.662],
+  ["M9", 225.025, 113.662], ["M9", 211.025, 119.062], ["M9", 218.025, 119.062], ["M9", 225.025, 119.062],
+  ["M9", 211.025, 124.462], ["M9", 218.025, 124.462], ["M9", 225.025, 124.462], ["M9", 211.025, 162.262],
+  ["M9", 218.025, 162.262], ["M9", 225.025, 162.262], ["M9", 211.025, 167.662], ["M9", 218.025, 167.662],
+  ["M9", 225.025, 167.662], ["M9", 211.025, 173.062], ["M9", 218.025, 173.062], ["M9", 225.025, 173.062],
+  ["M9", 211.025, 210.862], ["M9", 218.025, 210.862], ["M9", 225.025, 210.862], ["M9", 211.025, 216.262],
+  ["M9", 218.025, 216.262], ["M9", 225.025, 216.262], ["M9", 211.025, 221.662], ["M9", 218.025, 221.662],
+  ["M9", 225.025, 221.662], ["M9", 211.025, 264.862], ["M9", 218.025, 264.862], ["M9", 225.025, 264.862],
+  ["M9", 211.025, 270.262], ["M9", 218.025, 270.262], ["M9", 225.025, 270.262], ["M9", 211.025, 275.662],
+  ["M9", 218.025, 275.662], ["M9", 225.025, 275.662], ["M9", 211.025, 313.462], ["M9", 218.025, 313.462],
+  ["M9", 225.025, 313.462], ["M9", 211.025, 318.862], ["M9", 218.025, 318.862], ["M9", 225.025, 318.862],
+  ["M9", 211.025, 324.262], ["M9", 218.025, 324.262], ["M9", 225.025, 324.262], ["M9", 211.025, 362.062],
+  ["M9", 218.025, 362.062], ["M9", 225.025, 362.062], ["M9", 211.025, 367.462], ["M9", 218.025, 367.462],
+  ["M9", 225.025, 367.462], ["M9", 211.025, 372.862], ["M9", 218.025, 372.862], ["M9", 225.025, 372.862],
+  ["M9", 211.025, 410.662], ["M9", 218.025, 410.662], ["M9", 225.025, 410.662], ["M9", 211.025, 416.062],
+  ["M9", 218.025, 416.062], ["M9", 225.025, 416.062], ["M9", 211.025, 421.462], ["M9", 218.025, 421.462],
+  ["M9", 225.025, 421.462], ["M9", 211.025, 464.662], ["M9", 218.025, 464.662], ["M9", 225.025, 464.662],
+  ["M9", 211.025, 470.062], ["M9", 218.025, 470.062], ["M9", 225.025, 470.062], ["M9", 211.025, 475.462],
+  ["M9", 218.025, 475.462], ["M9", 225.025, 475.462], ["M9", 211.025, 513.262], ["M9", 218.025, 513.262],
+  ["M9", 225.025, 513.262], ["M9", 211.025, 518.662], ["M9", 218.025, 518.662], ["M9", 225.025, 518.662],
+  ["M9", 211.025, 524.062], ["M9", 218.025, 524.062], ["M9", 225.025, 524.062], ["M9", 211.025, 561.862],
+  ["M9", 218.025, 561.862], ["M9", 225.025, 561.862], ["M9", 211.025, 567.262], ["M9", 218.025, 567.262],
+  ["M9", 225.025, 567.262], ["M9", 211.025, 572.662], ["M9", 218.025, 572.662], ["M9", 225.025, 572.662],
+  ["M9", 211.025, 610.462], ["M9", 218.025, 610.462], ["M9", 225.025, 610.462], ["M9", 211.025, 615.862],
+  ["M9", 218.025, 615.862], ["M9", 225.025, 615.862], ["M9", 211.025, 621.262], ["M9", 218.025, 621.262],
+  ["M9", 225.025, 621.262], ["M9", 211.025, 664.462], ["M9", 218.025, 664.462], ["M9", 225.025, 664.462],
+  ["M9", 211.025, 669.862], ["M9", 218.025, 669.862], ["M9", 225.025, 669.862], ["M9", 211.025, 675.262],
+  ["M9", 218.025, 675.262], ["M9", 225.025, 675.262], ["M9", 211.025, 713.062], ["M9", 218.025, 713.062],
+  ["M9", 225.025, 713.062], ["M9", 211.025, 718.462], ["M9", 218.025, 718.462], ["M9", 225.025, 718.462],
+  ["M9", 211.025, 723.862], ["M9", 218.025, 723.862], ["M9", 225.025, 723.862], ["M9", 211.025, 761.662],
+  ["M9", 218.025, 761.662], ["M9", 225.025, 761.662], ["M9", 211.025, 767.062], ["M9", 218.025, 767.062],
+  ["M9", 225.025, 767.062], ["M9", 211.025, 772.462], ["M9", 218.025, 772.462], ["M9", 225.025, 772.462],
+  ["M9", 311.025, 11.062], ["M9", 318.025, 11.062], ["M9", 325.025, 11.062], ["M9", 311.025, 16.462],
+  ["M9", 318.025, 16.462], ["M9", 325.025, 16.462], ["M9", 311.025, 21.862], ["M9", 318.025, 21.862],
+  ["M9", 325.025, 21.862], ["M9", 311.025, 65.062], ["M9", 318.025, 65.062], ["M9", 325.025, 65.062],
+  ["M9", 311.025, 70.462], ["M9", 318.025, 70.462], ["M9", 325.025, 70.462], ["M9", 311.025, 75.862],
+  ["M9", 318.025, 75.862], ["M9", 325.025, 75.862], ["M9", 311.025, 113.662], ["M9", 318.025, 113.662],
+  ["M9", 325.025, 113.662], ["M9", 311.025, 119.062], ["M9", 318.025, 119.062], ["M9", 325.025, 119.062],
+  ["M9", 311.025, 124.462], ["M9", 318.025, 124.462], ["M9", 325.025, 124.462], ["M9", 311.025, 162.262],
+  ["M9", 318.025, 162.262], ["M9", 325.025, 162.262], ["M9", 311.025, 167.662], ["M9", 318.025, 167.662],
+  ["M9", 325.025, 167.662], ["M9", 311.025, 173.062], ["M9", 318.025, 173.062], ["M9", 325.025, 173.062],
+  ["M9", 311.025, 210.862], ["M9", 318.025, 210.862], ["M9", 325.025, 210.862], ["M9", 311.025, 216.262],
+  ["M9", 318.025, 216.262], ["M9", 325.025, 216.262], ["M9", 311.025, 221.662], ["M9", 318.025, 221.662],
+  ["M9", 325.025, 221.662], ["M9", 311.025, 264.862], ["M9", 318.025, 264.862], ["M9", 325.025, 264.862],
+  ["M9", 311.025, 270.262], ["M9", 318.025, 270.262], ["M9", 325.025, 270.262], ["M9", 311.025, 275.662],
+  ["M9", 318.025, 275.662], ["M9", 325.025, 275.662], ["M9", 311.025, 313.462], ["M9", 318.025, 313.462],
+  ["M9", 325.025, 313.462], ["M9", 311.025, 318.862], ["M9", 318.025, 318.862], ["M9", 325.025, 318.862],
+  ["M9", 311.025, 324.262], ["M9", 318.025, 324.262], ["M9", 325.025, 324.262], ["M9", 311.025, 362.062],
+  ["M9", 318.025, 362.062], ["M9", 325.025, 362.062], ["M9", 311.025, 367.462], ["M9", 318.025, 367.462],
+  ["M9", 325.025, 367.462], ["M9", 311.025, 372.862], ["M9", 318.025, 372.862], ["M9", 325.025, 372.862],
+  ["M9", 311.025, 410.662], ["M9", 318.025, 410.662], ["M9", 325.025, 410.662], ["M9", 311.025, 416.062],
+  ["M9", 318.025, 416.062], ["M9", 325.025, 416.062], ["M9", 311.025, 421.462], ["M9", 318.025, 421.462],
+  ["M9", 325.025, 421.462], ["M9", 311.025, 464.662], ["M9", 318.025, 464.662], ["M9", 325.025, 464.662],
+  ["M9", 311.025, 470.062], ["M9", 318.025, 470.062], ["M9", 325.025, 470.062], ["M9", 311.025, 475.462],
+  ["M9", 318.025, 475.462], ["M9", 325.025, 475.462], ["M9", 311.025, 513.262], ["M9", 318.025, 513.262],
+  ["M9", 325.025, 513.262], ["M9", 311.025, 518.662], ["M9", 318.025, 518.662], ["M9", 325.025, 518.662],
+  ["M9", 311.025, 524.062], ["M9", 318.025, 524.062], ["M9", 325.025, 524.062], ["M9", 311.025, 561.862],
+  ["M9", 318.025, 561.862], ["M9", 325.025, 561.862], ["M9", 311.025, 567.262], ["M9", 318.025, 567.262],
+  ["M9", 325.025, 567.262], ["M9", 311.025, 572.662], ["M9", 318.025, 572.662], ["M9", 325.025, 572.662],
+  ["M9", 311.025, 610.462], ["M9", 318.025, 610.462], ["M9", 325.025, 610.462], ["M9", 311.025, 615.862],
+  ["M9", 318.025, 615.862], ["M9", 325.025, 615.862], ["M9", 311.025, 621.262], ["M9", 318.025, 621.262],
+  ["M9", 325.025, 621.262], ["M9", 311.025, 664.462], ["M9", 318.025, 664.462], ["M9", 325.025, 664.462],
+  ["M9", 311.025, 669.862], ["M9", 318.025, 669.862], ["M9", 325.025, 669.862], ["M9", 311.025, 675.262],
+  ["M9", 318.025, 675.262], ["M9", 325.025, 675.262], ["M9", 311.025, 713.062], ["M9", 318.025, 713.062],
+  ["M9", 325.025, 713.062], ["M9", 311.025, 718.462], ["M9", 318.025, 718.462], ["M9", 325.025, 718.462],
+  ["M9", 311.025, 723.862], ["M9", 318.025, 723.862], ["M9", 325.025, 723.862], ["M9", 311.025, 761.662],
+  ["M9", 318.025, 761.662], ["M9", 325.025, 761.662], ["M9", 311.025, 767.062], ["M9", 318.025, 767.062],
+  ["M9", 325.025, 767.062], ["M9", 311.025, 772.462], ["M9", 318.025, 772.462], ["M9", 325.025, 772.462],
+  ["M9", 411.025, 11.062], ["M9", 418.025, 11.062], ["M9", 425.025, 11.062], ["M9", 411.025, 16.462],
+  ["M9", 418.025, 16.462], ["M9", 425.025, 16.462], ["M9", 411.025, 21.862], ["M9", 418.025, 21.862],
+  ["M9", 425.025, 21.862], ["M9", 411.025, 65.062], ["M9", 418.025, 65.062], ["M9", 425.025, 65.062],
+  ["M9", 411.025, 70.462], ["M9", 418.025, 70.462], ["M9", 425.025, 70.462], ["M9", 411.025, 75.862],
+  ["M9", 418.025, 75.862], ["M9", 425.025, 75.862], ["M9", 411.025, 113.662], ["M9", 418.025, 113.662],
+  ["M9", 425.025, 113.662], ["M9", 411.025, 119.062], ["M9", 418.025, 119.062], ["M9", 425.025, 119.062],
+  ["M9", 411.025, 124.462], ["M9", 418.025, 124.462], ["M9", 425.025, 124.462], ["M9", 411.025, 162.262],
+  ["M9", 418.025, 162.262], ["M9", 425.025, 162.262], ["M9", 411.025, 167.662], ["M9", 418.025, 167.662],
+  ["M9", 425.025, 167.662], ["M9", 411.025, 173.062], ["M9", 418.025, 173.062], ["M9", 425.025, 173.062],
+  ["M9", 411.025, 210.862], ["M9", 418.025, 210.862], ["M9", 425.025, 210.862], ["M9", 411.025, 216.262],
+  ["M9", 418.025, 216.262], ["M9", 425.025, 216.262], ["M9", 411.025, 221.662], ["M9", 418.025, 221.662],
+  ["M9", 425.025, 221.662], ["M9", 411.025, 264.862], ["M9", 418.025, 264.862], ["M9", 425.025, 264.862],
+  ["M9", 411.025, 270.262], ["M9", 418.025, 270.262], ["M9", 425.025, 270.262], ["M9", 411.025, 275.662],
+  ["M9", 418.025, 275.662], ["M9", 425.025, 275.662], ["M9", 411.025, 313.462], ["M9", 418.025, 313.462],
+  ["M9", 425.025, 313.462], ["M9", 411.025, 318.862], ["M9", 418.025, 318.862], ["M9", 425.025, 318.862],
+  ["M9", 411.025, 324.262], ["M9", 418.025, 324.262], ["M9", 425.025, 324.262], ["M9", 411.025, 362.062],
+  ["M9", 418.025, 362.062], ["M9", 425.025, 362.062], ["M9", 411.025, 367.462], ["M9", 418.025, 367.462],
+  ["M9", 425.025, 367.462], ["M9", 411.025, 372.862], ["M9", 418.025, 372.862], ["M9", 425.025, 372.862],
+  ["M9", 411.025, 410.662], ["M9", 418.025, 410.662], ["M9", 425.025, 410.662], ["M9", 411.025, 416.062],
+  ["M9", 418.025, 416.062], ["M9", 425.025, 416.062], ["M9", 411.025, 421.462], ["M9", 418.025, 421.462],
+  ["M9", 425.025, 421.462], ["M9", 411.025, 464.662], ["M9", 418.025, 464.662], ["M9", 425.025, 464.662],
+  ["M9", 411.025, 470.062], ["M9", 418.025, 470.062], ["M9", 425.025, 470.062], ["M9", 411.025, 475.462],
+  ["M9", 418.025, 475.462], ["M9", 425.025, 475.462], ["M9", 411.025, 513.262], ["M9", 418.025, 513.262],
+  ["M9", 425.025, 513.262], ["M9", 411.025, 518.662], ["M9", 418.025, 518.662], ["M9", 425.025, 518.662],
+  ["M9", 411.025, 524.062], ["M9", 418.025, 524.062], ["M9", 425.025, 524.062], ["M9", 411.025, 561.862],
+  ["M9", 418.025, 561.862], ["M9", 425.025, 561.862], ["M9", 411.025, 567.262], ["M9", 418.025, 567.262],
+  ["M9", 425.025, 567.262], ["M9", 411.025, 572.662], ["M9", 418.025, 572.662], ["M9", 425.025, 572.662],
+  ["M9", 411.025, 610.462], ["M9", 418.025, 610.462], ["M9", 425.025, 610.462], ["M9", 411.025, 615.862],
+  ["M9", 418.025, 615.862], ["M9", 425.025, 615.862], ["M9", 411.025, 621.262], ["M9", 418.025, 621.262],
+  ["M9", 425.025, 621.262], ["M9", 411.025, 664.462], ["M9", 418.025, 664.462], ["M9", 425.025, 664.462],
+  ["M9", 411.025, 669.862], ["M9", 418.025, 669.862], ["M9", 425.025, 669.862], ["M9", 411.025, 675.262],
+  ["M9", 418.025, 675.262], ["M9", 425.025, 675.262], ["M9", 411.025, 713.062], ["M9", 418.025, 713.062],
+  ["M9", 425.025, 713.062], ["M9", 411.025, 718.462], ["M9", 418.025, 718.462], ["M9", 425.025, 718.462],
+  ["M9", 411.025, 723.862], ["M9", 418.025, 723.862], ["M9", 425.025, 723.862], ["M9", 411.025, 761.662],
+  ["M9", 418.025, 761.662], ["M9", 425.025, 761.662], ["M9", 411.025, 767.062], ["M9", 418.025, 767.062],
+  ["M9", 425.025, 767.062], ["M9", 411.025, 772.462], ["M9", 418.025, 772.462], ["M9", 425.025, 772.462],
 ]
 sources.VSS = [
-  ["M9", 68.025, 10.280], ["M9", 68.025, 18.280], ["M9", 68.025, 66.280], ["M9", 68.025, 74.280],
-  ["M9", 68.025, 114.280], ["M9", 68.025, 122.280], ["M9", 68.025, 162.280], ["M9", 68.025, 170.280],
-  ["M9", 68.025, 210.280], ["M9", 68.025, 218.280], ["M9", 68.025, 266.280], ["M9", 68.025, 274.280],
-  ["M9", 68.025, 314.280], ["M9", 68.025, 322.280], ["M9", 68.025, 362.280], ["M9", 68.025, 370.280],
-  ["M9", 68.025, 410.280], ["M9", 68.025, 418.280], ["M9", 68.025, 466.280], ["M9", 68.025, 474.280],
-  ["M9", 68.025, 514.280], ["M9", 68.025, 522.280], ["M9", 68.025, 562.280], ["M9", 68.025, 570.280],
-  ["M9", 68.025, 610.280], ["M9", 68.025, 618.280], ["M9", 68.025, 666.280], ["M9", 68.025, 674.280],
-  ["M9", 68.025, 714.280], ["M9", 68.025, 722.280], ["M9", 68.025, 762.280], ["M9", 68.025, 770.280],
-  ["M9", 168.025, 10.280], ["M9", 168.025, 18.280], ["M9", 168.025, 66.280], ["M9", 168.025, 74.280],
-  ["M9", 168.025, 114.280], ["M9", 168.025, 122.280], ["M9", 168.025, 162.280], ["M9", 168.025, 170.280],
-  ["M9", 168.025, 210.280], ["M9", 168.025, 218.280], ["M9", 168.025, 266.280], ["M9", 168.025, 274.280],
-  ["M9", 168.025, 314.280], ["M9", 168.025, 322.280], ["M9", 168.025, 362.280], ["M9", 168.025, 370.280],
-  ["M9", 168.025, 410.280], ["M9", 168.025, 418.280], ["M9", 168.025, 466.280], ["M9", 168.025, 474.280],
-  ["M9", 168.025, 514.280], ["M9", 168.025, 522.280], ["M9", 168.025, 562.280], ["M9", 168.025, 570.280],
-  ["M9", 168.025, 610.280], ["M9", 168.025, 618.280], ["M9", 168.025, 666.280], ["M9", 168.025, 674.280],
-  ["M9", 168.025, 714.280], ["M9", 168.025, 722.280], ["M9", 168.025, 762.280], ["M9", 168.025, 770.280],
-  ["M9", 268.025, 10.280], ["M9", 268.025, 18.280], ["M9", 268.025, 66.280], ["M9", 268.025, 74.280],
-  ["M9", 268.025, 114.280], ["M9", 268.025, 122.280], ["M9", 268.025, 162.280], ["M9", 268.025, 170.280],
-  ["M9", 268.025, 210.280], ["M9", 268.025, 218.280], ["M9", 268.025, 266.280], ["M9", 268.025, 274.280],
-  ["M9", 268.025, 314.280], ["M9", 268.025, 322.280], ["M9", 268.025, 362.280], ["M9", 268.025, 370.280],
-  ["M9", 268.025, 410.280], ["M9", 268.025, 418.280], ["M9", 268.025, 466.280], ["M9", 268.025, 474.280],
-  ["M9", 268.025, 514.280], ["M9", 268.025, 522.280], ["M9", 268.025, 562.280], ["M9", 268.025, 570.280],
-  ["M9", 268.025, 610.280], ["M9", 268.025, 618.280], ["M9", 268.025, 666.280], ["M9", 268.025, 674.280],
-  ["M9", 268.025, 714.280], ["M9", 268.025, 722.280], ["M9", 268.025, 762.280], ["M9", 268.025, 770.280],
-  ["M9", 368.025, 10.280], ["M9", 368.025, 18.280], ["M9", 368.025, 66.280], ["M9", 368.025, 74.280],
-  ["M9", 368.025, 114.280], ["M9", 368.025, 122.280], ["M9", 368.025, 162.280], ["M9", 368.025, 170.280],
-  ["M9", 368.025, 210.280], ["M9", 368.025, 218.280], ["M9", 368.025, 266.280], ["M9", 368.025, 274.280],
-  ["M9", 368.025, 314.280], ["M9", 368.025, 322.280], ["M9", 368.025, 362.280], ["M9", 368.025, 370.280],
-  ["M9", 368.025, 410.280], ["M9", 368.025, 418.280], ["M9", 368.025, 466.280], ["M9", 368.025, 474.280],
-  ["M9", 368.025, 514.280], ["M9", 368.025, 522.280], ["M9", 368.025, 562.280], ["M9", 368.025, 570.280],
-  ["M9", 368.025, 610.280], ["M9", 368.025, 618.280], ["M9", 368.025, 666.280], ["M9", 368.025, 674.280],
-  ["M9", 368.025, 714.280], ["M9", 368.025, 722.280], ["M9", 368.025, 762.280], ["M9", 368.025, 770.280],
+  ["M9", 61.025, 13.762], ["M9", 68.025, 13.762], ["M9", 75.025, 13.762], ["M9", 61.025, 19.162],
+  ["M9", 68.025, 19.162], ["M9", 75.025, 19.162], ["M9", 61.025, 24.562], ["M9", 68.025, 24.562],
+  ["M9", 75.025, 24.562], ["M9", 61.025, 62.362], ["M9", 68.025, 62.362], ["M9", 75.025, 62.362],
+  ["M9", 61.025, 67.762], ["M9", 68.025, 67.762], ["M9", 75.025, 67.762], ["M9", 61.025, 73.162],
+  ["M9", 68.025, 73.162], ["M9", 75.025, 73.162], ["M9", 61.025, 110.962], ["M9", 68.025, 110.962],
+  ["M9", 75.025, 110.962], ["M9", 61.025, 116.362], ["M9", 68.025, 116.362], ["M9", 75.025, 116.362],
+  ["M9", 61.025, 121.762], ["M9", 68.025, 121.762], ["M9", 75.025, 121.762], ["M9", 61.025, 164.962],
+  ["M9", 68.025, 164.962], ["M9", 75.025, 164.962], ["M9", 61.025, 170.362], ["M9", 68.025, 170.362],
+  ["M9", 75.025, 170.362], ["M9", 61.025, 175.762], ["M9", 68.025, 175.762], ["M9", 75.025, 175.762],
+  ["M9", 61.025, 213.562], ["M9", 68.025, 213.562], ["M9", 75.025, 213.562], ["M9", 61.025, 218.962],
+  ["M9", 68.025, 218.962], ["M9", 75.025, 218.962], ["M9", 61.025, 224.362], ["M9", 68.025, 224.362],
+  ["M9", 75.025, 224.362], ["M9", 61.025, 262.162], ["M9", 68.025, 262.162], ["M9", 75.025, 262.162],
+  ["M9", 61.025, 267.562], ["M9", 68.025, 267.562], ["M9", 75.025, 267.562], ["M9", 61.025, 272.962],
+  ["M9", 68.025, 272.962], ["M9", 75.025, 272.962], ["M9", 61.025, 310.762], ["M9", 68.025, 310.762],
+  ["M9", 75.025, 310.762], ["M9", 61.025, 316.162], ["M9", 68.025, 316.162], ["M9", 75.025, 316.162],
+  ["M9", 61.025, 321.562], ["M9", 68.025, 321.562], ["M9", 75.025, 321.562], ["M9", 61.025, 364.762],
+  ["M9", 68.025, 364.762], ["M9", 75.025, 364.762], ["M9", 61.025, 370.162], ["M9", 68.025, 370.162],
+  ["M9", 75.025, 370.162], ["M9", 61.025, 375.562], ["M9", 68.025, 375.562], ["M9", 75.025, 375.562],
+  ["M9", 61.025, 413.362], ["M9", 68.025, 413.362], ["M9", 75.025, 413.362], ["M9", 61.025, 418.762],
+  ["M9", 68.025, 418.762], ["M9", 75.025, 418.762], ["M9", 61.025, 424.162], ["M9", 68.025, 424.162],
+  ["M9", 75.025, 424.162], ["M9", 61.025, 461.962], ["M9", 68.025, 461.962], ["M9", 75.025, 461.962],
+  ["M9", 61.025, 467.362], ["M9", 68.025, 467.362], ["M9", 75.025, 467.362], ["M9", 61.025, 472.762],
+  ["M9", 68.025, 472.762], ["M9", 75.025, 472.762], ["M9", 61.025, 510.562], ["M9", 68.025, 510.562],
+  ["M9", 75.025, 510.562], ["M9", 61.025, 515.962], ["M9", 68.025, 515.962], ["M9", 75.025, 515.962],
+  ["M9", 61.025, 521.362], ["M9", 68.025, 521.362], ["M9", 75.025, 521.362], ["M9", 61.025, 564.562],
+  ["M9", 68.025, 564.562], ["M9", 75.025, 564.562], ["M9", 61.025, 569.962], ["M9", 68.025, 569.962],
+  ["M9", 75.025, 569.962], ["M9", 61.025, 575.362], ["M9", 68.025, 575.362], ["M9", 75.025, 575.362],
+  ["M9", 61.025, 613.162], ["M9", 68.025, 613.162], ["M9", 75.025, 613.162], ["M9", 61.025, 618.562],
+  ["M9", 68.025, 618.562], ["M9", 75.025, 618.562], ["M9", 61.025, 623.962], ["M9", 68.025, 623.962],
+  ["M9", 75.025, 623.962], ["M9", 61.025, 661.762], ["M9", 68.025, 661.762], ["M9", 75.025, 661.762],
+  ["M9", 61.025, 667.162], ["M9", 68.025, 667.162], ["M9", 75.025, 667.162], ["M9", 61.025, 672.562],
+  ["M9", 68.025, 672.562], ["M9", 75.025, 672.562], ["M9", 61.025, 710.362], ["M9", 68.025, 710.362],
+  ["M9", 75.025, 710.362], ["M9", 61.025, 715.762], ["M9", 68.025, 715.762], ["M9", 75.025, 715.762],
+  ["M9", 61.025, 721.162], ["M9", 68.025, 721.162], ["M9", 75.025, 721.162], ["M9", 61.025, 764.362],
+  ["M9", 68.025, 764.362], ["M9", 75.025, 764.362], ["M9", 61.025, 769.762], ["M9", 68.025, 769.762],
+  ["M9", 75.025, 769.762], ["M9", 61.025, 775.162], ["M9", 68.025, 775.162], ["M9", 75.025, 775.162],
+  ["M9", 161.025, 13.762], ["M9", 168.025, 13.762], ["M9", 175.025, 13.762], ["M9", 161.025, 19.162],
+  ["M9", 168.025, 19.162], ["M9", 175.025, 19.162], ["M9", 161.025, 24.562], ["M9", 168.025, 24.562],
+  ["M9", 175.025, 24.562], ["M9", 161.025, 62.362], ["M9", 168.025, 62.362], ["M9", 175.025, 62.362],
+  ["M9", 161.025, 67.762], ["M9", 168.025, 67.762], ["M9", 175.025, 67.762], ["M9", 161.025, 73.162],
+  ["M9", 168.025, 73.162], ["M9", 175.025, 73.162], ["M9", 161.025, 110.962], ["M9", 168.025, 110.962],
+  ["M9", 175.025, 110.962], ["M9", 161.025, 116.362], ["M9", 168.025, 116.362], ["M9", 175.025, 116.362],
+  ["M9", 161.025, 121.762], ["M9", 168.025, 121.762], ["M9", 175.025, 121.762], ["M9", 161.025, 164.962],
+  ["M9", 168.025, 164.962], ["M9", 175.025, 164.962], ["M9", 161.025, 170.362], ["M9", 168.025, 170.362],
+  ["M9", 175.025, 170.362], ["M9", 161.025, 175.762], ["M9", 168.025, 175.762], ["M9", 175.025, 175.762],
+  ["M9", 161.025, 213.562], ["M9", 168.025, 213.562], ["M9", 175.025, 213.562], ["M9", 161.025, 218.962],
+  ["M9", 168.025, 218.962], ["M9", 175.025, 218.962], ["M9", 161.025, 224.362], ["M9", 168.025, 224.362],
+  ["M9", 175.025, 224.362], ["M9", 161.025, 262.162], ["M9", 168.025, 262.162], ["M9", 175.025, 262.162],
+  ["M9", 161.025, 267.562], ["M9", 168.025, 267.562], ["M9", 175.025, 267.562], ["M9", 161.025, 272.962],
+  ["M9", 168.025, 272.962], ["M9", 175.025, 272.962], ["M9", 161.025, 310.762], ["M9", 168.025, 310.762],
+  ["M9", 175.025, 310.762], ["M9", 161.025, 316.162], ["M9", 168.025, 316.162], ["M9", 175.025, 316.162],
+  ["M9", 161.025, 321.562], ["M9", 168.025, 321.562], ["M9", 175.025, 321.562], ["M9", 161.025, 364.762],
+  ["M9", 168.025, 364.762], ["M9", 175.025, 364.762], ["M9", 161.025, 370.162], ["M9", 168.025, 370.162],
+  ["M9", 175.025, 370.162], ["M9", 161.025, 375.562], ["M9", 168.025, 375.562], ["M9", 175.025, 375.562],
+  ["M9", 161.025, 413.362], ["M9", 168.025, 413.362], ["M9", 175.025, 413.362], ["M9", 161.025, 418.762],
+  ["M9", 168.025, 418.762], ["M9", 175.025, 418.762], ["M9", 161.025, 424.162], ["M9", 168.025, 424.162],
+  ["M9", 175.025, 424.162], ["M9", 161.025, 461.962], ["M9", 168.025, 461.962], ["M9", 175.025, 461.962],
+  ["M9", 161.025, 467.362], ["M9", 168.025, 467.362], ["M9", 175.025, 467.362], ["M9", 161.025, 472.762],
+  ["M9", 168.025, 472.762], ["M9", 175.025, 472.762], ["M9", 161.025, 510.562], ["M9", 168.025, 510.562],
+  ["M9", 175.025, 510.562], ["M9", 161.025, 515.962], ["M9", 168.025, 515.962], ["M9", 175.025, 515.962],
+  ["M9", 161.025, 521.362], ["M9", 168.025, 521.362], ["M9", 175.025, 521.362], ["M9", 161.025, 564.562],
+  ["M9", 168.025, 564.562], ["M9", 175.025, 564.562], ["M9", 161.025, 569.962], ["M9", 168.025, 569.962],
+  ["M9", 175.025, 569.962], ["M9", 161.025, 575.362], ["M9", 168.025, 575.362], ["M9", 175.025, 575.362],
+  ["M9", 161.025, 613.162], ["M9", 168.025, 613.162], ["M9", 175.025, 613.162], ["M9", 161.025, 618.562],
+  ["M9", 168.025, 618.562], ["M9", 175.025, 618.562], ["M9", 161.025, 623.962], ["M9", 168.025, 623.962],
+  ["M9", 175.025, 623.962], ["M9", 161.025, 661.762], ["M9", 168.025, 661.762], ["M9", 175.025, 661.762],
+  ["M9", 161.025, 667.162], ["M9", 168.025, 667.162], ["M9", 175.025, 667.162], ["M9", 161.025, 672.562],
+  ["M9", 168.025, 672.562], ["M9", 175.025, 672.562], ["M9", 161.025, 710.362], ["M9", 168.025, 710.362],
+  ["M9", 175.025, 710.362], ["M9", 161.025, 715.762], ["M9", 168.025, 715.762], ["M9", 175.025, 715.762],
+  ["M9", 161.025, 721.162], ["M9", 168.025, 721.162], ["M9", 175.025, 721.162], ["M9", 161.025, 764.362],
+  ["M9", 168.025, 764.362], ["M9", 175.025, 764.362], ["M9", 161.025, 769.762], ["M9", 168.025, 769.762],
+  ["M9", 175.025, 769.762], ["M9", 161.025, 775.162], ["M9", 168.025, 775.162], ["M9", 175.025, 775.162],
+  ["M9", 261.025, 13.762], ["M9", 268.025, 13.762], ["M9", 275.025, 13.762], ["M9", 261.025, 19.162],
+  ["M9", 268.025, 19.162], ["M9", 275.025, 19.162], ["M9", 261.025, 24.562], ["M9", 268.025, 24.562],
+  ["M9", 275.025, 24.562], ["M9", 261.025, 62.362], ["M9", 268.025, 62.362], ["M9", 275.025, 62.362],
+  ["M9", 261.025, 67.762], ["M9", 268.025, 67.762], ["M9", 275.025, 67.762], ["M9", 261.025, 73.162],
+  ["M9", 268.025, 73.162], ["M9", 275.025, 73.162], ["M9", 261.025, 110.962], ["M9", 268.025, 110.962],
+  ["M9", 275.025, 110.962], ["M9", 261.025, 116.362], ["M9", 268.025, 116.362], ["M9", 275.025, 116.362],
+  ["M9", 261.025, 121.762], ["M9", 268.025, 121.762], ["M9", 275.025, 121.762], ["M9", 261.025, 164.962],
+  ["M9", 268.025, 164.962], ["M9", 275.025, 164.962], ["M9", 261.025, 170.362], ["M9", 268.025, 170.362],
+  ["M9", 275.025, 170.362], ["M9", 261.025, 175.762], ["M9", 268.025, 175.762], ["M9", 275.025, 175.762],
+  ["M9", 261.025, 213.562], ["M9", 268.025, 213.562], ["M9", 275.025, 213.562], ["M9", 261.025, 218.962],
+  ["M9", 268.025, 218.962], ["M9", 275.025, 218.962], ["M9", 261.025, 224.362], ["M9", 268.025, 224.362],
+  ["M9", 275.025, 224.362], ["M9", 261.025, 262.162], ["M9", 268.025, 262.162], ["M9", 275.025, 262.162],
+  ["M9", 261.025, 267.562], ["M9", 268.025, 267.562], ["M9", 275.025, 267.562], ["M9", 261.025, 272.962],
+  ["M9", 268.025, 272.962], ["M9", 275.025, 272.962], ["M9", 261.025, 310.762], ["M9", 268.025, 310.762],
+  ["M9", 275.025, 310.762], ["M9", 261.025, 316.162], ["M9", 268.025, 316.162], ["M9", 275.025, 316.162],
+  ["M9", 261.025, 321.562], ["M9", 268.025, 321.562], ["M9", 275.025, 321.562], ["M9", 261.025, 364.762],
+  ["M9", 268.025, 364.762], ["M9", 275.025, 364.762], ["M9", 261.025, 370.162], ["M9", 268.025, 370.162],
+  ["M9", 275.025, 370.162], ["M9", 261.025, 375.562], ["M9", 268.025, 375.562], ["M9", 275.025, 375.562],
+  ["M9", 261.025, 413.362], ["M9", 268.025, 413.362], ["M9", 275.025, 413.362], ["M9", 261.025, 418.762],
+  ["M9", 268.025, 418.762], ["M9", 275.025, 418.762], ["M9", 261.025, 424.162], ["M9", 268.025, 424.162],
+  ["M9", 275.025, 424.162], ["M9", 261.025, 461.962], ["M9", 268.025, 461.962], ["M9", 275.025, 461.962],
+  ["M9", 261.025, 467.362], ["M9", 268.025, 467.362], ["M9", 275.025, 467.362], ["M9", 261.025, 472.762],
+  ["M9", 268.025, 472.762], ["M9", 275.025, 472.762], ["M9", 261.025, 510.562], ["M9", 268.025, 510.562],
+  ["M9", 275.025, 510.562], ["M9", 261.025, 515.962], ["M9", 268.025, 515.962], ["M9", 275.025, 515.962],
+  ["M9", 261.025, 521.362], ["M9", 268.025, 521.362], ["M9", 275.025, 521.362], ["M9", 261.025, 564.562],
+  ["M9", 268.025, 564.562], ["M9", 275.025, 564.562], ["M9", 261.025, 569.962], ["M9", 268.025, 569.962],
+  ["M9", 275.025, 569.962], ["M9", 261.025, 575.362], ["M9", 268.025, 575.362], ["M9", 275.025, 575.362],
+  ["M9", 261.025, 613.162], ["M9", 268.025, 613.162], ["M9", 275.025, 613.162], ["M9", 261.025, 618.562],
+  ["M9", 268.025, 618.562], ["M9", 275.025, 618.562], ["M9", 261.025, 623.962], ["M9", 268.025, 623.962],
+  ["M9", 275.025, 623.962], ["M9", 261.025, 661.762], ["M9", 268.025, 661.762], ["M9", 275.025, 661.762],
+  ["M9", 261.025, 667.162], ["M9", 268.025, 667.162], ["M9", 275.025, 667.162], ["M9", 261.025, 672.562],
+  ["M9", 268.025, 672.562], ["M9", 275.025, 672.562], ["M9", 261.025, 710.362], ["M9", 268.025, 710.362],
+  ["M9", 275.025, 710.362], ["M9", 261.025, 715.762], ["M9", 268.025, 715.762], ["M9", 275.025, 715.762],
+  ["M9", 261.025, 721.162], ["M9", 268.025, 721.162], ["M9", 275.025, 721.162], ["M9", 261.025, 764.362],
+  ["M9", 268.025, 764.362], ["M9", 275.025, 764.362], ["M9", 261.025, 769.762], ["M9", 268.025, 769.762],
+  ["M9", 275.025, 769.762], ["M9", 261.025, 775.162], ["M9", 268.025, 775.162], ["M9", 275.025, 775.162],
+  ["M9", 361.025, 13.762], ["M9", 368.025, 13.762], ["M9", 375.025, 13.762], ["M9", 361.025, 19.162],
+  ["M9", 368.025, 19.162], ["M9", 375.025, 19.162], ["M9", 361.025, 24.562], ["M9", 368.025, 24.562],
+  ["M9", 375.025, 24.562], ["M9", 361.025, 62.362], ["M9", 368.025, 62.362], ["M9", 375.025, 62.362],
+  ["M9", 361.025, 67.762], ["M9", 368.025, 67.762], ["M9", 375.025, 67.762], ["M9", 361.025, 73.162],
+  ["M9", 368.025, 73.162], ["M9", 375.025, 73.162], ["M9", 361.025, 110.962], ["M9", 368.025, 110.962],
+  ["M9", 375.025, 110.962], ["M9", 361.025, 116.362], ["M9", 368.025, 116.362], ["M9", 375.025, 116.362],
+  ["M9", 361.025, 121.762], ["M9", 368.025, 121.762], ["M9", 375.025, 121.762], ["M9", 361.025, 164.962],
+  ["M9", 368.025, 164.962], ["M9", 375.025, 164.962], ["M9", 361.025, 170.362], ["M9", 368.025, 170.362],
+  ["M9", 375.025, 170.362], ["M9", 361.025, 175.762], ["M9", 368.025, 175.762], ["M9", 375.025, 175.762],
+  ["M9", 361.025, 213.562], ["M9", 368.025, 213.562], ["M9", 375.025, 213.562], ["M9", 361.025, 218.962],
+  ["M9", 368.025, 218.962], ["M9", 375.025, 218.962], ["M9", 361.025, 224.362], ["M9", 368.025, 224.362],
+  ["M9", 375.025, 224.362], ["M9", 361.025, 262.162], ["M9", 368.025, 262.162], ["M9", 375.025, 262.162],
+  ["M9", 361.025, 267.562], ["M9", 368.025, 267.562], ["M9", 375.025, 267.562], ["M9", 361.025, 272.962],
+  ["M9", 368.025, 272.962], ["M9", 375.025, 272.962], ["M9", 361.025, 310.762], ["M9", 368.025, 310.762],
+  ["M9", 375.025, 310.762], ["M9", 361.025, 316.162], ["M9", 368.025, 316.162], ["M9", 375.025, 316.162],
+  ["M9", 361.025, 321.562], ["M9", 368.025, 321.562], ["M9", 375.025, 321.562], ["M9", 361.025, 364.762],
+  ["M9", 368.025, 364.762], ["M9", 375.025, 364.762], ["M9", 361.025, 370.162], ["M9", 368.025, 370.162],
+  ["M9", 375.025, 370.162], ["M9", 361.025, 375.562], ["M9", 368.025, 375.562], ["M9", 375.025, 375.562],
+  ["M9", 361.025, 413.362], ["M9", 368.025, 413.362], ["M9", 375.025, 413.362], ["M9", 361.025, 418.762],
+  ["M9", 368.025, 418.762], ["M9", 375.025, 418.762], ["M9", 361.025, 424.162], ["M9", 368.025, 424.162],
+  ["M9", 375.025, 424.162], ["M9", 361.025, 461.962], ["M9", 368.025, 461.962], ["M9", 375.025, 461.962],
+  ["M9", 361.025, 467.362], ["M9", 368.025, 467.362], ["M9", 375.025, 467.362], ["M9", 361.025, 472.762],
+  ["M9", 368.025, 472.762], ["M9", 375.025, 472.762], ["M9", 361.025, 510.562], ["M9", 368.025, 510.562],
+  ["M9", 375.025, 510.562], ["M9", 361.025, 515.962], ["M9", 368.025, 515.962], ["M9", 375.025, 515.962],
+  ["M9", 361.025, 521.362], ["M9", 368.025, 521.362], ["M9", 375.025, 521.362], ["M9", 361.025, 564.562],
+  ["M9", 368.025, 564.562], ["M9", 375.025, 564.562], ["M9", 361.025, 569.962], ["M9", 368.025, 569.962],
+  ["M9", 375.025, 569.962], ["M9", 361.025, 575.362], ["M9", 368.025, 575.362], ["M9", 375.025, 575.362],
+  ["M9", 361.025, 613.162], ["M9", 368.025, 613.162], ["M9", 375.025, 613.162], ["M9", 361.025, 618.562],
+  ["M9", 368.025, 618.562], ["M9", 375.025, 618.562], ["M9", 361.025, 623.962], ["M9", 368.025, 623.962],
+  ["M9", 375.025, 623.962], ["M9", 361.025, 661.762], ["M9", 368.025, 661.762], ["M9", 375.025, 661.762],
+  ["M9", 361.025, 667.162], ["M9", 368.025, 667.162], ["M9", 375.025, 667.162], ["M9", 361.025, 672.562],
+  ["M9", 368.025, 672.562], ["M9", 375.025, 672.562], ["M9", 361.025, 710.362], ["M9", 368.025, 710.362],
+  ["M9", 375.025, 710.362], ["M9", 361.025, 715.762], ["M9", 368.025, 715.762], ["M9", 375.025, 715.762],
+  ["M9", 361.025, 721.162], ["M9", 368.025, 721.162], ["M9", 375.025, 721.162], ["M9", 361.025, 764.362],
+  ["M9", 368.025, 764.362], ["M9", 375.025, 764.362], ["M9", 361.025, 769.762], ["M9", 368.025, 769.762],
+  ["M9", 375.025, 769.762], ["M9", 361.025, 775.162], ["M9", 368.025, 775.162], ["M9", 375.025, 775.162],
 ]
