@@ -125,6 +125,18 @@ proc arrival {pin corner} {
   return $latest
 }
 
+# Earliest arrival at a pin, over both edges
+proc earliest {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set first ""
+  foreach {match early late} [regexp -all -inline {[rf] ([-0-9.]+):([-0-9.]+)} $text] {
+    if {$first eq "" || $early < $first} {
+      set first $early
+    }
+  }
+  return $first
+}
+
 # Mean clock latency of each slice's own registers, SRAMs left out
 proc slice_latencies {slices corner} {
   foreach slice $slices {
@@ -156,13 +168,41 @@ proc slice_latencies {slices corner} {
 set period [get_property [get_clocks core_clk] period]
 set uncertainty 19.2
 set budgets {spine_* input 400 cfg_* input 370 cfg_* output 320 ev_* output 320 out_* output 420}
+set min_budgets {spine_* 0 cfg_* 0}
 set budget_lines {}
 foreach corner {slow fast} {
   set means [slice_latencies $slices $corner]
   foreach slice $slices {
     set mean [dict get $means $slice]
     figure $mode $corner $slice register_latency_ps [format %.1f $mean]
-    if {$mode ne "func" || $corner ne "slow"} {
+    if {$mode ne "func"} {
+      continue
+    }
+
+    # Minimum input delays at both corners: the earliest arrival less the
+    # mean, against the least delay that the slice's constraints take.
+    foreach {pattern budget} $min_budgets {
+      set least ""
+      set least_pin ""
+      foreach pin [get_pins -filter "direction == input" $slice/$pattern] {
+        set early [earliest $pin $corner]
+        if {$early eq ""} {
+          continue
+        }
+        set delay [expr {$early - $mean}]
+        if {$least eq "" || $delay < $least} {
+          set least $delay
+          set least_pin [get_full_name $pin]
+        }
+      }
+      if {$least eq ""} {
+        lappend missing "$slice $pattern minimum budget"
+        continue
+      }
+      lappend budget_lines [format "%-12s %-8s %-10s %-7s %8.1f %8d %8.1f  %s" $mode $corner $slice/$pattern \
+        input_min $least $budget [expr {$least - $budget}] $least_pin]
+    }
+    if {$corner ne "slow"} {
       continue
     }
     foreach {pattern direction budget} $budgets {
