@@ -86,8 +86,9 @@ minimum length given in Specification, section 10.2.
 The port draws its supply from the package bump array, on a 50 um pitch over
 its whole outline, with bump columns alternating between VDD and VSS. The
 array's columns and rows are given in Specification, section 13.1. Each bump
-lands on an M9 strap of its own net, as wide as its 16 um landing pad. M8 and
-M9 carry power only and are not free for chip signals over the port. The
+lands on three 2 um M9 straps of its own net, which span its 16 um landing
+pad, because the kit allows M9 no wider than 2 um. M8 and M9 carry power only
+and are not free for chip signals over the port. The
 package must provide a feed at every bump over the port, because the IR
 analysis takes each bump as a feed point.
 
