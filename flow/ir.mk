@@ -92,3 +92,15 @@ $(IR)/mcp_top/summary.txt: $(BUILD)/mcp_top/final.def $(BUILD)/mcp_top/final.spe
 ir-sources: $(IR_SOURCES)/sources.txt
 slice-ir:   $(IR)/mcp_slice/summary.txt
 top-ir:     $(IR)/mcp_top/summary.txt
+
+# ----------------------------------------------------------------------------
+# Top's upper grid with the slices' current spread over their landings
+# ----------------------------------------------------------------------------
+# Sign-off's solver loads each slice at one node near its centre, so the top's
+# drop is also solved on its M6 to M9 grid with each slice's sign-off power
+# spread over its landings. It reads both levels' sign-off runs.
+.PHONY: top-ir-upper
+top-ir-upper:
+	python3 scripts/ir_upper_grid.py --def $(BUILD)/mcp_top/final.def --config signoff/mcp_top.toml \
+	  --top-power $(BUILD)/signoff/mcp_top/power/instances.tsv \
+	  --slice-report $(BUILD)/signoff/mcp_slice/report.json --slice-lef $(SLICE_VIEW_LEF) --limit 1.8
