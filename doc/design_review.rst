@@ -96,13 +96,16 @@ section 3.
        of 1.6%. It was worst at the east edge, 75 to 85 um beyond the last
        column of one rail.
      - serious
-     - Each bump lands on an M9 strap as wide as its 16 um pad, the array is
-       placed with columns near both edges, and the 2.4% at peak is split as
-       0.6% in the slice and 1.8% at the top (Specification, section 13).
-     - The first IR run at both levels, with the bump array as feed points and
-       maps at peak and at 1.25 times peak.
-     - failing, slice 4.45% and top 3.78% at worst, and the VSS columns lie
-       68 um inside both edges, so the fix is in place for VDD only (IR run)
+     - Each bump lands on M9 straps that span its 16 um pad (three of 2 um,
+       the kit's widest), the array is placed with columns near both edges,
+       and the 2.4% at peak is split as 0.6% in the slice and 1.8% at the top
+       (Specification, section 13).
+     - The IR checks of the whole sign-off runs of both levels, with the bump
+       array as feed points.
+     - slice met, 0.559% at worst (whole run); top open in sign-off, whose
+       solver loads each slice at one node (9.999%), and met in the own check
+       (1.562% at worst); the VSS columns lie 68 um inside both edges, so the
+       column placement holds for VDD only
    * - 7
      - The occupancy decision, a 768-to-1 selection from flip-flops with its
        bypass terms, and the 250 um run to the far bank group came to about
@@ -247,6 +250,9 @@ scan check     76fc3cd     ``make top-check``                   58 chains, 1,022
                                                                 all 10 checks pass
 IR run         01a5d23     ``runs/ir/first_ir.rst``             slice 4.45% VDD and 4.21% VSS against 0.6%, top
                                                                 maps 3.78% and 3.71% against 1.8%
+whole slice    a64d02b     ``signoff run --record``             SIGNOFF PASS, drop 0.450% VDD and 0.559% VSS
+whole top      98bcfd8     ``signoff run --record``             SIGNOFF FAIL, 27 passed; ir (the solver loads each
+                                                                slice at one node) and drc (92 M4.S.2) failed
 =============  ==========  ===================================  ====================================================
 
 The bench and scan check ran on the slice RTL before the timing fixes of
@@ -265,28 +271,18 @@ corrected plan or by the runs above, with the check that will decide each.
 
    * - Point
      - Check
-   * - The outer VSS bump columns lie 68 um inside both edges, and the east
-       strip's VSS drops 15.3 mV at worst against 4.3 mV on VDD. Both levels
-       miss their IR shares, and trial grids still leave the slice at about
-       0.9% against 0.6%.
-     - The IR run of both levels after a grid change, and the top's sign-off
-       drop, which stopped on its extracted parasitics.
-   * - In the flat timing of the routed top, spine arrivals reach 398.2 ps
-       against the plan's 380 ps, configuration inputs 362.5 ps against 320 ps
-       and outbound ports 415.9 ps against 360 ps, so the slice's budgets were
-       moved to 400, 370 and 420 ps (commit 6f1da86). The inbound port misses
-       setup by 21.7 ps and the outbound ports by 15.4 ps, and shift-mode hold
-       misses by 9.3 ps (Specification, section 12.4).
-     - The slice routed against the moved budgets, and flat timing of the
-       routed top with it.
-   * - The routed slice predates the timing fixes. After global routing the
-       fixed slice meets setup with +14.1 ps but misses hold at the fast corner
-       by 14.1 ps on the spine inputs (commit abbd4b2).
-     - The routed slice at the current commit.
-   * - The slice's chains grew to 1,057 flip-flops with the timing fixes,
-       against 1,022 to 1,023 in the top's chains. That is 3.4% apart, inside
-       the 5% but not yet checked on a stitched top.
-     - The scan balance check on the top with the fixed slice.
+   * - The outer VSS bump columns lie 68 um inside both edges, so VSS current
+       from the east strip runs 68 um along M8 to its nearest column.
+     - The top's sign-off drop (Specification, section 13.3).
+   * - In the flat timing of the routed top of 39d8d37 with its six slices,
+       the latest spine arrival lies up to 48.3 ps over the slices' 400 ps
+       input budget and the earliest up to 13.0 ps before their 0 ps minimum.
+       Three spine paths into slice 5 miss setup by up to 7.9 ps, the outbound
+       ports miss hold by 3.0 ps at the fast corner, and the inbound ports
+       miss setup by 35.1 ps against a mean clock that counts the slices'
+       registers too (``runs/closure.rst``, section 4).
+     - Flat timing (``make top-flat``) of the next top, with the spine's
+       repeaters sized for the far slices before routing.
    * - An APB write that the master holds across an APB reset is performed
        again after the release. That changes the state only for ERR_INJECT,
        a counter clear and TBL_ENTRY (Interface, section 8).

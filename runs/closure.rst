@@ -135,7 +135,88 @@ cells alone.
 4. Whole sign-off runs
 ======================
 
-To be filled from the whole runs of both levels.
+Both levels were then run whole with ``--record``, the slice first, since
+the top's ``levels`` check and its power rest on the slice's own run. The
+slice is the routed E8 and the top the one built on its views with the ECO
+of 39d8d37. The verdicts are listed below, and the excerpts stand in
+``signoff/mcp_slice_whole_second.txt`` and ``signoff/mcp_top_whole_second.txt``.
+
+=====  ========  ==============================  ==========================================
+Level  Commit    Verdict                         Figures
+=====  ========  ==============================  ==========================================
+slice  a64d02b   SIGNOFF PASS, 27 checks passed  setup +7.1 ps (SS), hold +1.5 ps (FF),
+                                                 drop 0.450% VDD and 0.559% VSS, 99.4 mW,
+                                                 29,021 cells synthesized
+top    98bcfd8   SIGNOFF FAIL, 27 checks passed  setup +0.7 ps (SS), hold +2.0 ps (FF),
+                 ir and drc failed               638.8 mW, 92 M4.S.2 markers, levels
+                                                 passed on the slice's run
+=====  ========  ==============================  ==========================================
+
+The top's ir check failed with 9.999% on VDD and 4.38% on VSS, both at the
+node near the centre of ``u_slice1`` where sign-off loads that slice's whole
+current (158 mA at 0.63 V). The rest of its grid averaged 1.15 mV, and 63 mV is
+about that current through a single M6-M7 landing of 21 cuts (0.39 ohm),
+where the slice draws it through 693 landings on each net. The item is listed
+as a fault of the tool (``mcp_top:ir`` in ``signoff/pending``), and two own
+checks stand in, listed below with the slice's figures for the whole port.
+
+======================================================  ==========  ==========  =====
+Check                                                   VDD         VSS         Limit
+======================================================  ==========  ==========  =====
+slice, sign-off ir (whole run)                          0.450%      0.559%      0.6%
+slice, map at activity 0.5 (``make slice-ir``)          0.62%       0.66%       0.6%
+top, M6 to M9, slices spread (``make top-ir-upper``)    1.118%      1.562%      1.8%
+top, map at activity 0.5 (``make top-ir``)              1.61%       1.56%       1.8%
+port at 1.25 x peak, sign-off slice and own top check   1.96%       2.65%       3%
+port at 1.25 x peak, both maps                          2.79%       2.78%       3%
+======================================================  ==========  ==========  =====
+
+The maps, drawn in ``ir/third/``, take activity 0.5 on every net, which
+overstates the control logic, and feed the slice at its landings as squares
+of the M7 width. They read the slice over its share at clock leaf buffers in
+the egress corner (319.7, 26.2 um), where sign-off's drop from the workload's
+activity is under it. The top check on M6 to M9 leaves out the drop below M6
+under the top's own cells, and no solver of the project's was held to
+sign-off's on a common case.
+
+The top's deck found 92 M4.S.2 markers on its sample of 696 windows, all
+inside slices, at the pin edges of ``u_group[0].u_payload0`` (slice x =
+45.44 to 45.48 um) and ``u_group[2].u_payload2`` (277.69 to 277.73 um). There
+an M5 strap lies just outside the macro's pin edge and still lands a VIA45 on
+the macro's M4 supply pins. The via's M4 pad is 104 nm wide, not the 46 nm
+that the offset script's band assumed from the marker of section 2.1, so it
+stands 35 to 39 nm from the signal pin wires. The band must reach 92 nm into
+the macro from its pin edge, where it reaches 63 nm. The slice's own whole
+run passed its deck on a sample of 91 of its 455 windows, which held none of
+these places, so the markers stand in the slice as well. The fix moves the
+slice's M5 straps, and so its placement and tree, and needs whole runs of
+both levels again, which did not fit into this pass.
+
+The slice's sign-off read its worst setup 5.7 ps better than the flow's last
+report (+1.4 ps) and its worst hold 3.2 ps worse (+4.7 ps), which the ECO's
+margins of 6 and 4 ps had been set for.
+
+The flat timing of the top with the six routed slices (``make top-flat``),
+which sign-off does not judge, gives the figures below at the slow corner for
+setup and the fast corner for hold.
+
+==============================  ==========  ==============================================
+Paths                           Worst (ps)  Remark
+==============================  ==========  ==============================================
+inbound ports to the ingress    -35.1       in_valid; the flat session takes the mean
+                                            clock over the slices' registers too, about
+                                            30 ps later than the top's own (about 760
+                                            against 730 ps)
+spine into slice 5              -7.9        three paths from the north bank
+outbound hold                   -3.0        slices 1 and 2 to their ports
+other setup and hold            met
+==============================  ==========  ==============================================
+
+Against the slices' own budgets, the latest spine arrival lies up to 48.3 ps
+over the 400 ps input budget (slice 5) and the latest configuration input up
+to 26.1 ps over 370 ps (slice 2), and the earliest spine arrival at the fast
+corner up to 13.0 ps before the 0 ps minimum (slice 3). The top's own
+sign-off times the slices by their Liberty views and does not see this.
 
 5. Not checked
 ==============
@@ -144,4 +225,7 @@ To be filled from the whole runs of both levels.
   count, but a change anywhere upstream moves the placement and the tree, and
   the slice's drop moved from 0.479% to 0.607% between E3 and E5 with the
   same grid.
-- The deck ran on its sample of windows only, as sign-off does.
+- The deck ran on its sample of windows only, as sign-off does. The slice's
+  sample missed the M4.S.2 places that the top's sample found.
+- The flat timing's figures were read from one run and were not held to
+  sign-off's.

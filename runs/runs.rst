@@ -204,16 +204,17 @@ File                              Run folder
 The two pictures beside this table are the flow's final pictures, reduced to
 800 pixels on the long side.
 
-``mcp_slice_final.png`` shows the routed slice of commit 36e2d92, written by
-``make slice-final`` at 13:14 (DEF hash b6a430b1a1fe185b). Sign-off third
-judged the same layout.
+``mcp_slice_final.png`` shows the routed slice built from the files of
+1fd8801, written by ``make slice-final`` at 18:49 (DEF hash
+dd3534856cd7f259). The slice's second whole run at a64d02b judged this
+layout.
 
 .. image:: mcp_slice_final.png
 
-``mcp_top_final.png`` shows the routed top of commit 93421df with slice views
-c, written by ``make top-final`` at 13:48 (DEF hash d1910a6d5cde8308). The
-whole top sign-off run at 896ef87 judged this layout
-(``signoff/mcp_top_whole_first.txt``).
+``mcp_top_final.png`` shows the routed top built from the files of 39d8d37
+on that slice's views, written by ``make top-final`` at 19:19 (DEF hash
+c0b3716cb9f5b737). The top's second whole run at 98bcfd8   judged this
+layout.
 
 .. image:: mcp_top_final.png
 
@@ -243,4 +244,13 @@ Time      Commit    Level  Run                                                Re
                                                                               -10.4 ps slice, -41.6 ps top; not kept
                                                                               (``ir/second_ir.rst``)
 16:18     5c2a497   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes
+19:24     a64d02b   slice  ``signoff run --record`` (whole) on                SIGNOFF PASS, 27 passed
+                           ``build/mcp_slice``                                (``signoff/mcp_slice_whole_second.txt``)
+20:58     98bcfd8   top    ``signoff run --record`` (whole) on                27 passed; ir (the solver loads each slice
+                           ``build/mcp_top``                                  at one node) and drc (92 M4.S.2) failed
+                                                                              (``signoff/mcp_top_whole_second.txt``)
+CITIME    CICOMMIT  both   ``.ci/run``                                        CIRESULT
 ========  ========  =====  =================================================  ==========================================
+
+The layouts of the runs from 16:40 on, and the changes between them, are
+recorded in ``closure.rst``.
