@@ -182,8 +182,8 @@ sign-off's on a common case.
 The top's deck found 92 M4.S.2 markers on its sample of 696 windows, all
 inside slices, at the pin edges of ``u_group[0].u_payload0`` (slice x =
 45.44 to 45.48 um) and ``u_group[2].u_payload2`` (277.69 to 277.73 um). There
-an M5 strap lies just outside the macro's pin edge and still lands a VIA45 on
-the macro's M4 supply pins. The via's M4 pad is 104 nm wide, not the 46 nm
+an M5 strap whose centre lies 87 to 91 nm inside the macro from its pin edge
+lands a VIA45 on the macro's M4 supply pins. The via's M4 pad is 104 nm wide, not the 46 nm
 that the offset script's band assumed from the marker of section 2.1, so it
 stands 35 to 39 nm from the signal pin wires. The band must reach 92 nm into
 the macro from its pin edge, where it reaches 63 nm. The slice's own whole

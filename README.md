@@ -30,7 +30,7 @@ from its whole sign-off run at a64d02b and the top's from its whole run at
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, a64d02b |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; the top's deck sample found M4.S.2 markers inside the slice that the slice's sample missed (open) | whole run, a64d02b |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, ir and drc failed (both listed in `signoff/pending`) | whole run, 98bcfd8 |
 | Core clock, slice | 640 ps at SS, 5% OCV | setup +7.1 ps (SS), hold +1.5 ps (FF), both modes | whole run, a64d02b |
 | Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +0.7 ps, hold +2.0 ps) | whole run, 98bcfd8 |
@@ -46,7 +46,7 @@ from its whole sign-off run at a64d02b and the top's from its whole run at
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | whole runs |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 18/20, slice 30/30 and 20/20 | whole runs |
 | Equivalence | last netlist equal to the RTL | proved at both levels | whole runs, `make slice-equiv top-equiv` |
-| LVS, DRC (slice) | no error beyond a stock block's | both pass | whole run, a64d02b |
+| LVS, DRC (slice) | no error beyond a stock block's | both pass on the slice's own deck sample (91 of 455 windows); the M4.S.2 markers of the top lie inside the slice | whole run, a64d02b |
 | LVS, DRC (top) | no error beyond a stock block's | LVS passes; DRC 92 M4.S.2 markers inside the slices at two macro pin edges (open) | whole run, 98bcfd8 |
 
 ## Status
@@ -74,17 +74,21 @@ Closed:
   M5 every 2.7 um with an offset clear of the macros' pin edges and of row
   ends, extra M5 pairs at row ends, and three 2 um M9 straps under each bump
   pad. The slice's drop is 0.450% and 0.559% against 0.6%.
-- Deck markers of the first pass: V1.S.3 (M2 followpins), M4.S.2 (M5 offset)
-  and M9.W.5 (M9 straps no wider than 2 um).
+- Deck markers of the first pass: V1.S.3 (M2 followpins) and M9.W.5 (M9
+  straps no wider than 2 um) are gone, and the M4.S.2 places of the first
+  pass are clear, though the same fault stands at two other pin edges (see
+  Open).
 - A scripted ECO stage on the routed layout of both levels
   (`flow/scripts/eco_hold.tcl`), which closed the slice's hold and setup at
-  sign-off.
+  sign-off, and the top's slack in sign-off at every corner and mode.
+- Both layouts rebuild bit for bit from a clean checkout: CI's slice and top
+  DEFs equal those that sign-off judged.
 
 Open:
 
 - DRC of the top (`mcp_top:drc`): 92 M4.S.2 markers inside the slices,
-  where an M5 strap just outside a macro's pin edge lands a via on the
-  macro's M4 supply pins 35 to 39 nm from the signal pin wires. The grid
+  where an M5 strap 87 to 91 nm inside a macro's pin edge lands a via on
+  the macro's M4 supply pins 35 to 39 nm from the signal pin wires. The grid
   script's keep-out band reaches 63 nm into the macro from its pin edge and
   must reach 92 nm; with it the slice and the top have to be built and run
   whole again. The slice's own run passed on a sample of the deck's windows
@@ -115,7 +119,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model tests, the sign-off command's lock, design, bench and
 mutant checks at both levels, the flow of both levels from RTL through
-detailed routing with the floorplan check and the early sign-off checks on
+detailed routing and the ECO stage, with the floorplan check and the early sign-off checks on
 each placed design, the top's flat timing, a gate on the last stage's slack
 and router markers against `signoff/pending`, the equivalence proof of each
 level's last netlist against the RTL, and the scan shift, reset and SLVT
