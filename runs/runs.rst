@@ -249,7 +249,8 @@ Time      Commit    Level  Run                                                Re
 20:58     98bcfd8   top    ``signoff run --record`` (whole) on                27 passed; ir (the solver loads each slice
                            ``build/mcp_top``                                  at one node) and drc (92 M4.S.2) failed
                                                                               (``signoff/mcp_top_whole_second.txt``)
-CITIME    CICOMMIT  both   ``.ci/run``                                        CIRESULT
+21:21     3fe05bb   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes;
+                                                                              slice and top DEFs equal those signed off
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

@@ -123,8 +123,9 @@ detailed routing and the ECO stage, with the floorplan check and the early sign-
 each placed design, the top's flat timing, a gate on the last stage's slack
 and router markers against `signoff/pending`, the equivalence proof of each
 level's last netlist against the RTL, and the scan shift, reset and SLVT
-checks on the netlists. A clean run of commit 5c2a497 passed all 15 steps in
-about 20 minutes on 15 cores.
+checks on the netlists. A clean run of commit 3fe05bb passed all 15 steps in
+about 20 minutes on 15 cores, and its slice and top DEFs equal, bit for bit,
+those that the whole sign-off runs judged.
 
 The main make targets are listed below.
 
