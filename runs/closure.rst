@@ -112,8 +112,8 @@ of E1 (91 of 455 windows) found no V1.S.3 or M4.S.2 marker. E8 has E7's
 placement and tree, with the ECO's last moves, so its drop was not measured
 again before the whole run of section 4.
 
-The tops built on E3, E5, E6 and E7 ended with 0 router markers. Their flow
-figures are listed below.
+Every top built on these slices ended with 0 router markers. Their flow
+figures after the last stage are listed below.
 
 =====  =============  =================  ===========================================
 Slice  Top setup      Top hold (fast)    Remark
@@ -122,6 +122,13 @@ E3     +4.9           -9.2               inbound ports, before the top's ECO sta
 E5     +5.3           +2.0
 E6     +1.4           +8.3
 E7     -7.1           +6.9               outbound ports, timed from the early clock
+E8     -40.8          -2.6               repair on the global routes padded hold
+                                         for a clock pin estimated 147 ps late
+E8     -75.1          -1.3               no repair on the global routes (c81a107,
+                                         taken back in 8f08f3e)
+E8     -15.6          -1.7               setup-only repair on the global routes
+E8     -7.4           -2.0               as above, ECO sizes up 406 repeaters
+                                         (39d8d37); the layout of section 4
 =====  =============  =================  ===========================================
 
 The flow's report times an output port from the reference register's early
