@@ -5,8 +5,9 @@
 # delays every other path into that register, and its hold buffers come in
 # steps of about 40 ps at the slow corner. On the spine inputs, where hold at
 # the fast corner and setup at the slow one leave a narrow window, it either
-# stopped short or overshot. This stage mends what is left, in three moves:
-# faster threshold voltages on hold buffers of paths that miss setup, slower
+# stopped short or overshot. This stage mends what is left, in four moves:
+# faster threshold voltages on hold buffers of paths that miss setup, larger
+# repeaters on such paths where the level's settings ask for them, slower
 # threshold voltages or larger sizes on buffers of paths that miss hold, and
 # new buffers on the missing branch alone. Each move stands only if the
 # other check keeps its margin.
