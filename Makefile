@@ -28,7 +28,8 @@ CHAINS_mcp_top   := $(call package_value,SCAN_TOP_CHAINS)
 
 HOOKS           := flow/scripts
 FLOORPLAN_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/macro_row.tcl $(HOOKS)/channels.tcl $(HOOKS)/port_regions.tcl \
-                   $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/scan_swap.tcl
+                   $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/pin_edge_vias.tcl \
+                   $(HOOKS)/scan_swap.tcl
 PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/port_regions.tcl \
                    $(HOOKS)/dont_use.tcl
 
@@ -198,7 +199,7 @@ endef
 # Each stage starts from the database that the stage before saved, and saves
 # its own with its constraints.
 $(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
-	$(call stamp,$< $(SDC_mcp_slice) $(SLICE_SETTINGS) $(CTS_HOOKS) $(HOOKS)/stage_report.tcl \
+	$(call stamp,$< $(SDC_mcp_slice) $(SLICE_SETTINGS) $(CTS_HOOKS) $(HOOKS)/stage_report.tcl $(HOOKS)/corner_modes.tcl \
 	  Makefile tools/tools.mk,$(LAYOUT_CTS_ARGS))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sha
@@ -210,7 +211,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.sha
 	$(call stage_report,cts,placement)
 
 $(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
-	$(call stamp,$< $(SLICE)/cts.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(GRT_HOOKS) $(HOOKS)/stage_report.tcl \
+	$(call stamp,$< $(SLICE)/cts.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(GRT_HOOKS) $(HOOKS)/stage_report.tcl $(HOOKS)/corner_modes.tcl \
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/grt.odb: $(SLICE)/grt.sha
@@ -224,7 +225,7 @@ $(SLICE)/grt.odb: $(SLICE)/grt.sha
 
 # Detailed routing with antenna repair, then filler cells in every gap
 $(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
-	$(call stamp,$< $(SLICE)/grt.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	$(call stamp,$< $(SLICE)/grt.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl $(HOOKS)/corner_modes.tcl \
 	  $(HOOKS)/dont_use.tcl $(LAYOUT_ROUTE_HOOK) Makefile tools/tools.mk,)
 
 $(SLICE)/route.odb: $(SLICE)/route.sha
@@ -240,7 +241,7 @@ $(SLICE)/route.odb: $(SLICE)/route.sha
 # ECO with the settings of flow/mcp_slice/eco.tcl
 $(SLICE)/eco.sha: $(SLICE)/route.odb FORCE
 	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/eco_hold.tcl flow/mcp_slice/eco.tcl \
-	  $(HOOKS)/stage_report.tcl Makefile tools/tools.mk,)
+	  $(HOOKS)/stage_report.tcl $(HOOKS)/corner_modes.tcl Makefile tools/tools.mk,)
 
 $(SLICE)/eco.odb: $(SLICE)/eco.sha
 	$(call slice_lock,$@,$^)
@@ -254,7 +255,7 @@ $(SLICE)/eco.odb: $(SLICE)/eco.sha
 # Final database, DEF without routing obstructions, netlist and extracted
 # parasitics
 $(SLICE)/final.sha: $(SLICE)/eco.odb FORCE
-	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl \
+	$(call stamp,$< $(SLICE)/route.sdc $(SDC_mcp_slice) $(SLICE_SETTINGS) $(HOOKS)/stage_report.tcl $(HOOKS)/corner_modes.tcl \
 	  Makefile tools/tools.mk,)
 
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.sha

@@ -50,6 +50,7 @@ export POST_MACRO_PLACE_TCL = $(HOOKS)/channels.tcl
 export PRE_TAPCELL_TCL      = $(HOOKS)/port_regions.tcl
 export TAPCELL_TCL          = $(HOOKS)/taps.tcl
 export PDN_TCL              = $(HOOKS)/grid.tcl
+export POST_PDN_TCL         = $(HOOKS)/pin_edge_vias.tcl
 
 # ============================================================================
 # Scan

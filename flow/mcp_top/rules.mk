@@ -83,7 +83,7 @@ $(TOP)/floorplan_check.txt: $(TOP)/place.def scripts/check_floorplan.py $(SLICE_
 # hooks to the top's settings. The constraints are read again after the
 # tree under a name of their own.
 TOP_BACKEND   := flow/mcp_top/config.mk flow/mcp_top/backend.mk flow/mcp_top/settings.tcl
-TOP_REPORT    := $(HOOKS)/top_stage_report.tcl
+TOP_REPORT    := $(HOOKS)/top_stage_report.tcl $(HOOKS)/corner_modes.tcl
 TOP_CTS_HOOKS := $(HOOKS)/top_cts.tcl $(HOOKS)/top_cts_repair.tcl tools/top_layout.tcl $(TOP_REPORT)
 
 top_flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/mcp_top/backend.mk \

@@ -12,25 +12,20 @@
 # new buffers on the missing branch alone. Each move stands only if the
 # other check keeps its margin.
 set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
-}
+source [file join [file dirname [info script]] corner_modes.tcl]
+set libs [read_corner_libs $corners ECO]
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(ECO_RC)
-# Each corner reads the extracted parasitics, as the stage reports do.
+
+# Both corners read the extracted parasitics, as the stage reports do, and
+# each reads the constraints in a mode of its own (corner_modes.tcl).
 extract_parasitics -ext_model_file $::env(ECO_RCX)
 set spef [file rootname $::env(ECO_DB_OUT)].in.spef
 write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_spef -name extracted $spef
+set ::clock_tree_built 1
+define_corner_modes $corners $libs $::env(ECO_SDC) extracted
 
 # Margins, buffer and routing layers of the level
 source $::env(ECO_SETTINGS)

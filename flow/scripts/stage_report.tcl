@@ -9,12 +9,8 @@ file mkdir $reports
 # Design at three corners
 # ============================================================================
 set corners {slow fast typ}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(REPORT_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
-}
+source [file join [file dirname [info script]] corner_modes.tcl]
+set libs [read_corner_libs $corners REPORT]
 read_db $::env(REPORT_DB)
 
 set summary {}
@@ -35,33 +31,36 @@ if {$::env(REPORT_PARASITICS) in {extract spef}} {
   close $file
 }
 
-# The tree is built, so the port budgets count from the mean arrival.
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+# The tree is built, so the port budgets count from the mean arrival. Each
+# corner reads the constraints in a mode of its own (corner_modes.tcl), on
+# the extracted wires where there are any.
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-source $::env(REPORT_RC)
-
-# ============================================================================
-# Parasitics
-# ============================================================================
 switch $::env(REPORT_PARASITICS) {
   placement {
+    define_corner_modes $corners $libs $::env(REPORT_SDC)
+    source $::env(REPORT_RC)
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
   global_route {
+    define_corner_modes $corners $libs $::env(REPORT_SDC)
+    source $::env(REPORT_RC)
     estimate_parasitics -global_routing
   }
   extract {
+    source $::env(REPORT_RC)
     extract_parasitics -ext_model_file $::env(REPORT_RCX)
     write_spef $reports/$stage.spef
-    foreach corner $corners {
-      read_spef -corner $corner $reports/$stage.spef
-    }
+    read_spef -name extracted $reports/$stage.spef
+    define_corner_modes $corners $libs $::env(REPORT_SDC) extracted
   }
   spef {
-    foreach corner $corners {
-      read_spef -corner $corner $::env(REPORT_SPEF)
-    }
+    source $::env(REPORT_RC)
+    read_spef -name extracted $::env(REPORT_SPEF)
+    define_corner_modes $corners $libs $::env(REPORT_SDC) extracted
   }
   default {
     utl::error FLW 961 "stage report: unknown parasitics $::env(REPORT_PARASITICS)"

@@ -6,29 +6,25 @@ set report_stage $::env(REPORT_STAGE)
 # ============================================================================
 # Design at the slow and fast corners
 # ============================================================================
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env(REPORT_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
-}
+set corners {slow fast}
+source [file join [file dirname [info script]] corner_modes.tcl]
+set libs [read_corner_libs $corners REPORT]
 read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
 source $::env(REPORT_RC)
 
 # ============================================================================
-# Parasitics
+# Parasitics and constraints
 # ============================================================================
 # The kit has one set of extraction rules, so both corners read one file.
+# Each corner reads the constraints in a mode of its own (corner_modes.tcl).
 set spef $::env(REPORT_SPEF)
 if {![file exists $spef]} {
   extract_parasitics -ext_model_file $::env(REPORT_RCX)
   write_spef $spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_spef -name extracted $spef
+set ::clock_tree_built 1
+define_corner_modes $corners $libs $::env(REPORT_SDC) extracted
 
 source [file join [file dirname [info script]] top_stage_report.tcl]
 
