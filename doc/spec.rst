@@ -670,9 +670,13 @@ straps, listed below. The M5 straps also reach the macros' M4 supply pins, and
 the M6 straps are the slice's supply pins. The grid script chooses the M5
 offset so that no strap lies over a macro's pin edge, where its via onto the
 macro's supply pins would stand within 40 nm of the signal pins, or over the
-cell at the end of a row, where the via stacks from M2 to M5 are left out. A
-further M5 pair stands just inside each row end that lies more than 1 um from
-a strap, at the edges of the pin channels and beside the table.
+cell at the end of a row, where the via stacks from M2 to M5 are left out. No
+one offset at this pitch clears every macro by the full 92 nm that the via's
+104 nm M4 pad needs, so the M4-M5 vias whose centre lies from 100 nm over a
+macro's signal pins to 120 nm into the macro are then taken out, and the
+straps over them stay. A further M5 pair stands just inside each row end that
+lies more than 1 um from a strap, at the edges of the pin channels and beside
+the table.
 
 =====  =====  ==========  ==============  ==================================
 Level  Layer  Width (um)  Pitch (um)      Remark
