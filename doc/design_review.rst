@@ -102,10 +102,10 @@ section 3.
        (Specification, section 13).
      - The IR checks of the whole sign-off runs of both levels, with the bump
        array as feed points.
-     - slice met, 0.559% at worst (whole run); top open in sign-off, whose
-       solver loads each slice at one node (9.999%), and met in the own check
-       (1.562% at worst); the VSS columns lie 68 um inside both edges, so the
-       column placement holds for VDD only
+     - slice met, 0.514% at worst (whole run of 025ad63); top open in
+       sign-off, whose solver loads each slice at one node (10.07%), and met
+       in the own check (1.573% at worst); the VSS columns lie 68 um inside
+       both edges, so the column placement holds for VDD only
    * - 7
      - The occupancy decision, a 768-to-1 selection from flip-flops with its
        bypass terms, and the 250 um run to the far bank group came to about
@@ -253,6 +253,9 @@ IR run         01a5d23     ``runs/ir/first_ir.rst``             slice 4.45% VDD 
 whole slice    a64d02b     ``signoff run --record``             SIGNOFF PASS, drop 0.450% VDD and 0.559% VSS
 whole top      98bcfd8     ``signoff run --record``             SIGNOFF FAIL, 27 passed; ir (the solver loads each
                                                                 slice at one node) and drc (92 M4.S.2) failed
+whole slice    025ad63     ``signoff run --record``             SIGNOFF PASS, drop 0.472% VDD and 0.514% VSS
+whole top      a6a017e     ``signoff run --record``             SIGNOFF OPEN, 28 passed; ir open (the solver loads
+                                                                each slice at one node)
 =============  ==========  ===================================  ====================================================
 
 The bench and scan check ran on the slice RTL before the timing fixes of
@@ -274,15 +277,17 @@ corrected plan or by the runs above, with the check that will decide each.
    * - The outer VSS bump columns lie 68 um inside both edges, so VSS current
        from the east strip runs 68 um along M8 to its nearest column.
      - The top's sign-off drop (Specification, section 13.3).
-   * - In the flat timing of the routed top of 39d8d37 with its six slices,
-       the latest spine arrival lies up to 48.3 ps over the slices' 400 ps
-       input budget and the earliest up to 13.0 ps before their 0 ps minimum.
-       Three spine paths into slice 5 miss setup by up to 7.9 ps, the outbound
-       ports miss hold by 3.0 ps at the fast corner, and the inbound ports
-       miss setup by 35.1 ps against a mean clock that counts the slices'
-       registers too (``runs/closure.rst``, section 4).
-     - Flat timing (``make top-flat``) of the next top, with the spine's
-       repeaters sized for the far slices before routing.
+   * - In the flat timing of the routed top of 025ad63 with its six slices,
+       every path between the levels meets, but the latest spine arrival lies
+       up to 10.7 ps over the slices' 400 ps input budget (slice 0), the
+       latest configuration input 9.3 ps over 370 ps, and the earliest spine
+       arrival at the fast corner up to 15.7 ps before their 0 ps minimum
+       (slice 4). The inbound port in_valid misses setup by 7.1 ps against a
+       mean clock that counts the slices' registers too, and the flat session
+       times both corners in one mode, so its reference registers are not
+       sign-off's (``runs/closure.rst``, section 5.3).
+     - Flat timing (``make top-flat``) with a mode for each corner and the
+       top's own registers as the reference of its ports.
    * - An APB write that the master holds across an APB reset is performed
        again after the release. That changes the state only for ERR_INJECT,
        a counter clear and TBL_ENTRY (Interface, section 8).

@@ -741,31 +741,35 @@ The first static IR run (``runs/ir/first_ir.rst``, commit 01a5d23) missed
 both shares. Most of its drop lay below M6, in the M1 rails, in M5 between
 the M6 straps and in the slice's north rows. The grid of section 13.1 and a
 clock tree without BUFx24 cells bring both levels under their shares, as
-listed below (``runs/closure.rst``). Each figure is sign-off's static drop at
-peak at the slow corner's 0.63 V.
+listed below (``runs/closure.rst``). Each figure is the static drop at peak
+at the slow corner's 0.63 V, from sign-off's ir check except in the rows of
+the own check.
 
 =====  ====================================  ============  ============  =====
 Level  Run                                   VDD           VSS           Limit
 =====  ====================================  ============  ============  =====
 slice  first run, 01a5d23                    4.45%         4.21%         0.6%
 slice  whole sign-off run, a64d02b           0.450%        0.559%        0.6%
+slice  whole sign-off run, 025ad63           0.472%        0.514%        0.6%
 top    first whole run, 896ef87              3.27%         3.28%         1.8%
 top    whole sign-off run, 98bcfd8           9.999%        4.38%         1.8%
+top    whole sign-off run, 025ad63           10.07%        4.41%         1.8%
 top    own check, M6 to M9, 98bcfd8          1.118%        1.562%        1.8%
+top    own check, M6 to M9, 025ad63          1.126%        1.573%        1.8%
 =====  ====================================  ============  ============  =====
 
-The slice's worst drop stands at clock buffers: a BUFx12f at (136.1, 86.7) um
-on VDD and a leaf buffer beside the table at (21.2, 112.3) um on VSS. The
-slice draws 99.4 mW over the peak window, of which its 16 SRAMs draw about
-51 mW by their Liberty views.
+On the slice of 025ad63 the worst drop stands at the north row: a repeater
+at (269.0, 119.6) um on VDD and a cell at (54.3, 119.9) um on VSS. The slice
+draws 100.1 mW over the peak window, of which its 16 SRAMs draw about 51 mW
+by their Liberty views.
 
-Sign-off's solver loads each slice's whole current, 158 mA at peak, at one
+Sign-off's solver loads each slice's whole current, 159 mA at peak, at one
 node of the top's grid near the slice's centre, and its top figures are the
 drop at that node. The slice draws the current through its 693 landings on
 each net. The own check (``make top-ir-upper``) solves the top's M6 to M9
 grid with sign-off's power and each slice's current spread over its landings
 and pins. It leaves out the drop below M6 under the top's own cells. With the
-slice's sign-off drop, the port's worst comes to 2.65% at 1.25 times peak,
+slice's sign-off drop, the port's worst comes to 2.61% at 1.25 times peak,
 against 3%.
 
 14. Test

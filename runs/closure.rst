@@ -225,7 +225,115 @@ to 26.1 ps over 370 ps (slice 2), and the earliest spine arrival at the fast
 corner up to 13.0 ps before the 0 ps minimum (slice 3). The top's own
 sign-off times the slices by their Liberty views and does not see this.
 
-5. Not checked
+5. Third pass: pin-edge vias and a mode for each corner
+======================================================
+
+5.1 Pin-edge vias
+-----------------
+
+No single M5 offset at the 2.7 um pitch keeps every strap centre of the
+slice out of a band reaching 92 nm into each macro from its pin edge: with
+the band at 95 nm the best offset over the 36 pin and row-end bands overlaps
+one of them by 7 nm. The grid generator's M4-M5 vias are therefore taken out
+where they would stand too near the pins. A hook after the grid
+(``flow/scripts/pin_edge_vias.tcl``, POST_PDN_TCL) removes every M4-M5
+supply via inside a macro whose centre lies from 100 nm over its signal pins
+to 120 nm into it. On the slice it removed 219 vias, the two columns of
+``u_group[0].u_payload0`` and ``u_group[2].u_payload2`` where the top's deck
+had found the markers; the straps stay, and each macro's supply pins are
+still fed by the other straps that cross it. A query of the routed slice
+found no M4-M5 supply via within 0.3 um of any macro's pin edge.
+
+5.2 A mode for each corner
+--------------------------
+
+With the vias removed, the first rebuilt slice (E9) read -5.5 ps of setup in
+the flow's report and -14.1 ps in sign-off, on 109 spine inputs
+(``spine_payload[186]`` worst). The port budgets count from the register
+nearest the clock's mean arrival (``at_mean_arrival``). In a session with
+both corners that is the register nearest the mean at both together, here
+``edge_rst_n`` at 376.2 ps at the slow corner; sign-off times one corner at
+a time and took ``u_buffer.u_group[1].macro_data[184]`` at 386.9 ps. The
+flow then read the spine inputs 12 ps better than sign-off at the slow
+corner, and at the fast corner took a reference about 10 ps earlier than
+sign-off's, which read hold there as worse: the ECO found 388 ends under its
+4 ps hold margin and slowed 793 buffers, which cost the setup that sign-off
+then missed. On one path the two single-corner sessions read setup -16.3 ps
+and hold +23.1 ps, where the session with both corners read -4.2 ps and
++13.1 ps.
+
+The ECO and the stage reports of both levels now read the constraints once
+for each corner, in a mode of its own with one scene
+(``flow/scripts/corner_modes.tcl``), and each mode takes the reference that
+sign-off takes at that corner: on the same layout, a session so built read
+-16.3 ps and +23.9 ps on that path. The rebuilt slice (E10) then needed 12
+slowed buffers in the ECO, and its flow figures and sign-off agree. The
+flow's repair stages before the ECO still time both corners in one mode.
+
+=====  ==========================================  ==============  ==============================
+Run    Change                                      Setup / hold    Sign-off
+=====  ==========================================  ==============  ==============================
+E9     pin-edge vias removed                       -5.5 / +3.1     setup -14.1 ps (109 ends)
+E10    and a mode for each corner (025ad63)        +6.8 / +4.0     SIGNOFF PASS (section 5.3)
+=====  ==========================================  ==============  ==============================
+
+5.3 Whole runs
+--------------
+
+Both levels were built from the files of 025ad63, the top on E10's views,
+and run whole with ``--record``; the excerpts stand in
+``signoff/mcp_slice_whole_third.txt`` and ``signoff/mcp_top_whole_third.txt``.
+
+=====  ========  ==============================  ==========================================
+Level  Commit    Verdict                         Figures
+=====  ========  ==============================  ==========================================
+slice  025ad63   SIGNOFF PASS, 27 checks passed  setup +8.1 ps (SS), hold +1.6 ps (FF),
+                                                 drop 0.472% VDD and 0.514% VSS, 100.1 mW,
+                                                 29,030 cells synthesized, 37,610 routed
+top    a6a017e   SIGNOFF OPEN, 28 checks passed  setup +1.0 ps (SS), hold +7.0 ps (FF),
+                 ir open (``tool:``)             644.8 mW, drc and lvs passed, levels
+                                                 passed on the slice's run
+=====  ========  ==============================  ==========================================
+
+The top's first whole run on these layouts (at 025ad63, excerpt
+``signoff/mcp_top_whole_third_first.txt``) ended in SIGNOFF FAIL only because
+its pending list still held the row of the M4.S.2 markers, which its deck no
+longer found; the row was taken out (a6a017e) and the run repeated.
+
+The flow's own last figures are +6.8 ps and +4.0 ps for the slice and
++1.7 ps and +5.2 ps for the top, at the slow and the fast corner. The top's
+ECO made 14 repeaters larger and needed no hold move.
+
+The flat timing (``make top-flat``, same layouts) meets every path between
+the levels, by 8.4 ps at least (slice 0 to its outbound ports at the slow
+corner). Its worst setup at the slow corner is -7.1 ps from ``in_valid``
+into the ingress, against a mean clock that counts the slices' registers
+(its reference register lies in slice 2 at 809.9 ps), and its worst hold at
+the fast corner +5.2 ps. Against the slices' own budgets, the latest spine
+arrival lies up to 10.7 ps over the 400 ps input budget (slice 0), the
+latest configuration input 9.3 ps over 370 ps (slice 0), and the earliest
+spine arrival at the fast corner up to 15.7 ps before the 0 ps minimum
+(slice 4). The flat session still times both corners in one mode, so its
+reference registers are not sign-off's.
+
+The top's ir check failed again as in section 4, with 10.07% on VDD and
+4.41% on VSS at the node of ``u_slice1`` where sign-off loads the slice's
+whole current (100.1 mW from the slice's own run), with signoff 1.6d as with
+its earlier version. The own checks read as below; the maps are drawn in
+``ir/fourth/``.
+
+======================================================  ==========  ==========  =====
+Check (layouts of 025ad63)                              VDD         VSS         Limit
+======================================================  ==========  ==========  =====
+slice, sign-off ir (whole run)                          0.472%      0.514%      0.6%
+slice, map at activity 0.5 (``make slice-ir``)          0.59%       0.58%       0.6%
+top, M6 to M9, slices spread (``make top-ir-upper``)    1.126%      1.573%      1.8%
+top, map at activity 0.5 (``make top-ir``)              1.60%       1.57%       1.8%
+port at 1.25 x peak, sign-off slice and own top check   2.00%       2.61%       3%
+port at 1.25 x peak, both maps                          2.73%       2.67%       3%
+======================================================  ==========  ==========  =====
+
+6. Not checked
 ==============
 
 - Each layout was built once. The flow repeats exactly at a fixed thread
@@ -233,6 +341,20 @@ sign-off times the slices by their Liberty views and does not see this.
   the slice's drop moved from 0.479% to 0.607% between E3 and E5 with the
   same grid.
 - The deck ran on its sample of windows only, as sign-off does. The slice's
-  sample missed the M4.S.2 places that the top's sample found.
+  sample of section 4 missed the M4.S.2 places that the top's sample found;
+  the slice of 025ad63 passed on four draws of 91 of its 455 windows (the
+  whole run's and ``--seed`` 2, 3 and 4), which need not cover every window.
 - The flat timing's figures were read from one run and were not held to
-  sign-off's.
+  sign-off's. Its session times both corners in one mode.
+- In the ECO and the stage reports the second and third corners' modes read
+  their constraints while the scenes of the modes before them exist, and
+  sign-off's budget script measures the reference register over every scene
+  that the timer lists. The fast corner's reference is then chosen over both
+  corners: on E9's layout such a session took a register at 210.7 ps where a
+  session of the fast corner alone takes one at 209.9 ps. A trial build from
+  the files of 025ad63, whose sessions list only the mode's own scene while
+  its constraints are read, took the fast corner alone's register. Its ECO
+  slowed 20 buffers in the slice and 13 at the top, and its flow figures met
+  sign-off's slack check more closely (top hold +0.4 ps in the flow against
+  +0.3 ps in sign-off, slice hold +4.1 ps against +2.6 ps); its layouts were
+  not run whole, and the change is not in the flow.

@@ -11,8 +11,8 @@ Run Table
 
 Wirksworth-MCP is built as one slice partition (``mcp_slice``), placed six
 times, and a top level (``mcp_top``). The runs of both levels made on
-2026-12-25 are listed in the table of section 2, in the order in which they
-ended. A run is listed if its folder under ``build/`` keeps a sign-off report,
+2026-12-25 and 2026-12-26 are listed in the table of section 2, in the order
+in which they ended; times from 00:00 on are of 2026-12-26. A run is listed if its folder under ``build/`` keeps a sign-off report,
 a console log or a stage summary, or if a commit message gives its figures.
 Trial runs on copies of the tree are listed only where a commit took its
 figures from them.
@@ -31,6 +31,8 @@ layout.
 The columns are used as follows:
 
 - Time is the end of the run (UTC), taken from the time of its report or log.
+- E9 and E10 are the slice layouts of ``closure.rst``, section 5; E9 was
+  built from files that no commit holds.
 - Run is the make target or the sign-off groups. An early run is
   ``signoff run --early`` on the netlist or DEF named. "Layout" stands for
   the groups placement, macros, grid, routing, antenna, power and ir, and
@@ -251,7 +253,34 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_whole_second.txt``)
 21:21     3fe05bb   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes;
                                                                               slice and top DEFs equal those signed off
-========  ========  =====  =================================================  ==========================================
+22:06     5c48f26   top    ``signoff run --only ir``, signoff 1.6d            OPEN: 9.999% and 4.38% at ``u_slice1`` as
+                                                                              before (``tool:`` row)
+22:35     (E9)      slice  ``--only slack,clocks,electrical``                 slack failed: setup -14.1 ps at SS on 109
+                                                                              spine inputs; the layout with the via hook
+                                                                              of 025ad63 and the ECO of 5c48f26
+22:35     (E9)      slice  ``--only drc``                                     pass on 91 of 455 windows
+22:56     025ad63   slice  ``--only slack,clocks,electrical`` (E10)           36 of 36 slack items pass
+23:00     025ad63   top    ``--only slack,clocks,electrical``                 42 of 42 slack items pass
+23:08     025ad63   slice  ``signoff run --record`` (whole)                   SIGNOFF PASS, 27 passed, setup +8.1 ps,
+                                                                              hold +1.6 ps, drop 0.472% and 0.514%
+                                                                              (``signoff/mcp_slice_whole_third.txt``)
+23:28     025ad63   slice  ``--only drc --seed 2``                            pass on another 91 windows
+23:48     025ad63   slice  ``--only drc --seed 3``                            pass
+00:05     025ad63   slice  ``--only drc --seed 4``                            pass
+00:34     025ad63   top    ``signoff run --record`` (whole)                   SIGNOFF FAIL, 27 passed: drc found nothing
+                                                                              but failed on its stale pending row, ir
+                                                                              open (``tool:``)
+                                                                              (``signoff/mcp_top_whole_third_first.txt``)
+00:44     trial     both   ``make slice-final top-final`` from the files of    slice +6.8 / +4.1 ps, top +5.1 / +0.4 ps in
+                           025ad63 with each mode's own scene listed while    the flow (``closure.rst``, section 6); not
+                           its constraints are read                           kept
+00:51     trial     slice  ``--only slack``                                   36 of 36 pass, setup +8.1 ps, hold +2.6 ps
+00:56     trial     top    ``--only slack``                                   42 of 42 pass, setup +12.7 ps, hold +0.3 ps
+01:22     a6a017e   both   ``.ci/run``                                        15 passed, 0 failed, about 21 minutes;
+                                                                              slice and top DEFs equal those signed off
+02:18     a6a017e   top    ``signoff run --record`` (whole)                   SIGNOFF OPEN, 28 passed, setup +1.0 ps,
+                                                                              hold +7.0 ps, ir open (``tool:``)
+                                                                              (``signoff/mcp_top_whole_third.txt``)========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
 recorded in ``closure.rst``.

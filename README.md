@@ -24,39 +24,40 @@ The table below holds each target of the requirements against the latest
 measurement. Sign-off figures come from the `signoff` command, flow figures
 from the flow's own stage reports; each names its commit, and the run table
 [runs/runs.rst](runs/runs.rst) and the record
-[runs/closure.rst](runs/closure.rst) have the rest. The slice's figures come
-from its whole sign-off run at a64d02b and the top's from its whole run at
-98bcfd8, both on layouts built from the files of 39d8d37 and earlier.
+[runs/closure.rst](runs/closure.rst) have the rest. Both levels' figures come
+from their whole sign-off runs on the layouts built from the files of
+025ad63: the slice's run at 025ad63 and the top's at a6a017e.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; the top's deck sample found M4.S.2 markers inside the slice that the slice's sample missed (open) | whole run, a64d02b |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, ir and drc failed (both listed in `signoff/pending`) | whole run, 98bcfd8 |
-| Core clock, slice | 640 ps at SS, 5% OCV | setup +7.1 ps (SS), hold +1.5 ps (FF), both modes | whole run, a64d02b |
-| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +0.7 ps, hold +2.0 ps) | whole run, 98bcfd8 |
-| Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload`, a64d02b |
-| Latency | 14 cycles plus the offset | 14 on every copy | bench, every run, a64d02b |
-| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 252,937 cells routed (6 x 37,125 + 30,187); slice 29,021 synthesized | `make slice-final top-final`, whole slice run |
-| Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | routed slice, `make slice-final` |
-| Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check` |
-| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 0.450% VDD, 0.559% VSS at 99.4 mW | whole run, a64d02b |
-| | | top: sign-off reads 9.999% VDD and 4.38% VSS at the node where it loads a whole slice (open, `tool:`); own checks 1.118% and 1.562% (`make top-ir-upper`), 1.61% and 1.56% (`make top-ir`) | whole run, 98bcfd8; [runs/closure.rst](runs/closure.rst) |
-| SLVT share | at most 25% of cells | 7.3% of the whole port | `make top-slvt`, placed netlists |
-| Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%) | `make top-check` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, 025ad63 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; ir open, a fault of the tool (`tool:` row in `signoff/pending`) | whole run, a6a017e |
+| Core clock, slice | 640 ps at SS, 5% OCV | setup +8.1 ps (SS), hold +1.6 ps (FF), both modes | whole run, 025ad63 |
+| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +1.0 ps, hold +7.0 ps) | whole run, a6a017e |
+| Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload`, 025ad63 |
+| Latency | 14 cycles plus the offset | 14 on every copy | bench, every run, 025ad63 |
+| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 255,591 cells routed (6 x 37,610 + 29,931); slice 29,030 synthesized | `make slice-final top-final`, 025ad63 |
+| Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | routed slice, 025ad63 |
+| Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check`, 025ad63 |
+| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 0.472% VDD, 0.514% VSS at 100.1 mW | whole run, 025ad63 |
+| | | top: sign-off reads 10.07% VDD and 4.41% VSS at the node where it loads a whole slice (open, `tool:`); own checks 1.126% and 1.573% (`make top-ir-upper`), 1.60% and 1.57% (`make top-ir`) | whole runs, 025ad63; [runs/closure.rst](runs/closure.rst) |
+| SLVT share | at most 25% of cells | 6.4% of the whole port | `make netchecks`, placed netlists of 025ad63 |
+| Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%) | `make top-check`, 025ad63 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | whole runs |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 18/20, slice 30/30 and 20/20 | whole runs |
-| Equivalence | last netlist equal to the RTL | proved at both levels | whole runs, `make slice-equiv top-equiv` |
-| LVS, DRC (slice) | no error beyond a stock block's | both pass on the slice's own deck sample (91 of 455 windows); the M4.S.2 markers of the top lie inside the slice | whole run, a64d02b |
-| LVS, DRC (top) | no error beyond a stock block's | LVS passes; DRC 92 M4.S.2 markers inside the slices at two macro pin edges (open) | whole run, 98bcfd8 |
+| Equivalence | last netlist equal to the RTL | proved at both levels | whole runs |
+| LVS, DRC (slice) | no error beyond a stock block's | both pass; the deck passed on four draws of 91 of 455 windows (the run's own and `--seed` 2, 3 and 4) | whole run and `--only drc --seed N`, 025ad63 |
+| LVS, DRC (top) | no error beyond a stock block's | both pass; the deck ran on 696 of 3,476 windows | whole run, a6a017e |
 
 ## Status
 
-The slice signs off: its whole run at a64d02b ends in SIGNOFF PASS and its
-figures stand in [runs/signoff.csv](runs/signoff.csv). The top does not sign
-off: its whole run at 98bcfd8 ends in SIGNOFF FAIL: 27 checks pass, among them
-slack, lvs and levels, and ir and drc fail. The ir check loads each slice at
-a single node, and the deck found 92 M4.S.2 markers inside the slices. Every open
-item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The slice signs off: its whole run at 025ad63 ends in SIGNOFF PASS. The top's whole run at
+a6a017e ends in SIGNOFF OPEN: 28 checks pass, among them slack, drc, lvs and
+levels, and the one open check is ir, whose solver loads each slice at a
+single node, a fault of the tool.
+Both runs' figures stand in [runs/signoff.csv](runs/signoff.csv), and every
+open item stands in [signoff/pending](signoff/pending) with its figure and
+cause.
 
 Closed:
 
@@ -72,42 +73,41 @@ Closed:
   coverage and the mutant bars met, on RTL and on the routed netlists.
 - Power grid of both levels (Specification, section 13.1): M2 followpins,
   M5 every 2.7 um with an offset clear of the macros' pin edges and of row
-  ends, extra M5 pairs at row ends, and three 2 um M9 straps under each bump
-  pad. The slice's drop is 0.450% and 0.559% against 0.6%.
-- Deck markers of the first pass: V1.S.3 (M2 followpins) and M9.W.5 (M9
-  straps no wider than 2 um) are gone, and the M4.S.2 places of the first
-  pass are clear, though the same fault stands at two other pin edges (see
-  Open).
+  ends, no M4-M5 via within 120 nm of a macro's signal pins, extra M5 pairs
+  at row ends, and three 2 um M9 straps under each bump pad. The slice's
+  drop is 0.472% and 0.514% against 0.6%.
+- Deck markers: V1.S.3 (M2 followpins), M9.W.5 (M9 straps no wider than
+  2 um) and M4.S.2 (no supply via near a macro's signal pins) are gone; the
+  top's deck passes on its sample and the slice's on four draws.
 - A scripted ECO stage on the routed layout of both levels
-  (`flow/scripts/eco_hold.tcl`), which closed the slice's hold and setup at
-  sign-off, and the top's slack in sign-off at every corner and mode.
-- Both layouts rebuild bit for bit from a clean checkout: CI's slice and top
-  DEFs equal those that sign-off judged.
+  (`flow/scripts/eco_hold.tcl`). It and the stage reports time each corner in
+  a mode of its own (`flow/scripts/corner_modes.tcl`), so that the port
+  budgets count from the register that sign-off takes at that corner; the
+  flow's last figures (slice +6.8 ps and +4.0 ps, top +1.7 ps and +5.2 ps)
+  agree with sign-off's in sign.
+- Flat timing of the top with its six routed slices (`make top-flat`, own
+  check): every path between the levels meets, by 8.4 ps at least
+  ([runs/flat/flat_summary.txt](runs/flat/flat_summary.txt)).
+- Project checks on the final netlists: scan shift through all 58 chains,
+  four-state reset at both levels, SLVT share, floorplan and scan balance.
 
 Open:
 
-- DRC of the top (`mcp_top:drc`): 92 M4.S.2 markers inside the slices,
-  where an M5 strap 87 to 91 nm inside a macro's pin edge lands a via on
-  the macro's M4 supply pins 35 to 39 nm from the signal pin wires. The grid
-  script's keep-out band reaches 63 nm into the macro from its pin edge and
-  must reach 92 nm; with it the slice and the top have to be built and run
-  whole again. The slice's own run passed on a sample of the deck's windows
-  that held none of these places, so the same markers stand in the slice.
 - Static drop at the top in sign-off (`mcp_top:ir`, a fault of the tool):
-  the solver loads each slice's whole current at one node and reads 9.999%
-  there. Two own checks stand in and pass (1.118% and 1.562%, 1.61% and
-  1.56% against 1.8%), and with the slice's sign-off drop the port comes to
-  1.96% and 2.65% at 1.25 times peak against 3%
-  ([runs/closure.rst](runs/closure.rst), section 4).
-- Flat timing of the top with its slices, which sign-off does not judge,
-  shows -7.9 ps of setup on three spine paths into slice 5, -3.0 ps of hold
-  at the outbound ports and -35.1 ps at the inbound ports against a mean
-  clock that counts the slices' registers, and the top's spine and
-  configuration arrivals exceed the slices' input budgets by up to 48.3 ps
-  ([runs/closure.rst](runs/closure.rst), section 4).
-- The flow's own report of the routed top gives -7.4 ps of setup on the same
-  spine paths and -2.0 ps of hold at inbound ports whose hold chains it keeps
-  dont_touch; both are listed in `signoff/pending` for the CI gate.
+  the solver loads each slice's whole current at one node and reads 10.07%
+  there; tried again with signoff 1.6d, with the same result. Two own checks
+  stand in and pass (1.126% and 1.573%, 1.60% and 1.57% against 1.8%), and
+  with the slice's sign-off drop the port comes to 2.00% and 2.61% at 1.25
+  times peak against 3% ([runs/closure.rst](runs/closure.rst), section 5.3).
+- Flat timing, which sign-off does not judge: the top's spine and
+  configuration arrivals exceed the slices' input budgets by up to 10.7 ps,
+  the earliest spine arrival lies up to 15.7 ps before their 0 ps minimum,
+  and in_valid misses setup by 7.1 ps against a mean clock that counts the
+  slices' registers; the flat session still times both corners in one mode.
+- In the flow's sessions the modes after the first read their constraints
+  while the earlier corners' scenes exist, and sign-off's budget script
+  measures the reference register over every scene, so the fast corner's
+  reference is not quite sign-off's (210.7 against 209.9 ps on a slice layout).
 - Three mutant survivors at the top and the exact BIST end check of the
   bench, as listed in `signoff/pending`.
 
@@ -123,9 +123,9 @@ detailed routing and the ECO stage, with the floorplan check and the early sign-
 each placed design, the top's flat timing, a gate on the last stage's slack
 and router markers against `signoff/pending`, the equivalence proof of each
 level's last netlist against the RTL, and the scan shift, reset and SLVT
-checks on the netlists. A clean run of commit 3fe05bb passed all 15 steps in
-about 20 minutes on 15 cores, and its slice and top DEFs equal, bit for bit,
-those that the whole sign-off runs judged.
+checks on the netlists. A clean run of commit a6a017e passed all 15 steps in
+about 21 minutes on 15 cores, beside a sign-off run, and its slice and top
+DEFs equal, bit for bit, those that the whole sign-off runs judged.
 
 The main make targets are listed below.
 
