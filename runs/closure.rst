@@ -300,6 +300,13 @@ The top's first whole run on these layouts (at 025ad63, excerpt
 its pending list still held the row of the M4.S.2 markers, which its deck no
 longer found; the row was taken out (a6a017e) and the run repeated.
 
+The top's mutant check passed its bars (29 of 30, 18 of 20 in control) with
+three survivors. Survivor 100 is now a stuck condition in the end of the
+BIST's issuing (``rtl/mcp_bist.sv``, line 196), since the RTL change of
+951512e moved the numbering of the draw; it is listed as
+``mutant-bist-issue-end`` in ``signoff/pending``, and the row of the table
+BIST reset mutant that the draw no longer holds was taken out.
+
 The flow's own last figures are +6.8 ps and +4.0 ps for the slice and
 +1.7 ps and +5.2 ps for the top, at the slow and the fast corner. The top's
 ECO made 14 repeaters larger and needed no hold move.
