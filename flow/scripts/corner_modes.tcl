@@ -8,8 +8,11 @@
 # slice the two stood 12 ps apart at the slow corner, and a session with
 # both corners read -4.2 ps on a spine input where sign-off read -14.1 ps.
 # Each corner here gets a mode of its own, named after the corner, with one
-# scene and its own reading of the constraints, so that every session's
-# slack on a port path is the one that sign-off reads.
+# scene and its own reading of the constraints. The first corner's mode then
+# takes sign-off's register. A later mode reads its constraints while the
+# earlier scenes exist, and sign-off's budget script measures the arrivals
+# over every scene, so its register can still differ from sign-off's by a
+# little (210.7 against 209.9 ps at the fast corner of one slice layout).
 
 # Reads each library once and returns a dictionary of the files of each
 # corner, from the environment variables PREFIX_SLOW_LIBS and so on.

@@ -18,6 +18,12 @@ proc remove_pin_edge_vias {} {
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
   set removed 0
   set macros 0
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies $net
+    }
+  }
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -47,11 +53,7 @@ proc remove_pin_edge_vias {} {
     }
     incr macros
 
-    foreach net [$block getNets] {
-      set type [$net getSigType]
-      if {$type ne "POWER" && $type ne "GROUND"} {
-        continue
-      }
+    foreach net $supplies {
       foreach swire [$net getSWires] {
         set doomed {}
         foreach sbox [$swire getWires] {
