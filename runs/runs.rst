@@ -258,6 +258,7 @@ Time      Commit    Level  Run                                                Re
 22:35     (E9)      slice  ``--only slack,clocks,electrical``                 slack failed: setup -14.1 ps at SS on 109
                                                                               spine inputs; the layout with the via hook
                                                                               of 025ad63 and the ECO of 5c48f26
+                                                                              (``signoff/mcp_slice_e9_slack.txt``)
 22:35     (E9)      slice  ``--only drc``                                     pass on 91 of 455 windows
 22:56     025ad63   slice  ``--only slack,clocks,electrical`` (E10)           36 of 36 slack items pass
 23:00     025ad63   top    ``--only slack,clocks,electrical``                 42 of 42 slack items pass
