@@ -281,7 +281,9 @@ Time      Commit    Level  Run                                                Re
                                                                               slice and top DEFs equal those signed off
 02:18     a6a017e   top    ``signoff run --record`` (whole)                   SIGNOFF OPEN, 28 passed, setup +1.0 ps,
                                                                               hold +7.0 ps, ir open (``tool:``)
-                                                                              (``signoff/mcp_top_whole_third.txt``)========  ========  =====  =================================================  ==========================================
+                                                                              (``signoff/mcp_top_whole_third.txt``)
+03:00     4c5b235   both   ``.ci/run``                                        15 passed, 0 failed, about 17 minutes;
+                                                                              slice and top DEFs equal those signed off========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
 recorded in ``closure.rst``.

@@ -125,9 +125,10 @@ and router markers against `signoff/pending`, the equivalence proof of each
 level's last netlist against the RTL, and the scan shift, reset and SLVT
 checks on the netlists. A clean run of commit a6a017e passed all 15 steps in
 about 21 minutes on 15 cores, beside a sign-off run, and its slice and top
-DEFs equal, bit for bit, those that the whole sign-off runs judged. The
-flow changes after it (comments and the supply-via hook's net loop) rebuild
-both levels to the same DEFs.
+DEFs equal, bit for bit, those that the whole sign-off runs judged. A clean
+run of 4c5b235, after the last flow change (comments and the supply-via
+hook's net loop), passed all 15 steps in about 17 minutes with the same
+DEFs.
 
 The main make targets are listed below.
 
