@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 workload = "test=peak_workload"
+
+# Slice outline at 63% utilization, declared at RTL freeze (341.172 x 121.23 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41400

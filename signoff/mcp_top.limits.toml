@@ -54,3 +54,8 @@ min = 800
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Port outline at 1:1.8 with six slices in one column, declared at RTL freeze (436.05 x 786.51 um)
+[[goal]]
+figure = "die_area_um2"
+max = 343000
