@@ -14,3 +14,7 @@ NETSIM_BASE     = poppy sim -nospecify --threads $(NETSIM_THREADS) --seed $(NETS
 # Each command ends in -f and takes the file list that the check writes.
 SCAN_SHIFT_SIM  = $(NETSIM_BASE) --top scan_shift_tb -f
 XPROP_RESET_SIM = $(NETSIM_BASE) --top xprop_reset_tb -f
+
+# The BIST runs take the top-level testbench, which sets no time scale of its
+# own, so it is given the one that the bench is written for.
+BIST_NETLIST_SIM = $(NETSIM_BASE) --timescale 1ns/1ps --top bist_netlist_tb -f
