@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# slvt_share.py  Share of SLVT cells in a placed design
+# slvt_share.py  Share of SLVT cells in a laid-out design
 # ----------------------------------------------------------------------------
 import argparse
 import re
