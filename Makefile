@@ -348,5 +348,15 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels rebuilt to GDS, the sign-off command on the slice and then on
+# the top, and the project's own checks, with a summary in build/signoff_all
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 -include tools/equiv.mk
 -include flow/ir.mk
+-include flow/views.mk
