@@ -94,13 +94,19 @@ slice-ir:   $(IR)/mcp_slice/summary.txt
 top-ir:     $(IR)/mcp_top/summary.txt
 
 # ----------------------------------------------------------------------------
-# Top's upper grid with the slices' current spread over their landings
+# Top's whole grid with the slices' current spread over their landings
 # ----------------------------------------------------------------------------
 # Sign-off's solver loads each slice at one node near its centre, so the top's
-# drop is also solved on its M6 to M9 grid with each slice's sign-off power
-# spread over its landings. It reads both levels' sign-off runs.
+# drop is also solved on its whole grid, M1 to M9, with every top cell at its
+# own followpin and each slice's sign-off power spread over its landings. It
+# reads both levels' sign-off runs. BLAS runs on one thread so that the sums,
+# and the figures, repeat exactly.
 .PHONY: top-ir-upper
 top-ir-upper:
-	python3 scripts/ir_upper_grid.py --def $(BUILD)/mcp_top/final.def --config signoff/mcp_top.toml \
-	  --top-power $(BUILD)/signoff/mcp_top/power/instances.tsv \
-	  --slice-report $(BUILD)/signoff/mcp_slice/report.json --slice-lef $(SLICE_VIEW_LEF) --limit 1.8
+	source $(BUILD)/mcp_top/flow_vars.sh
+	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/top_ir_grid.py \
+	  --def $(BUILD)/mcp_top/final.def --lef $(IR_TOP_LEFS) --rc $$SET_RC_TCL \
+	  --config signoff/mcp_top.toml --limits signoff/mcp_top.limits.toml \
+	  --top-power $(BUILD)/signoff/mcp_top/power/instances.tsv --top-report $(BUILD)/signoff/mcp_top/report.json \
+	  --slice-report $(BUILD)/signoff/mcp_slice/report.json --slice-lef $(SLICE_VIEW_LEF) \
+	  --maps $(IR)/mcp_top_grid
