@@ -8,11 +8,13 @@
 # slice the two stood 12 ps apart at the slow corner, and a session with
 # both corners read -4.2 ps on a spine input where sign-off read -14.1 ps.
 # Each corner here gets a mode of its own, named after the corner, with one
-# scene and its own reading of the constraints. The first corner's mode then
-# takes sign-off's register. A later mode reads its constraints while the
-# earlier scenes exist, and sign-off's budget script measures the arrivals
-# over every scene, so its register can still differ from sign-off's by a
-# little (210.7 against 209.9 ps at the fast corner of one slice layout).
+# scene and its own reading of the constraints.
+#
+# Sign-off's budget script measures the arrivals over every scene that the
+# timer lists, so a later mode would still take its register over the
+# earlier corners too (210.7 against 209.9 ps at the fast corner of one
+# slice layout). While a mode reads its constraints, the timer therefore
+# lists only that mode's scene.
 
 # Reads each library once and returns a dictionary of the files of each
 # corner, from the environment variables PREFIX_SLOW_LIBS and so on.
@@ -45,9 +47,28 @@ proc define_corner_modes {corners libs sdc {spef_name ""}} {
     } else {
       define_scene $corner -mode $corner -liberty [dict get $libs $corner] -spef $spef_name
     }
-    read_sdc -mode $corner $sdc
+    read_sdc_one_scene $corner $sdc
   }
   if {[llength [get_scenes]] != [llength $corners]} {
     utl::error FLW 987 "corner modes: [llength [get_scenes]] scenes for the corners $corners"
+  }
+}
+
+# Reads the constraints into the mode of one corner while the timer lists
+# that corner's scene alone.
+proc read_sdc_one_scene {corner sdc} {
+  set ::corner_modes_scene $corner
+  rename ::sta::scenes ::corner_modes_all_scenes
+  proc ::sta::scenes {} {
+    lmap scene [::corner_modes_all_scenes] {
+      if {[$scene name] ne $::corner_modes_scene} continue
+      set scene
+    }
+  }
+  set failed [catch {read_sdc -mode $corner $sdc} message options]
+  rename ::sta::scenes {}
+  rename ::corner_modes_all_scenes ::sta::scenes
+  if {$failed} {
+    return -options $options $message
   }
 }
