@@ -61,12 +61,14 @@ output_ns = [0.0, 4.0]
 # ============================================================================
 # Hardened slice and memories
 # ============================================================================
-# The routed slice's hand-off views, and the GDS that its own run signs off
+# The routed slice's abstract and the GDS that its own run signs off. The
+# top is timed on the slice's views with each input held to its port budget,
+# the views that the top's flow closes on.
 [[macro]]
 name = "mcp_slice"
 lef  = "$slice_views/mcp_slice.lef"
 gds  = "build/mcp_slice/final.gds"
-lib  = { slow = "$slice_views/mcp_slice_slow.lib", typical = "$slice_views/mcp_slice_typ.lib", fast = "$slice_views/mcp_slice_fast.lib" }
+lib  = { slow = "$top/slice_budget/mcp_slice_slow.lib", typical = "$top/slice_budget/mcp_slice_typ.lib", fast = "$top/slice_budget/mcp_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -9,8 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # From the clock tree on, every repair sees the slow and the fast corner at
 # once, with each corner's timing view of the slice.
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS))/mcp_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS))/mcp_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(SLICE_TIMING_VIEWS))/mcp_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(SLICE_TIMING_VIEWS))/mcp_slice_fast.lib
 
 # Settings of the layout tool's own
 export TOP_LAYOUT_TCL = $(abspath $(LEVEL_DIR)/../../tools/top_layout.tcl)

@@ -17,10 +17,12 @@ export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # The slice is a hardened block, read as its abstract and its slow-corner
-# timing view, both written from the routed slice.
-SLICE_VIEWS ?= $(abspath $(LEVEL_DIR)/../../build/mcp_slice/views)
+# timing view, both written from the routed slice. The timing views that the
+# top closes on hold each slice input to its port budget.
+SLICE_VIEWS        ?= $(abspath $(LEVEL_DIR)/../../build/mcp_slice/views)
+SLICE_TIMING_VIEWS ?= $(abspath $(LEVEL_DIR)/../../build/mcp_top/slice_budget)
 export ADDITIONAL_LEFS = $(abspath $(SLICE_VIEWS))/mcp_slice.lef
-export ADDITIONAL_LIBS = $(abspath $(SLICE_VIEWS))/mcp_slice_slow.lib
+export ADDITIONAL_LIBS = $(abspath $(SLICE_TIMING_VIEWS))/mcp_slice_slow.lib
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and flip-flops stay on the first Vt.
 # Synthesis also bars latches and the scan flip-flops, which the scan swap

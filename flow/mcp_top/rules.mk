@@ -13,12 +13,32 @@ SLICE_VIEWS     ?= $(BUILD)/mcp_slice/views
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/mcp_slice.lef
 SLICE_VIEW_LIB  := $(SLICE_VIEWS)/mcp_slice_slow.lib
 SLICE_VIEW_FAST := $(SLICE_VIEWS)/mcp_slice_fast.lib
-SLICE_VIEW_ALL  := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) $(addprefix $(SLICE_VIEWS)/, \
+SLICE_VIEW_ALL  := $(SLICE_VIEW_LEF) $(addprefix $(SLICE_VIEWS)/, \
+                   mcp_slice_slow.lib mcp_slice_fast.lib mcp_slice_typ.lib \
+                   mcp_slice_slow.slack mcp_slice_fast.slack mcp_slice_typ.slack \
                    mcp_slice.gds mcp_slice.v mcp_slice.spef scan_chains.txt)
 
 ifeq ($(abspath $(SLICE_VIEWS)),$(abspath $(BUILD)/mcp_slice/views))
 $(SLICE_VIEW_ALL): $(BUILD)/mcp_slice/views/manifest.txt
 endif
+
+# The top closes on the slice's timing views with each input's setup and
+# hold checks, and each configuration and event output's clock-to-output
+# delays, moved by that port's own slack, clipped at zero. The top then meets
+# the slice's port budgets, against which the slice itself is closed, rather
+# than the slack that stands behind some of its ports. The outbound link's
+# pins feed only the port buffers, and keep their real delays, so that the
+# link is timed as the port's own budgets count it.
+SLICE_TIMING_VIEWS := $(TOP)/slice_budget
+SLICE_BUDGET_SLOW  := $(SLICE_TIMING_VIEWS)/mcp_slice_slow.lib
+SLICE_BUDGET_FAST  := $(SLICE_TIMING_VIEWS)/mcp_slice_fast.lib
+SLICE_BUDGET_TYP   := $(SLICE_TIMING_VIEWS)/mcp_slice_typ.lib
+
+$(SLICE_TIMING_VIEWS)/mcp_slice_%.lib: $(SLICE_VIEWS)/mcp_slice_%.lib $(SLICE_VIEWS)/mcp_slice_%.slack \
+                                       scripts/budget_view.py
+	mkdir -p $(@D)
+	python3 scripts/budget_view.py --lib $< --slacks $(word 2,$^) --outputs 'cfg_*' 'ev_*' --out $@.new
+	mv $@.new $@
 
 TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
              $(HOOKS)/top_grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/top_scan_swap.tcl $(HOOKS)/scan_swap.tcl
@@ -27,9 +47,9 @@ TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.
 # Synthesis
 # ============================================================================
 # The slice is a library cell here, so its RTL is not built.
-$(TOP)/synth.sha: $(SLICE_VIEW_LIB) FORCE
+$(TOP)/synth.sha: $(SLICE_BUDGET_SLOW) FORCE
 	$(call stamp,$(RTL) $(SDC_mcp_top) Makefile tools/synth.tcl tools/tools.mk flow/mcp_top/config.mk \
-	  $(SLICE_VIEW_LIB),$(SYNTH_EFFORT))
+	  $(SLICE_BUDGET_SLOW),$(SYNTH_EFFORT))
 
 # ============================================================================
 # Floorplan
@@ -44,7 +64,7 @@ $(TOP)/floorplan.sha: $(TOP)/synth.v $(SLICE_VIEW_LEF) FORCE
 $(TOP)/place.sha: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$< $(SDC_mcp_top) flow/mcp_top/config.mk flow/mcp_top/settings.tcl \
 	  $(HOOKS)/top_scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/dont_use.tcl Makefile tools/tools.mk \
-	  $(SLICE_VIEW_LIB),$(CHAINS_mcp_top))
+	  $(SLICE_BUDGET_SLOW),$(CHAINS_mcp_top))
 
 # Timing of the spine hops, the inbound ports and the outbound links, and
 # the DEF for the picture and the early checks
@@ -89,15 +109,16 @@ TOP_CTS_HOOKS := $(HOOKS)/top_cts.tcl $(HOOKS)/top_cts_repair.tcl tools/top_layo
 top_flow = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/mcp_top/backend.mk \
            RESULTS_DIR=$(TOP)/results LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
            OBJECTS_DIR=$(TOP)/objects DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
-           SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) TOP_SDC=$(abspath $(SDC_mcp_top))
+           SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_TIMING_VIEWS=$(abspath $(SLICE_TIMING_VIEWS)) \
+           TOP_SDC=$(abspath $(SDC_mcp_top))
 
 # Timing at both corners on the extracted wires of a routed stage.
 # Arguments: stage, database, parasitics file.
 define top_routed_report
 	source $(TOP)/flow_vars.sh
 	REPORT_STAGE=$(1) REPORT_DB=$(2) REPORT_SPEF=$(3) REPORTS_DIR=$(TOP)/reports \
-	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
-	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
+	REPORT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_SLOW))" \
+	REPORT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_FAST))" \
 	REPORT_SDC=$(SDC_mcp_top) REPORT_RC=$$SET_RC_TCL REPORT_DONT_USE="$$LAYOUT_DONT_USE" \
 	REPORT_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(LAYOUT_SESSION) $(HOOKS)/top_routed_report.tcl > $(TOP)/$(1)_report.log 2>&1
@@ -106,8 +127,8 @@ endef
 # ----------------------------------------------------------------------------
 # Clock tree, with setup and hold repair on the built tree
 # ----------------------------------------------------------------------------
-$(TOP)/cts.sha: $(TOP)/place.odb $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) FORCE
-	$(call stamp,$< $(SDC_mcp_top) $(TOP_BACKEND) $(TOP_CTS_HOOKS) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) \
+$(TOP)/cts.sha: $(TOP)/place.odb $(SLICE_BUDGET_SLOW) $(SLICE_BUDGET_FAST) FORCE
+	$(call stamp,$< $(SDC_mcp_top) $(TOP_BACKEND) $(TOP_CTS_HOOKS) $(SLICE_BUDGET_SLOW) $(SLICE_BUDGET_FAST) \
 	  flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
@@ -166,8 +187,8 @@ $(TOP)/eco.sha: $(TOP)/route.odb FORCE
 
 $(TOP)/eco.odb: $(TOP)/eco.sha
 	source $(TOP)/flow_vars.sh
-	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_LIB))" \
-	ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_VIEW_FAST))" \
+	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_SLOW))" \
+	ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_FAST))" \
 	ECO_DB=$(TOP)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_top) ECO_RC=$$SET_RC_TCL \
 	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	ECO_SETTINGS=flow/mcp_top/eco.tcl $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(TOP)/eco.log 2>&1
@@ -208,20 +229,31 @@ top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-eco:   $(TOP)/eco.odb
-top-final: $(TOP)/final.odb $(TOP)/final.png
+top-final: $(TOP)/final.odb $(TOP)/final.png $(SLICE_BUDGET_TYP)
 
 # ============================================================================
 # Flat timing of the top with the six routed slices
 # ============================================================================
 # Both levels' routed netlists, each slice's parasitics read under its
-# instance, in both modes at both corners. The two modes run side by side.
+# instance, each corner in a timing mode of its own. The slice's pins are
+# held to the budgets of its own constraints, and func mode also measures
+# the clock at the top's port registers. The two modes run side by side.
 SLICE_NETLIST := $(SLICE_VIEWS)/mcp_slice.v
 SLICE_SPEF    := $(SLICE_VIEWS)/mcp_slice.spef
 FLAT          := $(TOP)/flat
+FLAT_SCRIPTS  := $(HOOKS)/top_flat_timing.tcl $(HOOKS)/port_clock.tcl $(HOOKS)/corner_modes.tcl
 
-$(FLAT)/flat.sha: $(TOP)/final.odb $(SLICE_NETLIST) $(SLICE_SPEF) FORCE
-	$(call stamp,$(TOP)/final.v $(TOP)/final.spef $(SLICE_NETLIST) $(SLICE_SPEF) $(SDC_mcp_top) \
-	  constraints/mcp_top/shift.sdc $(HOOKS)/top_flat_timing.tcl flow/mcp_top/rules.mk tools/tools.mk,)
+# Skew allowed among the in_* and out* port registers, and within each group
+# of port registers. The slice's out_* budget holds 35 ps of lag behind the
+# delay buffer at its clock pin and 40 ps of OCV on the top's tree beyond the
+# top's own 320 ps, and the in_* budget holds no clock allowance.
+FLAT_PORT_SKEW_PS := 75
+
+SLICE_SLACKS  := $(SLICE_VIEWS)/mcp_slice_slow.slack $(SLICE_VIEWS)/mcp_slice_fast.slack
+
+$(FLAT)/flat.sha: $(TOP)/final.odb $(SLICE_NETLIST) $(SLICE_SPEF) $(SLICE_SLACKS) FORCE
+	$(call stamp,$(TOP)/final.v $(TOP)/final.spef $(SLICE_NETLIST) $(SLICE_SPEF) $(SLICE_SLACKS) $(SDC_mcp_top) \
+	  constraints/mcp_top/shift.sdc $(SDC_mcp_slice) $(FLAT_SCRIPTS) flow/mcp_top/rules.mk tools/tools.mk,)
 
 # The slice's netlist takes the cells' libraries and its SRAMs' views in
 # place of the slice's own abstract and timing views.
@@ -229,7 +261,7 @@ SLICE_SRAMS    := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SLICE_SRAM_LIB := $(foreach sram,$(SLICE_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
 SLICE_SRAM_LEF := $(foreach sram,$(SLICE_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
 
-$(FLAT)/summary.txt: $(FLAT)/flat.sha
+define flat_environment
 	source $(TOP)/flow_vars.sh
 	export FLAT_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)" FLAT_FAST_LIBS="$$BC_NLDM_LIB_FILES $(SLICE_SRAM_LIB)"
 	lefs="$$TECH_LEF $$SC_LEF $(SLICE_SRAM_LEF)"
@@ -237,9 +269,16 @@ $(FLAT)/summary.txt: $(FLAT)/flat.sha
 	  if [ "$$lef" != "$(abspath $(SLICE_VIEW_LEF))" ]; then lefs="$$lefs $$lef"; fi
 	done
 	export FLAT_LEFS="$$lefs"
-	export FLAT_REPORTS=$(FLAT)
 	export FLAT_SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(SLICE_SPEF))
 	export FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef
+	export FLAT_SLICE_SDC=$(SDC_mcp_slice) FLAT_SLICE_SLACKS=$(abspath $(SLICE_VIEWS))/mcp_slice
+	export FLAT_PORT_SKEW_PS=$(FLAT_PORT_SKEW_PS)
+endef
+
+# The summaries are kept when a check fails, so that the misses can be read.
+$(FLAT)/summary.txt: $(FLAT)/flat.sha
+	$(flat_environment)
+	export FLAT_REPORTS=$(FLAT)
 	FLAT_MODE=func FLAT_SDC=$(SDC_mcp_top) $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \
 	  > $(FLAT)/func.log 2>&1 & func=$$!
 	FLAT_MODE=shift FLAT_SDC=constraints/mcp_top/shift.sdc $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \
@@ -247,9 +286,25 @@ $(FLAT)/summary.txt: $(FLAT)/flat.sha
 	failed=0
 	wait $$func || failed=1
 	wait $$shift || failed=1
+	cat $(FLAT)/flat_func_summary.txt $(FLAT)/flat_shift_summary.txt > $(FLAT)/summary.last
 	test $$failed -eq 0
-	cat $(FLAT)/flat_func_summary.txt $(FLAT)/flat_shift_summary.txt > $@
+	mv $(FLAT)/summary.last $@
 
 .PHONY: top-flat
 top-flat: $(FLAT)/summary.txt
+	cat $<
+
+# The port clock section alone, in a session of its own
+$(FLAT)/port_clock.txt: $(FLAT)/flat.sha
+	$(flat_environment)
+	export FLAT_REPORTS=$(FLAT)/port_clock FLAT_ONLY=port_clock
+	status=0
+	FLAT_MODE=func FLAT_SDC=$(SDC_mcp_top) $(LAYOUT_SESSION) $(HOOKS)/top_flat_timing.tcl \
+	  > $(FLAT)/port_clock.log 2>&1 || status=$$?
+	cat $(FLAT)/port_clock/flat_func_summary.txt
+	test $$status -eq 0
+	cp $(FLAT)/port_clock/flat_func_summary.txt $@
+
+.PHONY: top-port-clock
+top-port-clock: $(FLAT)/port_clock.txt
 	cat $<

@@ -25,6 +25,17 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model ${out}_$corner.lib
 
+# Each port's own setup and hold slack at this corner against its budget.
+# The top's flow view holds the inputs to their budgets with them
+# (scripts/budget_view.py), and flat timing subtracts them from the slack
+# of the whole path to find what the top leaves of each budget.
+set slack [open ${out}_$corner.slack w]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  puts $slack [format "%-28s %-6s %s %s" [get_full_name $port] [get_property $port direction] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $slack
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out.lef
 }
