@@ -144,6 +144,83 @@ proc next_sizes {master} {
   return [lrange $larger 0 1]
 }
 
+# ============================================================================
+# Slice clock pins
+# ============================================================================
+# At the top each slice's clock pin is driven by a buffer of its own
+# (top_cts_repair.tcl), and routing leaves the pins up to 35 ps apart. A
+# slice clocked late misses setup on its outbound ports, which take no
+# repair cells, and one clocked early leaves less of the period to the
+# spine. Each slice's buffer takes the cell from the level's list that gives
+# the best worst setup slack over the slice's outbound, input and response
+# paths at the slow corner, while every hold check of those paths keeps the
+# margin at both corners.
+proc slice_clock_slacks {slice} {
+  set index [string range $slice end end]
+  set selections [list \
+    [list -to [get_ports out${index}_*]] \
+    [list -through [get_pins -filter "direction == input" $slice/*]] \
+    [list -through [get_pins -filter "direction == output" "$slice/cfg_* $slice/ev_*"]]]
+  set setup 1e9
+  set hold 1e9
+  foreach selection $selections {
+    set paths [find_timing_paths -path_delay max -scene slow {*}$selection -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set setup [expr {min($setup, [get_property [lindex $paths 0] slack])}]
+    }
+    foreach corner $::corners {
+      set paths [find_timing_paths -path_delay min -scene $corner {*}$selection -group_path_count 1]
+      if {[llength $paths] > 0} {
+        set hold [expr {min($hold, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+set reclocked 0
+if {[info exists slice_clock_cells]} {
+  foreach slice [lsort [lmap cell [get_cells -quiet u_slice*] {get_full_name $cell}]] {
+    set clock_net [get_nets -of_objects [get_pins $slice/core_clk]]
+    set driver [get_pins -quiet -of_objects $clock_net -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[llength $cell] != 1 || ![string match delay_* [get_full_name $cell]]} {
+      utl::error FLW 979 "eco: no clock buffer of its own at the clock pin of $slice"
+    }
+    set name [get_full_name $cell]
+    begin_changes
+    set master [get_property $cell ref_name]
+    lassign [slice_clock_slacks $slice] best_setup hold
+    set first_setup $best_setup
+    set best $master
+    foreach candidate $slice_clock_cells {
+      if {$candidate eq $master} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+      lassign [slice_clock_slacks $slice] setup hold
+      if {$setup > $best_setup + 0.5 && $hold >= $hold_margin} {
+        set best_setup $setup
+        set best $candidate
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    if {$best ne $master} {
+      incr reclocked
+      set odb_inst [$block findInst $name]
+      dict set movable $name 1
+      foreach iterm [$odb_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+    utl::info FLW 980 [format "eco: %s clock buffer %s, worst setup %.1f ps, was %s at %.1f ps" \
+      $slice $best $best_setup $master $first_setup]
+  }
+}
+utl::info FLW 978 "eco: $reclocked slice clock buffers changed"
+
 set upsized 0
 set sizing_paths {}
 if {$setup_sizing} {
