@@ -126,8 +126,10 @@ section 3.
        and accesses a macro in at most two cycles of three (Specification,
        section 8).
      - ``+test=bist`` started with copies pending and no copy released after
-       it, and the power of ``+test=bist`` beside that of
-       ``+test=peak_workload``.
+       it. In ``+test=bist`` and ``+test=bist_fault`` the macro models log
+       every access and fail a third access in three core cycles, and a pass
+       that leaves out, repeats or reorders an access. The power of
+       ``+test=bist`` beside that of ``+test=peak_workload``.
      - bench met, the power comparison has not been run
    * - 9
      - The table SRAM starts with random contents and no reset clears it, so an

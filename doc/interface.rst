@@ -346,14 +346,31 @@ edges late, also during an APB reset. TBL_SELECT lives in the core domain, so
 an APB reset keeps it. TRAFFIC_EN is also cleared by a BIST_CTRL write with a
 non-zero START field, even when every slice that it selects is busy.
 
-A read of TBL_STATUS, TBL_RDATA_k or BIST_STATUS returns the slice state that
-reached the register block one core cycle before the core side performs the
-read. The state reaches it through the slice's output register and the spine
-bank register. BUSY of a slice therefore rises three core cycles after the
-register block sends the start, and DONE rises at the same core edge at which
-BUSY falls, with FAIL final by then. A run lasts the time given in
-Wirksworth-MCP Specification, section 8. DONE and FAIL of a slice are cleared
-when its BIST starts.
+The core side performs each core-domain transfer at one core_clk edge, its
+access edge. It is the fifth core_clk edge after the apb_clk edge that ends the
+setup cycle, or the sixth when the first flip-flop of the request synchronizer
+misses the toggle. A write takes effect at its access edge. The register holds
+the new value from that edge on, and a BIST start, an arming pulse or a table
+request leaves the register block at it. A read returns CTRL, TBL_SELECT and
+the counters as they stand just before its access edge, and TBL_STATUS,
+TBL_RDATA_k and BIST_STATUS as the slice state that reached the register block
+before the edge ahead of the access edge. The slice state reaches it through
+the slice's output register and the spine bank register.
+
+A read and a write begun at the same apb_clk edge would therefore share their
+access edge, and the read would return the state before the write. Of two
+transfers whose setup cycles end a whole number k of core_clk periods apart,
+the later one has its access edge k edges after the earlier one's, unless only
+one of the two first synchronizer samples misses its toggle, which cannot
+happen in simulation. The testbench times the end of BIST by this rule
+(``+test=bist`` and ``+test=bist_fault``).
+
+BUSY of a slice rises three core cycles after the access edge of the BIST_CTRL
+write, and DONE rises at the same core edge at which BUSY falls, with FAIL
+final by then. A run lasts the time given in Wirksworth-MCP Specification,
+section 8, so a BIST_STATUS read returns DONE when its access edge lies 3,840 x
+(G + 1) + 12 core cycles (15,372 at G = 3) or more after the access edge of the
+start. DONE and FAIL of a slice are cleared when its BIST starts.
 
 A TBL_ENTRY_e write posts a table write of PWDATA into entry e of the slice
 that TBL_SELECT names, or of all six slices for 7. A TBL_ENTRY_e read posts a
@@ -376,84 +393,152 @@ some traffic has appeared on ``outN_*`` shows every event of that traffic.
 ======================
 
 The outcome wherever two requests can meet on one address or resource is given
-below. Where the outcome is left open, the testbench must accept either.
+below, with the testbench run or case that shows it. Where the outcome is left
+open, the testbench accepts either.
 
-=========================================================  ==========================================================================
-Requests                                                   Outcome
-=========================================================  ==========================================================================
-lookup and APB table request in one slice                  the lookup wins, the request stays pending until a cycle with no valid
-                                                           flit at the spine capture and no BIST
-lookup of a stream and a table write to its entry          the flit uses the old or the new entry (open), so the testbench changes
-                                                           an entry only while its stream is idle
-two copies for one slot in one slice                       the first stays, the second is dropped and counted as a slot collision
-late write of flit s and normal write of flit s + 1        both are written when they go to different groups, and in one group the
-                                                           copy of flit s + 1 is dropped and counted as a bank collision, or as a
-                                                           slot collision when both copies are due in the same slot
-copy write and release read in one bank group              cannot happen, because of the late write (Specification, section 5.3)
-new copy and the read of the copy one lap earlier in its   the slot counts as free, the new copy is stored and nothing is counted
-slot, at the same edge
-BIST and traffic in one slice                              the spine is ignored while BIST runs, occupancy is cleared at its start
-                                                           and end, copies read before the start are sent and waiting copies are not
-BIST and a flit that reached the slice before the start    a copy whose write is decided by the start edge is written but never
-but is not yet written                                     sent, and a later flit gets no copy and no event (Specification,
-                                                           section 8)
-BIST and a table request in one slice                      the request stays pending until BIST ends and is then performed
-BIST start and a busy slice                                that slice ignores the start, the other selected slices start
-BIST start and TRAFFIC_EN                                  the start clears TRAFFIC_EN, a later CTRL write can set it again, and
-                                                           flits then reach only the slices that are not running BIST
-counter read and an event in the same core cycle           the read returns the count before the event
-counter write and an event in the same core cycle          the counter is cleared and then counts the event, so it reads 1
-event at a count of 0xFFFFFFFF                             the count stays at 0xFFFFFFFF
-TBL_ENTRY access and a pending request in a selected       PSLVERR, no new request (section 4.2)
-slice
-TBL_STATUS read and completion of the request              the read returns 1 or 0, and TBL_RDATA_k holds the result once bit k
-                                                           reads 0
-ERR_INJECT write and an armed flag in the slice            the flag stays armed, and one copy is corrupted
-armed flag and a dropped copy                              the flag stays armed for the next copy that is written
-arming pulse in the core cycle in which a copy takes the   the flag is armed again, and a second copy is corrupted
-flag
-=========================================================  ==========================================================================
-
-An APB access and the next one never overlap, because APB has one master and
-one transfer at a time.
++--------------------------------+------------------------------------------------------------+------------------------------+
+| Requests                       | Outcome                                                    | Test                         |
++================================+============================================================+==============================+
+| APB read and write to one      | never in one apb_clk cycle, because APB has one master and | +test=apb_regs (write and    |
+| register                       | one transfer at a time. A transfer begins after the PREADY | read back), +test=bist and   |
+|                                | of the one before, whose access edge has passed by then,   | +test=bist_fault (exact end  |
+|                                | so a read after a write returns the written value. Section | of BIST)                     |
+|                                | 6 gives what a read returns against a write at the same    |                              |
+|                                | access edge                                                |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| lookup and APB table request   | the lookup wins, the request stays pending until a cycle   | +test=apb_regs               |
+| in one slice                   | with no valid flit at the spine capture and no BIST        |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| lookup of a stream and a table | they never take the table in one cycle, by the row above.  | +test=apb_regs (entry        |
+| write to its entry             | A flit whose lookup takes the table before the write uses  | rewritten while its stream   |
+|                                | the old entry, and a later flit the new one, so a write    | fills every cycle)           |
+|                                | posted while its stream fills every cycle changes the      |                              |
+|                                | entry for the first flit after the stream's first idle     |                              |
+|                                | cycle                                                      |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| two copies for one link slot   | the first stays, the second is dropped and counted as a    | +test=schedule, case         |
+| in one slice                   | slot collision                                             | slot_collision               |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| late write of flit s and       | both are written when they go to different groups, and in  | +test=schedule, case         |
+| normal write of flit s + 1     | one group the copy of flit s + 1 is dropped and counted as | bank_collision               |
+|                                | a bank collision, or as a slot collision when both copies  |                              |
+|                                | are due in the same slot                                   |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| copy write and release read in | cannot happen, because of the late write (Specification,   | +test=peak_workload, cases   |
+| one bank group                 | section 5.3)                                               | offset_residues and          |
+|                                |                                                            | late_write_idle              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| new copy and the read of the   | the slot counts as free, the new copy is stored and        | +test=schedule, case         |
+| copy one lap earlier in its    | nothing is counted                                         | lap_offsets                  |
+| slot, at the same edge         |                                                            |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST and traffic in one slice  | the spine is ignored while BIST runs, occupancy is cleared | +test=bist                   |
+|                                | at its start and end, copies read before the start are     |                              |
+|                                | sent and waiting copies are not                            |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST and a flit that reached   | a copy whose write is decided by the start edge is written | +test=bist                   |
+| the slice before the start but | but never sent, and a later flit gets no copy and no event |                              |
+| is not yet written             | (Specification, section 8)                                 |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST and a table request in    | the request stays pending until BIST ends and is then      | +test=bist                   |
+| one slice                      | performed                                                  |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST and functional accesses   | a macro sees only the BIST's accesses from the first BIST  | macro models' BIST access    |
+| to one macro                   | access to the last, in March C- order and at most two in   | log in +test=bist and        |
+|                                | any three core cycles (Specification, section 8)           | +test=bist_fault             |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST start and a busy slice    | that slice ignores the start, the other selected slices    | +test=bist                   |
+|                                | start                                                      |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| BIST start and TRAFFIC_EN      | the start clears TRAFFIC_EN, a later CTRL write can set it | +test=bist                   |
+|                                | again, and flits then reach only the slices that are not   |                              |
+|                                | running BIST                                               |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| counter read and an event in   | the read returns the count before the event                | +test=apb_regs (sweep of the |
+| the same core cycle            |                                                            | event against the read)      |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| counter write and an event in  | the counter is cleared and then counts the event, so it    | +test=apb_regs (sweep of the |
+| the same core cycle            | reads 1                                                    | event against the clear)     |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| event at a count of 0xFFFFFFFF | the count stays at 0xFFFFFFFF                              | not tested, because no run   |
+|                                |                                                            | reaches 2^32 events          |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| TBL_ENTRY access and a pending | PSLVERR, no new request (section 4.2)                      | +test=apb_regs               |
+| request in a selected slice    |                                                            |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| TBL_STATUS read and completion | the read returns 1 or 0, and TBL_RDATA_k holds the result  | +test=apb_regs, +test=bist   |
+| of the request                 | once bit k reads 0                                         |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| ERR_INJECT write and an armed  | the flag stays armed, and one copy is corrupted            | +test=crc                    |
+| flag in the slice              |                                                            |                              |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| armed flag and a dropped copy  | the flag stays armed for the next copy that is written     | +test=crc                    |
++--------------------------------+------------------------------------------------------------+------------------------------+
+| arming pulse in the core cycle | the flag is armed again, and a second copy is corrupted    | not tested, because no run   |
+| in which a copy takes the flag |                                                            | places an arming pulse on a  |
+|                                |                                                            | copy's decision edge         |
++--------------------------------+------------------------------------------------------------+------------------------------+
 
 8. Accesses around resets
-=========================
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| Situation                            | Outcome                                                  | Test                       |
++======================================+==========================================================+============================+
+| APB transfer during ``apb_rst_n``    | PREADY stays 0, nothing is taken                         | +test=reset_apb,           |
+| low and until the APB synchronizer   |                                                          | +test=reset_both           |
+| releases (2 or 3 apb_clk edges after |                                                          |                            |
+| the rise)                            |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| APB transfer held (PSEL 1) across    | taken at the first edge after the release as if that     | not tested, because the    |
+| the release                          | edge ended its setup cycle, then completes as in section | testbench's master drops   |
+|                                      | 4.1                                                      | PSEL at an APB reset       |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| APB write whose command had reached  | performed again when the master holds it across the      | not tested, as above       |
+| the core side before ``apb_rst_n``   | reset, which changes nothing except for ERR_INJECT after |                            |
+| fell                                 | a copy has used the first arming, a counter clear that   |                            |
+|                                      | loses events counted in between, and TBL_ENTRY, which    |                            |
+|                                      | ends with PSLVERR if the first request is still pending  |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| APB transfer to ID or STATUS while   | completes normally, STATUS reads 1                       | +test=reset_core           |
+| the core is in reset                 |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| core-domain transfer while the APB   | PSLVERR (section 4.1)                                    | +test=reset_core           |
+| side sees the core in reset          |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| core-domain transfer with its setup  | PSLVERR, because the APB side still sees the core in     | +test=reset_core           |
+| in apb_clk cycle 1 after             | reset                                                    |                            |
+| ``core_rst_n`` rises                 |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| core-domain transfer with its setup  | PSLVERR or completes normally (open), as the first       | +test=reset_core           |
+| in apb_clk cycle 2 or 3 after        | flip-flop of the APB side's core reset synchronizer      |                            |
+| ``core_rst_n`` rises                 | takes the rise at the first or the second edge           |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| core-domain transfer with its setup  | completes normally                                       | +test=reset_core,          |
+| in apb_clk cycle 4 or later after    |                                                          | +test=reset_both           |
+| ``core_rst_n`` rises                 |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| flit during ``core_rst_n`` low       | ignored                                                  | +test=reset_core,          |
+|                                      |                                                          | +test=reset_both           |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| flit after ``core_rst_n`` rises      | ignored until TRAFFIC_EN is written to 1                 | +test=reset_core,          |
+|                                      |                                                          | +test=reset_both           |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| flit in core_clk cycles 1 to 4 after | may be taken (open)                                      | +test=reset_apb            |
+| ``apb_rst_n`` falls                  |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| flit after that, during and after    | ignored until TRAFFIC_EN is written to 1                 | +test=reset_apb,           |
+| ``apb_rst_n`` low                    |                                                          | +test=reset_both           |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| copies on ``outN_*`` after           | copies launched at the first three core_clk edges after  | +test=reset_core,          |
+| ``core_rst_n`` falls                 | the fall may still appear, and ``outN_valid`` is 0 from  | +test=reset_both           |
+|                                      | the fourth edge on                                       |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| copies on ``outN_*`` during          | sent as scheduled                                        | +test=reset_apb            |
+| ``apb_rst_n`` low                    |                                                          |                            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| table request pending when           | discarded, the table keeps its contents                  | not tested, because no run |
+| ``core_rst_n`` falls                 |                                                          | posts a table request just |
+|                                      |                                                          | before a core reset        |
++--------------------------------------+----------------------------------------------------------+----------------------------+
 
-The outcome of each port's requests during a reset and just after it is given
-below. Cycle 1 after a reset is the first cycle of the named clock that begins
-after the reset port changes.
-
-====================================================  ==========================================================================
-Situation                                             Outcome
-====================================================  ==========================================================================
-APB transfer during ``apb_rst_n`` low and until the   PREADY stays 0, nothing is taken
-APB synchronizer releases (2 or 3 apb_clk edges
-after the rise)
-APB transfer held (PSEL 1) across the release         taken at the first edge after the release as if that edge ended its
-                                                      setup cycle, then completes as in section 4.1
-APB write whose command had reached the core side     performed again when the master holds it across the reset, which
-before ``apb_rst_n`` fell                             changes nothing except for ERR_INJECT after a copy has used the first
-                                                      arming, a counter clear that loses events counted in between, and
-                                                      TBL_ENTRY, which ends with PSLVERR if the first request is still pending
-APB transfer to ID or STATUS while the core is in     completes normally, STATUS reads 1
-reset
-core-domain transfer while the APB side sees the      PSLVERR (section 4.1)
-core in reset
-core-domain transfer with its setup in apb_clk        PSLVERR, because the APB side still sees the core in reset
-cycle 1 after ``core_rst_n`` rises
-core-domain transfer with its setup in apb_clk        completes normally
-cycle 4 or later after ``core_rst_n`` rises
-flit during ``core_rst_n`` low                        ignored
-flit after ``core_rst_n`` rises                       ignored until TRAFFIC_EN is written to 1
-flit in core_clk cycles 1 to 4 after ``apb_rst_n``    may be taken (open)
-falls
-flit after that, during and after ``apb_rst_n`` low   ignored until TRAFFIC_EN is written to 1
-copies on ``outN_*`` after ``core_rst_n`` falls       copies launched at the first three core_clk edges after the fall may
-                                                      still appear, and ``outN_valid`` is 0 from the fourth edge on
-copies on ``outN_*`` during ``apb_rst_n`` low         sent as scheduled
-table request pending when ``core_rst_n`` falls       discarded, the table keeps its contents
-====================================================  ==========================================================================
-
-Each case is tested with the resets held for their minimum length, alone and
-together (Wirksworth-MCP Specification, section 10.2).
+The runs hold the resets for their minimum length, alone and together
+(Wirksworth-MCP Specification, section 10.2).

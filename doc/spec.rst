@@ -363,10 +363,20 @@ has written the table.
 Each slice has a BIST engine that runs March C- on its 16 macros, with the
 elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0) and
 with all-zero and all-one data words. It tests the five macros of a bank group
-together, one group after another, and then the table. A macro is accessed in
-at most two cycles of three, so that no macro draws more than it does at peak.
-A run holds busy for 3,840 x (G + 1) + 7 core cycles, which is 15,367 cycles
-(9.83 us) at G = 3, 11,527 at G = 2 and 19,207 at G = 4.
+together, one group after another, and then the table. A run holds busy for
+3,840 x (G + 1) + 7 core cycles, which is 15,367 cycles (9.83 us) at G = 3,
+11,527 at G = 2 and 19,207 at G = 4.
+
+Each macro takes one whole March C- pass, 2,560 accesses in the order of the
+elements (ten for each of its 256 words), and the last access of the pass is
+the read of word 255 in up(r0). No functional access reaches a macro between
+the first and the last access of its pass. Within any three consecutive core
+cycles from the start edge to the end of the run, a macro is accessed in at
+most two, the functional accesses decided before the start included, so that
+no macro draws more than it does at peak (finding 8 of Wirksworth-MCP Design
+Review). The testbench's macro models log every access in the runs
+``+test=bist`` and ``+test=bist_fault`` and fail a pass that leaves out,
+repeats or reorders an access, or a third access in three cycles.
 
 The course of a run is given below for a start that the slice samples on
 ``cfg_bist_start`` at edge b, at G = 3.
@@ -378,7 +388,7 @@ b             start taken, busy rises, done and fail are cleared
 b + 1         first write and read decisions that see busy
 b + 2         occupancy cleared, and held clear from here on
 b + 5         first macro access
-b + 15,363    last macro access, a table read
+b + 15,363    last macro access, the table's read of word 255
 b + 15,366    last read verdict reaches fail
 b + 15,367    busy falls and done rises
 b + 15,368    last edge at which occupancy is cleared
@@ -484,6 +494,29 @@ periods, and the APB side's reset synchronizer holds the APB half for two apb_cl
 edges after the release, which covers the acknowledge synchronizer. The same
 40 ns is used for both resets so that system reset logic and the testbench work
 from one figure.
+
+10.3 Spine at reset entry
+-------------------------
+
+Let F1 be the first core_clk rising edge after ``core_rst_n`` falls, F2 the
+next, and so on. The synchronizer's output falls with the port, so the spine's
+launch register, which takes the synchronized reset, is reset at F1. Each spine
+bank resets its own flip-flops from the synchronized reset registered once
+more, so they are reset at F2. ``spine_valid`` must therefore be 0 at the spine
+inputs of every slice from F2 until the reset ends. The same holds for the table
+requests, BIST starts and arming pulses that the banks pass to the slices, and
+for the BIST flags, pending flags and events that they pass to the register
+block. A slice can still see one valid flit, in the cycle between F1 and F2. It
+captures that flit at F2 and makes no copy of it, because its units are reset
+at F4.
+
+The top-level testbench sees only the top's ports, so it does not check this
+rule, and a bank that passed its inputs through the reset would not show at
+the ports with a reset of the minimum length, because the register block stays
+in reset until the slices are quiet. At slice level the slice's spine inputs are
+driven by the same top RTL. What the slice itself must do at reset entry is the
+rule on ``outN_valid`` in Wirksworth-MCP Interface, section 8, which the runs
+``+test=reset_core`` and ``+test=reset_both`` check on every link.
 
 11. Modes
 =========

@@ -1076,9 +1076,11 @@ module mcp_tb;
 
   // Read BIST_STATUS with its setup cycle ending at rise_ns. Each slice must be busy for exactly
   // BIST_CYCLES from its start, counted in core cycles between the setup edges of the start write
-  // and of this read. The start is sent at the edge that ends the write, busy rises START_TO_BUSY
-  // edges later and passes the bank register, and the read, performed one edge earlier than a
-  // write would be, returns what reached the register block an edge before.
+  // and of this read. Both transfers reach the core side at the same number of core edges after
+  // their setup edge, so their access edges lie that many cycles apart. The start leaves at the
+  // write's access edge, busy rises START_TO_BUSY edges later and passes the bank register, and
+  // the read returns the slice state that reached the register block before the edge ahead of
+  // its own access edge.
   task automatic bist_sample(input real rise_ns, input logic [5:0] fail_mask);
     logic [31:0] status;
     longint      offset;
@@ -1933,7 +1935,10 @@ module mcp_tb;
     end
   endtask
 
-  // After the reset, the first access starts in the first apb_clk cycle.
+  // After the reset, the first access has its setup in apb_clk cycle first_setup_cycle. In cycles 2
+  // and 3 after a core reset it may be refused or performed, and the read back shows which.
+  int first_setup_cycle = 1;
+
   task automatic after_reset(input int kind, input bit full);
     logic [31:0] data;
     logic        error;
@@ -1942,18 +1947,23 @@ module mcp_tb;
     int          select;
 
     select = (select_shadow == 5) ? 3 : 5;
+    repeat (first_setup_cycle - 1) @(posedge apb_clk);
     apb_transfer(1'b1, REG_TBL_SELECT, 32'(select), 1'b1, data, error, aborted, waited);
     if (aborted) begin
       fail("first access after reset aborted");
     end else if (error === 1'b0) begin
       select_shadow = select;
-      if (kind == KIND_CORE) begin
+      if (kind == KIND_CORE && first_setup_cycle == 1) begin
         fail("first access after a core reset alone ended without PSLVERR");
       end
     end else if (kind == KIND_APB) begin
       fail("first access after an APB reset alone ended with PSLVERR");
     end else if (kind == KIND_CORE && waited != 0) begin
       fail($sformatf("first access after a core reset took %0d access cycles, expected 1", waited + 1));
+    end
+    if (kind == KIND_CORE && first_setup_cycle > 1 && !aborted) begin
+      $display("access in apb_clk cycle %0d after the core reset %s", first_setup_cycle,
+               (error === 1'b1) ? "refused" : "performed");
     end
     apb_check(REG_TBL_SELECT, 32'(select_shadow), 32'h7);
     apb_check(REG_CTRL, 32'd0, 32'h1);
@@ -2103,6 +2113,15 @@ module mcp_tb;
       for (int parity = 0; parity < 2; parity++) begin
         reset_iteration(kind, position, parity[0]);
       end
+    end
+
+    // First access in apb_clk cycles 2 and 3 after a core reset
+    if (kind == KIND_CORE) begin
+      for (int cycle = 2; cycle <= 3; cycle++) begin
+        first_setup_cycle = cycle;
+        reset_iteration(kind, -1, 1'b0);
+      end
+      first_setup_cycle = 1;
     end
 
     // Armed error and BIST start before the reset, never replayed
@@ -2353,6 +2372,29 @@ module mcp_tb;
     table_read(3, S_B, data);
     if (data !== entry_b) begin
       fail($sformatf("pending write reads back %08h, expected %08h", data, entry_b));
+    end
+    drain();
+
+    // The entry of the stream that fills every cycle, rewritten in slice 4. The write waits for
+    // the first cycle without a flit, so the whole burst takes the old entry and the flits after
+    // it the new one.
+    for (int index = 0; index < 1200; index++) begin
+      queue_flit(make_flit(S_PEND, 1'b1, 0), 0);
+    end
+    wait_cycles(10);
+    entry_a = entry_word(13, 16'h0C0C);
+    set_select(4);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_PEND), entry_a, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h10, 32'h3F);
+    if (flit_queue.size() < 100) begin
+      fail("bench: traffic ended before the rewrite was pending");
+    end
+    wait_sent();
+    table_entry[4][S_PEND] = entry_a;
+    wait_cycles(4);
+    apb_check(REG_TBL_STATUS, 32'd0, 32'h3F);
+    for (int index = 0; index < 30; index++) begin
+      queue_flit(make_flit(S_PEND, 1'b1, 0), 0);
     end
     drain();
 

@@ -81,4 +81,109 @@ module fakeram7_256x32 (
     end
   end
 
+  // March C- access log
+  // In the BIST runs each BIST pass over this macro is held to the March C- order, to all of its
+  // 2,560 accesses through the read of word 255 in the last element, and to at most two accesses
+  // in any three core cycles. The clock pin is gated, so the core cycle of an access is taken
+  // from the time and the bench's period. A pass is recognized by its writes of zeros to words 0
+  // and 1, so that neither a functional write of zeros to word 0 nor the random commands before
+  // the first reset of a netlist run start one.
+  localparam int MARCH_ACCESSES = 2560;
+
+  bit     march_watch  = 1'b0;
+  real    march_period = 0.64;
+  int     march_index  = -1;
+  int     march_passes = 0;
+  longint history [4]  = '{-8, -8, -8, -8};
+
+  initial begin
+    string run;
+    if (!$value$plusargs("test=%s", run)) begin
+      run = "";
+    end
+    march_watch = (run == "bist" || run == "bist_fault");
+    if (!$value$plusargs("period_ns=%f", march_period)) begin
+      march_period = 0.64;
+    end
+  end
+
+  // Access at each step of a pass: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
+  function automatic void march_expect(input int index, output bit write, output int address, output bit data);
+    int element;
+    int position;
+    if (index < 256) begin
+      write   = 1'b1;
+      address = index;
+      data    = 1'b0;
+    end else if (index < MARCH_ACCESSES - 256) begin
+      element  = 1 + (index - 256) / 512;
+      position = (index - 256) % 512;
+      write    = position[0];
+      address  = (element >= 3) ? 255 - position / 2 : position / 2;
+      data     = (element == 1 || element == 3);
+    end else begin
+      write   = 1'b0;
+      address = index - (MARCH_ACCESSES - 256);
+      data    = 1'b0;
+    end
+  endfunction
+
+  function automatic string march_text(input bit write, input int address, input bit data);
+    return write ? $sformatf("w%0d at word %0d", data, address) : $sformatf("read of word %0d", address);
+  endfunction
+
+  always @(posedge clk) begin : march_log
+    if (march_watch && ce_in === 1'b1) begin
+      longint cycle;
+      bit     starts;
+      bit     write;
+      int     address;
+      bit     data;
+      cycle  = longint'($floor($realtime / march_period));
+      starts = we_in === 1'b1 && addr_in === 8'd0 && wd_in === '0;
+      if (march_index < 0 && starts) begin
+        march_index = 0;
+      end
+      if (march_index >= 0) begin
+        march_expect(march_index, write, address, data);
+        if (we_in !== write || addr_in !== 8'(address) || (write && wd_in !== {$bits(wd_in){data}})) begin
+          if (march_index >= 2) begin
+            $error("%m: BIST pass broken off at access %0d of %0d: expected %s, got %s", march_index,
+                   MARCH_ACCESSES, march_text(write, address, data),
+                   march_text(we_in === 1'b1, int'(addr_in), wd_in[0] === 1'b1));
+          end
+          march_index = starts ? 1 : -1;
+        end else begin
+          march_index = march_index + 1;
+        end
+      end
+
+      // Rate, over each window that ends at an access of a recognized pass, the first two
+      // accesses included once the pass is recognized
+      for (int k = 3; k > 0; k--) begin
+        history[k] = history[k - 1];
+      end
+      history[0] = cycle;
+      if (march_index == 2 && history[1] - history[3] <= 2) begin
+        $error("%m: three accesses in core cycles %0d to %0d during BIST", history[3], history[1]);
+      end
+      if (march_index >= 2 && history[0] - history[2] <= 2) begin
+        $error("%m: three accesses in core cycles %0d to %0d during BIST", history[2], history[0]);
+      end
+
+      if (march_index == MARCH_ACCESSES) begin
+        march_index  = -1;
+        march_passes = march_passes + 1;
+      end
+    end
+  end
+
+  final begin
+    if (march_watch && march_index >= 2) begin
+      $error("%m: BIST pass ended after %0d of %0d accesses", march_index, MARCH_ACCESSES);
+    end else if (march_watch && march_passes == 0) begin
+      $error("%m: no complete BIST pass");
+    end
+  end
+
 endmodule
