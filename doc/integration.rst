@@ -6,46 +6,158 @@
 Wirksworth-MCP Integration
 ==========================
 
-1. Hand-off views
-=================
-
-The port is handed over as the top level ``mcp_top`` with six placed
-instances of the partition ``mcp_slice``. The chip uses it twelve times. The
-Makefile at the root builds the views below from a clean checkout, and none of
-them is committed.
-
-=========  =====================================================================  =====================
-View       Content                                                                Target
-=========  =====================================================================  =====================
-GDS        layout of each level, the top with the slice layouts merged in         ``slice-gds``,
-                                                                                  ``top-final``
-LEF        abstract of the slice, with pins, obstructions and supply straps       ``slice-views``
-Liberty    timing of the slice at the slow, typical and fast corners, func mode   ``slice-views``
-netlist    Verilog netlist of each level after routing, with the scan chains      ``slice-final``,
-                                                                                  ``top-final``
-SPEF       parasitics of each level from the routed layout                        ``slice-final``,
-                                                                                  ``top-final``
-SDC        constraints of each level in func and shift mode                       ``constraints/``
-=========  =====================================================================  =====================
-
-The top's own LEF abstract and Liberty views are not built yet, so the chip
-can take the port only as its GDS, netlist and parasitics for now.
-
-The SRAM macros have typical timing views only, so the timing of every path
-through them is an estimate with a 10% derate (Wirksworth-MCP Specification,
-section 12.1).
-
-2. Clocks
+1. Design
 =========
 
-The port needs two asynchronous clocks, ``core_clk`` at the centre of the west
-edge and ``apb_clk`` at its north end, with the periods of Wirksworth-MCP
-Interface, section 3. The only paths between them are the reset synchronizers
-and the register block's qualified crossing. The port's constraints bound each
-of those paths by one core_clk period of delay and take them out of the hold
-check (Interface, section 3.4), and the chip's constraints must keep these
-exceptions. The port budgets of Interface, section 1, are external delays from
-the clock ports. In shift mode both clocks run at 10 ns and ``scan_en`` is 1.
+Wirksworth-MCP is one multicast fan-out port, handed over as the top level
+``mcp_top`` with six placed instances of the partition ``mcp_slice``. The chip
+places it twelve times. It runs ``core_clk`` at 1,562.5 MHz (640 ps) and
+``apb_clk`` at 100 MHz, on one supply of 0.7 V nominal, VDD and VSS. Its ports, registers
+and access rules are in Wirksworth-MCP Interface, and the figures below come
+from the release build named in the README, unless a row names another run.
+
+2. Hand-off views
+=================
+
+``make views`` builds the views of both levels from the final layouts into
+``build/views/mcp_top`` and ``build/views/mcp_slice``, checks each against its
+layout, and writes ``manifest.txt`` with the SHA-256 and size of each file and
+the commit that they were built from. None of them is committed. The views of
+the top describe the whole port and are listed below.
+
+===================================  ==================================================================
+File                                 Content
+===================================  ==================================================================
+``mcp_top.gds``                      layout of the port, with the six slices in the cell ``mcp_slice``
+``mcp_top.lef``                      abstract, 436.05 x 786.51 um, 4,241 signal pins on the west and
+                                     east edges (M4, M6), VDD and VSS on the M9 straps under the bumps
+``mcp_top_slow.lib``,                timing model in func mode at each corner, from both levels' routed
+``mcp_top_typ.lib``,                 netlists timed flat, so that every arc runs through the slices
+``mcp_top_fast.lib``
+``mcp_top.v``                        routed netlist of the port, the slice's module followed by the top's
+``mcp_top.spef``                     parasitics of the top's own nets
+``mcp_top_func.sdc``,                constraints of each mode
+``mcp_top_shift.sdc``
+===================================  ==================================================================
+
+The slice's views are listed below. ``mcp_slice.spef`` is read under each of
+``u_slice0`` to ``u_slice5``.
+
+===================================  ==================================================================
+File                                 Content
+===================================  ==================================================================
+``mcp_slice.gds``                    layout of the slice
+``mcp_slice.lef``                    abstract, 341.172 x 121.23 um, 1,270 signal pins on the west and
+                                     east edges, VDD and VSS on the M6 straps
+``mcp_slice_slow.lib``,              timing model in func mode at each corner
+``mcp_slice_typ.lib``,
+``mcp_slice_fast.lib``
+``mcp_slice.v``                      routed netlist of the slice
+``mcp_slice.spef``                   parasitics of the slice
+``mcp_slice_func.sdc``,              constraints of each mode
+``mcp_slice_shift.sdc``
+===================================  ==================================================================
+
+The kit has one set of extraction rules, so each level's single SPEF serves
+the slow, typical and fast corners. The kit has no layout of the SRAMs, so
+they are empty cells in the GDS. Each timing model is written with its
+corner's libraries alone, from constraints without a driving cell, because the
+model would count the clock port's driver into every arc. Its setup and hold
+checks include the port's 5% derates and its delay arcs do not, so the chip's
+constraints must derate cell delays by 5% and set no cell-check derate on the
+port. Timed so, the slow model of the top is within 1.0 ps of flat timing of
+the routed layout on every ``in_*`` and ``out*`` path
+(``build/views/mcp_top/model_check.txt``). The typical and fast models have
+not been compared with flat timing, and no model is written for shift mode.
+The SRAMs have typical timing views only, so the timing of every path through
+them is an estimate with a 10% derate (Wirksworth-MCP Specification,
+section 12.1).
+
+3. Outline and pins
+===================
+
+The port is 436.05 x 786.51 um with its six slices in one column along the
+east edge. The inbound flit ports, the clocks, the resets, APB and scan sit on
+the west edge, APB and ``apb_clk`` at its north end, scan at its south end and
+the inbound link and ``core_clk`` at mid-height. The six outbound links leave
+on the east edge, each beside its slice. Signal pins are on M4 and M6. Signal
+routing uses M1 to M7, and M8 and M9 carry power only, so they are not free
+for chip signals over the port.
+
+4. Power feed
+=============
+
+The port draws its supply from the package bump array, 9 columns and 16 rows
+at a 50 um pitch from (18.025, 18.255) um, with VDD on the even columns (80
+bumps) and VSS on the odd ones (64 bumps). Each bump lands on three 2 um M9
+straps of its own net that span its 16 um landing pad, because the kit allows
+M9 no wider than 2 um. The package must provide a feed at every bump, because
+the IR analysis takes each bump as a feed point. The VSS columns lie 68 um
+inside both edges, so VSS has no column near the east strip with its 3,462
+outbound port buffers (Specification, section 13.1).
+
+The static drop limit is 3% per rail at 1.25 times peak power, shared between
+the levels as in Specification, section 13.2. The figures are listed below.
+The slice's come from its sign-off run. The top's come from the project's own
+check of its whole grid (``make top-ir-upper``), because sign-off's solver
+loads each slice's whole current at one node and reads a drop there that the
+grid does not have. Every figure rests on the SRAMs' typical power views and
+is an estimate in that part.
+
+==============================  ============  ============  ============
+Figure                          VDD           VSS           Limit
+==============================  ============  ============  ============
+slice, peak (sign-off)          see README    see README    0.6%
+top, peak (own check)           see README    see README    1.8%
+port, 1.25 times peak           see README    see README    3%
+==============================  ============  ============  ============
+
+5. Clocks
+=========
+
+The port needs two asynchronous clocks, ``core_clk`` and ``apb_clk``, with the
+periods of Wirksworth-MCP Interface, section 3. The only paths between them are
+the reset synchronizers and the register block's qualified crossing. The
+port's constraints bound each of those paths by one core_clk period of delay
+and take them out of the hold check (Interface, section 3.4), and the chip's
+constraints must keep these exceptions. In shift mode both clocks run at 10 ns
+and ``scan_en`` is 1.
+
+The port's clock model is the insertion delay from its clock pins to the port
+registers: the inbound capture registers, the slices' outbound registers and
+the APB registers. The figures below are from flat timing of the routed port
+(``make top-port-clock``), midway between the early and late arrival.
+
+========  ==========================  =====  ===============  ========
+Corner    Port registers              Count  Insertion (ps)   Skew
+========  ==========================  =====  ===============  ========
+slow      ``in_*`` capture            577    696.6 to 709.7   13.1 ps
+slow      ``out*`` launch             3,462  690.4 to 753.7   63.3 ps
+fast      ``in_*`` capture            577    388.0 to 395.9   7.9 ps
+fast      ``out*`` launch             3,462  416.2 to 457.2   40.9 ps
+slow      APB, ``apb_clk``            81     94.7 to 98.8     4.1 ps
+fast      APB, ``apb_clk``            81     48.7 to 53.1     4.4 ps
+========  ==========================  =====  ===============  ========
+
+The skew among all link port registers is 63.3 ps at the slow corner and
+69.1 ps at the fast one, within the 75 ps that the port budgets allow
+(Specification, section 12.5).
+
+The port budgets below are external delays. Sign-off counts them from the
+register nearest the mean clock arrival of the top's own registers, and flat
+timing of the whole port also counts the link budgets from the mean insertion
+delay of each link's own port registers, where they keep a setup margin of
+90.6 ps inbound and 56.2 ps outbound at the slow corner and a hold margin of
+25.1 ps inbound and 11.3 ps outbound at the fast corner.
+
+==============  ======  ==============  ==============
+Ports           Mode    Input delay     Output delay
+==============  ======  ==============  ==============
+``in_*``        func    0 to 256 ps     none
+``out*``        func    none            0 to 320 ps
+``apb_p*``      both    0 to 5 ns       0 to 5 ns
+``scan_*``      shift   0 to 4 ns       0 to 4 ns
+==============  ======  ==============  ==============
 
 The copy of a flit appears on every link 14 cycles plus its offset after it
 arrived, so the links of one port leave in step. The chip's scheduler must know
@@ -53,9 +165,11 @@ the phase of the port's slot counter, which starts when ``core_rst_n`` is
 released (Specification, section 5.1). Two ports on one ``core_rst_n`` share
 that phase only if their reset synchronizers release at the same edge.
 
-3. Reset and start-up
+6. Reset and start-up
 =====================
 
+Both resets are active low and asynchronous at the port, and each must be held
+low for at least 40 ns with its clock running (Specification, section 10.2).
 The start-up sequence is given below. Each step waits for the previous one to
 end.
 
@@ -70,39 +184,52 @@ Step  Action                                                      Check
 5     write CTRL.TRAFFIC_EN = 1                                   CTRL reads 1
 ====  ==========================================================  ==============================================
 
-BIST leaves every table entry disabled, so step 4 must follow it. A run takes
-the time given in Specification, section 8. A core reset alone later in
-operation loses the copies that are waiting and clears TRAFFIC_EN, and the
-tables keep their contents, so only step 5 is needed afterwards. The slices
-follow the top's reset synchronizer by three core cycles, so copies can still
-leave on the links for three cycles after ``core_rst_n`` falls (Interface,
-section 8). An APB reset alone keeps the copies in flight but clears
-TRAFFIC_EN, which must then be written again. Each reset must be held for the
-minimum length given in Specification, section 10.2.
+BIST leaves every table entry disabled, so step 4 must follow it. A core reset
+alone later in operation loses the copies that are waiting and clears
+TRAFFIC_EN, and the tables keep their contents, so only step 5 is needed
+afterwards. The slices follow the top's reset synchronizer by three core
+cycles, so copies can still leave on the links for three cycles after
+``core_rst_n`` falls (Interface, section 8). An APB reset alone keeps the
+copies in flight but clears TRAFFIC_EN, which must then be written again.
 
-4. Power feed
-=============
+7. Memory BIST
+==============
 
-The port draws its supply from the package bump array, on a 50 um pitch over
-its whole outline, with bump columns alternating between VDD and VSS. The
-array's columns and rows are given in Specification, section 13.1. Each bump
-lands on three 2 um M9 straps of its own net, which span its 16 um landing
-pad, because the kit allows M9 no wider than 2 um. M8 and M9 carry power only
-and are not free for chip signals over the port. The
-package must provide a feed at every bump over the port, because the IR
-analysis takes each bump as a feed point.
+BIST covers all 96 macros, 16 in each slice, with March C- (Specification,
+section 8). A BIST_CTRL write with bit k set starts slice k, and clears
+TRAFFIC_EN. BIST_STATUS then reads BUSY of each slice, and DONE and FAIL once
+its run ends. A run takes 15,367 core cycles, 9.83 us, and DONE reads 1 from
+15,372 core cycles after the access edge of the start write (Interface,
+section 6). FAIL set for a slice means that one of its macros read a wrong
+word. BIST was simulated on the whole final netlist of the port, with a fault
+planted in the models in some runs, and found every planted fault in the
+right slice (``make bist-netlist``).
 
-The static IR drop limit is 3% per rail at 1.25 times peak power, shared
-between the levels as in Specification, section 13. The first IR maps put the
-peak power of one port at about 611 mW with a default cell activity, and the
-port does not yet meet the drop limit at either level (Specification,
-section 13.3).
-
-5. Test access
+8. Test access
 ==============
 
 The scan ports carry 58 chains, nine from each slice and four from the top's
-own logic, of about 1,020 to 1,060 flip-flops each (Specification,
-section 14). The chains are shifted at 100 MHz in shift mode. Memory BIST is
-started and read over APB through BIST_CTRL and BIST_STATUS (Interface,
-section 6).
+own logic, of 1,022 to 1,055 flip-flops each, with chain j of slice k on bit
+9k + j and the top's chains on bits 54 to 57. The chains are shifted at
+100 MHz in shift mode with ``scan_en`` at 1. The top's chain 0 runs from
+``apb_clk`` flip-flops of the register block to ``core_clk`` flip-flops
+through a lockup latch, and both clocks run in shift mode. The
+ASAP7 scan flip-flop has an inverting output, so a chain returns the
+complement of what was shifted in where it holds an odd number of inversions.
+The shift of every chain is simulated on the final netlists (``make
+netchecks``), which gives each chain's polarity.
+
+9. Open items
+=============
+
+The items below were open at the release. Each is listed with its cause and
+figure in the README and in ``signoff/pending``.
+
+- The top's static drop in sign-off, whose solver loads each slice at one
+  node, and the project's own check of the top's grid, which reads VSS over
+  the top's 1.8% share at peak because no VSS bump column lies near the east
+  strip.
+- A top-level mutant survivor, the south spine bank's reset held released,
+  which no check at the port's pins can see.
+- The timing models of the top at the typical and fast corners have not been
+  compared with flat timing.

@@ -145,15 +145,17 @@ The top's budgets are those of section 1. The scan ports of the top have
 4 ns each way in shift mode, and in func mode they are held to the 10 ns shift
 period without a hold check, because only the shift input of a scan flip-flop
 reads ``scan_in``. The slice's budgets are listed below with the reason for
-each. They are the same in both modes, except for the scan ports. The input
-budgets cover the arrivals that the flat timing of the routed top gives at the
-slow corner (Specification, section 12.4).
+each. They are the same in both modes, except for the scan ports. The top
+closes on timing views of the slice that hold each input, configuration output
+and event output to its budget, and flat timing of the routed port checks
+every slice pin against it (Specification, section 12.4).
 
 =================================  =========  ==============================================
 Slice ports                        Budget     Reason
 =================================  =========  ==============================================
-``spine_*`` in                     400 ps     the worst flat arrival, with a few ps to spare
-``cfg_*`` in, ``core_rst_n``       370 ps     as above
+``spine_*`` in                     400 ps     the bank's clock-to-output and up to 250 um of
+                                              buffered wire
+``cfg_*`` in, ``core_rst_n``       370 ps     as above, from the register block's bank
 ``cfg_*`` out, ``ev_*``            320 ps     registered at the bank and in the slice, pins
                                               facing the bank, period split evenly
 ``out_*``                          420 ps     the top's 320 ps, 25 ps across the east strip,
@@ -165,7 +167,8 @@ Slice ports                        Budget     Reason
 =================================  =========  ==============================================
 
 Every minimum input and output delay is 0. The budgets are counted from the
-slice's mean clock arrival.
+slice's reference register, the register nearest the mean clock arrival of its own
+registers.
 
 3.4 Exceptions
 --------------

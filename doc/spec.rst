@@ -634,40 +634,67 @@ is about 195 um, which leaves margin at 640 ps on M5 and M7. From a bank to the
 farthest spine pin of its outer slice is one slice pitch, up to half a slice
 height along the west edge and the run across the strip, about 250 um in all.
 
-The plan derived the slice port budgets from these hops and from the east
-strip. A spine input got the bank's clock-to-output and up to 250 um of
-buffered wire, 380 ps, which left 260 ps in the slice. The configuration and
-event ports, registered at the bank and in the slice, split the period evenly
-at 320 ps. An outbound port got the top's outbound budget and about 40 ps
-across the east strip, 360 ps.
+The slice is closed against the port budgets of Wirksworth-MCP Interface,
+section 3.3, each counted from the slice's reference register, the register
+nearest the mean clock arrival of the slice's own registers. The plan set
+them from the hops above and the east strip, and the flat timing of the
+routed top moved the spine and configuration inputs to 400 ps and 370 ps and
+the outbound ports to 420 ps.
 
-The flat timing of the routed top decides whether the budgets hold. Run on the
-routed slice of commit 1f8bc4f, it gives the arrivals below at the slice pins
-in func mode at the slow corner (``make top-flat`` at commit 76fc3cd,
-``flat/summary.txt``), against the plan's budgets.
+The top closes on timing views of the slice that hold each port to its
+budget. The view that the layout tool writes gives an input the setup and
+hold requirement of the slice's own paths behind it, and an output its real
+clock-to-output delay, so the top could use slack that lies behind a slice
+pin. In the views that the top's flow and the top's sign-off read, each
+input's setup and hold tables, and each configuration and event output's
+early and late delays, are moved by that port's own slack at the corner,
+clipped at zero (``scripts/budget_view.py``). The slice's views list those
+slacks beside each Liberty file. The outbound pins feed only the port buffers
+of the east strip, so they keep their real delays, and the outbound link is
+held to the port's own budgets from the clock of its port registers
+(section 12.5).
 
-================  ==================  ===========  =======================
-Slice ports       Arrival             Plan         Worst margin
-================  ==================  ===========  =======================
-``spine_*``       320.5 to 398.2 ps   380 ps       -18.2 ps (slice 5)
-``cfg_*`` in      261.8 to 362.5 ps   320 ps       -42.5 ps (slice 0)
-``cfg_*`` out     160.3 to 260.1 ps   320 ps       +59.9 ps (slice 0)
-``ev_*``          142.0 to 295.1 ps   320 ps       +24.9 ps (slice 0)
-``out_*``         351.7 to 415.9 ps   360 ps       -55.9 ps (slice 2)
-================  ==================  ===========  =======================
+Flat timing of the routed port checks the split at both corners (``make
+top-flat``). For every slice pin, the slack of the whole path through the pin
+less the slice's own slack at that port is what the top leaves of the
+budget, and the check fails where that is negative. Both slacks credit the
+part of the clock tree that the launching and capturing registers share, as
+sign-off does. An earlier form of the check took the late arrival at a pin
+less the mean clock latency of the slice's registers. That counts the OCV of
+the top's shared tree against the top, about 40 ps at the slow corner, and on
+the layouts of 025ad63 it read the spine 10.7 ps over its budget at
+``u_slice0/spine_crc[17]``, where the top delivered it 26.6 ps inside. On the
+same layouts the only budgets that the top did overrun were those of the
+configuration and event outputs: 14.5 ps of setup at
+``u_slice0/ev_bank_collision`` and 16.8 ps of hold at the slow corner at
+``u_slice4/cfg_tbl_rdata[19]``, both covered by the slice's own slack. Closed
+on the budget views, the top mends both itself.
 
-The spine, configuration input and outbound budgets were therefore moved to
-cover these arrivals (commit 6f1da86). The outbound budget also takes the lag
-of the delay buffer at each slice's clock pin and the OCV of the top's tree.
-The budgets in force are listed in Wirksworth-MCP Interface, section 3.3. The
-slice has not yet been run against them.
+The worst pin of each group over the six slices is listed below (``make
+top-flat`` on the layouts of commit c02a1ff). A margin is what the top leaves
+of the budget, and the arrival is the budget less that margin, or plus it for
+a minimum.
 
-The spine capture paths meet timing in the flat run, with +15.6 ps at worst,
-because the slice has slack behind its pins. Three other groups miss at the
-slow corner. The inbound port misses by 21.7 ps (``in_payload`` to the port
-register), the outbound ports by up to 15.4 ps and the configuration inputs of
-slice 0 by 2.5 ps, and the total is -4,128 ps. In shift mode the worst hold is
--9.3 ps. These misses are open.
+=====================  ======  =======  ============  ========  ===========================
+Slice ports            Corner  Budget   Top's figure  Margin    Worst pin
+=====================  ======  =======  ============  ========  ===========================
+``spine_*`` latest     slow    400 ps   393.6 ps      6.4 ps    ``u_slice5/spine_payload[423]``
+``spine_*`` earliest   fast    0 ps     26.7 ps       26.7 ps   ``u_slice1/spine_payload[417]``
+``cfg_*`` in latest    slow    370 ps   354.0 ps      16.0 ps   ``u_slice3/cfg_tbl_wdata[24]``
+``cfg_*`` in earliest  fast    0 ps     40.6 ps       40.6 ps   ``u_slice1/cfg_tbl_wdata[24]``
+``core_rst_n`` latest  slow    370 ps   323.7 ps      46.3 ps   ``u_slice3/core_rst_n``
+``cfg_*`` out, max     slow    320 ps   287.3 ps      32.7 ps   ``u_slice0/cfg_bist_busy``
+``cfg_*`` out, min     slow    0 ps     2.2 ps        2.2 ps    ``u_slice5/cfg_tbl_rdata[5]``
+``ev_*``, max          slow    320 ps   274.9 ps      45.1 ps   ``u_slice0/ev_slot_collision``
+``ev_*``, min          fast    0 ps     26.4 ps       26.4 ps   ``u_slice1/ev_offset_range``
+=====================  ======  =======  ============  ========  ===========================
+
+The other side of each group has more margin at the other corner. The slice's
+own slacks are taken with an ideal edge at its inputs, as in its views, so an
+input's setup margin is a little pessimistic and its hold margin a little
+optimistic, by the difference that the top's driver makes inside the slice.
+The top's sign-off, which reads the budget views with that driver, is the
+check of record.
 
 12.5 Clocking
 -------------
@@ -676,11 +703,45 @@ slice 0 by 2.5 ps, and the total is -4,128 ps. In shift mode the worst hold is
 ``apb_clk`` near its north end just south of the APB pins. The two clocks are
 asynchronous, and the register block's crossing is the only path between them.
 The top's tree drives the ingress, the spine and the clock pin of each slice,
-and each slice has its own tree. Each slice's clock pin is driven through one
-delay buffer more than the tree builder would place, because the outbound nets
-take no repair cells and missed hold at the fast corner without it (commit
-f1aafd5). Because the latency is
-fixed and equal on all links, the near slices gain nothing from being near.
+and each slice has its own tree. Each slice's clock pin is driven through a
+buffer of its own beyond those that the tree builder places, because the
+outbound nets take no repair cells and missed hold at the fast corner without
+it (commit f1aafd5). On the layouts of 025ad63 routing left the six clock pins
+45 ps apart at the slow corner, and a slice clocked late misses setup on its outbound ports while one clocked
+early leaves the spine less of the period. The routed-layout ECO therefore
+gives each slice's buffer the cell that yields the best worst setup slack
+over the slice's outbound, input and response paths, with hold kept above the
+margin (``flow/scripts/eco_hold.tcl``). Because the latency is fixed and
+equal on all links, the near slices gain nothing from being near.
+
+Chip integration drives one ``core_clk`` pin and meets the inbound link at
+the ingress capture registers and the outbound links at the slices' outbound
+registers. The port's clock model is the insertion delay from the clock pin
+to those port registers, which the flat timing of the routed port measures
+(``make top-port-clock``, midway between the early and late arrival). The
+figures below are from the layouts of commit c02a1ff.
+
+========  =================  ============  ===============  ========
+Corner    Registers          Count         Insertion delay  Skew
+========  =================  ============  ===============  ========
+slow      ``in_*`` capture   577           696.6 to 709.7   13.1 ps
+slow      ``out*`` launch    3,462         690.4 to 753.7   63.3 ps
+slow      both                                               63.3 ps
+fast      ``in_*`` capture   577           388.0 to 395.9   7.9 ps
+fast      ``out*`` launch    3,462         416.2 to 457.2   40.9 ps
+fast      both                                               69.1 ps
+slow      APB, ``apb_clk``   81            94.7 to 98.8     4.1 ps
+fast      APB, ``apb_clk``   81            48.7 to 53.1     4.4 ps
+========  =================  ============  ===============  ========
+
+The skew among all link port registers may be at most 75 ps at either
+corner. That is the clock allowance that the port budgets hold: the outbound
+budget of the slice holds 35 ps for the lag behind the buffer at each slice's
+clock pin and 40 ps for the OCV of the top's tree beyond the port's own
+320 ps, and the inbound budget holds none. Timed against the mean insertion
+delay of their own port registers, the link ports keep a setup margin of
+90.6 ps inbound and 56.2 ps outbound at the slow corner, and a hold margin of
+25.1 ps inbound and 11.3 ps outbound at the fast corner.
 Inside a slice, the macros of each bank group are clocked ahead of their
 interface flip-flops, so that the hold at the 576 write-data pins of a group is
 met without hold buffers. The clock tree scripts state that skew.
@@ -820,15 +881,14 @@ other in length.
 
 S and T were set from the first synthesis, which gave 9,241 flip-flops a slice
 and 4,092 scannable ones at the top (commit 7c7f154). The slice's timing fixes
-raised the slice to 9,513, so its chains hold 1,057 flip-flops each
-(``make slice-grt`` at commit abbd4b2, ``scan_chains.txt``), against 1,022 to
-1,023 in the top's chains. That is 3.4% apart. The floorplan check of the
-stitched top (``make top-check`` at commit 76fc3cd) passed with chains of
-1,022 to 1,027 flip-flops, 0.5% apart, on the slice before the fixes, and it
-has not been run with the 1,057-flop chains.
+raised the slice to 9,490, so the routed port has chains of 1,022 to 1,055
+flip-flops, 3.1% apart (``make top-check`` and ``make netchecks`` at commit
+c02a1ff). The shift of all 58 chains is simulated on the routed netlists.
 
-Memory BIST (section 8) covers all 96 macros. It is started and read over APB,
-and it is proven by simulation on the final netlists, once clean and once with a
-stuck bit planted in one memory model, which must make it report a fail. So
-far both runs have passed on the RTL only (``+test=bist`` and
-``+test=bist_fault``), and the netlist simulation has not been run.
+Memory BIST (section 8) covers all 96 macros. It is started and read over
+APB, and it is proven by simulation on the whole final netlist, the top's
+with the slice's in each of its six instances (``make bist-netlist``). One run
+has no fault, and the bench's runs ``+test=bist`` and ``+test=bist_fault``
+plant stuck bits in memory models, which BIST must report in the right slice
+and bank group. Monitors on every macro model check that each macro receives
+its whole March C- pass.

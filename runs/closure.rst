@@ -340,7 +340,96 @@ port at 1.25 x peak, sign-off slice and own top check   2.00%       2.61%       
 port at 1.25 x peak, both maps                          2.73%       2.67%       3%
 ======================================================  ==========  ==========  =====
 
-6. Not checked
+6. Fourth pass: budgets between the levels and the port clock
+=============================================================
+
+6.1 Budgets between the levels
+------------------------------
+
+The flat check of section 5.3 took the late arrival at a slice pin less the
+mean clock latency of the slice's registers. The launching bank register and
+the slice's registers share the top's tree up to about 420 ps at the slow
+corner, and sign-off credits the OCV of that shared part (42.5 ps on
+``u_slice0/spine_crc[17]``); the arrival less the mean does not. The check
+now takes, for every slice pin at each corner, the slack of the whole path
+through the pin less the slice's own slack at that port, which the slice's
+views list beside each Liberty file (``flow/scripts/abstract.tcl``). On the
+layouts of 025ad63 that put ``u_slice0/spine_crc[17]`` 26.6 ps inside its
+budget (68.8 ps of flat slack, 42.2 ps of the slice's own) where the old
+form read it 10.7 ps over, and it found the budgets that the top did overrun:
+the configuration and event outputs, by up to 14.5 ps of setup
+(``u_slice0/ev_bank_collision``) and 16.8 ps of hold at the slow corner
+(``u_slice4/cfg_tbl_rdata[19]``).
+
+Two changes were tried at the slice and dropped. Output budgets of -20 to
+340 ps on the configuration and event outputs and -20 ps minimum on the
+outbound ports made synthesis and placement take another course, and the
+rebuilt slice missed setup by 24.2 ps at the slow corner on the outbound
+ports (2,482 more cells); without the outbound change it still missed by
+13.4 ps after its ECO. The slice was kept as built, and the cause was taken
+to the top instead: the top's flow and sign-off read timing views of the
+slice in which each input's setup and hold checks and each configuration and
+event output's early and late delays are moved by that port's own slack,
+clipped at zero (``scripts/budget_view.py``). The top then closes on the
+budgets rather than on the slack behind them.
+
+6.2 Slice clock pins
+--------------------
+
+Closed on those views, the top's flow read -0.1 ps of setup on the outbound
+ports of slice 1. Routing had left the six slices' clock pins 384 to 417 ps
+apart at the slow corner, with slices 1 and 5 latest. The ECO now gives the
+buffer at each slice's clock pin the cell that gives the best worst setup
+over the slice's outbound, input and response paths while hold keeps its
+margin; it changed all six from BUFx2 to larger cells, BUFx3 to BUFx8
+(``eco.log``, FLW-0980). The flat check then read one configuration output of slice 5
+0.5 ps early at the slow corner, 5 ps closer than the top's own views did, so
+the top's ECO keeps 6 ps of hold instead of 3 ps.
+
+6.3 Port clock
+--------------
+
+The flat session now reads the top's constraints with the top's own
+registers, as the top's sign-off does, so that its reference no longer lies
+in a slice, and it measures the clock at the port registers
+(``flow/scripts/port_clock.tcl``). The skew among all link port registers may
+be at most 75 ps, the clock allowance that the port budgets hold
+(Specification, section 12.5). On the layouts of 025ad63 it was 62.7 ps at
+the slow corner and 81.4 ps at the fast one; with the slices' clock buffers
+of section 6.2 it is 63.3 ps and 69.1 ps.
+
+The figures below come from the layouts of c02a1ff, on which ``make
+signoff`` ran (section 6.5).
+
+=============================================  ==============  ==============
+Figure (``make top-flat``)                     Slow            Fast
+=============================================  ==============  ==============
+worst slack, all paths                         +6.1 ps setup   +5.2 ps hold
+spine input, least margin to its budget        6.4 ps          26.7 ps
+configuration input, least margin              16.0 ps         40.6 ps
+configuration output, least margin             2.2 ps (min)    7.6 ps (min)
+event output, least margin                     45.1 ps (max)   26.4 ps (min)
+skew among the link port registers             63.3 ps         69.1 ps
+inbound margin from its port registers         +90.6 ps setup  +25.1 ps hold
+outbound margin from its port registers        +56.2 ps setup  +11.3 ps hold
+=============================================  ==============  ==============
+
+The budget check was seen to fail once on a bad input: with the slice's own
+setup slack of ``spine_payload[423]`` raised by 10 ps in a copy of the slack
+file, it failed ``u_slice5/spine_*`` at -3.6 ps. ``scripts/budget_view.py``
+fails on a slack file with a line it cannot read.
+
+6.4 Flow and sign-off at the fast corner
+----------------------------------------
+
+Each corner's mode now reads its constraints while the timer lists that
+corner's scene alone (``flow/scripts/corner_modes.tcl``), so the later modes
+take sign-off's reference register too. The slice's flow reads +6.8 ps and
++4.1 ps, and sign-off's slack check on the same layout read +8.1 ps and
++2.6 ps; the top's flow reads +5.0 ps and +6.6 ps, and sign-off's +14.4 ps and
++3.8 ps.
+
+7. Not checked
 ==============
 
 - Each layout was built once. The flow repeats exactly at a fixed thread
@@ -351,17 +440,7 @@ port at 1.25 x peak, both maps                          2.73%       2.67%       
   sample of section 4 missed the M4.S.2 places that the top's sample found;
   the slice of 025ad63 passed on four draws of 91 of its 455 windows (the
   whole run's and ``--seed`` 2, 3 and 4), which need not cover every window.
-- The flat timing's figures were read from one run and were not held to
-  sign-off's. Its session times both corners in one mode.
-- In the ECO and the stage reports the second and third corners' modes read
-  their constraints while the scenes of the modes before them exist, and
-  sign-off's budget script measures the reference register over every scene
-  that the timer lists. The fast corner's reference is then chosen over both
-  corners: on E9's layout such a session took a register at 210.7 ps where a
-  session of the fast corner alone takes one at 209.9 ps. A trial build from
-  the files of 025ad63, whose sessions list only the mode's own scene while
-  its constraints are read, took the fast corner alone's register. Its ECO
-  slowed 20 buffers in the slice and 13 at the top, and its flow figures met
-  sign-off's slack check more closely (top hold +0.4 ps in the flow against
-  +0.3 ps in sign-off, slice hold +4.1 ps against +2.6 ps); its layouts were
-  not run whole, and the change is not in the flow.
+- Flat timing is the project's own check and sign-off does not judge it.
+  The slice's own slacks that it subtracts are taken with an ideal edge at
+  the slice's inputs, as in its views, so an input's hold margin reads a
+  little optimistic by what the top's driver adds inside the slice.
