@@ -9,10 +9,13 @@ Memory BIST on the Whole Final Netlist
 1. Runs
 =======
 
-Memory BIST was simulated on the whole port at gate level for the first
-time. The top's final netlist (``build/mcp_top/final.v``, sha256 4531b7b9)
-ran with each of the six slices as the slice's own final netlist
-(``build/mcp_slice/final.v``, sha256 89456369), 255,591 cells in all, with
+Memory BIST was simulated on the whole port at gate level, first on the
+layouts of 025ad63 and then on those of the release build, ``make signoff``
+at commit c02a1ff. There the top's final netlist (``build/mcp_top/final.v``,
+sha256 6dfdf412) ran with each of the six slices as the slice's own final
+netlist (``build/mcp_slice/final.v``, sha256 a70c96ad), 254,905 cells in
+all; on 025ad63 the netlists were 4531b7b9 and 89456369 with 255,591. Both
+ran with
 the 96 macros as the models in ``tb/models`` and the kit's cell models. The
 simulation is four-state, with zero cell delay, 4 threads and seed 1.
 ``make bist-netlist`` runs ``scripts/bist_netlist.py``, which writes
@@ -34,7 +37,9 @@ read at the APB port is compared with the expected fail mask.
 2. Results
 ==========
 
-The runs are listed below. Times and peak memory are from
+The runs on the layouts of 025ad63 are listed below; those of the release
+build gave the same macros, verdicts and BIST_STATUS words, each run in 4 to
+5 s. Times and peak memory are from
 ``/usr/bin/time`` on each simulator run alone, once on a quiet machine
 and once beside layout runs (load 15).
 

@@ -226,7 +226,7 @@ corner up to 13.0 ps before the 0 ps minimum (slice 3). The top's own
 sign-off times the slices by their Liberty views and does not see this.
 
 5. Third pass: pin-edge vias and a mode for each corner
-======================================================
+=======================================================
 
 5.1 Pin-edge vias
 -----------------

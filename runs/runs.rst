@@ -272,9 +272,9 @@ Time      Commit    Level  Run                                                Re
                                                                               but failed on its stale pending row, ir
                                                                               open (``tool:``)
                                                                               (``signoff/mcp_top_whole_third_first.txt``)
-00:44     trial     both   ``make slice-final top-final`` from the files of    slice +6.8 / +4.1 ps, top +5.1 / +0.4 ps in
-                           025ad63 with each mode's own scene listed while    the flow (``closure.rst``, section 6); not
-                           its constraints are read                           kept
+00:44     trial     both   ``make slice-final top-final`` from the files      slice +6.8 / +4.1 ps, top +5.1 / +0.4 ps in
+                           of 025ad63 with each mode's own scene listed       the flow (``closure.rst``, section 6.4); not
+                           while its constraints are read                     kept
 00:51     trial     slice  ``--only slack``                                   36 of 36 pass, setup +8.1 ps, hold +2.6 ps
 00:56     trial     top    ``--only slack``                                   42 of 42 pass, setup +12.7 ps, hold +0.3 ps
 01:22     a6a017e   both   ``.ci/run``                                        15 passed, 0 failed, about 21 minutes;
@@ -283,7 +283,25 @@ Time      Commit    Level  Run                                                Re
                                                                               hold +7.0 ps, ir open (``tool:``)
                                                                               (``signoff/mcp_top_whole_third.txt``)
 03:00     4c5b235   both   ``.ci/run``                                        15 passed, 0 failed, about 17 minutes;
-                                                                              slice and top DEFs equal those signed off========  ========  =====  =================================================  ==========================================
+                                                                              slice and top DEFs equal those signed off
+03:46     trial     both   ``make slice-final top-final`` with each mode's    slice +6.8 / +4.0 ps, top -0.1 / +6.3 ps in
+                           own scene and the top on budget views of the       the flow; flat budget check of the new form
+                           inputs                                             passes every input, misses on outputs
+03:59     trial     slice  output budgets -20 to 340 ps and outbound          setup -24.2 ps, 40,092 cells; not kept
+                           minimum -20 ps                                     (``closure.rst``, section 6.1)
+04:10     trial     slice  output budgets -20 to 340 ps alone                 setup -13.4 ps after the ECO; not kept
+04:21     trial     top    budget views of the outputs too, slice clock       +5.0 / +4.2 ps in the flow; flat misses one
+                           buffers chosen in the ECO                          output by 0.5 ps
+04:26     03acecf   top    ``make top-final top-flat``, hold margin 6 ps      +5.0 / +6.6 ps in the flow; flat passes,
+                                                                              port register skew 63.3 / 69.1 ps
+04:30     03acecf   slice  ``--only slack``                                   36 of 36 pass, setup +8.1 ps, hold +2.6 ps
+04:30     03acecf   top    ``--only slack``                                   42 of 42 pass, setup +14.4 ps, hold +3.8 ps
+04:39     c02a1ff   both   ``make netchecks``                                 58 chains, reset, SLVT 13.3%, BIST 96 of 96
+04:53     c02a1ff   both   ``make signoff``, build from a clean clone         768 s; DEFs 10fefcb7 (slice), da2200e1 (top)
+05:13     c02a1ff   slice  ``make signoff``, sign-off of the slice            SIGNOFF PASS, 27 passed, setup +8.1 ps,
+                                                                              hold +2.6 ps, drop 0.472% and 0.514%
+                                                                              (``signoff/mcp_slice_release.txt``)
+========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
 recorded in ``closure.rst``.
