@@ -101,15 +101,16 @@ the levels as in Specification, section 13.2. The figures are listed below.
 The slice's come from its sign-off run. The top's come from the project's own
 check of its whole grid (``make top-ir-upper``), because sign-off's solver
 loads each slice's whole current at one node and reads a drop there that the
-grid does not have. Every figure rests on the SRAMs' typical power views and
-is an estimate in that part.
+grid does not have. The top's VSS figure is over its 1.8% share, and the port
+is within 3% on both rails. Every figure rests on the SRAMs' typical power
+views and is an estimate in that part.
 
 ==============================  ============  ============  ============
 Figure                          VDD           VSS           Limit
 ==============================  ============  ============  ============
-slice, peak (sign-off)          see README    see README    0.6%
-top, peak (own check)           see README    see README    1.8%
-port, 1.25 times peak           see README    see README    3%
+slice, peak (sign-off)          0.472%        0.514%        0.6%
+top, peak (own check)           1.560%        1.805%        1.8%
+port, 1.25 times peak           2.54%         2.90%         3%
 ==============================  ============  ============  ============
 
 5. Clocks

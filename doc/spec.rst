@@ -707,8 +707,8 @@ and each slice has its own tree. Each slice's clock pin is driven through a
 buffer of its own beyond those that the tree builder places, because the
 outbound nets take no repair cells and missed hold at the fast corner without
 it (commit f1aafd5). On the layouts of 025ad63 routing left the six clock pins
-45 ps apart at the slow corner, and a slice clocked late misses setup on its outbound ports while one clocked
-early leaves the spine less of the period. The routed-layout ECO therefore
+45 ps apart at the slow corner, and a slice clocked late misses setup on its
+outbound ports while one clocked early leaves the spine less of the period. The routed-layout ECO therefore
 gives each slice's buffer the cell that yields the best worst setup slack
 over the slice's outbound, input and response paths, with hold kept above the
 margin (``flow/scripts/eco_hold.tcl``). Because the latency is fixed and
@@ -801,7 +801,14 @@ The 436.05 x 786.51 um die holds 9 columns and 16 rows, centred, from
 (18.025, 18.255) um. VDD has the even columns, one of them 18 um inside each
 edge. The outer VSS columns lie 68 um inside both edges, so VSS has no column
 near the east strip, and finding 6 of Wirksworth-MCP Design Review is only
-partly met for that rail.
+partly met for that rail. With alternating columns only one rail can have a
+column near each edge. The own check of the top's whole grid (section 13.3)
+puts the cost at about 1.5 mV on VSS at peak on the layouts of 025ad63: the
+outbound port buffers of the east strip, 65 um from the nearest VSS column,
+read 12.2 mV on VSS where VDD read 3.2 mV, and a VSS column near the east
+edge would take about 1.5 mV off the VSS worst. Both rails near both edges need a staggered bump
+map, with M9 straps of one bump each, which changes the package's bump map
+and the top's grid; it has not been made.
 
 13.2 Limits and load
 --------------------
@@ -850,6 +857,10 @@ top    whole sign-off run, 98bcfd8           9.999%        4.38%         1.8%
 top    whole sign-off run, 025ad63           10.07%        4.41%         1.8%
 top    own check, M6 to M9, 98bcfd8          1.118%        1.562%        1.8%
 top    own check, M6 to M9, 025ad63          1.126%        1.573%        1.8%
+top    own check, M1 to M9, 025ad63          1.624%        1.928%        1.8%
+slice  release build, c02a1ff                0.472%        0.514%        0.6%
+top    release build, c02a1ff                10.07%        4.41%         1.8%
+top    own check, M1 to M9, c02a1ff          1.560%        1.805%        1.8%
 =====  ====================================  ============  ============  =====
 
 On the slice of 025ad63 the worst drop stands at the north row: a repeater
@@ -860,11 +871,16 @@ by their Liberty views.
 Sign-off's solver loads each slice's whole current, 159 mA at peak, at one
 node of the top's grid near the slice's centre, and its top figures are the
 drop at that node. The slice draws the current through its 693 landings on
-each net. The own check (``make top-ir-upper``) solves the top's M6 to M9
-grid with sign-off's power and each slice's current spread over its landings
-and pins. It leaves out the drop below M6 under the top's own cells. With the
-slice's sign-off drop, the port's worst comes to 2.61% at 1.25 times peak,
-against 3%.
+each net. The own check (``make top-ir-upper``, ``runs/ir/top_grid.rst``)
+solves the whole grid of each rail, M1 to M9, from the routed DEF. Every top
+cell draws its sign-off power at its own followpin, and each slice's current
+is spread over its landings. On the release build it reads 1.560% on VDD
+and 1.805% on VSS at peak, so VSS misses the top's 1.8% share by 0.03 mV.
+With the slice's sign-off drop added, the port reads 2.54% and 2.90% at 1.25
+times peak, against 3%. The worst VSS drop is at an outbound port buffer in
+the east strip, 65 um from the nearest VSS column (section 13.1). OpenROAD's
+solver read about 10% less than the own check on the same grid and cell
+loads of 025ad63, a difference that is not explained.
 
 14. Test
 ========
