@@ -34,6 +34,9 @@ SLICE_BUDGET_SLOW  := $(SLICE_TIMING_VIEWS)/mcp_slice_slow.lib
 SLICE_BUDGET_FAST  := $(SLICE_TIMING_VIEWS)/mcp_slice_fast.lib
 SLICE_BUDGET_TYP   := $(SLICE_TIMING_VIEWS)/mcp_slice_typ.lib
 
+# The early sign-off checks of the placed top read the typical view too.
+top-early: $(SLICE_BUDGET_TYP)
+
 $(SLICE_TIMING_VIEWS)/mcp_slice_%.lib: $(SLICE_VIEWS)/mcp_slice_%.lib $(SLICE_VIEWS)/mcp_slice_%.slack \
                                        scripts/budget_view.py
 	mkdir -p $(@D)
