@@ -477,9 +477,10 @@ open, the testbench accepts either.
 +--------------------------------+------------------------------------------------------------+------------------------------+
 | armed flag and a dropped copy  | the flag stays armed for the next copy that is written     | +test=crc                    |
 +--------------------------------+------------------------------------------------------------+------------------------------+
-| arming pulse in the core cycle | the flag is armed again, and a second copy is corrupted    | not tested, because no run   |
-| in which a copy takes the flag |                                                            | places an arming pulse on a  |
-|                                |                                                            | copy's decision edge         |
+| arming pulse in the core cycle | the flag is armed again, and a second copy is corrupted    | +test=crc (sweep of the      |
+| in which a copy takes the flag |                                                            | arming write against a       |
+|                                |                                                            | copy's decision, with and    |
+|                                |                                                            | without an armed flag)       |
 +--------------------------------+------------------------------------------------------------+------------------------------+
 
 8. Accesses around resets
@@ -491,15 +492,17 @@ open, the testbench accepts either.
 | releases (2 or 3 apb_clk edges after |                                                          |                            |
 | the rise)                            |                                                          |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
-| APB transfer held (PSEL 1) across    | taken at the first edge after the release as if that     | not tested, because the    |
-| the release                          | edge ended its setup cycle, then completes as in section | testbench's master drops   |
-|                                      | 4.1                                                      | PSEL at an APB reset       |
+| APB transfer held (PSEL 1) across    | taken at the first edge after the release as if that     | +test=reset_apb (CTRL      |
+| the release                          | edge ended its setup cycle, then completes as in section | write held through a reset |
+|                                      | 4.1                                                      | that falls in its setup    |
+|                                      |                                                          | cycle)                     |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
-| APB write whose command had reached  | performed again when the master holds it across the      | not tested, as above       |
-| the core side before ``apb_rst_n``   | reset, which changes nothing except for ERR_INJECT after |                            |
-| fell                                 | a copy has used the first arming, a counter clear that   |                            |
-|                                      | loses events counted in between, and TBL_ENTRY, which    |                            |
-|                                      | ends with PSLVERR if the first request is still pending  |                            |
+| APB write whose command had reached  | performed again when the master holds it across the      | +test=reset_apb            |
+| the core side before ``apb_rst_n``   | reset, which changes nothing except for ERR_INJECT after | (ERR_INJECT write held     |
+| fell                                 | a copy has used the first arming, a counter clear that   | through a reset in its     |
+|                                      | loses events counted in between, and TBL_ENTRY, which    | access cycle 4, with a     |
+|                                      | ends with PSLVERR if the first request is still pending  | copy that takes the first  |
+|                                      |                                                          | arming in between)         |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 | APB transfer to ID or STATUS while   | completes normally, STATUS reads 1                       | +test=reset_core           |
 | the core is in reset                 |                                                          |                            |
@@ -538,9 +541,11 @@ open, the testbench accepts either.
 | copies on ``outN_*`` during          | sent as scheduled                                        | +test=reset_apb            |
 | ``apb_rst_n`` low                    |                                                          |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
-| table request pending when           | discarded, the table keeps its contents                  | not tested, because no run |
-| ``core_rst_n`` falls                 |                                                          | posts a table request just |
-|                                      |                                                          | before a core reset        |
+| table request pending when           | performed, because the slice's lookup sees no flit from  | +test=reset_core (write    |
+| ``core_rst_n`` falls                 | F2 on and writes the entry at F4, the edge that resets   | posted under full traffic, |
+|                                      | the slice (Specification, section 10.3), and the pending | and one behind BIST)       |
+|                                      | bit is cleared. A request held back by a running BIST is |                            |
+|                                      | discarded with the run                                   |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 
 The runs hold the resets for their minimum length, alone and together

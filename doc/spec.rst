@@ -448,7 +448,7 @@ APB slave, APB half of the crossing                         reset              r
 core half of the crossing                                   reset              reset
 TRAFFIC_EN                                                  cleared            cleared
 slot counter, ingress, spine, slice pipelines, occupancy    reset              kept, running
-TBL_SELECT, TBL_RDATA, pending table requests               reset              kept
+TBL_SELECT, TBL_RDATA, pending bits of table requests        reset              kept
 BIST busy, done and fail, a running BIST                    reset, abandoned   kept, running
 error injection flags                                       cleared            kept
 counters                                                    cleared            kept
@@ -457,7 +457,11 @@ replication tables, copy-buffer contents                    kept               k
 
 A core reset alone ends the traffic in the port. The copies waiting in the
 buffer are lost with their occupancy bits, and the inbound port takes no flit
-until TRAFFIC_EN is written again. While the APB side sees the core in reset it
+until TRAFFIC_EN is written again. A table request that is pending in a slice
+when ``core_rst_n`` falls is still performed: the slice's lookup sees no flit
+from F2 on (section 10.3) and carries it out at F4, the edge that
+resets the slice. A request held back by a running BIST is discarded with the
+run. While the APB side sees the core in reset it
 ends each access to core-domain registers with PSLVERR. A BIST that a core
 reset abandons leaves the macros partly written, so the tables must be
 reloaded.

@@ -194,6 +194,7 @@ module mcp_tb;
   longint       ingress_min    = 0;
   longint       ingress_max    = 0;
   bit           inject_armed   [LINKS];
+  bit           inject_open    [LINKS];
   int           bist_state     [LINKS];
   real          bist_start_ns  [LINKS];
   int           traffic_state  = 0;
@@ -207,6 +208,12 @@ module mcp_tb;
   longint       cut_in         [$];
   longint       cut_out        [$];
   bit           cut_seen       [$];
+
+  // Copies that may or may not carry an injected error, and what was seen
+  bit           expected_open  [LINKS][RING];
+  logic [575:0] expected_alt   [LINKS][RING];
+  int           open_link      [$];
+  bit           open_corrupted [$];
 
   // Case replay
   bit           case_active    = 1'b0;
@@ -237,6 +244,8 @@ module mcp_tb;
         expected_in[link][index]    = 0;
         expected_off[link][index]   = 0;
         expected_phase[link][index] = '0;
+        expected_open[link][index]  = 1'b0;
+        expected_alt[link][index]   = '0;
       end
       for (int index = 0; index < LATES; index++) begin
         late_tag[link][index]   = -1;
@@ -251,6 +260,7 @@ module mcp_tb;
         phase_last[link][counter]  = 0;
       end
       inject_armed[link]  = 1'b0;
+      inject_open[link]   = 1'b0;
       bist_state[link]    = 0;
       bist_start_ns[link] = -1.0;
     end
@@ -301,6 +311,8 @@ module mcp_tb;
     logic [31:0]  last_header;
     logic [31:0]  last_crc;
     bit           have_last;
+    bit           open;
+    logic [575:0] alternative;
 
     if (core_rst_n !== 1'b1 || edge_count + 1 < 3) begin
       return;
@@ -385,6 +397,13 @@ module mcp_tb;
       // Accepted copy
       header  = {flit.header[31:24], entry[15:0], flit.header[7:0]};
       payload = flit.payload;
+      open        = 1'b0;
+      alternative = '0;
+      if (inject_open[link] && !inject_armed[link]) begin
+        open        = 1'b1;
+        alternative = {header, payload[511:1], ~payload[0], ~crc_serial(header, {payload[511:1], ~payload[0]})};
+        bump(link, EV_CRC, MAYBE);
+      end
       if (inject_armed[link]) begin
         if (mode == MAYBE) begin
           fail("bench: an injected error meets an uncertain copy");
@@ -409,6 +428,8 @@ module mcp_tb;
       expected_in[link][index]     = now;
       expected_off[link][index]    = offset;
       expected_phase[link][index]  = flit.phase;
+      expected_open[link][index]   = open;
+      expected_alt[link][index]    = alternative;
       if (late) begin
         index                    = int'(write_edge % LATES);
         late_tag[link][index]    = write_edge;
@@ -499,6 +520,11 @@ module mcp_tb;
             if (!seek_nearby(link, now, seen)) begin
               fail($sformatf("link %0d: unexpected copy: %s", link, describe(seen)));
             end
+          end else if (expected_open[link][index] && (seen === expected_word[link][index] || seen === expected_alt[link][index])) begin
+            open_link.push_back(link);
+            open_corrupted.push_back(seen === expected_alt[link][index]);
+            record_copy(link, now, index);
+            expected_kind[link][index] = NONE;
           end else if (seen !== expected_word[link][index]) begin
             if (!seek_nearby(link, now, seen)) begin
               fail($sformatf("link %0d: copy differs\n    expected %s\n    seen     %s%s", link,
@@ -660,6 +686,7 @@ module mcp_tb;
   logic [31:0] request_data     = '0;
   bit          request_first    = 1'b0;
   bit          request_checked  = 1'b0;
+  bit          request_hold     = 1'b0;
   bit          request_error    = 1'b0;
   logic [31:0] request_expected = '0;
   logic [31:0] request_mask     = '0;
@@ -677,7 +704,8 @@ module mcp_tb;
 
   // All transfers run in this one process. A checked request is held to its PSLVERR, to its
   // read value under the mask and to its access cycles, which are one for ID and STATUS and
-  // 7 or 8 through the crossing.
+  // 7 or 8 through the crossing. A held request keeps PSEL and PENABLE through an APB reset
+  // instead of giving up.
   initial begin : apb_master
     forever begin
       wait (request_go == 1'b1);
@@ -706,7 +734,7 @@ module mcp_tb;
       @(negedge apb_clk);
       apb_penable = 1'b1;
       forever begin
-        if (apb_rst_n !== 1'b1) begin
+        if (apb_rst_n !== 1'b1 && !request_hold) begin
           result_aborted = 1'b1;
           break;
         end
@@ -803,6 +831,14 @@ module mcp_tb;
     error     = result_error;
     aborted   = result_aborted;
     waited    = result_waited;
+  endtask
+
+  task automatic apb_transfer_held(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output logic error, output bit aborted);
+    int waited;
+    request_hold = 1'b1;
+    apb_transfer(write, address, data, 1'b0, read_data, error, aborted, waited);
+    request_hold = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
@@ -1558,6 +1594,99 @@ module mcp_tb;
   localparam int S_FIVE = 8'h32;
   localparam int S_FOUR = 8'h33;
 
+  // An ERR_INJECT write of slice 0 against a copy of the flit sent offset cycles into an aligned
+  // window, with the write's setup ending three apb_clk edges into it, and a second flit well
+  // after the write. With prearm the flag is armed beforehand. Gives which copies on link 0
+  // came out corrupted.
+  task automatic arming_trial(input bit prearm, input int offset, output bit first, output bit second);
+    longint      base;
+    longint      count_earlier;
+    logic [31:0] value;
+    int          expected_open;
+
+    drain();
+    count_earlier = count_min[0][EV_CRC];
+    if (prearm) begin
+      inject_errors(6'b000001);
+    end
+    open_link.delete();
+    open_corrupted.delete();
+    inject_open[0] = 1'b1;
+    align_phase();
+    base = cycle_abs;
+    queue_at(make_flit(S_ZERO, 1'b1, 0), base + 3 + offset);
+    repeat (3) @(posedge apb_clk);
+    apb_write(REG_ERR_INJECT, 32'd1, 1'b0);
+    wait_sent();
+    queue_flit(make_flit(S_ZERO, 1'b1, 0), 4);
+    drain();
+    inject_open[0] = 1'b0;
+
+    // A pre-armed flag is taken by the first copy, which the scoreboard already held to it
+    expected_open = prearm ? 1 : 2;
+    if (open_link.size() != expected_open) begin
+      fail($sformatf("bench: %0d open copies seen in an arming trial, expected %0d", open_link.size(), expected_open));
+      first  = 1'b0;
+      second = 1'b0;
+      return;
+    end
+    first  = prearm ? 1'b1 : open_corrupted[0];
+    second = open_corrupted[expected_open - 1];
+    apb_read(event_address(0, EV_CRC), value, 1'b0);
+    if (value != count_earlier + longint'(first) + longint'(second)) begin
+      fail($sformatf("CRC_MISMATCHES_0 is %0d after an arming trial, expected %0d", value,
+                     count_earlier + longint'(first) + longint'(second)));
+    end
+    count_min[0][EV_CRC] = value;
+    count_max[0][EV_CRC] = value;
+  endtask
+
+  // A fresh arming reaches exactly one copy. The last offset whose copy misses it has its
+  // decision at the arming edge, and there a pre-armed flag is taken and armed again.
+  task automatic arming_sweep();
+    int low;
+    int high;
+    int middle;
+    bit first;
+    bit second;
+
+    low  = 0;
+    high = 120;
+    arming_trial(1'b0, low, first, second);
+    if (first || !second) begin
+      fail($sformatf("arming write: the copy at offset %0d already took it (%b%b)", low, first, second));
+      return;
+    end
+    arming_trial(1'b0, high, first, second);
+    if (!first || second) begin
+      fail($sformatf("arming write: the copy at offset %0d missed it (%b%b)", high, first, second));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      arming_trial(1'b0, middle, first, second);
+      if (first == second) begin
+        fail($sformatf("arming write: %0d copies corrupted at offset %0d, expected one", 32'(first) + 32'(second), middle));
+        return;
+      end
+      if (first) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    $display("arming write: copies at offsets up to %0d miss a fresh arming, from %0d take it", low, high);
+
+    // Pre-armed: the second copy is corrupted exactly when the pulse is not before the first copy's decision
+    for (int offset = low - 1; offset <= high + 1; offset++) begin
+      arming_trial(1'b1, offset, first, second);
+      if (second != (offset <= low)) begin
+        fail($sformatf("arming pulse at offset %0d from an armed flag: second copy %s", offset,
+                       second ? "corrupted" : "clean"));
+      end
+    end
+  endtask
+
   task automatic test_crc();
     request_t    flit;
     logic [31:0] value;
@@ -1626,6 +1755,10 @@ module mcp_tb;
         fail($sformatf("slice %0d: unexpected egress CRC mismatch count", link));
       end
     end
+
+    // Arming pulse on a copy's decision edge
+    arming_sweep();
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -2031,6 +2164,115 @@ module mcp_tb;
     set_traffic(1'b1);
   endtask
 
+  // A write held through an APB reset that falls just before the edge that ends cycle position
+  // of the transfer (0 is its setup cycle). The transfer is taken at the first edge after the
+  // synchronizer releases, 2 or 3 edges after the rise, and then ends 7 or 8 edges later. For an
+  // ERR_INJECT write with copy_between, one copy is sent between its first access and the reset.
+  task automatic held_write(input logic [11:0] address, input logic [31:0] data, input int position,
+                            input bit copy_between);
+    logic [31:0] read_data;
+    logic        error;
+    bit          aborted;
+    real         fall_ns;
+    real         rise_ns;
+    int          edges;
+
+    rise_ns = 0.0;
+    fork
+      apb_transfer_held(1'b1, address, data, read_data, error, aborted);
+      begin
+        @(negedge apb_clk);
+        fall_ns = $realtime + APB_HALF_NS + real'(position) * APB_PERIOD_NS - 0.05;
+        if (copy_between) begin
+          @(posedge apb_clk);
+          wait_cycles(12);
+          for (int link = 0; link < LINKS; link++) begin
+            inject_armed[link] = data[link];
+          end
+          queue_flit(make_flit(S_BACK, 1'b1, 0), 0);
+          if (last_queued + LATENCY + 12 >= cycle_abs + longint'((fall_ns - $realtime) / period_ns)) begin
+            fail("bench: the copy before the APB reset comes too late");
+          end
+        end
+        #(fall_ns - $realtime);
+        fork
+          watch_apb_reset();
+        join_none
+        pulse_reset(KIND_APB, 1'b0);
+        rise_ns = $realtime;
+      end
+    join
+    edges = int'($ceil((apb_end_ns - rise_ns) / APB_PERIOD_NS));
+    if (aborted || error !== 1'b0) begin
+      fail($sformatf("write to %03h held through an APB reset: aborted %b, PSLVERR %b", address, aborted, error));
+    end else if (edges < 10 || edges > 12) begin
+      fail($sformatf("write to %03h held through an APB reset ended at apb_clk edge %0d after the rise, expected 10 to 12",
+                     address, edges));
+    end
+    $display("write to %03h held through an APB reset in cycle %0d: ended at edge %0d after the rise", address, position, edges);
+  endtask
+
+  // The held CTRL write is taken only after the reset, which clears TRAFFIC_EN, so it reads 1.
+  // The held ERR_INJECT write reached the core side before the reset, and the copy sent in
+  // between took its first arming, so performing it again arms one more corrupted copy.
+  task automatic held_transfers();
+    set_traffic(1'b0);
+    held_write(REG_CTRL, 32'd1, 0, 1'b0);
+    apb_check(REG_CTRL, 32'd1, 32'h1);
+    apb_check(REG_STATUS, 32'd0, 32'h1);
+    traffic_state = 1;
+    queue_flit(make_flit(S_BACK, 1'b1, 0), 4);
+    drain();
+
+    held_write(REG_ERR_INJECT, 32'h3F, 4, 1'b1);
+    drain();
+    for (int link = 0; link < LINKS; link++) begin
+      inject_armed[link] = 1'b1;
+    end
+    apb_check(REG_CTRL, 32'd0, 32'h1);
+    set_traffic(1'b1);
+    queue_flit(make_flit(S_BACK, 1'b1, 0), 4);
+    queue_flit(make_flit(S_BACK, 1'b1, 0), 4);
+    drain();
+    for (int link = 0; link < LINKS; link++) begin
+      if (inject_armed[link]) begin
+        fail("bench: the second arming of the held write was not used");
+      end
+    end
+  endtask
+
+  // A table write posted under full traffic stays pending until the core reset. The slice's
+  // lookup finds the spine empty two edges before its own reset and performs the write.
+  task automatic pending_table_reset();
+    logic [31:0] posted;
+    logic [31:0] data;
+
+    background(1'b0);
+    set_select(2);
+    posted = entry_word(5, 16'h0D0D);
+    for (int index = 0; index < 600; index++) begin
+      queue_flit(make_flit(S_BACK, 1'b1, 0), 0);
+    end
+    wait_cycles(10);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_NINE), posted, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h04, 32'h3F);
+    #(IDLE_BEFORE_RESET_NS);
+    if (flit_queue.size() < 50) begin
+      fail("bench: traffic ended before the core reset");
+    end
+    pulse_reset(KIND_CORE, 1'b0);
+    after_reset(KIND_CORE, 1'b1);
+    apb_check(REG_TBL_STATUS, 32'h0, 32'h3F);
+    table_read(2, S_NINE, data);
+    if (data !== posted) begin
+      fail($sformatf("entry with a write pending at the core reset reads %08h, expected %08h", data, posted));
+    end
+    table_entry[2][S_NINE] = posted;
+    wait_sent();
+    set_traffic(1'b1);
+    slot_collisions(1);
+  endtask
+
   // Core-domain accesses during a long core reset end at once with PSLVERR
   task automatic long_core_reset();
     logic [31:0] data;
@@ -2062,8 +2304,12 @@ module mcp_tb;
   endtask
 
   task automatic test_resets(input int kind);
-    core_rst_n = 1'b1;
-    apb_rst_n  = 1'b1;
+    logic [31:0] bist_posted;
+    logic [31:0] data;
+
+    core_rst_n  = 1'b1;
+    apb_rst_n   = 1'b1;
+    bist_posted = entry_word(6, 16'h0E0E);
     random_start();
 
     // Minimum-length resets from the random state
@@ -2115,6 +2361,12 @@ module mcp_tb;
       end
     end
 
+    // Writes held through an APB reset
+    if (kind == KIND_APB) begin
+      background(1'b0);
+      held_transfers();
+    end
+
     // First access in apb_clk cycles 2 and 3 after a core reset
     if (kind == KIND_CORE) begin
       for (int cycle = 2; cycle <= 3; cycle++) begin
@@ -2142,13 +2394,30 @@ module mcp_tb;
       background(1'b0);
       bist_start(6'b100001);
       bist_probe(apb_setup_ns + real'(GROUP_ZERO_READ) * period_ns, 6'b100001, 6'b000001);
+      if (kind == KIND_CORE) begin
+        set_select(0);
+        apb_write(REG_TBL_ENTRY + 12'(4 * S_NINE), bist_posted, 1'b0);
+        apb_check(REG_TBL_STATUS, 32'h01, 32'h3F);
+      end
       #(IDLE_BEFORE_RESET_NS);
       pulse_reset(kind, 1'b0);
       after_reset(kind, 1'b1);
+
+      // A table write pending behind BIST goes with the abandoned run
+      if (kind == KIND_CORE) begin
+        apb_check(REG_TBL_STATUS, 32'h0, 32'h3F);
+        table_read(0, S_NINE, data);
+        if (data === bist_posted) begin
+          fail("table write pending behind BIST was performed at the core reset");
+        end
+      end
       load_reset_tables(7);
       set_traffic(1'b1);
       background(1'b1);
       wait_cycles(40);
+    end
+    if (kind == KIND_CORE) begin
+      pending_table_reset();
     end
     background(1'b0);
     slot_collisions(1);
