@@ -34,8 +34,8 @@ SLICE_BUDGET_SLOW  := $(SLICE_TIMING_VIEWS)/mcp_slice_slow.lib
 SLICE_BUDGET_FAST  := $(SLICE_TIMING_VIEWS)/mcp_slice_fast.lib
 SLICE_BUDGET_TYP   := $(SLICE_TIMING_VIEWS)/mcp_slice_typ.lib
 
-# The early sign-off checks of the placed top read the typical view too.
-top-early: $(SLICE_BUDGET_TYP)
+# The early sign-off checks of the placed top read the views of every corner.
+top-early: $(SLICE_BUDGET_SLOW) $(SLICE_BUDGET_FAST) $(SLICE_BUDGET_TYP)
 
 $(SLICE_TIMING_VIEWS)/mcp_slice_%.lib: $(SLICE_VIEWS)/mcp_slice_%.lib $(SLICE_VIEWS)/mcp_slice_%.slack \
                                        scripts/budget_view.py
