@@ -227,10 +227,12 @@ The items below were open at the release. Each is listed with its cause and
 figure in the README and in ``signoff/pending``.
 
 - The top's static drop in sign-off, whose solver loads each slice at one
-  node, and the project's own check of the top's grid, which reads VSS over
-  the top's 1.8% share at peak because no VSS bump column lies near the east
-  strip.
-- A top-level mutant survivor, the south spine bank's reset held released,
-  which no check at the port's pins can see.
+  node, and the project's own check of the top's grid, which reads VSS at
+  1.805% at peak, over the top's 1.8% share, because no VSS bump column lies
+  near the east strip. The port is within 3% at 1.25 times peak on both
+  rails (2.54% and 2.90%).
+- Two top-level mutant survivors: the south spine bank's reset held
+  released, which no check at the port's pins can see, and a change at the
+  end of the BIST's issuing that changes no output.
 - The timing models of the top at the typical and fast corners have not been
   compared with flat timing.

@@ -429,6 +429,16 @@ take sign-off's reference register too. The slice's flow reads +6.8 ps and
 +2.6 ps; the top's flow reads +5.0 ps and +6.6 ps, and sign-off's +14.4 ps and
 +3.8 ps.
 
+6.5 Release build
+-----------------
+
+``make signoff`` ran once from a clean clone of c02a1ff (``release.rst``).
+The slice ended in SIGNOFF PASS (setup +8.1 ps, hold +2.6 ps, drop 0.472% and
+0.514%). The top ended in SIGNOFF OPEN with 27 checks passed (setup +14.4 ps,
+hold +3.8 ps) and ir open under its ``tool:`` row, and its own stand-in read
+1.560% on VDD and 1.805% on VSS at peak, so ``make signoff`` ended with exit
+status 1 on that check alone. Every other project check passed.
+
 7. Not checked
 ==============
 

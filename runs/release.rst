@@ -89,7 +89,30 @@ within 3% at 1.25 times peak on both rails. The maps at an activity of 0.5
 (``make slice-ir``, ``make top-ir``, ``ir/release/``) read 0.59% and 0.58%
 for the slice and 1.57% and 1.54% for the top.
 
-4. Notes
+4. Release bars and CI
+======================
+
+``signoff run --release`` then ran on each level in the same clone, on the
+release layouts, each with an ``--out`` of its own. An open item fails under
+the release bars, and the record check compares every figure with
+``signoff.csv``.
+
+=====  ===================================  ===============================================
+Level  Verdict                              Remark
+=====  ===================================  ===============================================
+slice  SIGNOFF PASS, 28 passed              18 of 18 figures equal to those recorded
+                                            (``signoff/mcp_slice_release_bars.txt``)
+top    SIGNOFF FAIL, 28 passed, ir failed   the ``tool:`` row of the drop fails under the
+                                            release bars; 19 of 19 figures equal to those
+                                            recorded (``signoff/mcp_top_release_bars.txt``)
+=====  ===================================  ===============================================
+
+A clean run of CI (``.ci/run``) at 6dee4ee, whose changes since c02a1ff are
+documents, records, bench checks of four more access rules and the order of
+the top's early checks, passed all 15 steps, and its slice and top DEFs equal
+those of the release build.
+
+5. Notes
 ========
 
 - The sign-off runs' ``--record`` wrote ``runs/signoff.csv`` in the clone

@@ -301,6 +301,25 @@ Time      Commit    Level  Run                                                Re
 05:13     c02a1ff   slice  ``make signoff``, sign-off of the slice            SIGNOFF PASS, 27 passed, setup +8.1 ps,
                                                                               hold +2.6 ps, drop 0.472% and 0.514%
                                                                               (``signoff/mcp_slice_release.txt``)
+06:18     c02a1ff   top    ``make signoff``, sign-off of the top              SIGNOFF OPEN, 27 passed, setup +14.4 ps,
+                                                                              hold +3.8 ps, ir open (``tool:``)
+                                                                              (``signoff/mcp_top_release.txt``)
+06:18     c02a1ff   both   ``make signoff``, project checks                   all pass but the top's own drop check, VSS
+                                                                              1.805% against 1.8% (``release.rst``)
+06:43     c02a1ff   slice  ``signoff run --release``                          SIGNOFF PASS, 28 passed, figures equal to
+                                                                              those recorded
+                                                                              (``signoff/mcp_slice_release_bars.txt``)
+06:44     efc2bd4   both   ``.ci/run``                                        14 passed, 1 failed: top_early found no
+                                                                              typical budget view; DEFs equal the
+                                                                              release build's
+07:15     86fbf76   both   ``.ci/run``                                        14 passed, 1 failed: top_early found no
+                                                                              fast budget view
+08:01     6dee4ee   both   ``.ci/run``                                        15 passed, 0 failed, about 33 minutes;
+                                                                              DEFs equal the release build's
+08:17     c02a1ff   top    ``signoff run --release``                          SIGNOFF FAIL, 28 passed, ir failed under its
+                                                                              ``tool:`` row; figures equal to those
+                                                                              recorded
+                                                                              (``signoff/mcp_top_release_bars.txt``)
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

@@ -18,98 +18,114 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Release 1.0 is commit c02a1ff. `make signoff`, run once from a clean clone
+of that commit on 15 cores, rebuilt both levels and produced the figures
+below ([runs/release.rst](runs/release.rst)). The slice is signed off: its
+run ends in SIGNOFF PASS. The top is not signed off by the command: its run
+ends in SIGNOFF OPEN, with every check passed but ir, whose solver loads
+each slice's whole current at one node, a fault of the tool that stays open
+as a `tool:` row. The own check that stands in for it, the drop of the top's
+whole grid (`make top-ir-upper`), passes on VDD and misses the top's 1.8%
+share on VSS by 0.005 points (1.805%), while the port keeps within 3% at
+1.25 times peak on both rails. `make signoff` therefore ended with exit
+status 1. Run again with the release bars (`signoff run --release`) on the
+same clone, the slice gave SIGNOFF PASS with 28 checks, its figures equal to
+those recorded, and the top SIGNOFF FAIL with 28 checks passed, its figures
+equal to those recorded, and ir failed, because the release bars fail an
+open item
+([runs/signoff/mcp_top_release_bars.txt](runs/signoff/mcp_top_release_bars.txt)).
+
 ## Targets and results
 
-The table below holds each target of the requirements against the latest
-measurement. Sign-off figures come from the `signoff` command, flow figures
-from the flow's own stage reports; each names its commit, and the run table
-[runs/runs.rst](runs/runs.rst) and the record
-[runs/closure.rst](runs/closure.rst) have the rest. Both levels' figures come
-from their whole sign-off runs on the layouts built from the files of
-025ad63: the slice's run at 025ad63 and the top's at a6a017e.
+The table below holds each target of the requirements against the release
+build's measurement. Sign-off figures come from the `signoff` command,
+figures of own checks from the project's scripts, and both stand in
+[runs/signoff.csv](runs/signoff.csv) and [runs/release.rst](runs/release.rst).
+Earlier runs are in the run table [runs/runs.rst](runs/runs.rst) and the
+record [runs/closure.rst](runs/closure.rst).
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured at c02a1ff (release build) | Check |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, 025ad63 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; ir open, a fault of the tool (`tool:` row in `signoff/pending`) | whole run, a6a017e |
-| Core clock, slice | 640 ps at SS, 5% OCV | setup +8.1 ps (SS), hold +1.6 ps (FF), both modes | whole run, 025ad63 |
-| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +1.0 ps, hold +7.0 ps) | whole run, a6a017e |
-| Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload`, 025ad63 |
-| Latency | 14 cycles plus the offset | 14 on every copy | bench, every run, 025ad63 |
-| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 255,591 cells routed (6 x 37,610 + 29,931); slice 29,030 synthesized | `make slice-final top-final`, 025ad63 |
-| Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | routed slice, 025ad63 |
-| Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check`, 025ad63 |
-| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 0.472% VDD, 0.514% VSS at 100.1 mW | whole run, 025ad63 |
-| | | top: sign-off reads 10.07% VDD and 4.41% VSS at the node where it loads a whole slice (open, `tool:`); own checks 1.126% and 1.573% (`make top-ir-upper`), 1.60% and 1.57% (`make top-ir`) | whole runs, 025ad63; [runs/closure.rst](runs/closure.rst) |
-| SLVT share | at most 25% of cells | 6.4% of the whole port | `make netchecks`, placed netlists of 025ad63 |
-| Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%) | `make top-check`, 025ad63 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | whole runs |
-| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 18/20, slice 30/30 and 20/20 | whole runs |
-| Equivalence | last netlist equal to the RTL | proved at both levels | whole runs |
-| LVS, DRC (slice) | no error beyond a stock block's | both pass; the deck passed on four draws of 91 of 455 windows (the run's own and `--seed` 2, 3 and 4) | whole run and `--only drc --seed N`, 025ad63 |
-| LVS, DRC (top) | no error beyond a stock block's | both pass; the deck ran on 696 of 3,476 windows | whole run, a6a017e |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, a fault of the tool (`tool:` row in `signoff/pending`) | `signoff` |
+| Core clock, slice | 640 ps at SS, 5% OCV | setup +8.1 ps (SS), hold +2.6 ps (FF), both modes | `signoff` |
+| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +14.4 ps, hold +3.8 ps), timed on the slice's views held to the budgets | `signoff` |
+| Budgets between the levels | each level within the other's budgets | every slice pin inside its budget at both corners, least margin 2.2 ps (a configuration output's minimum at SS) and 6.4 ps (a spine input at SS) | `make top-flat` (own) |
+| Clock at the port registers | skew within the 75 ps that the budgets hold | 63.3 ps (SS) and 69.1 ps (FF) among the 4,039 link port registers | `make top-port-clock` (own) |
+| Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload` |
+| Latency | 14 cycles plus the offset | 14 on every copy | bench, every run |
+| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 254,905 cells routed (6 x 37,610 + 29,245); slice 29,030 synthesized | flow |
+| Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | flow |
+| Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check` |
+| Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 0.472% VDD and 0.514% VSS at peak | `signoff` |
+| | | top: sign-off reads 10.07% VDD and 4.41% VSS at the node where it loads a whole slice (open, `tool:`); the own check of the whole grid reads 1.560% VDD and 1.805% VSS at peak (VSS over 1.8%), and the port 2.54% and 2.90% at 1.25 x peak with the slice's drop | `signoff`, `make top-ir-upper` (own) |
+| SLVT share | at most 25% of cells | 13.3% of the whole port | `make netchecks` (own) |
+| Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%), all shifted on the routed netlists | `make top-check`, `make netchecks` (own) |
+| Memory BIST | all 96 macros, proven on the final netlist | 96 of 96 tested and passing on the whole final netlist; every planted fault found in its slice and bank group | `make bist-netlist` (own) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 | `signoff` |
+| Equivalence | last netlist equal to the RTL | proved at both levels | `signoff` |
+| LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows | `signoff` |
 
 ## Status
 
-The slice signs off: its whole run at 025ad63 ends in SIGNOFF PASS. The top's whole run at
-a6a017e ends in SIGNOFF OPEN: 28 checks pass, among them slack, drc, lvs and
-levels, and the one open check is ir, whose solver loads each slice at a
-single node, a fault of the tool.
-Both runs' figures stand in [runs/signoff.csv](runs/signoff.csv), and every
-open item stands in [signoff/pending](signoff/pending) with its figure and
-cause.
+The slice is signed off: its run in the release build ends in SIGNOFF PASS.
+The top is not: its run ends in SIGNOFF OPEN, and its one open check is ir,
+a fault of the tool. Its own stand-in misses on VSS by 0.03 mV. Both runs'
+figures stand in [runs/signoff.csv](runs/signoff.csv), and every open item
+stands in [signoff/pending](signoff/pending) with its figure and cause. The
+figures of this README come from the release build at c02a1ff unless a row
+says otherwise.
 
 Closed:
 
 - Specification, interface and review documents; reference model with its
-  tests and the generated cases.
-- RTL of both levels at full size, pipelined for 640 ps, with the second
-  review's four cases built in. The RTL was frozen at dd5fdda and changed
-  once since, at 951512e, because the routed slices' timing reports showed no
-  window between hold and setup on the table's address registers: the
-  table's command is now selected after the edge-3 registers, with the same
-  command reaching the macro in the same cycle.
+  tests and the generated cases. The interface states the outcome, or that
+  the order is free, wherever requests meet on one register, stream, macro,
+  link slot or bank group, with the test that shows each rule.
+- RTL of both levels at full size, pipelined for 640 ps, frozen at dd5fdda
+  and changed once since, at 951512e.
 - Testbench: eleven runs pass at both levels with 100% line and branch
-  coverage and the mutant bars met, on RTL and on the routed netlists.
-- Power grid of both levels (Specification, section 13.1): M2 followpins,
-  M5 every 2.7 um with an offset clear of the macros' pin edges and of row
-  ends, no M4-M5 via within 120 nm of a macro's signal pins, extra M5 pairs
-  at row ends, and three 2 um M9 straps under each bump pad. The slice's
-  drop is 0.472% and 0.514% against 0.6%.
-- Deck markers: V1.S.3 (M2 followpins), M9.W.5 (M9 straps no wider than
-  2 um) and M4.S.2 (no supply via near a macro's signal pins) are gone; the
-  top's deck passes on its sample and the slice's on four draws.
-- A scripted ECO stage on the routed layout of both levels
-  (`flow/scripts/eco_hold.tcl`). It and the stage reports time each corner in
-  a mode of its own (`flow/scripts/corner_modes.tcl`), so that the port
-  budgets count from the register that sign-off takes at that corner; the
-  flow's last figures (slice +6.8 ps and +4.0 ps, top +1.7 ps and +5.2 ps)
-  agree with sign-off's in sign.
-- Flat timing of the top with its six routed slices (`make top-flat`, own
-  check): every path between the levels meets, by 8.4 ps at least
-  ([runs/flat/flat_summary.txt](runs/flat/flat_summary.txt)).
-- Project checks on the final netlists: scan shift through all 58 chains,
-  four-state reset at both levels, SLVT share, floorplan and scan balance.
+  coverage and the mutant bars met, on RTL and on the routed netlists. The
+  macro models log every access in the BIST runs, which kills the table BIST
+  rate survivor, and the exact BIST end check rests on the read-after-write
+  rule of the interface.
+- Power grid of both levels (Specification, section 13.1) and the deck
+  markers of earlier passes.
+- Budgets between the levels (Specification, section 12.4). The top closes on
+  slice timing views that hold each slice port to its budget, in its flow and
+  in its sign-off, and flat timing of the whole port holds every slice pin to
+  its budget at both corners. Sign-off's reference register is taken at
+  every corner in the flow too.
+- The port's clock model (Specification, section 12.5): insertion delay and
+  skew at the port registers, within the 75 ps that the budgets allow after
+  the routed ECO balanced the slices' clock pins.
+- Memory BIST over all 96 macros proven on the whole final netlist.
+- Hand-off views of both levels (`make views`) and the integration notes.
+- `make signoff`, which rebuilds both levels and runs sign-off and every
+  project check from one command.
 
 Open:
 
 - Static drop at the top in sign-off (`mcp_top:ir`, a fault of the tool):
   the solver loads each slice's whole current at one node and reads 10.07%
-  there; tried again with signoff 1.6d, with the same result. Two own checks
-  stand in and pass (1.126% and 1.573%, 1.60% and 1.57% against 1.8%), and
-  with the slice's sign-off drop the port comes to 2.00% and 2.61% at 1.25
-  times peak against 3% ([runs/closure.rst](runs/closure.rst), section 5.3).
-- Flat timing, which sign-off does not judge: the top's spine and
-  configuration arrivals exceed the slices' input budgets by up to 10.7 ps,
-  the earliest spine arrival lies up to 15.7 ps before their 0 ps minimum,
-  and in_valid misses setup by 7.1 ps against a mean clock that counts the
-  slices' registers; the flat session still times both corners in one mode.
-- In the flow's sessions the modes after the first read their constraints
-  while the earlier corners' scenes exist, and sign-off's budget script
-  measures the reference register over every scene, so the fast corner's
-  reference is not quite sign-off's (210.7 against 209.9 ps on a slice layout).
-- Three mutant survivors at the top and the exact BIST end check of the
-  bench, as listed in `signoff/pending`.
+  and 4.41% there, with signoff 1.6d as with its earlier version.
+- The top's own drop check (`top-grid-ir`): on its whole grid it reads
+  1.560% on VDD and 1.805% on VSS at peak, against the top's 1.8% share, and
+  the port 2.54% and 2.90% at 1.25 times peak against 3%. The worst VSS node
+  is an outbound port buffer in the east strip, 65 um from the nearest VSS
+  bump column. With bump columns alternating VDD and VSS only one rail can
+  have a column near each edge; a staggered bump map with per-bump M9 straps
+  would change the package's bump map and the top's grid, and has not been
+  made (Specification, section 13.1).
+- Mutant survivor 12 at the top (the south spine bank's reset held
+  released), which no check at the port's pins can see, and survivor 100
+  (the end of the BIST's issuing), which changes no output; both are listed
+  with the tests tried in `signoff/pending`.
+- Not compared with flat timing: the top's timing models at the typical and
+  fast corners. The SRAMs' timing and power are typical-only estimates.
 
 ## Building and testing
 
@@ -119,32 +135,43 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model tests, the sign-off command's lock, design, bench and
 mutant checks at both levels, the flow of both levels from RTL through
-detailed routing and the ECO stage, with the floorplan check and the early sign-off checks on
-each placed design, the top's flat timing, a gate on the last stage's slack
-and router markers against `signoff/pending`, the equivalence proof of each
-level's last netlist against the RTL, and the scan shift, reset and SLVT
-checks on the netlists. A clean run of commit a6a017e passed all 15 steps in
-about 21 minutes on 15 cores, beside a sign-off run, and its slice and top
-DEFs equal, bit for bit, those that the whole sign-off runs judged. A clean
-run of 4c5b235, after the last flow change (comments and the supply-via
-hook's net loop), passed all 15 steps in about 17 minutes with the same
-DEFs.
+detailed routing and the ECO stage, with the floorplan check and the early
+sign-off checks on each placed design, the top's flat timing with the budget
+and port clock checks, a gate on the last stage's slack and router markers
+against `signoff/pending`, the equivalence proof of each level's last netlist
+against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
+checks on the routed netlists. A clean run of 6dee4ee passed all 15 steps in about 33 minutes on 15
+cores, beside a sign-off run, and its slice and top DEFs equal, bit for bit,
+those of the release build.
+
+The sign-off of both levels is one command,
+
+    make signoff
+
+which rebuilds both levels to GDS, runs `signoff run --record` on the slice
+and then on the top, each with its own `--out`, then the project's own
+checks, and writes `build/signoff_all/summary.txt` with the commit and every
+verdict. It ends non-zero when any of them fails or cannot run.
 
 The main make targets are listed below.
 
 | Target | Result |
 |---|---|
+| `make signoff` | both levels rebuilt, sign-off of both, every project check, `build/signoff_all/summary.txt` |
 | `make slice-place`, `top-place` | synthesized, floorplanned, scan-stitched and placed level, `build/LEVEL/place.def` |
 | `make slice-final`, `top-final` | routed level with its database, netlist, parasitics and GDS, `build/LEVEL/final.*` |
-| `make slice-eco`, `top-eco` | the routed level after the ECO stage for hold and setup, `build/LEVEL/eco.odb` |
-| `make slice-views` | the slice's LEF and one Liberty view per corner for the top, `build/mcp_slice/views/` |
-| `make top-flat` | flat timing of the top with the six routed slices, both modes, slow and fast corners |
+| `make slice-eco`, `top-eco` | the routed level after the ECO stage for hold, setup and the slices' clock pins, `build/LEVEL/eco.odb` |
+| `make slice-views` | the slice's LEF, one Liberty view per corner and each port's own slack, `build/mcp_slice/views/` |
+| `make views` | hand-off views of both levels with a checksum manifest, `build/views/` |
+| `make top-flat` | flat timing of the top with the six routed slices, each corner in a mode of its own, every slice pin against its budget |
+| `make top-port-clock` | insertion delay and skew at the port registers, link ports timed from them |
 | `make slice-check`, `top-check` | placed design against the floorplan and scan targets |
 | `make slice-early`, `top-early` | early sign-off checks on the placed DEF |
 | `make slice-equiv`, `top-equiv` | last netlist proved equal to the RTL |
-| `make netchecks` | scan shift through every chain, four-state reset check, SLVT share |
-| `make slice-ir`, `top-ir` | static IR maps at peak and 1.25 times peak |
-| `make top-ir-upper` | the top's drop on M6 to M9 with each slice spread over its landings, after both levels' sign-off runs |
+| `make netchecks` | scan shift through every chain, four-state reset check, SLVT share, BIST on the whole final netlist |
+| `make bist-netlist` | memory BIST over all 96 macros on the whole final netlist |
+| `make slice-ir`, `top-ir` | static IR maps at peak and 1.25 times peak at an activity of 0.5 |
+| `make top-ir-upper` | the top's drop on its whole grid, M1 to M9, with every cell's workload power and each slice spread over its landings, after both levels' sign-off runs |
 | `python3 model/test_model.py` | reference model tests |
 
 `build/` should be a link to a folder outside the checkout, for example
@@ -156,11 +183,11 @@ of its inputs changes.
 The project needs the machine's `signoff` command, which is its sign-off:
 `signoff run signoff/mcp_slice.toml` and then `signoff run
 signoff/mcp_top.toml`. It also needs OpenROAD-flow-scripts with the ASAP7
-platform (`FLOW_HOME`), OpenROAD, Verilator and Python 3. The synthesis
-tool, the layout tool, the simulator and the equivalence checker that the
-flow calls, with their versions and the step that each runs, are listed in
-[tools/README.rst](tools/README.rst); their command lines are in `tools/`
-and nowhere else.
+platform (`FLOW_HOME`), OpenROAD, Verilator, Python 3 with NumPy and
+ImageMagick. The synthesis tool, the layout tool, the simulator and the
+equivalence checker that the flow calls, with their versions and the step
+that each runs, are listed in [tools/README.rst](tools/README.rst); their
+command lines are in `tools/` and nowhere else.
 
 ## Repository
 
@@ -169,10 +196,10 @@ and nowhere else.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and the SRAM simulation models |
 | `model/` | cycle-level reference model with the serial CRC |
-| `tests/` | generated cases, scan and reset check benches |
+| `tests/` | generated cases, scan, reset and BIST check benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings by level and the layout scripts |
-| `scripts/` | project checks and the CI steps |
+| `scripts/` | project checks, the CI steps and `make signoff` |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, report excerpts and pictures |
