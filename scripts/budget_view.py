@@ -142,14 +142,13 @@ def main():
             fail(f"output {name} has no clock-to-output arc with rise and fall delays in {args.lib}")
         if not (math.isfinite(setup) and math.isfinite(hold)):
             continue
-        arcs.sort(key=lambda arc: first_number(lines[arc["tables"]["cell_rise"][0]]))
-        shifts = {id(arcs[0]): -max(hold, 0.0), id(arcs[-1]): max(setup, 0.0)}
         if len(arcs) == 1:
             fail(f"output {name} has one clock-to-output arc in {args.lib}, so early and late cannot be moved apart")
-        for arc in (arcs[0], arcs[-1]):
+        arcs.sort(key=lambda arc: first_number(lines[arc["tables"]["cell_rise"][0]]))
+        for arc, amount in ((arcs[0], -max(hold, 0.0)), (arcs[-1], max(setup, 0.0))):
             for table in DELAY_TABLES:
                 for index in arc["tables"][table]:
-                    lines[index] = shift_numbers(lines[index], shifts[id(arc)])
+                    lines[index] = shift_numbers(lines[index], amount)
         moved_outputs.add(name)
 
     if args.outputs and not moved_outputs:

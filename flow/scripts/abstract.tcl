@@ -26,7 +26,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model ${out}_$corner.lib
 
 # Each port's own setup and hold slack at this corner against its budget.
-# The top's flow view holds the inputs to their budgets with them
+# The top's views hold the slice's ports to their budgets with them
 # (scripts/budget_view.py), and flat timing subtracts them from the slack
 # of the whole path to find what the top leaves of each budget.
 set slack [open ${out}_$corner.slack w]
