@@ -320,6 +320,8 @@ Time      Commit    Level  Run                                                Re
                                                                               ``tool:`` row; figures equal to those
                                                                               recorded
                                                                               (``signoff/mcp_top_release_bars.txt``)
+08:45     d8f7465   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes;
+                                                                              DEFs equal the release build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

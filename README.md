@@ -140,9 +140,9 @@ sign-off checks on each placed design, the top's flat timing with the budget
 and port clock checks, a gate on the last stage's slack and router markers
 against `signoff/pending`, the equivalence proof of each level's last netlist
 against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
-checks on the routed netlists. A clean run of 6dee4ee passed all 15 steps in about 33 minutes on 15
-cores, beside a sign-off run, and its slice and top DEFs equal, bit for bit,
-those of the release build.
+checks on the routed netlists. A clean run of d8f7465 passed all 15 steps in about 20 minutes on 15
+cores, and its slice and top DEFs equal, bit for bit, those of the release
+build.
 
 The sign-off of both levels is one command,
 
