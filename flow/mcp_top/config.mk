@@ -50,6 +50,7 @@ export MACRO_PLACE_HALO     = 1 1
 export POST_MACRO_PLACE_TCL = $(HOOKS)/top_regions.tcl
 export TAPCELL_TCL          = $(HOOKS)/taps.tcl
 export PDN_TCL              = $(HOOKS)/top_grid.tcl
+export POST_PDN_TCL         = $(HOOKS)/bump_segments.tcl
 
 # ============================================================================
 # Scan

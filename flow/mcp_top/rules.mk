@@ -44,7 +44,8 @@ $(SLICE_TIMING_VIEWS)/mcp_slice_%.lib: $(SLICE_VIEWS)/mcp_slice_%.lib $(SLICE_VI
 	mv $@.new $@
 
 TOP_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/top_slices.tcl $(HOOKS)/top_regions.tcl $(HOOKS)/taps.tcl \
-             $(HOOKS)/top_grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/top_scan_swap.tcl $(HOOKS)/scan_swap.tcl
+             $(HOOKS)/top_grid.tcl $(HOOKS)/bump_segments.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/top_scan_swap.tcl \
+             $(HOOKS)/scan_swap.tcl
 
 # ============================================================================
 # Synthesis

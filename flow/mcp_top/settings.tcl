@@ -134,12 +134,26 @@ for {set index 0} {$index < $slice_count} {incr index} {
 # ============================================================================
 # Power grid
 # ============================================================================
-# Bumps on a 50 um array, alternating VDD and VSS by column. The array is
-# centred on the die, so that with an odd column count VDD has a column
-# near each edge and VSS one 50 um further in.
+# Bumps on a 50 um array centred on the die, in a checkerboard: VDD where
+# the column and row numbers, counted from the south-west, add up to an
+# even number, VSS where they add up to an odd one. Each rail then has a
+# bump every 100 um along every column, its bumps in neighbouring columns
+# are offset by 50 um, and both rails have bumps beside both edges, where
+# the west strip's logic and the east strip's outbound buffers draw.
 set bump_pitch   50.0
 set bump_pad     16.0
 set bump_columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set bump_rows    [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x0      [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0      [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# Each bump lands on three M9 straps of its net, 2 um wide at a 7 um pitch,
+# which span its 16 um pad.
+set m9_width  2.0
+set m9_pitch  7.0
+set m9_straps [expr {int(floor(($bump_pad - $m9_width) / $m9_pitch)) + 1}]
+
+# The net of the bump in a column and row
+proc bump_net {column row} {
+  return [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+}

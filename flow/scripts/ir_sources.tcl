@@ -45,9 +45,9 @@ while {[gets $def_file line] >= 0} {
       if {$y0 == $y1} {
         lappend m8_ys($net) [expr {$y0 / $units}]
       }
-    } elseif {[regexp {(?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( (\d+) \d+ \)} $line -> x0 x1]} {
+    } elseif {[regexp {(?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
       if {$x0 == $x1} {
-        lappend m9_xs($net) [expr {$x0 / $units}]
+        lappend m9_xs($net) [list [expr {$x0 / $units}] [expr {min($y0, $y1) / $units}] [expr {max($y0, $y1) / $units}]]
       }
     }
   }
@@ -74,29 +74,32 @@ proc write_points {path points size} {
 # ============================================================================
 # Top: the bumps
 # ============================================================================
-# Each bump feeds the M9 straps under it over its whole pad. The feed
-# points for sign-off are the pad's M8 crossings on those straps' centre
-# lines, which are the grid's own nodes under the pad.
+# Each bump feeds the M9 straps of its net under it over its whole pad. The
+# feed points for sign-off are the pad's M8 crossings on those straps' centre
+# lines, which are the grid's own nodes under the pad. A bump's net follows
+# its column, and in a staggered column its row as well (bump_net).
 set tolerance 0.01
 array set bump_points {VDD {} VSS {}}
 array set pad_points  {VDD {} VSS {}}
 for {set column 0} {$column < $bump_columns} {incr column} {
-  set name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
   set x [expr {$bump_x0 + $column * $bump_pitch}]
-
-  set pad_straps {}
-  foreach strap_x [lsort -real -unique $m9_xs($name)] {
-    if {abs($strap_x - $x) <= $bump_pad / 2.0 + $tolerance} {
-      lappend pad_straps $strap_x
-    }
-  }
-  if {[llength $pad_straps] == 0} {
-    error [format "ir_sources: no %s M9 strap under the bump column at x = %.3f um" $name $x]
-  }
-
   for {set row 0} {$row < $bump_rows} {incr row} {
+    set name [bump_net $column $row]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
     lappend bump_points($name) [list $x $y]
+
+    set pad_straps {}
+    foreach strap [lsort -unique $m9_xs($name)] {
+      lassign $strap strap_x low high
+      if {abs($strap_x - $x) <= $bump_pad / 2.0 + $tolerance
+          && $low <= $y - $bump_pad / 2.0 && $high >= $y + $bump_pad / 2.0} {
+        lappend pad_straps $strap_x
+      }
+    }
+    set pad_straps [lsort -real -unique $pad_straps]
+    if {[llength $pad_straps] == 0} {
+      error [format "ir_sources: no %s M9 strap under the whole pad of the bump at (%.3f, %.3f) um" $name $x $y]
+    }
 
     set crossings 0
     foreach strap_y [lsort -real -unique $m8_ys($name)] {

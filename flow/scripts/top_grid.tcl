@@ -58,15 +58,15 @@ set m8_gap_centre  [expr {(1.6 + 1.1) / 2}]
 set m8_offset      [expr {fmod($m6_pair_centre - $m8_gap_centre + $m6_pitch, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $m6_pitch -offset $m8_offset
 
-# Each bump column lands on three M9 straps of its net, 2 um wide at a
-# 7 um pitch, which span the 16 um landing pad, so that the bump feeds the
+# Each bump lands on three M9 straps of its net, 2 um wide at a 7 um pitch
+# (settings), which span the 16 um landing pad, so that the bump feeds the
 # grid over the pad and not at a point. One strap as wide as the pad breaks
 # the kit's 2 um maximum M9 width (M9.W.5). At a 3.5 um pitch the grid
-# generator left out every second strap. The offsets run from the core
+# generator left out every second strap. The generator draws each column's
+# straps on one net over the whole core, VDD on the even columns, and
+# bump_segments.tcl then cuts them into one segment a bump on the bump's
+# net, since the bumps form a checkerboard. The offsets run from the core
 # edge to a strap's centre line.
-set m9_width  2.0
-set m9_pitch  7.0
-set m9_straps [expr {int(floor(($bump_pad - $m9_width) / $m9_pitch)) + 1}]
 for {set strap 0} {$strap < $m9_straps} {incr strap} {
   set m9_offset [expr {$bump_x0 - $core_margin + ($strap - ($m9_straps - 1) / 2.0) * $m9_pitch}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
@@ -83,7 +83,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-utl::info FLW 981 [format "grid: %d by %d bumps from (%.3f, %.3f) at %.0f um, VDD on the even columns" \
+utl::info FLW 981 [format "grid: %d by %d bumps from (%.3f, %.3f) at %.0f um, in a checkerboard of VDD and VSS" \
   $bump_columns $bump_rows $bump_x0 $bump_y0 $bump_pitch]
 
 # ============================================================================
