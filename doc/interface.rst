@@ -463,8 +463,9 @@ open, the testbench accepts either.
 | counter write and an event in  | the counter is cleared and then counts the event, so it    | +test=apb_regs (sweep of the |
 | the same core cycle            | reads 1                                                    | event against the clear)     |
 +--------------------------------+------------------------------------------------------------+------------------------------+
-| event at a count of 0xFFFFFFFF | the count stays at 0xFFFFFFFF                              | not tested, because no run   |
-|                                |                                                            | reaches 2^32 events          |
+| event at a count of 0xFFFFFFFF | the count stays at 0xFFFFFFFF                              | make counter-proof (proof of |
+|                                |                                                            | the counter from any count;  |
+|                                |                                                            | no run reaches 2^32 events)  |
 +--------------------------------+------------------------------------------------------------+------------------------------+
 | TBL_ENTRY access and a pending | PSLVERR, no new request (section 4.2)                      | +test=apb_regs               |
 | request in a selected slice    |                                                            |                              |

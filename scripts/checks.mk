@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Scan shift, reset, BIST and SLVT checks of both levels
+# checks.mk  Scan shift, reset, BIST, SLVT and event counter checks
 # ----------------------------------------------------------------------------
 include tools/netsim.mk
 
@@ -91,6 +91,21 @@ $(CHECKS)/port/bist_netlist.txt: $(BUILD)/mcp_top/final.v $(BUILD)/mcp_slice/fin
 # Targets
 # ============================================================================
 .PHONY: slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt bist-netlist netchecks
+# ============================================================================
+# Event counter: its rules proved over every state
+# ============================================================================
+# No simulation reaches the all-ones count (2^32 events), so the counter's
+# rules, saturation included, are proved by induction from any state, and
+# the same proof must fail on a copy that wraps at all ones.
+$(CHECKS)/rtl/counter_proof.txt: rtl/mcp_event_counter.sv tests/formal/event_counter_formal.sv scripts/counter_proof.py
+	mkdir -p $(@D)
+	python3 scripts/counter_proof.py --rtl $< --work $(@D)/counter_proof | tee $@.new
+	grep -q '^PASS' $@.new
+	mv $@.new $@
+
+.PHONY: counter-proof
+counter-proof: $(CHECKS)/rtl/counter_proof.txt
+
 slice-scan: $(CHECKS)/mcp_slice/scan_shift.txt
 top-scan:   $(CHECKS)/mcp_top/scan_shift.txt
 rtl-xprop:  $(CHECKS)/rtl/xprop_reset.txt

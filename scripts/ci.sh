@@ -29,6 +29,9 @@ step function_top signoff run signoff/mcp_top.toml --only lock,design,bench,cove
 # Reference model
 step model python3 model/test_model.py
 
+# The event counter's rules over every state, saturation included
+step counter_proof make counter-proof
+
 # Slice to its routed views, then the top on them; each level's placed
 # design is held to the floorplan targets and to the early sign-off checks
 step slice_place make slice-place
