@@ -115,29 +115,33 @@ $(VIEWS_TOP)/mcp_top_%.sdc: constraints/mcp_top/%.sdc
 	cp $< $@
 
 # ============================================================================
-# Top: slow model against flat timing on the port paths
+# Top: each corner's model against flat timing on the port paths
 # ============================================================================
 # Both sessions time the ports under the same constraints, the flat layout
 # with the mode's 5% derates and the model with them on its delay arcs, as
-# the chip's constraints would set them. 3 ps is above what table lookup
-# leaves, and far below a driving cell counted into the model (25 ps) or a
-# missing derate (45 ps).
+# the chip's constraints would set them, with the corner's libraries alone.
+# 3 ps is above what table lookup leaves, and far below a driving cell
+# counted into the model (25 ps), a missing derate (45 ps) or a fast model
+# that took the slow corner's delays.
 VIEWS_MODEL_TOLERANCE_PS := 3
 
-$(VIEWS_TOP)/model_check.txt: $(VIEWS_TOP)/mcp_top_slow.lib $(VIEWS_FLAT_INPUTS) $(HOOKS)/top_port_timing.tcl \
-                              scripts/compare_port_timing.py
+$(VIEWS_TOP)/model_check_%.txt: $(VIEWS_TOP)/mcp_top_%.lib $(VIEWS_FLAT_INPUTS) $(HOOKS)/top_port_timing.tcl \
+                                scripts/compare_port_timing.py
 	$(views_flat_setup)
 	export PORTS_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v
-	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_slow PORTS_LIBS="$(corner_libs_slow) $(SLICE_SRAM_LIB)" \
+	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_$* PORTS_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
 	PORTS_LEFS="$$lefs" PORTS_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v PORTS_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
 	PORTS_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_slow.log 2>&1
-	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_slow PORTS_LIBS=$< \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_slow.log 2>&1
-	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_slow_derated.txt \
-	  --model $(VIEWS_LOGS)/ports_model_slow_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
-	  --title "mcp_top_slow.lib against the flat layout at the slow corner" | tee $@.new
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_$*.log 2>&1
+	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_$* PORTS_LIBS=$< \
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_$*.log 2>&1
+	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_$*_derated.txt \
+	  --model $(VIEWS_LOGS)/ports_model_$*_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
+	  --title "mcp_top_$*.lib against the flat layout at the $* corner" | tee $@.new
 	mv $@.new $@
+
+$(VIEWS_TOP)/model_check.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_$(corner).txt)
+	cat $^ > $@
 
 # ============================================================================
 # Top: checks and manifest
