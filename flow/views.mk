@@ -79,6 +79,12 @@ $(VIEWS_LOGS)/mcp_top_model.sdc: $(SDC_mcp_top)
 	if grep -q set_driving_cell $@.new; then echo "views: $@ keeps a driving cell" >&2; exit 1; fi
 	mv $@.new $@
 
+$(VIEWS_LOGS)/mcp_top_model_shift.sdc: constraints/mcp_top/shift.sdc
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@.new
+	if grep -q set_driving_cell $@.new; then echo "views: $@ keeps a driving cell" >&2; exit 1; fi
+	mv $@.new $@
+
 $(VIEWS_TOP)/mcp_top_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model.sdc $(HOOKS)/top_abstract.tcl
 	mkdir -p $(@D)
 	$(views_flat_setup)
@@ -87,6 +93,20 @@ $(VIEWS_TOP)/mcp_top_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model.sdc
 	ABSTRACT_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v ABSTRACT_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
 	ABSTRACT_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v ABSTRACT_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
 	$(LAYOUT_SESSION) $(HOOKS)/top_abstract.tcl > $(VIEWS_LOGS)/top_abstract_$*.log 2>&1
+
+# The shift mode's views, for the chip's scan timing: scan_en held at 1 and
+# the scan ports timed at the shift clock
+VIEWS_TOP_SHIFT_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/mcp_top_shift_$(corner).lib)
+
+$(VIEWS_TOP_SHIFT_LIBS): $(VIEWS_TOP)/mcp_top_shift_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model_shift.sdc \
+                                                         $(HOOKS)/top_abstract.tcl
+	mkdir -p $(@D)
+	$(views_flat_setup)
+	ABSTRACT_CORNER=$* ABSTRACT_OUT=$(@D)/mcp_top_shift ABSTRACT_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
+	ABSTRACT_LEFS="$$lefs" ABSTRACT_SDC=$(VIEWS_LOGS)/mcp_top_model_shift.sdc \
+	ABSTRACT_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v ABSTRACT_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
+	ABSTRACT_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v ABSTRACT_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
+	$(LAYOUT_SESSION) $(HOOKS)/top_abstract.tcl > $(VIEWS_LOGS)/top_abstract_shift_$*.log 2>&1
 
 # ============================================================================
 # Top: abstract, layout, netlist, parasitics and constraints
@@ -140,7 +160,27 @@ $(VIEWS_TOP)/model_check_%.txt: $(VIEWS_TOP)/mcp_top_%.lib $(VIEWS_FLAT_INPUTS) 
 	  --title "mcp_top_$*.lib against the flat layout at the $* corner" | tee $@.new
 	mv $@.new $@
 
-$(VIEWS_TOP)/model_check.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_$(corner).txt)
+# The shift models against flat timing on the scan ports, in shift mode
+VIEWS_SHIFT_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_shift_$(corner).txt)
+
+$(VIEWS_SHIFT_CHECKS): $(VIEWS_TOP)/model_check_shift_%.txt: $(VIEWS_TOP)/mcp_top_shift_%.lib $(VIEWS_FLAT_INPUTS) \
+                                                           $(HOOKS)/top_port_timing.tcl scripts/compare_port_timing.py
+	$(views_flat_setup)
+	export PORTS_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v PORTS_MODE=shift
+	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_shift_$* PORTS_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
+	PORTS_LEFS="$$lefs" PORTS_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v PORTS_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
+	PORTS_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_shift_$*.log 2>&1
+	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_shift_$* PORTS_LIBS=$< \
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_shift_$*.log 2>&1
+	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_shift_$*_derated.txt \
+	  --model $(VIEWS_LOGS)/ports_model_shift_$*_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
+	  --inputs 'scan_in*' --outputs 'scan_out*' \
+	  --title "mcp_top_shift_$*.lib against the flat layout at the $* corner, shift mode" | tee $@.new
+	mv $@.new $@
+
+$(VIEWS_TOP)/model_check.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_$(corner).txt) \
+                              $(VIEWS_SHIFT_CHECKS)
 	cat $^ > $@
 
 # ============================================================================
@@ -149,6 +189,7 @@ $(VIEWS_TOP)/model_check.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/mod
 # The supply pins must lie on the layer that the bumps land on, which the
 # sign-off configuration's feed points name.
 VIEWS_TOP_FILES := mcp_top.gds mcp_top.lef $(foreach corner,$(VIEWS_CORNERS),mcp_top_$(corner).lib) \
+                   $(foreach corner,$(VIEWS_CORNERS),mcp_top_shift_$(corner).lib) \
                    mcp_top.v mcp_top.spef $(foreach mode,$(VIEWS_MODES),mcp_top_$(mode).sdc)
 
 $(VIEWS_TOP)/manifest.txt: $(addprefix $(VIEWS_TOP)/,$(VIEWS_TOP_FILES)) $(VIEWS_TOP)/model_check.txt \
@@ -157,7 +198,9 @@ $(VIEWS_TOP)/manifest.txt: $(addprefix $(VIEWS_TOP)/,$(VIEWS_TOP_FILES)) $(VIEWS
 	python3 scripts/check_views.py --level mcp_top --gds $(@D)/mcp_top.gds --lef $(@D)/mcp_top.lef \
 	  --def $(VIEWS_TOP_RUN)/final.def --lib $(foreach corner,$(VIEWS_CORNERS),$(@D)/mcp_top_$(corner).lib) \
 	  --block mcp_slice=$(VIEWS_SLICE_RUN)/final.gds:6 --empty 'fakeram*' --sides west east \
-	  --bumps signoff/mcp_top.toml --clock core_clk --inputs 'in_*' --outputs 'out*' | tee $(@D)/check.txt
+	  --bumps signoff/mcp_top.toml --clock core_clk --inputs 'in_*' --outputs 'out*' \
+	  --shift-lib $(VIEWS_TOP_SHIFT_LIBS) --shift-inputs 'scan_in*' --shift-outputs 'scan_out*' \
+	  --shift-clocks core_clk apb_clk | tee $(@D)/check.txt
 	python3 scripts/views_manifest.py --level mcp_top --folder $(@D) --note "$(VIEWS_SPEF_NOTE)" \
 	  --note "mcp_top.spef holds the top's own nets, and mcp_slice.spef is read under each of u_slice0 to u_slice5" \
 	  $(VIEWS_TOP_FILES) > $@.new

@@ -183,7 +183,7 @@ def check_lef(args):
 # ============================================================================
 # Liberty: pins, arcs, and the port checks
 # ============================================================================
-def check_lib(args, path, lef_pins):
+def check_lib(args, path, lef_pins, inputs, outputs, clocks):
     tag = path.rsplit("/", 1)[-1]
     cell = None
     pin = None
@@ -223,14 +223,16 @@ def check_lib(args, path, lef_pins):
     for kind, count in sorted(arcs.items()):
         record(f"{tag} {kind}", str(count))
 
-    for pattern in args.inputs:
+    for pattern in inputs:
         ports = [name for name in pins if fnmatch.fnmatch(name, pattern)]
         bare = [name for name in ports
-                if not {("setup_rising", args.clock), ("hold_rising", args.clock)} <= by_pin.get(name, set())]
+                if not any({("setup_rising", clock), ("hold_rising", clock)} <= by_pin.get(name, set())
+                           for clock in clocks)]
         record(f"{tag} {pattern} setup and hold", f"{len(ports) - len(bare)} of {len(ports)}", ports and not bare)
-    for pattern in args.outputs:
+    for pattern in outputs:
         ports = [name for name in pins if fnmatch.fnmatch(name, pattern)]
-        bare = [name for name in ports if ("rising_edge", args.clock) not in by_pin.get(name, set())]
+        bare = [name for name in ports if not any(("rising_edge", clock) in by_pin.get(name, set())
+                                                  for clock in clocks)]
         record(f"{tag} {pattern} clock to output", f"{len(ports) - len(bare)} of {len(ports)}", ports and not bare)
 
 
@@ -251,12 +253,18 @@ parser.add_argument("--bumps", help="sign-off configuration that holds the bump 
 parser.add_argument("--clock", required=True)
 parser.add_argument("--inputs", nargs="+", default=[])
 parser.add_argument("--outputs", nargs="+", default=[])
+parser.add_argument("--shift-lib", nargs="+", default=[], help="timing views of the shift mode")
+parser.add_argument("--shift-inputs", nargs="+", default=[])
+parser.add_argument("--shift-outputs", nargs="+", default=[])
+parser.add_argument("--shift-clocks", nargs="+", default=[], help="clocks of the scan chains, the first chain's apb_clk too")
 args = parser.parse_args()
 
 check_gds(args)
 signals = check_lef(args)
 for path in args.lib:
-    check_lib(args, path, signals or set())
+    check_lib(args, path, signals or set(), args.inputs, args.outputs, [args.clock])
+for path in args.shift_lib:
+    check_lib(args, path, signals or set(), args.shift_inputs, args.shift_outputs, args.shift_clocks or [args.clock])
 
 print("\n".join(lines))
 if failures:

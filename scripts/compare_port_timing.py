@@ -6,12 +6,11 @@ import argparse
 import fnmatch
 import sys
 
-GROUPS = (
-    ("in_*", "setup_ps", "in_* setup"),
-    ("in_*", "hold_ps", "in_* hold"),
-    ("out*", "setup_ps", "out* clock to output, late"),
-    ("out*", "hold_ps", "out* clock to output, early"),
-)
+def groups(inputs, outputs):
+    return ((inputs, "setup_ps", f"{inputs} setup"),
+            (inputs, "hold_ps", f"{inputs} hold"),
+            (outputs, "setup_ps", f"{outputs} clock to output, late"),
+            (outputs, "hold_ps", f"{outputs} clock to output, early"))
 
 
 def read(path):
@@ -33,6 +32,8 @@ parser.add_argument("--flat", required=True)
 parser.add_argument("--model", required=True)
 parser.add_argument("--tolerance-ps", type=float, required=True)
 parser.add_argument("--title", default="")
+parser.add_argument("--inputs", default="in_*", help="pattern of the input ports")
+parser.add_argument("--outputs", default="out*", help="pattern of the output ports")
 args = parser.parse_args()
 
 flat = read(args.flat)
@@ -44,7 +45,7 @@ if set(flat) != set(model):
 print(args.title)
 print(f"{'paths':<30} {'ports':>6} {'flat_ps':>9} {'model_ps':>9} {'diff_ps':>8} {'max_abs_ps':>10}  worst port")
 failed = []
-for pattern, figure, label in GROUPS:
+for pattern, figure, label in groups(args.inputs, args.outputs):
     ports = sorted(name for name in flat if fnmatch.fnmatch(name, pattern))
     if not ports:
         sys.exit(f"compare: no port matches {pattern}")

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_abstract.tcl  Timing view of the whole port at one corner
+# top_abstract.tcl  Timing view of the whole port at one corner and mode
 # ----------------------------------------------------------------------------
 set corner $::env(ABSTRACT_CORNER)
 set out    $::env(ABSTRACT_OUT)
@@ -35,4 +35,4 @@ foreach index {0 1 2 3 4 5} {
 # ============================================================================
 # The model would count the clock's source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mcp_top_$corner -cell_name mcp_top ${out}_$corner.lib
+write_timing_model -library_name [file tail $out]_$corner -cell_name mcp_top ${out}_$corner.lib

@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 set source $::env(PORTS_SOURCE)
 set out    $::env(PORTS_OUT)
+set mode   [expr {[info exists ::env(PORTS_MODE)] ? $::env(PORTS_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "port timing: unknown mode $mode"
+}
 
 # ============================================================================
 # Design
@@ -55,21 +59,36 @@ if {$source eq "flat"} {
 # ============================================================================
 # The same in both sessions: the port delays count from the clock port, with
 # no driver on the inputs and no derates, because the model holds the
-# design's own delays alone.
-create_clock -name core_clk -period 640   [get_ports core_clk]
-create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
-set_clock_uncertainty -setup 19.2 [get_clocks core_clk]
-set_clock_uncertainty -setup 300  [get_clocks apb_clk]
-set_clock_uncertainty -hold  8.0  [get_clocks {core_clk apb_clk}]
+# design's own delays alone. The link ports are timed in the functional
+# mode, and the scan ports in shift mode, at the modes' clocks and port
+# delays.
+if {$mode eq "func"} {
+  create_clock -name core_clk -period 640   [get_ports core_clk]
+  create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+  set_clock_uncertainty -setup 19.2 [get_clocks core_clk]
+  set_clock_uncertainty -setup 300  [get_clocks apb_clk]
+  set_case_analysis 0 [get_ports scan_en]
+  set inbound  [get_ports in_*]
+  set outbound [get_ports out*]
+  set in_max   256
+  set out_max  320
+} else {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+  set_clock_uncertainty -setup 300 [get_clocks {core_clk apb_clk}]
+  set_case_analysis 1 [get_ports scan_en]
+  set inbound  [get_ports scan_in*]
+  set outbound [get_ports scan_out*]
+  set in_max   4000
+  set out_max  4000
+}
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk apb_clk}]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
 
-set inbound  [get_ports in_*]
-set outbound [get_ports out*]
-set_input_delay  -clock core_clk -max 256 $inbound
-set_input_delay  -clock core_clk -min 0   $inbound
-set_output_delay -clock core_clk -max 320 $outbound
-set_output_delay -clock core_clk -min 0   $outbound
+set_input_delay  -clock core_clk -max $in_max  $inbound
+set_input_delay  -clock core_clk -min 0        $inbound
+set_output_delay -clock core_clk -max $out_max $outbound
+set_output_delay -clock core_clk -min 0        $outbound
 set_load 4 $outbound
 
 if {$source eq "flat"} {
