@@ -97,15 +97,17 @@ section 3.
        column of one rail.
      - serious
      - Each bump lands on M9 straps that span its 16 um pad (three of 2 um,
-       the kit's widest), the array is placed with columns near both edges,
-       and the 2.4% at peak is split as 0.6% in the slice and 1.8% at the top
-       (Specification, section 13).
+       the kit's widest), the bumps form a checkerboard of VDD and VSS so
+       that each rail has bumps beside both edges, and the 2.4% at peak is
+       split as 0.6% in the slice and 1.8% at the top (Specification,
+       section 13).
      - The IR checks of the whole sign-off runs of both levels, with the bump
-       array as feed points.
-     - slice met, 0.514% at worst (whole run of 025ad63); top open in
-       sign-off, whose solver loads each slice at one node (10.07%), and met
-       in the own check (1.573% at worst); the VSS columns lie 68 um inside
-       both edges, so the column placement holds for VDD only
+       array as feed points, and the own check of the top's whole grid.
+     - slice met, 0.514% at worst; top open in sign-off, whose solver loads
+       each slice at one node (7.56%), and met in the own check of the whole
+       grid, 1.356% on VDD and 1.655% on VSS (release 1.1 build at 0a4bc6f).
+       With alternating bump columns, as first built, the outer VSS columns
+       lay 68 um inside both edges and VSS read 1.805% (c02a1ff)
    * - 7
      - The occupancy decision, a 768-to-1 selection from flip-flops with its
        bypass terms, and the 250 um run to the far bank group came to about
@@ -258,6 +260,11 @@ whole top      98bcfd8     ``signoff run --record``             SIGNOFF FAIL, 27
 whole slice    025ad63     ``signoff run --record``             SIGNOFF PASS, drop 0.472% VDD and 0.514% VSS
 whole top      a6a017e     ``signoff run --record``             SIGNOFF OPEN, 28 passed; ir open (the solver loads
                                                                 each slice at one node)
+release 1.0    c02a1ff     ``make signoff``, clean clone        slice SIGNOFF PASS; top SIGNOFF OPEN, ir open; own
+                                                                grid check VSS 1.805% against 1.8% (exit 1)
+release 1.1    0a4bc6f     ``make signoff``, clean clone        slice SIGNOFF PASS; top SIGNOFF OPEN, ir open; every
+                                                                project check passed, own grid check 1.356% VDD and
+                                                                1.655% VSS (exit 0)
 =============  ==========  ===================================  ====================================================
 
 The bench and scan check ran on the slice RTL before the timing fixes of
@@ -267,8 +274,8 @@ and the rest of the bench has not been recorded again.
 4. Open points
 ==============
 
-The points below are weaknesses that stay, found by reasoning over the
-corrected plan or by the runs above, with the check that will decide each.
+The points below are weaknesses found by reasoning over the corrected plan
+or by the runs above, with the check that decides each and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +283,6 @@ corrected plan or by the runs above, with the check that will decide each.
 
    * - Point
      - Check
-   * - The outer VSS bump columns lie 68 um inside both edges, so VSS current
-       from the east strip runs 68 um along M8 to its nearest column.
-     - The top's sign-off drop (Specification, section 13.3).
    * - In the flat timing of the routed top of 025ad63 with its six slices,
        every path between the levels meets, but the latest spine arrival lies
        up to 10.7 ps over the slices' 400 ps input budget (slice 0), the
@@ -289,8 +293,15 @@ corrected plan or by the runs above, with the check that will decide each.
        times both corners in one mode, so its reference registers are not
        sign-off's (``runs/closure.rst``, section 5.3).
      - Flat timing (``make top-flat``) with a mode for each corner and the
-       top's own registers as the reference of its ports.
+       top's own registers as the reference of its ports. The overruns came
+       from the measurement, which counted the OCV of the shared clock tree
+       against the top; measured as each path's slack through the pin less
+       the slice's own slack there, every slice pin is within its budget at
+       both corners, by 2.2 ps at least (a configuration output) and 6.4 ps
+       on the spine (release builds 1.0 and 1.1; Specification, section
+       12.4).
    * - An APB write that the master holds across an APB reset is performed
        again after the release. That changes the state only for ERR_INJECT,
        a counter clear and TBL_ENTRY (Interface, section 8).
-     - ``+test=reset_apb``.
+     - ``+test=reset_apb``, which holds a write across an APB reset and
+       passes (Interface, section 8).

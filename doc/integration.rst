@@ -34,6 +34,9 @@ File                                 Content
 ``mcp_top_slow.lib``,                timing model in func mode at each corner, from both levels' routed
 ``mcp_top_typ.lib``,                 netlists timed flat, so that every arc runs through the slices
 ``mcp_top_fast.lib``
+``mcp_top_shift_slow.lib``,          timing model in shift mode at each corner, scan_en held at 1 and
+``mcp_top_shift_typ.lib``,           the scan ports timed at the shift clock; scan_in[54], the first of
+``mcp_top_shift_fast.lib``           the top's own chains, is captured on apb_clk
 ``mcp_top.v``                        routed netlist of the port, the slice's module followed by the top's
 ``mcp_top.spef``                     parasitics of the top's own nets
 ``mcp_top_func.sdc``,                constraints of each mode
@@ -65,10 +68,12 @@ corner's libraries alone, from constraints without a driving cell, because the
 model would count the clock port's driver into every arc. Its setup and hold
 checks include the port's 5% derates and its delay arcs do not, so the chip's
 constraints must derate cell delays by 5% and set no cell-check derate on the
-port. Timed so, the slow model of the top is within 1.0 ps of flat timing of
-the routed layout on every ``in_*`` and ``out*`` path
-(``build/views/mcp_top/model_check.txt``). The typical and fast models have
-not been compared with flat timing, and no model is written for shift mode.
+port. Timed so, the top's func model at each corner is within 1.0 ps of
+flat timing of the routed layout at that corner on every ``in_*`` and
+``out*`` path (0.7 ps at the typical and 0.6 ps at the fast corner), and its
+shift model within 1.2 ps on every ``scan_in*`` and ``scan_out*`` path
+(``build/views/mcp_top/model_check.txt``, ``make views`` on the layouts of
+0a4bc6f).
 The SRAMs have typical timing views only, so the timing of every path through
 them is an estimate with a 10% derate (Wirksworth-MCP Specification,
 section 12.1).
@@ -88,29 +93,31 @@ for chip signals over the port.
 =============
 
 The port draws its supply from the package bump array, 9 columns and 16 rows
-at a 50 um pitch from (18.025, 18.255) um, with VDD on the even columns (80
-bumps) and VSS on the odd ones (64 bumps). Each bump lands on three 2 um M9
-straps of its own net that span its 16 um landing pad, because the kit allows
-M9 no wider than 2 um. The package must provide a feed at every bump, because
-the IR analysis takes each bump as a feed point. The VSS columns lie 68 um
-inside both edges, so VSS has no column near the east strip with its 3,462
-outbound port buffers (Specification, section 13.1).
+at a 50 um pitch from (18.025, 18.255) um, in a checkerboard: the bump in
+column c and row r, counted from the south-west from 0, is VDD where c + r is
+even and VSS where it is odd (72 bumps each). The package's bump map must
+follow it. Each bump lands on three 2 um M9 straps of its own net, 48 um long,
+that span its 16 um landing pad, because the kit allows M9 no wider than
+2 um. The package must provide a feed at every bump, because the IR analysis
+takes each bump as a feed point. Both rails have bumps 18 um inside the west
+and the east edge, beside the top's logic and the 3,462 outbound port
+buffers (Specification, section 13.1).
 
 The static drop limit is 3% per rail at 1.25 times peak power, shared between
 the levels as in Specification, section 13.2. The figures are listed below.
 The slice's come from its sign-off run. The top's come from the project's own
 check of its whole grid (``make top-ir-upper``), because sign-off's solver
 loads each slice's whole current at one node and reads a drop there that the
-grid does not have. The top's VSS figure is over its 1.8% share, and the port
-is within 3% on both rails. Every figure rests on the SRAMs' typical power
-views and is an estimate in that part.
+grid does not have. Both levels are within their shares, and the port within
+3% on both rails (release 1.1 build at 0a4bc6f). Every figure rests on the
+SRAMs' typical power views and is an estimate in that part.
 
 ==============================  ============  ============  ============
 Figure                          VDD           VSS           Limit
 ==============================  ============  ============  ============
 slice, peak (sign-off)          0.472%        0.514%        0.6%
-top, peak (own check)           1.560%        1.805%        1.8%
-port, 1.25 times peak           2.54%         2.90%         3%
+top, peak (own check)           1.356%        1.655%        1.8%
+port, 1.25 times peak           2.28%         2.71%         3%
 ==============================  ============  ============  ============
 
 5. Clocks
@@ -223,16 +230,12 @@ netchecks``), which gives each chain's polarity.
 9. Open items
 =============
 
-The items below were open at the release. Each is listed with its cause and
+The items below were open at release 1.1. Each is listed with its cause and
 figure in the README and in ``signoff/pending``.
 
 - The top's static drop in sign-off, whose solver loads each slice at one
-  node, and the project's own check of the top's grid, which reads VSS at
-  1.805% at peak, over the top's 1.8% share, because no VSS bump column lies
-  near the east strip. The port is within 3% at 1.25 times peak on both
-  rails (2.54% and 2.90%).
+  node. The project's own check of the top's whole grid stands in for it and
+  passes (section 4).
 - Two top-level mutant survivors: the south spine bank's reset held
   released, which no check at the port's pins can see, and a change at the
   end of the BIST's issuing that changes no output.
-- The timing models of the top at the typical and fast corners have not been
-  compared with flat timing.

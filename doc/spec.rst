@@ -790,29 +790,36 @@ top    M5     0.12        2.7             as in the slice
 top    M6     0.288       5.4             pairs in line with the slices'
 top    M7     0.544       10.8, 5.4       in the strips, over the slices
 top    M8     1.6         5.4             gaps over the M6 pairs
-top    M9     2.0         7.0             three straps under each column
+top    M9     2.0         7.0             three straps under each bump
 =====  =====  ==========  ==============  ==================================
 
 The top's M7 straps over the slices land on the slices' M6 pins every 5.4 um
 along each pin, and those landings are the slice's feed points in its IR
-analysis. The package bumps form a 50 um array over the whole outline, and the
-bump columns alternate between VDD and VSS. Each column lands on three M9
-straps of its net that span its 16 um landing pad, because the kit allows M9
-no wider than 2 um. The top's feed points are the M8 crossings of those straps
-under each pad, so that the feed is the pad and not a point.
+analysis. The package bumps form a 50 um array over the whole outline, in a
+checkerboard of VDD and VSS. Each bump lands on three M9 straps of its net
+that span its 16 um landing pad, because the kit allows M9 no wider than 2 um.
+The straps of one column are cut into one segment a bump, 48 um long with 2 um
+between segments, and each segment joins every M8 strap of its net under it.
+The top's feed points are the M8 crossings of those straps under each pad, so
+that the feed is the pad and not a point.
 
 The 436.05 x 786.51 um die holds 9 columns and 16 rows, centred, from
-(18.025, 18.255) um. VDD has the even columns, one of them 18 um inside each
-edge. The outer VSS columns lie 68 um inside both edges, so VSS has no column
-near the east strip, and finding 6 of Wirksworth-MCP Design Review is only
-partly met for that rail. With alternating columns only one rail can have a
-column near each edge. The own check of the top's whole grid (section 13.3)
-puts the cost at about 1.5 mV on VSS at peak on the layouts of 025ad63: the
-outbound port buffers of the east strip, 65 um from the nearest VSS column,
-read 12.2 mV on VSS where VDD read 3.2 mV, and a VSS column near the east
-edge would take about 1.5 mV off the VSS worst. Both rails near both edges need a staggered bump
-map, with M9 straps of one bump each, which changes the package's bump map
-and the top's grid; it has not been made.
+(18.025, 18.255) um. A bump is VDD where its column and row numbers, counted
+from the south-west from 0, add up to an even number, and VSS where they add
+up to an odd one, which gives each rail 72 bumps. Each rail then has a bump
+every 100 um along every column, 50 um apart from column to column, and
+bumps 18 um inside both the west and the east edge, as finding 6 of
+Wirksworth-MCP Design Review asks.
+
+Columns that alternate between VDD and VSS, as first built, can give only
+one rail a column near each edge: VDD had the columns 18 um inside both
+edges, and the outer VSS columns lay 68 um inside them. The own check of the
+top's whole grid (section 13.3) read 1.805% on VSS at peak on the release
+layouts, over the top's 1.8% share, at an outbound port buffer of the east
+strip 65 um from the nearest VSS column. With the checkerboard, whose
+layouts differ from the release's only in M9, the M8-M9 vias and the supply
+pins, the same check reads 1.356% on VDD and 1.655% on VSS (release 1.1
+build at 0a4bc6f, section 13.3).
 
 13.2 Limits and load
 --------------------
@@ -865,6 +872,9 @@ top    own check, M1 to M9, 025ad63          1.624%        1.928%        1.8%
 slice  release build, c02a1ff                0.472%        0.514%        0.6%
 top    release build, c02a1ff                10.07%        4.41%         1.8%
 top    own check, M1 to M9, c02a1ff          1.560%        1.805%        1.8%
+slice  release 1.1 build, 0a4bc6f            0.472%        0.514%        0.6%
+top    release 1.1 build, 0a4bc6f            7.556%        6.032%        1.8%
+top    own check, M1 to M9, 0a4bc6f          1.356%        1.655%        1.8%
 =====  ====================================  ============  ============  =====
 
 On the slice of 025ad63 the worst drop stands at the north row: a repeater
@@ -878,13 +888,17 @@ drop at that node. The slice draws the current through its 693 landings on
 each net. The own check (``make top-ir-upper``, ``runs/ir/top_grid.rst``)
 solves the whole grid of each rail, M1 to M9, from the routed DEF. Every top
 cell draws its sign-off power at its own followpin, and each slice's current
-is spread over its landings. On the release build it reads 1.560% on VDD
-and 1.805% on VSS at peak, so VSS misses the top's 1.8% share by 0.03 mV.
-With the slice's sign-off drop added, the port reads 2.54% and 2.90% at 1.25
-times peak, against 3%. The worst VSS drop is at an outbound port buffer in
-the east strip, 65 um from the nearest VSS column (section 13.1). OpenROAD's
-solver read about 10% less than the own check on the same grid and cell
-loads of 025ad63, a difference that is not explained.
+is spread over its landings. On the release build of c02a1ff, with bump
+columns that alternate between VDD and VSS, it read 1.560% on VDD and 1.805%
+on VSS at peak, so VSS missed the top's 1.8% share by 0.03 mV at an outbound
+port buffer of the east strip, 65 um from the nearest VSS column. With the
+checkerboard of section 13.1 (release 1.1 build at 0a4bc6f) it reads 1.356%
+on VDD and 1.655% on VSS at peak, and with the slice's sign-off drop added the
+port reads 2.28% and 2.71% at 1.25 times peak, against 3%. Both worst nodes
+now lie in the west strip, at repeaters near (85.8, 245 to 250) um, where
+1.5 mV on VDD and 2.8 mV on VSS of the drop are taken below M7. OpenROAD's solver read about 10% less than the
+own check on the same grid and cell loads of 025ad63, a difference that is
+not explained.
 
 14. Test
 ========

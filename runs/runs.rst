@@ -168,6 +168,9 @@ Record                    Runs
 ``top_routed.rst``        routed top runs, top sign-off runs and the closure runs
 ``bench_mutants.rst``     testbench, mutant and coverage runs
 ``ir/first_ir.rst``       first static IR maps and sign-off drop
+``ir/top_grid.rst``       the own check of the top's whole grid, and the bump map
+``release.rst``           release 1.0: make signoff from a clean clone of c02a1ff
+``release_1_1.rst``       release 1.1: make signoff from a clean clone of 0a4bc6f
 ========================  =======================================================
 
 4. Sign-off excerpts
@@ -203,20 +206,18 @@ File                              Run folder
 5. Layout pictures
 ==================
 
-The two pictures beside this table are the flow's final pictures, reduced to
-800 pixels on the long side.
+The two pictures beside this table are the flow's final pictures of the
+release builds. The flow draws no supply wires in them, so the pictures of
+release 1.0 (c02a1ff) and release 1.1 (0a4bc6f), whose layouts differ only in
+the top's M9 straps, M8-M9 vias and supply pins, are equal byte for byte.
 
-``mcp_slice_final.png`` shows the routed slice built from the files of
-1fd8801, written by ``make slice-final`` at 18:49 (DEF hash
-dd3534856cd7f259). The slice's second whole run at a64d02b judged this
-layout.
+``mcp_slice_final.png`` shows the routed slice (DEF hash 10fefcb75642496f,
+2400 x 905 pixels).
 
 .. image:: mcp_slice_final.png
 
-``mcp_top_final.png`` shows the routed top built from the files of 39d8d37
-on that slice's views, written by ``make top-final`` at 19:19 (DEF hash
-c0b3716cb9f5b737). The top's second whole run at 98bcfd8   judged this
-layout.
+``mcp_top_final.png`` shows the routed top with its six slices (DEF hash
+cbd9d30144a159f0 in release 1.1, 1200 x 2071 pixels).
 
 .. image:: mcp_top_final.png
 
@@ -322,6 +323,24 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_release_bars.txt``)
 08:45     d8f7465   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes;
                                                                               DEFs equal the release build's
+09:34     tree      top    own grid check on the release layouts              1.356% VDD and 1.655% VSS at peak, 2.28%
+                           with the checkerboard hook of 0a4bc6f              and 2.71% for the port at 1.25 x peak
+09:40     415503b   rtl    ``make counter-proof``                             saturation and the counter's other rules
+                                                                              proved from any count; the proof fails on
+                                                                              a copy that wraps
+09:54     0a4bc6f   both   ``make signoff``, build from a clean clone         942 s; DEFs 10fefcb7 (slice), cbd9d301
+                                                                              (top, M9 only unlike da2200e1)
+10:03     772b31d   top    ``make views`` in the working tree                 func models at every corner within 1.0
+                                                                              ps of flat, shift models within 1.2 ps
+                                                                              (``release_1_1/views.txt``)
+10:17     0a4bc6f   slice  ``make signoff``, sign-off of the slice            SIGNOFF PASS, 27 passed, figures equal to
+                                                                              release 1.0's (``signoff/mcp_slice_1_1.txt``)
+11:31     0a4bc6f   top    ``make signoff``, sign-off of the top              SIGNOFF OPEN, 27 passed, setup +14.4 ps,
+                                                                              hold +3.8 ps, ir open (``tool:``), 7.56%
+                                                                              and 6.03% at the slice nodes
+                                                                              (``signoff/mcp_top_1_1.txt``)
+11:33     0a4bc6f   both   ``make signoff``, project checks                   all pass; own grid check 1.356% VDD and
+                                                                              1.655% VSS; exit 0 (``release_1_1.rst``)
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

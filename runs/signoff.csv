@@ -28,7 +28,7 @@ mcp_top,hold_slack_ns,0.003826
 mcp_top,max_delays_ns,10.64
 mcp_top,period_ns,0.64
 mcp_top,power_mw,643.999
-mcp_top,setup_slack_ns,0.014408
+mcp_top,setup_slack_ns,0.014411
 mcp_top,synth_cells,14594
 mcp_top,timed_endpoints,31206
 mcp_top,wire_length_um,887168

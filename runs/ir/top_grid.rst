@@ -203,3 +203,24 @@ different places. The bumps and the package are ideal. Each cell draws its
 mean power over the workload window at one point of its rail. The M3 fill
 pieces of the via stacks (126,206 shapes) are left out, since they join no
 two nodes. The 9% to 12% difference to OpenROAD's solver is open.
+
+8. Checkerboard bump map
+========================
+
+Section 3 showed the cost of the VSS columns 68 um inside both edges. The
+bumps now form a checkerboard of VDD and VSS, with each column's M9 straps cut
+into one segment a bump on its bump's net (Specification, section 13.1). On
+the layouts of release 1.1 (0a4bc6f), which differ from those above only in
+M9, the M8-M9 vias and the supply pins, the check reads the figures below
+(``../release_1_1.rst``, maps in ``release_1_1/``).
+
+=====  ==================  ==================  ======================
+Net    Alternating         Checkerboard        Port at 1.25 x peak
+       columns (c02a1ff)   (0a4bc6f)           (checkerboard)
+=====  ==================  ==================  ======================
+VDD    1.560%              1.356%              2.28%
+VSS    1.805%              1.655%              2.71%
+=====  ==================  ==================  ======================
+
+Both worst nodes now lie at repeaters of the west strip, and the east strip
+has bumps of both nets 18 um from the edge.

@@ -18,35 +18,33 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c02a1ff. `make signoff`, run once from a clean clone
-of that commit on 15 cores, rebuilt both levels and produced the figures
-below ([runs/release.rst](runs/release.rst)). The slice is signed off: its
-run ends in SIGNOFF PASS. The top is not signed off by the command: its run
-ends in SIGNOFF OPEN, with every check passed but ir, whose solver loads
-each slice's whole current at one node, a fault of the tool that stays open
-as a `tool:` row. The own check that stands in for it, the drop of the top's
-whole grid (`make top-ir-upper`), passes on VDD and misses the top's 1.8%
-share on VSS by 0.005 points (1.805%), while the port keeps within 3% at
-1.25 times peak on both rails. `make signoff` therefore ended with exit
-status 1. Run again with the release bars (`signoff run --release`) on the
-same clone, the slice gave SIGNOFF PASS with 28 checks, its figures equal to
-those recorded, and the top SIGNOFF FAIL with 28 checks passed, its figures
-equal to those recorded, and ir failed, because the release bars fail an
-open item
-([runs/signoff/mcp_top_release_bars.txt](runs/signoff/mcp_top_release_bars.txt)).
+Release 1.1 is commit 0a4bc6f. It differs from release 1.0 (c02a1ff) only
+in the bump map: the bumps now form a checkerboard of VDD and VSS, so that
+each rail has bumps beside both edges, and the top's M9 straps are cut into
+one segment a bump. `make signoff`, run once from a clean clone of 0a4bc6f on
+15 cores, rebuilt both levels and produced the figures below, and ended with
+exit status 0 ([runs/release_1_1.rst](runs/release_1_1.rst)). The slice is
+signed off: its run ends in SIGNOFF PASS. The top's run ends in SIGNOFF OPEN,
+with every check passed but ir, whose solver loads each slice's whole current
+at one node, a fault of the tool that stays open as a `tool:` row. The own
+check that stands in for it, the drop of the top's whole grid
+(`make top-ir-upper`), passes on both rails, and every other project check
+passes. Release 1.0 and its release-bar runs are recorded in
+[runs/release.rst](runs/release.rst); `signoff run --release` has not been
+run on release 1.1.
 
 ## Targets and results
 
 The table below holds each target of the requirements against the release
-build's measurement. Sign-off figures come from the `signoff` command,
+1.1 build's measurement. Sign-off figures come from the `signoff` command,
 figures of own checks from the project's scripts, and both stand in
-[runs/signoff.csv](runs/signoff.csv) and [runs/release.rst](runs/release.rst).
+[runs/signoff.csv](runs/signoff.csv) and [runs/release_1_1.rst](runs/release_1_1.rst).
 Earlier runs are in the run table [runs/runs.rst](runs/runs.rst) and the
 record [runs/closure.rst](runs/closure.rst).
 
-| Target | Required | Measured at c02a1ff (release build) | Check |
+| Target | Required | Measured at 0a4bc6f (release 1.1 build) | Check |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, a fault of the tool (`tool:` row in `signoff/pending`) | `signoff` |
@@ -60,7 +58,7 @@ record [runs/closure.rst](runs/closure.rst).
 | Slice utilization | 63% | 63.3% (cells, taps and SRAMs over the core) | flow |
 | Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check` |
 | Static IR drop | 3% at 1.25 x peak (0.6% slice, 1.8% top at peak) | slice 0.472% VDD and 0.514% VSS at peak | `signoff` |
-| | | top: sign-off reads 10.07% VDD and 4.41% VSS at the node where it loads a whole slice (open, `tool:`); the own check of the whole grid reads 1.560% VDD and 1.805% VSS at peak (VSS over 1.8%), and the port 2.54% and 2.90% at 1.25 x peak with the slice's drop | `signoff`, `make top-ir-upper` (own) |
+| | | top: sign-off reads 7.56% VDD and 6.03% VSS at the nodes where it loads a whole slice (open, `tool:`); the own check of the whole grid reads 1.356% VDD and 1.655% VSS at peak, and the port 2.28% and 2.71% at 1.25 x peak with the slice's drop | `signoff`, `make top-ir-upper` (own) |
 | SLVT share | at most 25% of cells | 13.3% of the whole port | `make netchecks` (own) |
 | Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%), all shifted on the routed netlists | `make top-check`, `make netchecks` (own) |
 | Memory BIST | all 96 macros, proven on the final netlist | 96 of 96 tested and passing on the whole final netlist; every planted fault found in its slice and bank group | `make bist-netlist` (own) |
@@ -71,13 +69,15 @@ record [runs/closure.rst](runs/closure.rst).
 
 ## Status
 
-The slice is signed off: its run in the release build ends in SIGNOFF PASS.
-The top is not: its run ends in SIGNOFF OPEN, and its one open check is ir,
-a fault of the tool. Its own stand-in misses on VSS by 0.03 mV. Both runs'
-figures stand in [runs/signoff.csv](runs/signoff.csv), and every open item
-stands in [signoff/pending](signoff/pending) with its figure and cause. The
-figures of this README come from the release build at c02a1ff unless a row
-says otherwise.
+The slice is signed off: its run in the release 1.1 build ends in SIGNOFF
+PASS. The top is not signed off by the command: its run ends in SIGNOFF
+OPEN, and its one open check is ir, a fault of the tool, for which the
+project's own check of the whole grid stands in and passes. `make signoff`
+passed every step at 0a4bc6f. Both runs' figures stand in
+[runs/signoff.csv](runs/signoff.csv), and every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause. The figures of
+this README come from the release 1.1 build at 0a4bc6f unless a row says
+otherwise.
 
 Closed:
 
@@ -92,8 +92,12 @@ Closed:
   macro models log every access in the BIST runs, which kills the table BIST
   rate survivor, and the exact BIST end check rests on the read-after-write
   rule of the interface.
-- Power grid of both levels (Specification, section 13.1) and the deck
-  markers of earlier passes.
+- Power grid of both levels and the bump map (Specification, section 13.1):
+  the bumps form a checkerboard of VDD and VSS, so that both rails have bumps
+  beside both edges, and the top's own drop check of its whole grid reads
+  1.356% on VDD and 1.655% on VSS at peak, against 1.8% (1.805% on VSS with
+  the alternating columns of release 1.0); the deck markers of earlier
+  passes.
 - Budgets between the levels (Specification, section 12.4). The top closes on
   slice timing views that hold each slice port to its budget, in its flow and
   in its sign-off, and flat timing of the whole port holds every slice pin to
@@ -104,28 +108,29 @@ Closed:
   the routed ECO balanced the slices' clock pins.
 - Memory BIST over all 96 macros proven on the whole final netlist.
 - Hand-off views of both levels (`make views`) and the integration notes.
+  The top's timing models at every corner, in func and in shift mode, are
+  within 1.2 ps of flat timing on every port path (`make views` in the
+  working tree on the release 1.1 layouts, after 0a4bc6f).
+- The event counters' saturation, which no simulation reaches, is proved
+  with the counter's other rules from any count (`make counter-proof`).
 - `make signoff`, which rebuilds both levels and runs sign-off and every
   project check from one command.
 
 Open:
 
 - Static drop at the top in sign-off (`mcp_top:ir`, a fault of the tool):
-  the solver loads each slice's whole current at one node and reads 10.07%
-  and 4.41% there, with signoff 1.6d as with its earlier version.
-- The top's own drop check (`top-grid-ir`): on its whole grid it reads
-  1.560% on VDD and 1.805% on VSS at peak, against the top's 1.8% share, and
-  the port 2.54% and 2.90% at 1.25 times peak against 3%. The worst VSS node
-  is an outbound port buffer in the east strip, 65 um from the nearest VSS
-  bump column. With bump columns alternating VDD and VSS only one rail can
-  have a column near each edge; a staggered bump map with per-bump M9 straps
-  would change the package's bump map and the top's grid, and has not been
-  made (Specification, section 13.1).
+  the solver loads each slice's whole current at one node and reads 7.56%
+  and 6.03% there (10.07% and 4.41% in release 1.0), with signoff 1.6d as
+  with its earlier version. The own check of the whole grid stands in.
 - Mutant survivor 12 at the top (the south spine bank's reset held
   released), which no check at the port's pins can see, and survivor 100
   (the end of the BIST's issuing), which changes no output; both are listed
   with the tests tried in `signoff/pending`.
-- Not compared with flat timing: the top's timing models at the typical and
-  fast corners. The SRAMs' timing and power are typical-only estimates.
+- The SRAMs' timing and power are typical-only estimates.
+- The flat budget check subtracts the slice's own slack taken with an ideal
+  edge at its inputs, so an input's hold margin there is a little
+  optimistic. OpenROAD's drop solver reads about 10% less than the own check
+  on the same grid, which is not explained.
 
 ## Building and testing
 
@@ -133,8 +138,8 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model tests, the sign-off command's lock, design, bench and
-mutant checks at both levels, the flow of both levels from RTL through
+It runs the model tests, the proof of the event counter's rules, the
+sign-off command's lock, design, bench and mutant checks at both levels, the flow of both levels from RTL through
 detailed routing and the ECO stage, with the floorplan check and the early
 sign-off checks on each placed design, the top's flat timing with the budget
 and port clock checks, a gate on the last stage's slack and router markers
@@ -162,7 +167,7 @@ The main make targets are listed below.
 | `make slice-final`, `top-final` | routed level with its database, netlist, parasitics and GDS, `build/LEVEL/final.*` |
 | `make slice-eco`, `top-eco` | the routed level after the ECO stage for hold, setup and the slices' clock pins, `build/LEVEL/eco.odb` |
 | `make slice-views` | the slice's LEF, one Liberty view per corner and each port's own slack, `build/mcp_slice/views/` |
-| `make views` | hand-off views of both levels with a checksum manifest, `build/views/` |
+| `make views` | hand-off views of both levels with a checksum manifest, the top's models in func and shift mode compared with flat timing at every corner, `build/views/` |
 | `make top-flat` | flat timing of the top with the six routed slices, each corner in a mode of its own, every slice pin against its budget |
 | `make top-port-clock` | insertion delay and skew at the port registers, link ports timed from them |
 | `make slice-check`, `top-check` | placed design against the floorplan and scan targets |
@@ -172,6 +177,7 @@ The main make targets are listed below.
 | `make bist-netlist` | memory BIST over all 96 macros on the whole final netlist |
 | `make slice-ir`, `top-ir` | static IR maps at peak and 1.25 times peak at an activity of 0.5 |
 | `make top-ir-upper` | the top's drop on its whole grid, M1 to M9, with every cell's workload power and each slice spread over its landings, after both levels' sign-off runs |
+| `make counter-proof` | the event counter's rules, saturation included, proved from any count; the proof must fail on a copy that wraps |
 | `python3 model/test_model.py` | reference model tests |
 
 `build/` should be a link to a folder outside the checkout, for example
@@ -183,8 +189,8 @@ of its inputs changes.
 The project needs the machine's `signoff` command, which is its sign-off:
 `signoff run signoff/mcp_slice.toml` and then `signoff run
 signoff/mcp_top.toml`. It also needs OpenROAD-flow-scripts with the ASAP7
-platform (`FLOW_HOME`), OpenROAD, Verilator, Python 3 with NumPy and
-ImageMagick. The synthesis tool, the layout tool, the simulator and the
+platform (`FLOW_HOME`), OpenROAD, Verilator, Python 3 with NumPy,
+ImageMagick, and SymbiYosys with Yosys and Z3 for the counter proof. The synthesis tool, the layout tool, the simulator and the
 equivalence checker that the flow calls, with their versions and the step
 that each runs, are listed in [tools/README.rst](tools/README.rst); their
 command lines are in `tools/` and nowhere else.
@@ -196,7 +202,7 @@ command lines are in `tools/` and nowhere else.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and the SRAM simulation models |
 | `model/` | cycle-level reference model with the serial CRC |
-| `tests/` | generated cases, scan, reset and BIST check benches |
+| `tests/` | generated cases, scan, reset and BIST check benches, the counter proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings by level and the layout scripts |
 | `scripts/` | project checks, the CI steps and `make signoff` |
