@@ -341,6 +341,8 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_1_1.txt``)
 11:33     0a4bc6f   both   ``make signoff``, project checks                   all pass; own grid check 1.356% VDD and
                                                                               1.655% VSS; exit 0 (``release_1_1.rst``)
+11:57     75a8d2a   both   ``.ci/run``                                        16 passed, 0 failed, about 19 minutes;
+                                                                              DEFs equal the release 1.1 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

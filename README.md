@@ -145,9 +145,10 @@ sign-off checks on each placed design, the top's flat timing with the budget
 and port clock checks, a gate on the last stage's slack and router markers
 against `signoff/pending`, the equivalence proof of each level's last netlist
 against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
-checks on the routed netlists. A clean run of d8f7465 passed all 15 steps in about 20 minutes on 15
-cores, and its slice and top DEFs equal, bit for bit, those of the release
-build.
+checks on the routed netlists. A clean run of 75a8d2a, the last commit that
+changed a script, passed all 16 steps in about 19 minutes on 15 cores, and
+its slice and top DEFs equal, bit for bit, those of the release 1.1 build;
+the commits after it change documents, records and the pending list.
 
 The sign-off of both levels is one command,
 
