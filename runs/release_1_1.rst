@@ -29,8 +29,10 @@ the slice are unchanged. The slice's DEF is the same file as in release 1.0.
 ======
 
 ``make signoff`` ran once on a clean clone of 0a4bc6f, on 15 cores, from
-09:38 to 11:33 UTC on 2026-12-26 (115 minutes; a ``make views`` and a scratch
-DRC of the new M8 to M9 shapes ran beside its first half). The summary that
+09:38 to 11:33 UTC on 2026-12-26 (115 minutes; three runs of ``make views``
+in the working tree ran beside its first half). Before it, the kit's M8, V8
+and M9 rules alone, run on the rebuilt top's GDS in a scratch deck, found no
+marker. The summary that
 it wrote is kept in ``release_1_1/make_signoff_summary.txt`` and reads as
 below.
 
@@ -104,6 +106,13 @@ um. The east strip, where the worst VSS node of release 1.0 lay, now has
 bumps of both nets 18 um from the edge. A run of the same check on the
 release 1.0 layouts with only the M9 cut applied (working tree, before the
 commit) gave the same figures to the last digit.
+
+Two other maps were tried first in the same way, with the hook applied to
+the release 1.0 layouts in scratch runs. Only the east column staggered by
+row moved the miss to VDD: 2.190% at the slices' east ends, which then lie
+100 um from the next full VDD column, with VSS at 1.511%. Both east columns
+staggered passed narrowly, with VDD at 1.560% and VSS at 1.777%. The full
+checkerboard gave the most margin on both rails and was built.
 
 5. Views and other runs
 =======================

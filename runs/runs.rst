@@ -323,8 +323,15 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_release_bars.txt``)
 08:45     d8f7465   both   ``.ci/run``                                        15 passed, 0 failed, about 20 minutes;
                                                                               DEFs equal the release build's
-09:34     tree      top    own grid check on the release layouts              1.356% VDD and 1.655% VSS at peak, 2.28%
+09:16     tree      top    own grid check on the release layouts, east        FAIL: VDD 2.190% (slice landings at the
+                           column staggered by row (scratch)                  east end, 100 um from the next full VDD
+                                                                              column), VSS 1.511%
+09:19     tree      top    own grid check, both east columns staggered        VDD 1.560%, VSS 1.777% (pass by 0.15 mV)
+                           (scratch)
+09:22     tree      top    own grid check on the release layouts              1.356% VDD and 1.655% VSS at peak, 2.28%
                            with the checkerboard hook of 0a4bc6f              and 2.71% for the port at 1.25 x peak
+09:36     tree      top    the deck's M8, V8 and M9 rules alone, on the        no marker
+                           rebuilt top's GDS (scratch)
 09:40     415503b   rtl    ``make counter-proof``                             saturation and the counter's other rules
                                                                               proved from any count; the proof fails on
                                                                               a copy that wraps
