@@ -73,26 +73,26 @@ define views_flat_setup
 	done
 endef
 
-$(VIEWS_LOGS)/mcp_top_model.sdc: $(SDC_mcp_top)
+$(VIEWS_LOGS)/mcp_top_model_%.sdc: constraints/mcp_top/%.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@.new
 	if grep -q set_driving_cell $@.new; then echo "views: $@ keeps a driving cell" >&2; exit 1; fi
 	mv $@.new $@
 
-$(VIEWS_LOGS)/mcp_top_model_shift.sdc: constraints/mcp_top/shift.sdc
-	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@.new
-	if grep -q set_driving_cell $@.new; then echo "views: $@ keeps a driving cell" >&2; exit 1; fi
-	mv $@.new $@
-
-$(VIEWS_TOP)/mcp_top_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model.sdc $(HOOKS)/top_abstract.tcl
+# A timing model of the whole port at one corner ($*) in one mode.
+# Arguments: the model's file name before the corner, mode.
+define top_model
 	mkdir -p $(@D)
 	$(views_flat_setup)
-	ABSTRACT_CORNER=$* ABSTRACT_OUT=$(@D)/mcp_top ABSTRACT_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
-	ABSTRACT_LEFS="$$lefs" ABSTRACT_SDC=$(VIEWS_LOGS)/mcp_top_model.sdc \
+	ABSTRACT_CORNER=$* ABSTRACT_OUT=$(@D)/$(1) ABSTRACT_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
+	ABSTRACT_LEFS="$$lefs" ABSTRACT_SDC=$(VIEWS_LOGS)/mcp_top_model_$(2).sdc \
 	ABSTRACT_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v ABSTRACT_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
 	ABSTRACT_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v ABSTRACT_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
-	$(LAYOUT_SESSION) $(HOOKS)/top_abstract.tcl > $(VIEWS_LOGS)/top_abstract_$*.log 2>&1
+	$(LAYOUT_SESSION) $(HOOKS)/top_abstract.tcl > $(VIEWS_LOGS)/top_abstract_$(2)_$*.log 2>&1
+endef
+
+$(VIEWS_TOP)/mcp_top_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model_func.sdc $(HOOKS)/top_abstract.tcl
+	$(call top_model,mcp_top,func)
 
 # The shift mode's views, for the chip's scan timing: scan_en held at 1 and
 # the scan ports timed at the shift clock
@@ -100,13 +100,7 @@ VIEWS_TOP_SHIFT_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/mcp_top_s
 
 $(VIEWS_TOP_SHIFT_LIBS): $(VIEWS_TOP)/mcp_top_shift_%.lib: $(VIEWS_FLAT_INPUTS) $(VIEWS_LOGS)/mcp_top_model_shift.sdc \
                                                          $(HOOKS)/top_abstract.tcl
-	mkdir -p $(@D)
-	$(views_flat_setup)
-	ABSTRACT_CORNER=$* ABSTRACT_OUT=$(@D)/mcp_top_shift ABSTRACT_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
-	ABSTRACT_LEFS="$$lefs" ABSTRACT_SDC=$(VIEWS_LOGS)/mcp_top_model_shift.sdc \
-	ABSTRACT_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v ABSTRACT_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
-	ABSTRACT_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v ABSTRACT_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
-	$(LAYOUT_SESSION) $(HOOKS)/top_abstract.tcl > $(VIEWS_LOGS)/top_abstract_shift_$*.log 2>&1
+	$(call top_model,mcp_top_shift,shift)
 
 # ============================================================================
 # Top: abstract, layout, netlist, parasitics and constraints
@@ -145,39 +139,33 @@ $(VIEWS_TOP)/mcp_top_%.sdc: constraints/mcp_top/%.sdc
 # that took the slow corner's delays.
 VIEWS_MODEL_TOLERANCE_PS := 3
 
-$(VIEWS_TOP)/model_check_%.txt: $(VIEWS_TOP)/mcp_top_%.lib $(VIEWS_FLAT_INPUTS) $(HOOKS)/top_port_timing.tcl \
-                                scripts/compare_port_timing.py
+# One corner's ($*) model against flat timing in one mode.
+# Arguments: the model, mode, input ports, output ports, title.
+define model_check
 	$(views_flat_setup)
-	export PORTS_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v
-	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_$* PORTS_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
+	export PORTS_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v PORTS_MODE=$(2)
+	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_$(2)_$* PORTS_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
 	PORTS_LEFS="$$lefs" PORTS_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v PORTS_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
 	PORTS_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_$*.log 2>&1
-	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_$* PORTS_LIBS=$< \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_$*.log 2>&1
-	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_$*_derated.txt \
-	  --model $(VIEWS_LOGS)/ports_model_$*_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
-	  --title "mcp_top_$*.lib against the flat layout at the $* corner" | tee $@.new
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_$(2)_$*.log 2>&1
+	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_$(2)_$* PORTS_LIBS=$(1) \
+	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_$(2)_$*.log 2>&1
+	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_$(2)_$*_derated.txt \
+	  --model $(VIEWS_LOGS)/ports_model_$(2)_$*_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
+	  --inputs '$(3)' --outputs '$(4)' --title "$(5)" | tee $@.new
 	mv $@.new $@
+endef
+
+$(VIEWS_TOP)/model_check_%.txt: $(VIEWS_TOP)/mcp_top_%.lib $(VIEWS_FLAT_INPUTS) $(HOOKS)/top_port_timing.tcl \
+                                scripts/compare_port_timing.py
+	$(call model_check,$<,func,in_*,out*,mcp_top_$*.lib against the flat layout at the $* corner)
 
 # The shift models against flat timing on the scan ports, in shift mode
 VIEWS_SHIFT_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_shift_$(corner).txt)
 
 $(VIEWS_SHIFT_CHECKS): $(VIEWS_TOP)/model_check_shift_%.txt: $(VIEWS_TOP)/mcp_top_shift_%.lib $(VIEWS_FLAT_INPUTS) \
                                                            $(HOOKS)/top_port_timing.tcl scripts/compare_port_timing.py
-	$(views_flat_setup)
-	export PORTS_TOP_NETLIST=$(VIEWS_TOP_RUN)/final.v PORTS_MODE=shift
-	PORTS_SOURCE=flat PORTS_OUT=$(VIEWS_LOGS)/ports_flat_shift_$* PORTS_LIBS="$(corner_libs_$*) $(SLICE_SRAM_LIB)" \
-	PORTS_LEFS="$$lefs" PORTS_SLICE_NETLIST=$(VIEWS_SLICE_RUN)/final.v PORTS_SLICE_SPEF=$(VIEWS_SLICE_RUN)/final.spef \
-	PORTS_TOP_SPEF=$(VIEWS_TOP_RUN)/final.spef \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_flat_shift_$*.log 2>&1
-	PORTS_SOURCE=model PORTS_OUT=$(VIEWS_LOGS)/ports_model_shift_$* PORTS_LIBS=$< \
-	$(LAYOUT_SESSION) $(HOOKS)/top_port_timing.tcl > $(VIEWS_LOGS)/ports_model_shift_$*.log 2>&1
-	python3 scripts/compare_port_timing.py --flat $(VIEWS_LOGS)/ports_flat_shift_$*_derated.txt \
-	  --model $(VIEWS_LOGS)/ports_model_shift_$*_derated.txt --tolerance-ps $(VIEWS_MODEL_TOLERANCE_PS) \
-	  --inputs 'scan_in*' --outputs 'scan_out*' \
-	  --title "mcp_top_shift_$*.lib against the flat layout at the $* corner, shift mode" | tee $@.new
-	mv $@.new $@
+	$(call model_check,$<,shift,scan_in*,scan_out*,mcp_top_shift_$*.lib against the flat layout at the $* corner in shift mode)
 
 $(VIEWS_TOP)/model_check.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/model_check_$(corner).txt) \
                               $(VIEWS_SHIFT_CHECKS)

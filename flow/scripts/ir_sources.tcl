@@ -77,7 +77,7 @@ proc write_points {path points size} {
 # Each bump feeds the M9 straps of its net under it over its whole pad. The
 # feed points for sign-off are the pad's M8 crossings on those straps' centre
 # lines, which are the grid's own nodes under the pad. A bump's net follows
-# its column, and in a staggered column its row as well (bump_net).
+# its column and row (bump_net, a checkerboard).
 set tolerance 0.01
 array set bump_points {VDD {} VSS {}}
 array set pad_points  {VDD {} VSS {}}
