@@ -337,6 +337,10 @@ Time      Commit    Level  Run                                                Re
                                                                               a copy that wraps
 09:54     0a4bc6f   both   ``make signoff``, build from a clean clone         942 s; DEFs 10fefcb7 (slice), cbd9d301
                                                                               (top, M9 only unlike da2200e1)
+09:58     772b31d   top    ``make views`` with the first shift models         FAIL: scan_in* 57 of 58 with arcs in each
+                                                                              shift model, since scan_in[54] feeds the
+                                                                              top's apb_clk chain; the check now takes
+                                                                              the chains' clocks
 10:03     772b31d   top    ``make views`` in the working tree                 func models at every corner within 1.0
                                                                               ps of flat, shift models within 1.2 ps
                                                                               (``release_1_1/views.txt``)
@@ -348,6 +352,8 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_1_1.txt``)
 11:33     0a4bc6f   both   ``make signoff``, project checks                   all pass; own grid check 1.356% VDD and
                                                                               1.655% VSS; exit 0 (``release_1_1.rst``)
+12:08     7397ff7   top    ``make views`` after the views rules' refactor     views byte for byte the same, check
+                                                                              figures the same
 11:57     75a8d2a   both   ``.ci/run``                                        16 passed, 0 failed, about 19 minutes;
                                                                               DEFs equal the release 1.1 build's
 ========  ========  =====  =================================================  ==========================================
