@@ -128,9 +128,9 @@ within 1.2 ps on every ``scan_in*`` and ``scan_out*`` path
 counter's rules, saturation included, from any count (``make
 counter-proof``, in CI).
 
-A clean run of CI (``.ci/run``) at 75a8d2a, the last commit that changed a
-script, passed all 16 steps in about 19 minutes, and its slice and top DEFs
-equal those of the release 1.1 build.
+Clean runs of CI (``.ci/run``) at 75a8d2a and at 441b596 passed all 16
+steps in about 19 and 20 minutes, and their slice and top DEFs equal those
+of the release 1.1 build.
 
 6. Not run
 ==========

@@ -356,6 +356,8 @@ Time      Commit    Level  Run                                                Re
                                                                               figures the same
 11:57     75a8d2a   both   ``.ci/run``                                        16 passed, 0 failed, about 19 minutes;
                                                                               DEFs equal the release 1.1 build's
+12:31     441b596   both   ``.ci/run``                                        16 passed, 0 failed, about 20 minutes;
+                                                                              DEFs equal the release 1.1 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are

@@ -145,10 +145,9 @@ sign-off checks on each placed design, the top's flat timing with the budget
 and port clock checks, a gate on the last stage's slack and router markers
 against `signoff/pending`, the equivalence proof of each level's last netlist
 against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
-checks on the routed netlists. A clean run of 75a8d2a, the last commit that
-changed a script, passed all 16 steps in about 19 minutes on 15 cores, and
-its slice and top DEFs equal, bit for bit, those of the release 1.1 build;
-the commits after it change documents, records and the pending list.
+checks on the routed netlists. A clean run of 441b596 passed all 16 steps in
+about 20 minutes on 15 cores, and its slice and top DEFs equal, bit for bit,
+those of the release 1.1 build; the commit after it only names that run.
 
 The sign-off of both levels is one command,
 
