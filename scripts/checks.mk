@@ -74,7 +74,7 @@ $(CHECKS)/mcp_top/slvt_share.txt: $(BUILD)/mcp_top/final.def $(BUILD)/mcp_slice/
 # Every slice runs as the slice's own final netlist inside the top's. The
 # locations are those of the faults that the macro models plant for each run
 # of the testbench, as the BIST first meets them.
-BIST_FAULTS := bist=0:group2 bist_fault=0:group1,1:group0,3:group0,5:table
+BIST_FAULTS := bist=0:group2 bist_fault=0:group1,1:group0,3:group0,5:group1
 BIST_BENCH  := tests/bist/bist_macro_monitor.sv tests/bist/bist_slice_monitor.sv \
                tests/bist/bist_apb_monitor.sv tests/bist/bist_netlist_tb.sv
 

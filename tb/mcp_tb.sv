@@ -1775,6 +1775,9 @@ module mcp_tb;
   localparam int GROUP_ZERO_READ = 700;
   localparam int GROUP_ONE_EARLY = BIST_CYCLES / (G + 1) + 300;
 
+  // Core cycles from a start write to traffic inside the table's own March pass
+  localparam int TABLE_PASS_TRAFFIC = BIST_CYCLES * G / (G + 1) + 400;
+
   // Slices 0 to 4 start under full traffic, so that copies are in every stage and write registers
   // load right after the start, while slice 5 shows when the start was sent. Slice 5 starts
   // BIST_STAGGER - 1 cycles later, with the others busy, so that one pair of status reads finds
@@ -1858,6 +1861,21 @@ module mcp_tb;
       end
     end
 
+    // Flits while slices 0 to 4 test their tables. The busy slices must leave the table macro to
+    // the BIST, and its access log allows no third access in three cycles.
+    if ($realtime > first_ns + real'(TABLE_PASS_TRAFFIC) * period_ns) begin
+      fail("bench: the traffic for the table pass comes too late");
+    end
+    while ($realtime < first_ns + real'(TABLE_PASS_TRAFFIC) * period_ns) begin
+      @(negedge core_clk);
+    end
+    set_traffic(1'b1);
+    for (int index = 0; index < 200; index++) begin
+      queue_flit(make_flit((index % 2 == 0) ? S_CUT : S_SHORT, 1'b1, 0), 0);
+    end
+    wait_sent();
+    set_traffic(1'b0);
+
     // Exact end of each run, and the requests that wait for it
     bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b000001);
     apb_check(REG_TBL_STATUS, 32'h20, 32'h3F);
@@ -1889,8 +1907,8 @@ module mcp_tb;
     check_counters();
   endtask
 
-  // Slice 0 has a stuck bit in bank group 1, which must not be found while group 0 is tested,
-  // and slices 1, 3 and 5 have faults in their header, payload and table macros. Slice 5 stays out
+  // Slices 0 and 5 have stuck bits in bank group 1, which must not be found while group 0 is
+  // tested, and slices 1, 3 and 5 have faults in their header, payload and table macros. Slice 5 stays out
   // of the first start and carries traffic. The second start must leave the busy slices running,
   // and comes BIST_STAGGER + 1 cycles after the first, so that one pair of status reads finds
   // slices 0 to 4 at their end and slice 5 one cycle before its end.
@@ -1929,6 +1947,7 @@ module mcp_tb;
   // ==========================================================================
   task automatic test_random_start();
     int          streams [$];
+    int          range_streams [$];
     int          stream;
     int          out_of_range;
     int          first;
@@ -1971,11 +1990,54 @@ module mcp_tb;
     if (out_of_range == 0) begin
       fail("random start gave no enabled out-of-range entry");
     end
+
+    // Every slice gets a stream with an enabled out-of-range entry, so that each OFFSET_ERRORS_k
+    // counts. A slice that has none among the streams read is searched further, and the stream
+    // found there is then read in the other slices.
+    for (int link = 0; link < LINKS; link++) begin
+      bit found;
+      found = 1'b0;
+      foreach (streams[index]) begin
+        data = table_entry[link][streams[index]];
+        if (data[31] == 1'b1 && int'(data[25:16]) >= W) begin
+          found = 1'b1;
+          range_streams.push_back(streams[index]);
+          break;
+        end
+      end
+      for (int candidate = 0; candidate < 256 && !found; candidate++) begin
+        if (table_known[link][candidate]) begin
+          continue;
+        end
+        table_read(link, candidate, data);
+        table_entry[link][candidate] = data;
+        table_known[link][candidate] = 1'b1;
+        if (data[31] == 1'b1 && int'(data[25:16]) >= W) begin
+          found = 1'b1;
+          range_streams.push_back(candidate);
+          streams.push_back(candidate);
+          for (int other = 0; other < LINKS; other++) begin
+            if (!table_known[other][candidate]) begin
+              table_read(other, candidate, data);
+              table_entry[other][candidate] = data;
+              table_known[other][candidate] = 1'b1;
+            end
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("random start gave slice %0d no enabled out-of-range entry", link));
+      end
+    end
+    $display("random start: out-of-range streams of slices 0 to 5: %p", range_streams);
     apb_check(REG_TBL_STATUS, 32'h0, 32'h3F);
 
     set_traffic(1'b1);
     for (int index = 0; index < 400; index++) begin
       queue_flit(make_flit(streams[$urandom_range(streams.size() - 1, 0)], $urandom_range(15, 0) != 0, 0), ($urandom_range(3, 0) == 0) ? 1 : 0);
+    end
+    foreach (range_streams[index]) begin
+      queue_flit(make_flit(range_streams[index], 1'b1, 0), 1);
     end
     drain();
     check_counters();
@@ -2532,6 +2594,7 @@ module mcp_tb;
     logic [31:0] data;
     logic [31:0] entry_a;
     logic [31:0] entry_b;
+    logic [31:0] entry_c;
     logic [11:0] unmapped [14];
 
     power_up();
@@ -2605,30 +2668,38 @@ module mcp_tb;
       fail($sformatf("refused writes changed entry %0d to %08h", S_A, data));
     end
 
-    // Requests stay pending under continuous traffic
+    // Requests stay pending under continuous traffic. A write to slice 3 and a read in slice 1
+    // pass while the writes to slices 0 and 2 wait, and each slice must perform its own request.
     table_write(7, S_PEND, entry_word(7, 16'($urandom)));
     table_write(7, S_NINE, entry_word(9, 16'($urandom)));
     table_write(7, S_EIGHT, entry_word(8, 16'($urandom)));
     set_traffic(1'b1);
-    for (int index = 0; index < 2600; index++) begin
+    for (int index = 0; index < 3200; index++) begin
       queue_flit(make_flit(S_PEND, 1'b1, 0), 0);
     end
     wait_cycles(10);
     entry_a = entry_word(11, 16'h0A0A);
     entry_b = entry_word(12, 16'h0B0B);
+    entry_c = entry_word(14, 16'h0D0D);
     set_select(2);
     apb_write(REG_TBL_ENTRY + 12'(4 * S_A), entry_a, 1'b0);
     apb_check(REG_TBL_STATUS, 32'h04, 32'h3F);
     apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b1);
     apb_read(REG_TBL_ENTRY + 12'(4 * S_B), data, 1'b1);
+    set_select(0);
+    apb_write(REG_TBL_ENTRY + 12'(4 * S_A), entry_c, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h05, 32'h3F);
     set_select(7);
     apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b1);
     set_select(3);
     apb_write(REG_TBL_ENTRY + 12'(4 * S_B), entry_b, 1'b0);
-    apb_check(REG_TBL_STATUS, 32'h0C, 32'h3F);
+    set_select(1);
+    apb_read(REG_TBL_ENTRY + 12'(4 * S_A), data, 1'b0);
+    apb_check(REG_TBL_STATUS, 32'h0F, 32'h3F);
     if (flit_queue.size() < 100) begin
       fail("bench: traffic ended before the pending checks");
     end
+    table_entry[0][S_A] = entry_c;
     table_entry[2][S_A] = entry_a;
     table_entry[3][S_B] = entry_b;
     wait_sent();
@@ -2641,6 +2712,14 @@ module mcp_tb;
     table_read(3, S_B, data);
     if (data !== entry_b) begin
       fail($sformatf("pending write reads back %08h, expected %08h", data, entry_b));
+    end
+    apb_read(REG_TBL_RDATA + 12'(4 * 1), data, 1'b0);
+    if (data !== table_entry[1][S_A]) begin
+      fail($sformatf("pending read returned %08h, expected %08h", data, table_entry[1][S_A]));
+    end
+    table_read(0, S_A, data);
+    if (data !== entry_c) begin
+      fail($sformatf("pending write reads back %08h, expected %08h", data, entry_c));
     end
     drain();
 

@@ -65,8 +65,10 @@ module fakeram_256x128 (
       plant(8'd120, 20);
     end else if ((run == "reset_core" || run == "reset_both") && slice == 0 && group == 0 && macro == 1) begin
       plant(8'd5, 77);
-    end else if (run == "bist" && slice == 0 && group == 2 && macro == 2) begin
-      plant(8'd200, 100);
+    end else if (run == "bist_fault" && slice == 5 && group == 1 && macro == 0) begin
+      plant(8'd10, 3);
+    end else if (run == "bist" && slice == 0 && group == 2 && macro == 1) begin
+      plant(8'd200, 20);
     end
   end
 
