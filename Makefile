@@ -31,7 +31,7 @@ FLOORPLAN_HOOKS := $(HOOKS)/dont_use.tcl $(HOOKS)/macro_row.tcl $(HOOKS)/channel
                    $(HOOKS)/taps.tcl $(HOOKS)/grid.tcl $(HOOKS)/strap_offset.tcl $(HOOKS)/pin_edge_vias.tcl \
                    $(HOOKS)/scan_swap.tcl
 PLACE_HOOKS     := $(HOOKS)/scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/port_regions.tcl \
-                   $(HOOKS)/dont_use.tcl
+                   $(HOOKS)/dont_use.tcl $(HOOKS)/spares.tcl
 
 # Variables of the stock flow that synthesis and the sessions read
 FLOW_VARS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS \
@@ -98,7 +98,8 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sha
 # Placement: first placement, scan stitch, pins, timed placement, repair
 # ============================================================================
 $(BUILD)/%/place.sha: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$< $(SDC_$*) flow/$*/config.mk flow/$*/settings.tcl $(PLACE_HOOKS) Makefile tools/tools.mk,$(CHAINS_$*))
+	$(call stamp,$< $(SDC_$*) flow/$*/config.mk flow/$*/settings.tcl $(PLACE_HOOKS) \
+	  flow/$*/spare_plan.txt scripts/spares.py Makefile tools/tools.mk,$(CHAINS_$*))
 
 # Setup repair on the placement closes what timed placement leaves, and its
 # result stands as the stock flow's placed design for the later stages.

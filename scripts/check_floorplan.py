@@ -352,16 +352,20 @@ def main():
            f"{len(extra_ports)} scan ports beyond them")
     report("chain lengths", not broken and spread <= 0.05,
            f"{min(lengths)} to {max(lengths)} flip-flops, spread {100 * spread:.1f}% (limit 5%)")
+    # Spare flip-flops stay off the chains until a change puts them to use.
+    spares = {n for n, c in components.items() if n.startswith("spare_") and c[0].startswith(("SDF", "DFF"))}
     latches = [n for n, c in components.items() if c[0].startswith(("DLL", "DHL"))]
-    scan_flops = [n for n, c in components.items() if c[0].startswith("SDF")] + latches
-    plain_flops = [n for n, c in components.items() if c[0].startswith("DFF")]
+    scan_flops = [n for n, c in components.items() if c[0].startswith("SDF") and n not in spares] + latches
+    plain_flops = [n for n, c in components.items() if c[0].startswith("DFF") and n not in spares]
     excluded = config.get("SCAN_EXCLUDE", "").split()
     loose = [n for n in scan_flops if n not in on_chain]
     synchronizers = [n for n in on_chain if any(fnmatch.fnmatchcase(n, p) for p in excluded)]
     unscanned = [n for n in plain_flops if not any(fnmatch.fnmatchcase(n, p) for p in excluded)]
-    report("scan coverage", not loose and not synchronizers and not unscanned,
+    spares_on_chain = [n for n in spares if n in on_chain]
+    report("scan coverage", not loose and not synchronizers and not unscanned and not spares_on_chain,
            f"{len(on_chain)} on chains, {len(loose)} scan flip-flops off them, "
-           f"{len(unscanned)} plain flip-flops not excluded, {len(synchronizers)} synchronizer stages on a chain")
+           f"{len(unscanned)} plain flip-flops not excluded, {len(synchronizers)} synchronizer stages on a chain, "
+           f"{len(spares)} spare flip-flops ({len(spares_on_chain)} on a chain)")
 
     for name, verdict, figure in results:
         print(f"{name:<18} {verdict:<5} {figure}")

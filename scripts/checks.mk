@@ -88,9 +88,65 @@ $(CHECKS)/port/bist_netlist.txt: $(BUILD)/mcp_top/final.v $(BUILD)/mcp_slice/fin
 	mv $@.new $@
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Every spare of the final layout is in its planned cluster, at its planned
+# size, with its inputs tied by its cluster and its output open. The check
+# must also fail on a copy of the slice with one spare's output on a net.
+$(CHECKS)/%/spares.txt: $(BUILD)/%/final.def scripts/spares.py flow/%/spare_plan.txt
+	mkdir -p $(@D)
+	source $(BUILD)/$*/flow_vars.sh
+	python3 scripts/spares.py check --plan flow/$*/spare_plan.txt --sites $(BUILD)/$*/results/spare_sites.txt \
+	  --def $< --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --out $(@D)/spares_list.txt | tee $@.new
+	mv $@.new $@
+
+$(CHECKS)/mcp_slice/spares_fault.txt: $(BUILD)/mcp_slice/final.def tests/spares/plant_fault.py \
+                                      scripts/spares.py flow/mcp_slice/spare_plan.txt
+	mkdir -p $(@D)/spares_fault
+	source $(BUILD)/mcp_slice/flow_vars.sh
+	python3 tests/spares/plant_fault.py --def $< --spare spare_egress0_00 --pin Y \
+	  --out $(@D)/spares_fault/final.def > $@.new
+	if python3 scripts/spares.py check --plan flow/mcp_slice/spare_plan.txt \
+	     --sites $(BUILD)/mcp_slice/results/spare_sites.txt --def $(@D)/spares_fault/final.def \
+	     --lefs $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --out $(@D)/spares_fault/list.txt >> $@.new; then
+	  cat $@.new
+	  echo "spares fault: the check passed a spare with its output on a net"
+	  exit 1
+	fi
+	grep -q 'spare_egress0_00: output Y on net' $@.new
+	echo "spares fault: the check failed on the planted output, as it must" >> $@.new
+	cat $@.new
+	mv $@.new $@
+
+# Layout pictures with a ring round each spare cluster. The cells are drawn
+# without wires, once with the spares and once without, and the rings go
+# round the difference.
+$(BUILD)/%/final_spares.png: $(BUILD)/%/final.def $(BUILD)/%/final.png scripts/spares.py \
+                             $(HOOKS)/spare_picture.tcl
+	source $(BUILD)/$*/flow_vars.sh
+	work=$(@D)/spare_picture
+	mkdir -p $$work
+	python3 scripts/spares.py picture-defs --def $< --out-dir $$work
+	width=$$(identify -format %w $(@D)/final.png)
+	for variant in final nospares; do
+	  layout=$$work/nospares.def
+	  [ $$variant = final ] && layout=$<
+	  PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$$layout PICTURE_WIDTH=$$width \
+	  PICTURE=$$work/cells_$$variant.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(HOOKS)/spare_picture.tcl > $$work/$$variant.log 2>&1
+	done
+	convert $$work/cells_final.png $$work/cells_nospares.png -compose difference -composite \
+	  -colorspace gray -threshold 5% $$work/spares.png
+	convert $$work/spares.png -morphology Dilate Disk:$$((width / 150)) $$work/outer.png
+	convert $$work/spares.png -morphology Dilate Disk:$$((width / 220)) $$work/inner.png
+	convert $$work/outer.png $$work/inner.png -compose minus_src -composite -colorspace sRGB \
+	  -type TrueColorAlpha -fill '#ff2020' -opaque white -transparent black $$work/rings.png
+	convert $(@D)/final.png $$work/rings.png -composite $@
+
+# ============================================================================
 # Targets
 # ============================================================================
-.PHONY: slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt bist-netlist netchecks
+.PHONY: slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt bist-netlist netchecks spares spare-pictures
 # ============================================================================
 # Event counter: its rules proved over every state
 # ============================================================================
@@ -114,3 +170,5 @@ slice-slvt: $(CHECKS)/mcp_slice/slvt_share.txt
 top-slvt:   $(CHECKS)/mcp_top/slvt_share.txt
 bist-netlist: $(CHECKS)/port/bist_netlist.txt
 netchecks:  slice-scan top-scan rtl-xprop top-xprop slice-slvt top-slvt bist-netlist
+spares:     $(CHECKS)/mcp_slice/spares.txt $(CHECKS)/mcp_top/spares.txt $(CHECKS)/mcp_slice/spares_fault.txt
+spare-pictures: $(BUILD)/mcp_slice/final_spares.png $(BUILD)/mcp_top/final_spares.png

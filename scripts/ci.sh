@@ -53,6 +53,9 @@ step equiv make slice-equiv top-equiv
 # Project checks on the placed netlists
 step netchecks make netchecks
 
+# Spare cells of both levels, and the check seen to fail on a planted fault
+step spares make spares
+
 wait
 
 passed=$(grep -l '^pass' "$LOGS"/*.result | wc -l)

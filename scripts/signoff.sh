@@ -60,6 +60,7 @@ if passed build; then
 
   # Project checks beside the top's run
   step netchecks make netchecks
+  step spares make spares
   step floorplan make slice-check top-check
   step flat_timing make top-flat
   step port_clock make top-port-clock
@@ -74,7 +75,7 @@ if passed build; then
     not_run top_ir "the top's sign-off run wrote no power report"
   fi
 else
-  for name in signoff_slice signoff_top netchecks floorplan flat_timing port_clock bist_netlist views top_ir; do
+  for name in signoff_slice signoff_top netchecks spares floorplan flat_timing port_clock bist_netlist views top_ir; do
     not_run $name "the build failed"
   done
 fi
@@ -86,7 +87,7 @@ fi
   echo "make signoff at $commit"
   echo "started $started, ended $(date -u '+%Y-%m-%d %H:%M UTC'), $(nproc) cores"
   echo
-  for name in build signoff_slice signoff_top netchecks floorplan flat_timing port_clock bist_netlist views top_ir; do
+  for name in build signoff_slice signoff_top netchecks spares floorplan flat_timing port_clock bist_netlist views top_ir; do
     cat "$LOGS/$name.result"
   done
   echo

@@ -72,6 +72,18 @@ export PLACE_DENSITY                    = 0.55
 export SKIP_REPORT_METRICS              = 1
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Clusters of spare gates and flip-flops, added after global placement, so
+# that a later logic change can be made in metal alone.
+export PRE_RESIZE_TCL = $(HOOKS)/spares.tcl
+export SPARE_PLAN     = $(LEVEL_DIR)/spare_plan.txt
+export SPARE_SCRIPT   = $(abspath $(LEVEL_DIR)/../../scripts/spares.py)
+
+# The spare flip-flops' clock pins: on the clock tree (tree) or tied low (tie)
+export SPARE_FLOP_CLOCK ?= tree
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 # M8 and M9 carry the supply alone.

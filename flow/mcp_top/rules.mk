@@ -67,7 +67,8 @@ $(TOP)/floorplan.sha: $(TOP)/synth.v $(SLICE_VIEW_LEF) FORCE
 # ============================================================================
 $(TOP)/place.sha: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$< $(SDC_mcp_top) flow/mcp_top/config.mk flow/mcp_top/settings.tcl \
-	  $(HOOKS)/top_scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/dont_use.tcl Makefile tools/tools.mk \
+	  $(HOOKS)/top_scan_stitch.tcl $(HOOKS)/pins.tcl $(HOOKS)/dont_use.tcl $(HOOKS)/spares.tcl \
+	  flow/mcp_top/spare_plan.txt scripts/spares.py Makefile tools/tools.mk \
 	  $(SLICE_BUDGET_SLOW),$(CHAINS_mcp_top))
 
 # Timing of the spine hops, the inbound ports and the outbound links, and
