@@ -43,7 +43,12 @@ export ROUTE_HOLD_MARGIN  = 5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                       BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                       BUFx16f_ASAP7_75t_L
-export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
+# The leaf clusters are sized explicitly. Left to the builder, they grew
+# from about 21 sinks to about 45 when the spare cells moved the placement
+# a little, which raised the mean insertion delay by 42 ps and the largest
+# slew at a register from 46 to 77 ps. The slice's clock-to-output then
+# came out of the outbound budget of the top.
+export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 20 -repair_clock_nets \
                       -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
 
 export PRE_CTS_TCL            = $(HOOKS)/clock_tree.tcl
