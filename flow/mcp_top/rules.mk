@@ -186,7 +186,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 # ----------------------------------------------------------------------------
 # Hold misses that the routed repair leaves, mended as in the slice
 # ----------------------------------------------------------------------------
-$(TOP)/eco.sha: $(TOP)/route.odb FORCE
+$(TOP)/eco.sha: $(TOP)/route.odb $(SLICE_BUDGET_TYP) FORCE
 	$(call stamp,$< $(TOP)/route.sdc $(SDC_mcp_top) $(TOP_BACKEND) $(HOOKS)/eco_hold.tcl flow/mcp_top/eco.tcl \
 	  $(HOOKS)/top_routed_report.tcl $(TOP_REPORT) flow/mcp_top/rules.mk Makefile tools/tools.mk,)
 
@@ -194,6 +194,7 @@ $(TOP)/eco.odb: $(TOP)/eco.sha
 	source $(TOP)/flow_vars.sh
 	ECO_SLOW_LIBS="$$WC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_SLOW))" \
 	ECO_FAST_LIBS="$$BC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_FAST))" \
+	ECO_TYP_LIBS="$$TC_NLDM_LIB_FILES $(abspath $(SLICE_BUDGET_TYP))" \
 	ECO_DB=$(TOP)/route.odb ECO_DB_OUT=$@ ECO_SDC=$(SDC_mcp_top) ECO_RC=$$SET_RC_TCL \
 	ECO_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	ECO_SETTINGS=flow/mcp_top/eco.tcl $(LAYOUT_SESSION) $(HOOKS)/eco_hold.tcl > $(TOP)/eco.log 2>&1

@@ -11,7 +11,12 @@
 # threshold voltages or larger sizes on buffers of paths that miss hold, and
 # new buffers on the missing branch alone. Each move stands only if the
 # other check keeps its margin.
+# A level whose sign-off finds hold misses at the typical corner too
+# repairs with that corner loaded.
 set corners {slow fast}
+if {[info exists ::env(ECO_TYP_LIBS)]} {
+  lappend corners typ
+}
 source [file join [file dirname [info script]] corner_modes.tcl]
 set libs [read_corner_libs $corners ECO]
 read_db $::env(ECO_DB)
@@ -28,7 +33,12 @@ set ::clock_tree_built 1
 define_corner_modes $corners $libs $::env(ECO_SDC) extracted
 
 # Margins, buffer and routing layers of the level
+set setup_ports 1
+set sizing_passes 1
 source $::env(ECO_SETTINGS)
+if {![info exists sizing_margin]} {
+  set sizing_margin $setup_margin
+}
 set most_buffers 6
 
 # ============================================================================
@@ -63,6 +73,9 @@ if {$setup_pass} {
 }
 foreach path $setup_paths {
   set end_pin [get_property $path endpoint]
+  if {!$setup_ports && [get_property $end_pin is_port]} {
+    continue
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} {
@@ -221,48 +234,49 @@ if {[info exists slice_clock_cells]} {
 }
 utl::info FLW 978 "eco: $reclocked slice clock buffers changed"
 
+# A level may ask for further passes, which find the paths again and reach
+# the cells whose drivers the pass before made larger.
 set upsized 0
-set sizing_paths {}
-if {$setup_sizing} {
+for {set sizing_pass 0} {$setup_sizing && $sizing_pass < $sizing_passes} {incr sizing_pass} {
   set sizing_paths [find_timing_paths -path_delay max -scene slow -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max $setup_margin]
-}
-foreach path $sizing_paths {
-  set end_pin [get_property $path endpoint]
-  if {[get_property $end_pin is_port]} {
-    continue
-  }
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                      -endpoint_path_count 1 -slack_max $sizing_margin]
+  foreach path $sizing_paths {
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin is_port]} {
       continue
     }
-    set cell [$pin instance]
-    set odb_inst [$block findInst [get_full_name $cell]]
-    if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [get_property $cell is_sequential]} {
-      continue
-    }
-    set master [get_property $cell ref_name]
-    set slack [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
-    foreach larger [next_sizes $master] {
-      begin_changes
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      set gained [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
-      if {$gained <= $slack + 0.5 || [worst_hold_through $pin] < $hold_margin} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
         continue
       }
-      incr upsized
-      dict set movable [$odb_inst getName] 1
-      foreach iterm [$odb_inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend touched [$iterm getNet]
-        }
+      set cell [$pin instance]
+      set odb_inst [$block findInst [get_full_name $cell]]
+      if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [get_property $cell is_sequential]} {
+        continue
       }
-      break
-    }
-    if {[get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack] >= $setup_margin} {
-      break
+      set master [get_property $cell ref_name]
+      set slack [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
+      foreach larger [next_sizes $master] {
+        begin_changes
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        set gained [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack]
+        if {$gained <= $slack + 0.5 || [worst_hold_through $pin] < $hold_margin} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        incr upsized
+        dict set movable [$odb_inst getName] 1
+        foreach iterm [$odb_inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [$iterm getNet]
+          }
+        }
+        break
+      }
+      if {[get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scene slow] 0] slack] >= $sizing_margin} {
+        break
+      }
     }
   }
 }
