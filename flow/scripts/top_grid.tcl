@@ -41,10 +41,14 @@ if {abs(fmod($slice_pitch / $m6_pitch + 0.5, 1.0) - 0.5) > 1e-6} {
 set m6_offset [expr {fmod([lindex $slice_ys 0] + 6.28 - $core_margin, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 
-# The core grid's M7 serves the strips and channels. A VDD and VSS pair
-# every 10.8 um closes 20 of the 169 M7 tracks there, which leaves 88% of M7
-# to the spine's north-south runs in the west strip.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.4
+# The core grid's M7 serves the strips and channels. Its straps are 0.288 um
+# wide, the one M7 width for which the kit has a V6 bar as wide as the strap
+# (M7_M6widePWR1p152). The kit's sign-off deck flags every V6 narrower than
+# its M7, and a 0.544 um strap took 21 such cuts at each M6 crossing. Two
+# pairs every 10.8 um give each net 0.576 um of M7 where one 0.544 um pair
+# gave 0.544 um, and close 24 of the 169 M7 tracks there, which leaves 86%
+# of M7 to the spine's north-south runs in the west strip.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 5.4 -offset 2.4
 
 # M8 and M9 carry no signals. M8 stays under its 2 um width limit and below
 # the 1.805 um at which it would need two cuts a via, and straps over 1 um
@@ -74,12 +78,13 @@ for {set strap 0} {$strap < $m9_straps} {incr strap} {
 }
 
 # Vias above M6 stand at the cut pitches that the kit's spacing rules need,
-# since the default arrays put the V6 cuts too close and the V8 cuts off the
-# grid that the GDS needs.
+# since the default arrays put the V6 bars too close and the V8 cuts off the
+# grid that the GDS needs. A V6 bar via has one column, so only its 0.08 um
+# row pitch matters.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.322 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -91,9 +96,10 @@ utl::info FLW 981 [format "grid: %d by %d bumps from (%.3f, %.3f) at %.0f um, in
 # ============================================================================
 # Each slice's supply pins are its M6 straps. Over the slices M7 carries
 # next to no signals, so its straps there are twice as dense as in the core
-# grid and land on the slice's M6 every 5.4 um along each strap.
+# grid, with the same V6 bars, and land on each of the slice's M6 pins every
+# 2.7 um along the pin.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mcp_slice \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -pitch 5.4 -offset 2.4
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_stripe -grid slices -layer M7 -width 0.288 -pitch 2.7 -offset 2.4
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.322 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
