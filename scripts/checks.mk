@@ -119,8 +119,9 @@ $(CHECKS)/mcp_slice/spares_fault.txt: $(BUILD)/mcp_slice/final.def tests/spares/
 	mv $@.new $@
 
 # Layout pictures with a ring round each spare cluster. The cells are drawn
-# without wires, once with the spares and once without, and the rings go
-# round the difference.
+# without wires, once with the spares and once without, at four times the
+# picture's width, since the picture tool leaves out cells of a few pixels,
+# and the rings go round the difference.
 $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def $(BUILD)/%/final.png scripts/spares.py \
                              $(HOOKS)/spare_picture.tcl
 	source $(BUILD)/$*/flow_vars.sh
@@ -128,15 +129,16 @@ $(BUILD)/%/final_spares.png: $(BUILD)/%/final.def $(BUILD)/%/final.png scripts/s
 	mkdir -p $$work
 	python3 scripts/spares.py picture-defs --def $< --out-dir $$work
 	width=$$(identify -format %w $(@D)/final.png)
+	height=$$(identify -format %h $(@D)/final.png)
 	for variant in final nospares; do
 	  layout=$$work/nospares.def
 	  [ $$variant = final ] && layout=$<
-	  PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$$layout PICTURE_WIDTH=$$width \
+	  PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$$layout PICTURE_WIDTH=$$((4 * width)) \
 	  PICTURE=$$work/cells_$$variant.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(HOOKS)/spare_picture.tcl > $$work/$$variant.log 2>&1
 	done
 	convert $$work/cells_final.png $$work/cells_nospares.png -compose difference -composite \
-	  -colorspace gray -threshold 5% $$work/spares.png
+	  -colorspace gray -threshold 5% -resize "$${width}x$${height}!" -threshold 0 $$work/spares.png
 	convert $$work/spares.png -morphology Dilate Disk:$$((width / 150)) $$work/outer.png
 	convert $$work/spares.png -morphology Dilate Disk:$$((width / 220)) $$work/inner.png
 	convert $$work/outer.png $$work/inner.png -compose minus_src -composite -colorspace sRGB \
