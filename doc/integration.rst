@@ -139,24 +139,25 @@ the APB registers. The figures below are from flat timing of the routed port
 ========  ==========================  =====  ===============  ========
 Corner    Port registers              Count  Insertion (ps)   Skew
 ========  ==========================  =====  ===============  ========
-slow      ``in_*`` capture            577    696.6 to 709.7   13.1 ps
-slow      ``out*`` launch             3,462  690.4 to 753.7   63.3 ps
-fast      ``in_*`` capture            577    388.0 to 395.9   7.9 ps
-fast      ``out*`` launch             3,462  416.2 to 457.2   40.9 ps
-slow      APB, ``apb_clk``            81     94.7 to 98.8     4.1 ps
-fast      APB, ``apb_clk``            81     48.7 to 53.1     4.4 ps
+slow      ``in_*`` capture            577    684.8 to 695.6   10.8 ps
+slow      ``out*`` launch             3,462  711.3 to 768.7   57.4 ps
+fast      ``in_*`` capture            577    387.3 to 396.7   9.4 ps
+fast      ``out*`` launch             3,462  429.9 to 466.5   36.6 ps
+slow      APB, ``apb_clk``            81     89.7 to 92.4     2.7 ps
+fast      APB, ``apb_clk``            81     47.1 to 50.4     3.3 ps
 ========  ==========================  =====  ===============  ========
 
-The skew among all link port registers is 63.3 ps at the slow corner and
-69.1 ps at the fast one, within the 75 ps that the port budgets allow
-(Specification, section 12.5).
+The skew among all link port registers is 83.9 ps at the slow corner and
+79.2 ps at the fast one in release 1.2, over the 75 ps that the port budgets
+allow (Specification, section 12.5), where release 1.1 had 63.3 and 69.1 ps.
+This is an open item (section 10).
 
 The port budgets below are external delays. Sign-off counts them from the
 register nearest the mean clock arrival of the top's own registers, and flat
 timing of the whole port also counts the link budgets from the mean insertion
 delay of each link's own port registers, where they keep a setup margin of
-90.6 ps inbound and 56.2 ps outbound at the slow corner and a hold margin of
-25.1 ps inbound and 11.3 ps outbound at the fast corner.
+90.8 ps inbound and 71.3 ps outbound at the slow corner and a hold margin of
+22.2 ps inbound and 10.6 ps outbound at the fast corner (release 1.2 build).
 
 ==============  ======  ==============  ==============
 Ports           Mode    Input delay     Output delay
@@ -227,15 +228,48 @@ complement of what was shifted in where it holds an odd number of inversions.
 The shift of every chain is simulated on the final netlists (``make
 netchecks``), which gives each chain's polarity.
 
-9. Open items
-=============
+9. Spare cells
+==============
 
-The items below were open at release 1.1. Each is listed with its cause and
-figure in the README and in ``signoff/pending``.
+Both levels carry spare cells for changes made in metal alone after the base
+layers are released (Specification, section 15). The slice has 375 spares in
+15 clusters, beside its egress, copy-buffer control, collision events, table
+lookup and BIST. The top has 302 in 12 clusters, beside the ingress CRC
+check, the arrival stamp, the spine's launch register and each spine bank,
+the register block and its APB crossing. Each cluster holds the same kit of
+25 cells: inverters and buffers of two strengths, NAND2, NOR2, AO21, OA21,
+AO22 (the kit's mux), XOR2, XNOR2, two scan flip-flops, a flip-flop without
+scan and the tie cells, and the crossing's cluster has two more flip-flops
+with asynchronous set and reset. Every spare lies within 10 um of its
+cluster's centre and every register that a cluster serves within 80 um of it.
+``make spares`` lists every spare of the final layouts with its cluster and
+place, and ``runs/release_1_2`` holds that list for the release.
 
+The spare flip-flops are clocked by the tree but are not on the scan chains,
+so a change that adds a register leaves it unscanned unless the change also
+stitches it. A chip team asks for a change with the RTL change and the
+behaviour it fixes. The change is then synthesized, the changed logic is
+mapped onto spares of the nearest clusters of the affected unit, and only
+metal and vias are routed again. The release's databases rebuild bit for bit
+from the release commit, and sign-off's frozen check with base_layers
+confirms that no cell was added, removed or moved. A change that needs more
+than a cluster's kit, or logic far from every cluster of its unit, needs new
+base layers.
+
+10. Open items
+==============
+
+The items below were open at release 1.2. Each is listed with its cause and
+figure in the README, and the sign-off command's in ``signoff/pending``.
+
+- The skew of the port registers' clocks, 83.9 ps at the slow corner and
+  79.2 ps at the fast one, over the 75 ps that the link budgets of section 5
+  assume. The slices' outbound registers are the late ones. Every link port
+  still meets its own budget in flat timing, so a chip team that takes the
+  ports' budgets as given is not affected, but one that relies on the 75 ps
+  bound between inbound and outbound registers is.
 - The top's static drop in sign-off, whose solver loads each slice at one
-  node. The project's own check of the top's whole grid stands in for it and
-  passes (section 4).
-- Two top-level mutant survivors: the south spine bank's reset held
-  released, which no check at the port's pins can see, and a change at the
-  end of the BIST's issuing that changes no output.
+  node. The project's own check of the top's whole grid stands in for it
+  (section 4).
+- One top-level mutant survivor: the south spine bank's reset held released,
+  which no check at the port's pins can see.

@@ -788,20 +788,21 @@ top    M1     0.018       0.54            followpins
 top    M2     0.018       0.54            followpins
 top    M5     0.12        2.7             as in the slice
 top    M6     0.288       5.4             pairs in line with the slices'
-top    M7     0.544       10.8, 5.4       in the strips, over the slices
+top    M7     0.288       5.4, 2.7        in the strips, over the slices
 top    M8     1.6         5.4             gaps over the M6 pairs
 top    M9     2.0         7.0             three straps under each bump
 =====  =====  ==========  ==============  ==================================
 
-The top's M7 straps over the slices land on the slices' M6 pins every 5.4 um
-along each pin, and those landings are the slice's feed points in its IR
-analysis. The package bumps form a 50 um array over the whole outline, in a
-checkerboard of VDD and VSS. Each bump lands on three M9 straps of its net
-that span its 16 um landing pad, because the kit allows M9 no wider than 2 um.
-The straps of one column are cut into one segment a bump, 48 um long with 2 um
-between segments, and each segment joins every M8 strap of its net under it.
-The top's feed points are the M8 crossings of those straps under each pad, so
-that the feed is the pad and not a point.
+The top's M7 straps over the slices land on the slices' M6 pins every 2.7 um
+along each pin, through V6 bar vias as wide as the strap, and those landings
+are the slice's feed points in its IR analysis. The package bumps form a 50 um
+array over the whole outline, in a checkerboard of VDD and VSS. Each bump
+lands on three M9 straps of its net that span its 16 um landing pad, because
+the kit allows M9 no wider than 2 um. The straps of one column are cut into
+one segment a bump, 48 um long with 2 um between segments, and each segment
+joins every M8 strap of its net under it. The top's feed points are the M8
+crossings of those straps under each pad, so that the feed is the pad and not
+a point.
 
 The 436.05 x 786.51 um die holds 9 columns and 16 rows, centred, from
 (18.025, 18.255) um. A bump is VDD where its column and row numbers, counted
@@ -875,6 +876,9 @@ top    own check, M1 to M9, c02a1ff          1.560%        1.805%        1.8%
 slice  release 1.1 build, 0a4bc6f            0.472%        0.514%        0.6%
 top    release 1.1 build, 0a4bc6f            7.556%        6.032%        1.8%
 top    own check, M1 to M9, 0a4bc6f          1.356%        1.655%        1.8%
+slice  release 1.2 build, e792500            0.484%        0.530%        0.6%
+top    release 1.2 build, e792500            6.266%        6.143%        1.8%
+top    own check, M1 to M9, e792500          1.419%        1.409%        1.8%
 =====  ====================================  ============  ============  =====
 
 On the slice of 025ad63 the worst drop stands at the north row: a repeater
@@ -926,3 +930,137 @@ has no fault, and the bench's runs ``+test=bist`` and ``+test=bist_fault``
 plant stuck bits in memory models, which BIST must report in the right slice
 and bank group. Monitors on every macro model check that each macro receives
 its whole March C- pass.
+
+15. Spare cells
+===============
+
+Both levels carry clusters of spare cells, so that a logic fix after the base
+layers have been released can be made by changing metal and vias alone. A
+spare has its inputs tied and its output open until a change wires it in.
+
+15.1 Kit
+--------
+
+Every cluster holds the same kit of 25 cells, listed below. The kit is drawn
+from the cells that the routed netlists already use, so that a change made
+with it meets the same timing models as the logic around it. All spares are
+RVT, the flip-flops' own threshold, because a change of threshold is a change
+of the base layers.
+
+=====================  =====  ==================================================
+Cell                   Count  Use in a fix
+=====================  =====  ==================================================
+INVx1                  2      inversion, select polarity of a mux
+INVx4                  1      inversion driving a longer ECO net
+BUFx2                  1      buffering, hold delay
+BUFx4                  1      driving an ECO net of up to 110 um
+NAND2x1                2      gating, decode
+NOR2x1                 2      gating, decode
+AO21x1                 2      AND-OR, a register's enable or set term
+OA21x2                 2      OR-AND, a register's clear term
+AO22x1                 2      two-input mux with an INVx1 on the select
+XOR2x2                 2      CRC and parity trees
+XNOR2x2                1      CRC and parity trees, compare
+SDFHx1                 2      register, as every register of the design
+DFFHQNx1               1      register without scan, pipeline stage
+TIELOx1                3      ties of the cluster's inputs
+TIEHIx1                1      tie of active-low pins, a constant one
+=====================  =====  ==================================================
+
+The kit has no 2:1 multiplexer cell, so a mux is an AO22x1 with an INVx1 on
+its select. The design's registers reset synchronously (section 10), so a
+register added by a fix is an SDFHx1 with its reset term in an AO21x1 or
+OA21x2. The crossing's cluster at the top also holds two DFFASRHQNx1, the
+reset synchronizers' flip-flop with asynchronous set and reset, for a fix to
+a synchronizer or a reset path. Its set and reset are tied inactive to the
+TIEHIx1.
+
+15.2 Clusters
+-------------
+
+Each level's clusters sit where a fix is most likely to land, beside the
+registers that they serve. The table below gives the clusters of each level,
+as ``flow/LEVEL/spare_plan.txt`` lists them. The flow places each cluster at
+the k-means centre of its served registers in the global placement, moved to
+the nearest point whose 7 um by ten-row window holds twice the kit's area
+free and no macro (``scripts/spares.py sites``). The centres are written to
+``spare_sites.txt`` beside the level's results, which the spare check reads.
+
+=====  ==========  ========  =========  ==============================================
+Level  Function    Clusters  Clock      Registers served
+=====  ==========  ========  =========  ==============================================
+slice  egress      6         core_clk   header rewrite, CRC regeneration and outbound
+                                        register (``u_egress``)
+slice  control     2         core_clk   copy-buffer occupancy, flush, late rows, read
+                                        control, reset pipeline
+slice  events      1         core_clk   collision and range events, CRC mismatch
+slice  lookup      3         core_clk   table lookup and table requests
+slice  bist        3         core_clk   memory BIST
+top    crc         2         core_clk   ingress CRC check sums and verdict
+top    stamp       1         core_clk   slot counter and arrival stamp
+top    launch      2         core_clk   spine launch register
+top    north       2         core_clk   north spine bank
+top    south       2         core_clk   south spine bank
+top    registers   2         core_clk   register block, event counters, table access
+top    crossing    1         apb_clk    APB crossing
+=====  ==========  ========  =========  ==============================================
+
+That gives 15 clusters and 375 spares in the slice, 1.0% of its 37,002 cells
+at the clock tree of release 1.1, and 12 clusters and 302 spares at the top,
+about 1% of its own cells. Every spare lies within 10 um of its cluster's
+centre, and every served register lies within 80 um of the nearest cluster of
+its function. An ECO net of 80 um straight-line length is at most 113 um
+routed. On M4 and M5 (20 ohm/um and 0.19 fF/um in the kit's extraction
+rules) that is 2.3 kohm and 21 fF, about 25 ps of wire delay, and a BUFx4
+from the kit drives it in about 20 ps at the slow corner. A fix therefore
+spends about 45 ps on its farthest reach, 7% of the 640 ps cycle, and less on
+a nearer one.
+
+15.3 Build
+----------
+
+The spares are created after global placement, before the first repair, by
+``flow/scripts/spares.tcl``. Each cluster is placed on about five rows
+around its centre, clear of taps and macro halos, with placement status
+FIRM, so that legalization moves the logic around it and the cluster stays
+where it was planned. The gates and ties are dont_touch, and so are the tie
+nets, so that repair, the clock tree builder and detailed placement leave them
+as they are. The flip-flops are not dont_touch, because the tree builder
+stops on a dont_touch sink.
+
+Every input is tied low by one of the cluster's three TIELOx1 cells, two for
+the gates and one for the flip-flops, and active-low set and reset pins are
+tied high. The spare flip-flops' clock pins are on the clock tree (core_clk,
+or apb_clk in the crossing's cluster), so the tree builder balances them with
+the registers around them. A change that uses one then rewires only its data
+pins, at the cost now of 45 more clock sinks in the slice and 38 at the top,
+under 1% of each level's sinks. With the clock pins tied instead, a change
+would have to route a clock net to the spare in metal, unbalanced against the
+tree, which at this clock costs hold and skew margin that a late change
+cannot check as well as the tree builder.
+
+Left to itself, the tree builder answered the spare clusters' small change
+of the placement with leaf clusters of about 45 sinks in place of about 21,
+which raised the slice's mean insertion delay by 42 ps at the slow corner.
+The spares' clock load was not the cause: with their clock pins tied, the
+same placement gave 433 ps. The slice's leaf clusters are therefore sized at
+20 sinks, which brings the routed slice back to 365.5 ps (release 1.1:
+362.6 ps).
+
+The spares are not on the scan chains, which are stitched before they are
+created. A register added by a change is therefore not scanned unless the
+change also stitches it: an SDFHx1 spare can be put on a chain by rewiring
+its SI and SE pins in metal, which lengthens that chain by one and changes
+the test patterns. The floorplan check counts the spare flip-flops apart and
+fails if one is on a chain.
+
+15.4 Cost
+---------
+
+The spares take 45.3 um2 in the slice, 0.7% of its cell area and 0.1% of its
+core, and 37.0 um2 at the top. The slice's utilization is 63.6% (cells, taps
+and SRAMs over the core, release 1.2 build), against 63.3% in release 1.1
+and the 63% of section 12.2. Most of the rise comes from the larger clock
+tree of section 15.3. The outlines of both levels and the die stay as they
+were. Scan balance, SLVT share, timing, static drop and power of release 1.2
+are compared with release 1.1 in ``runs/release_1_2.rst``.
