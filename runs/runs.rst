@@ -171,6 +171,8 @@ Record                    Runs
 ``ir/top_grid.rst``       the own check of the top's whole grid, and the bump map
 ``release.rst``           release 1.0: make signoff from a clean clone of c02a1ff
 ``release_1_1.rst``       release 1.1: make signoff from a clean clone of 0a4bc6f
+``release_1_2.rst``       release 1.2: spare cells, make signoff from a clean clone
+                          of e792500, the other draw and the release bars
 ========================  =======================================================
 
 4. Sign-off excerpts
@@ -201,25 +203,27 @@ File                              Run folder
 ``mcp_slice_mutants_first.txt``   ``build/bench2/slice_mut1``
 ``mcp_slice_mutants_second.txt``  ``build/bench2/slice_mut2``
 ``mcp_top_coverage.txt``          ``build/bench2/top_cov``
+``mcp_slice_1_2.txt``             ``build/signoff/mcp_slice`` (release 1.2 clone)
+``mcp_top_1_2.txt``               ``build/signoff/mcp_top`` (release 1.2 clone)
 ================================  =============================================
 
 5. Layout pictures
 ==================
 
-The two pictures beside this table are the flow's final pictures of the
-release builds. The flow draws no supply wires in them, so the pictures of
-release 1.0 (c02a1ff) and release 1.1 (0a4bc6f), whose layouts differ only in
-the top's M9 straps, M8-M9 vias and supply pins, are equal byte for byte.
+The pictures beside this table are the flow's final pictures of the release
+1.2 build at e792500, and the same pictures with a red ring round each spare
+cluster (``make spare-pictures``).
 
-``mcp_slice_final.png`` shows the routed slice (DEF hash 10fefcb75642496f,
-2400 x 905 pixels).
+``mcp_slice_final.png`` shows the routed slice (DEF hash 8c088d16078b16a0,
+2400 x 905 pixels), and ``mcp_slice_final_spares.png`` its 15 spare clusters.
 
-.. image:: mcp_slice_final.png
+.. image:: mcp_slice_final_spares.png
 
 ``mcp_top_final.png`` shows the routed top with its six slices (DEF hash
-cbd9d30144a159f0 in release 1.1, 1200 x 2071 pixels).
+bf0e40211f9449e9, 1200 x 2071 pixels), and ``mcp_top_final_spares.png`` its
+12 spare clusters in the west strip.
 
-.. image:: mcp_top_final.png
+.. image:: mcp_top_final_spares.png
 
 6. Clean runs and whole sign-off runs
 =====================================
@@ -358,7 +362,57 @@ Time      Commit    Level  Run                                                Re
                                                                               DEFs equal the release 1.1 build's
 12:31     441b596   both   ``.ci/run``                                        16 passed, 0 failed, about 20 minutes;
                                                                               DEFs equal the release 1.1 build's
+14:39     a2f5445   both   mutants, ``--seed 2027`` (another draw)            slice 29/30 and 19/20 (survivors 23, 93),
+                                                                              top 27/30 and 20/20 (11, 30, 31); tests
+                                                                              added in 9ada640
+14:47     432abb4   slice  build with the first spares (sites from the        setup +6.9 ps, hold +4.1 ps, 37,893 cells;
+                           release 1.1 placement)                             mean insertion 394.9 ps (1.1: 362.6 ps)
+14:55     432abb4   top    build on that slice                                flow setup +3.5 ps, hold +5.9 ps, 33,532
+                                                                              cells
+15:05     432abb4   slice  scratch: spare flip-flops' clocks tied             insertion after the tree 433.2 ps, against
+                                                                              422.5 ps on the tree
+15:13     e792500   top    scratch: the V6 bar grid on that slice             flow outbound -17.7 ps (not real, see
+                                                                              ``release_1_2.rst``), spine +7.8 ps
+15:27     432abb4   top    rebuild with the release 1.1 grid                  as at 14:55
+15:36     432abb4   top    sites from the top's own global placement          flow outbound -16.1 ps, spine +5.1 ps
+15:40     432abb4   slice  scratch: tree builder runs, clusters 20, 22,       insertion 403.2, 401.2 ps; spares PLACED:
+                           spares PLACED, spares removed                      305 buffers; spares removed: 358
+15:44     432abb4   slice  ``make signoff`` checks on the first spare slice   SIGNOFF PASS, 29 passed, no entry for the
+                           (scratch folder)                                   spares
+15:47     6ad09c2   slice  build with clusters of 20 and sites in the flow    setup +6.0 ps, hold +4.1 ps, 38,069 cells,
+                                                                              63.6%, insertion 365.5 ps; DEF 8c088d16
+16:04     e792500   top    build with the V6 bar grid                         sign-off slack FAIL: setup -6.3 ps (south
+                                                                              bank read path), hold -6.6 ps at TT;
+                                                                              flat: two spine pins 2.5 ps over budget
+16:16     f972e99   top    ECO with the setup pass and the typical corner     sign-off slack FAIL: setup -6.4 ps
+16:26     f972e99   top    ECO setup margin 12 ps                             sign-off slack FAIL: setup -6.8 ps
+16:34     f972e99   top    ECO sizing in three passes                         sign-off slack FAIL: setup -4.7 ps
+16:45     f972e99   top    ECO sizing to 25 ps                                sign-off slack PASS: setup +13.0 ps, hold
+                                                                              +4.3 ps; flat FAIL: port skew 83.9 ps
+                                                                              (slow), 79.2 ps (fast), limit 75
+16:58     f972e99   top    scratch: one clock cell for all slices             sign-off setup -21.6 ps, port skew
+                                                                              101.1 ps
+17:14     f972e99   top    scratch: slice clock cells chosen without the      the same cells as at 16:45
+                           outbound ports, or earliest within the margins
+17:19     e792500   top    rebuild in the working tree                        DEF bf0e4021, as at 16:45
+17:26     e792500   both   ``make signoff``, build from a clean clone         739 s; DEFs 8c088d16 (slice), bf0e4021 (top)
+17:42     e792500   slice  ``make signoff``, sign-off of the slice            SIGNOFF PASS, 27 passed, setup +3.3 ps,
+                                                                              hold +3.7 ps (``signoff/mcp_slice_1_2.txt``)
+17:48     e792500   top    ``make signoff``, flat timing and port clock       FAIL: port registers' skew 83.9 ps (slow),
+                                                                              79.2 ps (fast), limit 75
+18:07     e792500   slice  ``signoff run --seed 2027`` and ``--release``,     both SIGNOFF FAIL on record alone (release
+                           working tree                                       1.1's figures in signoff.csv), 28 passed
+19:00     e792500   top    ``make signoff``, sign-off of the top              SIGNOFF OPEN, 27 passed, setup +13.0 ps,
+                                                                              hold +4.3 ps, ir open (``tool:``)
+                                                                              (``signoff/mcp_top_1_2.txt``)
+19:02     e792500   both   ``make signoff``, own drop check and summary       top 1.419% VDD, 1.409% VSS; exit 1 on the
+                                                                              two skew steps (``release_1_2.rst``)
+19:14     e792500   top    ``--seed 2027`` and ``--release`` whole runs       stopped before their end (landing)
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
-recorded in ``closure.rst``.
+recorded in ``closure.rst``. The rows from 14:39 on were made on
+2026-12-26 for release 1.2 (``release_1_2.rst``). A run of the working tree
+is named by the first commit that holds its files, or by the next commit
+where the tree was between two. Scratch runs used copies of the tree with
+the change named, which no commit holds.

@@ -3,32 +3,32 @@ mcp_slice,bench_latency_cycles,14
 mcp_slice,bench_link_gbps,800
 mcp_slice,bench_peak_from_ns,20732.2
 mcp_slice,bench_peak_to_ns,21710.7
-mcp_slice,cell_area_um2,6044.23
+mcp_slice,cell_area_um2,6182.18
 mcp_slice,core_area_um2,40366.2
 mcp_slice,die_area_um2,41360.3
 mcp_slice,excepted_endpoints,0
 mcp_slice,exceptions,2
-mcp_slice,hold_slack_ns,0.002635
+mcp_slice,hold_slack_ns,0.003668
 mcp_slice,period_ns,0.64
-mcp_slice,power_mw,100.092
-mcp_slice,setup_slack_ns,0.008096
+mcp_slice,power_mw,101.475
+mcp_slice,setup_slack_ns,0.003306
 mcp_slice,synth_cells,29030
 mcp_slice,timed_endpoints,43060
-mcp_slice,wire_length_um,717779
+mcp_slice,wire_length_um,720845
 mcp_top,bench_latency_cycles,14
 mcp_top,bench_link_gbps,800
 mcp_top,bench_peak_from_ns,20732.2
 mcp_top,bench_peak_to_ns,21710.7
-mcp_top,cell_area_um2,3874.3
+mcp_top,cell_area_um2,4207.41
 mcp_top,core_area_um2,340322
 mcp_top,die_area_um2,342958
 mcp_top,excepted_endpoints,520
 mcp_top,exceptions,27
-mcp_top,hold_slack_ns,0.003826
+mcp_top,hold_slack_ns,0.004261
 mcp_top,max_delays_ns,10.64
 mcp_top,period_ns,0.64
-mcp_top,power_mw,643.999
-mcp_top,setup_slack_ns,0.014411
-mcp_top,synth_cells,14594
+mcp_top,power_mw,655.029
+mcp_top,setup_slack_ns,0.012992
+mcp_top,synth_cells,14608
 mcp_top,timed_endpoints,31206
-mcp_top,wire_length_um,887168
+mcp_top,wire_length_um,892567
