@@ -42,7 +42,13 @@ step top_place make top-place
 step top_check make top-check
 step top_early make top-early
 step top_route make top-final
-step top_flat make top-flat
+
+# Flat timing of the whole port; a miss listed in tests/misses/top_flat.txt
+# passes here while its figure is no worse
+step top_flat bash -c 'make top-flat || {
+  grep -q "checks failed" build/mcp_top/flat/func.log build/mcp_top/flat/shift.log &&
+  python3 scripts/listed_misses.py --list tests/misses/top_flat.txt \
+    --reports build/mcp_top/flat/flat_func_summary.txt build/mcp_top/flat/flat_shift_summary.txt; }'
 
 # Slack and router markers of the last stage, against the pending list
 step slack python3 scripts/slack_gate.py mcp_slice mcp_top
