@@ -273,7 +273,8 @@ top    whole run, clean clone, 18:11      stopped at 19:14 after the structure, 
                                           checks (all passed): run beside ``make
                                           signoff`` at two threads, it could not end
                                           before the session's landing
-top    mutants alone, clean clone         @TOP_SEED_MUT_ROW@
+top    mutants alone, clean clone         30/30 and 20/20 (1 proved equivalent, 1 set
+                                          aside by the draw's rule), 19:14 to 19:20
 =====  =================================  ================================================
 
 The slice's drc draw found no marker in a judged rule, so no fix was needed

@@ -408,6 +408,7 @@ Time      Commit    Level  Run                                                Re
 19:02     e792500   both   ``make signoff``, own drop check and summary       top 1.419% VDD, 1.409% VSS; exit 1 on the
                                                                               two skew steps (``release_1_2.rst``)
 19:14     e792500   top    ``--seed 2027`` and ``--release`` whole runs       stopped before their end (landing)
+19:20     e792500   top    ``--seed 2027 --only mutants``, clean clone        30/30 and 20/20
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
