@@ -331,6 +331,10 @@ level; the project's own proofs against the RTL are.
 10. Not run, and weaknesses
 ===========================
 
+- A clean run of CI at 9b0d145 passed all 17 steps in about 22 minutes, with
+  DEFs equal to the release build's. The run at 2a262ff failed its top_flat
+  step on the port skew, which CI now takes as a listed miss
+  (``tests/misses/top_flat.txt``).
 - The top's whole run with ``--seed 2027`` and its ``--release`` run were
   stopped before their end (sections 7 and 8), so the top's other drc draw
   was not made.

@@ -409,6 +409,10 @@ Time      Commit    Level  Run                                                Re
                                                                               two skew steps (``release_1_2.rst``)
 19:14     e792500   top    ``--seed 2027`` and ``--release`` whole runs       stopped before their end (landing)
 19:20     e792500   top    ``--seed 2027 --only mutants``, clean clone        30/30 and 20/20
+19:58     2a262ff   both   ``.ci/run``                                        16 passed, 1 failed: top_flat on the port
+                                                                              skew; the step now takes listed misses
+20:04     9b0d145   both   ``.ci/run``                                        17 passed, 0 failed, about 22 minutes;
+                                                                              DEFs equal the release 1.2 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
