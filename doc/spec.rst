@@ -714,9 +714,29 @@ it (commit f1aafd5). On the layouts of 025ad63 routing left the six clock pins
 45 ps apart at the slow corner, and a slice clocked late misses setup on its
 outbound ports while one clocked early leaves the spine less of the period. The routed-layout ECO therefore
 gives each slice's buffer the cell that yields the best worst setup slack
-over the slice's outbound, input and response paths, with hold kept above the
-margin (``flow/scripts/eco_hold.tcl``). Because the latency is fixed and
-equal on all links, the near slices gain nothing from being near.
+over the slice's outbound and response paths, with hold on those paths and on
+the spine inputs kept above the margin (``flow/scripts/eco_hold.tcl``). Setup
+on the spine inputs is then met by larger repeaters on the spine runs, which
+gain more there than a later clock at one slice would. Because the latency is
+fixed and equal on all links, the near slices gain nothing from being near.
+
+The slices' pins are thus clocked late on purpose, and the tree reaches the
+far slices through long wires whose delay shrinks less at the fast corner than
+a cell's. Left as built, the tree clocked the ingress capture registers
+earliest of all link port registers, and on the layouts of e792500 the link
+port registers' skew was 83.9 ps at the slow corner and 79.2 ps at the fast
+one. The ECO therefore puts one buffer ahead of the capture registers' part of
+the tree: ahead of those children of the deepest buffer above all capture
+registers that clock any of them, which holds the ingress and the spine's
+launch stage. Of the cells that the level lists, it keeps the one that gives
+the least spread at the worse corner, as long as setup from the delayed
+registers keeps the setup margin (or what it had) and hold into them from
+other registers keeps the hold margin; inbound ports whose hold the later
+capture takes under the margin are mended by the hold pass. The ECO estimates
+the spread from each slice pin's arrival and the latest arrival inside the
+slice that the slice's view gives (its ``max_clock_tree_path``), which stands
+3 to 7 ps above the slices' latest outbound register in flat timing, so the
+estimate errs on the wide side.
 
 Chip integration drives one ``core_clk`` pin and meets the inbound link at
 the ingress capture registers and the outbound links at the slices' outbound

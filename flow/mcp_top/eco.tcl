@@ -35,6 +35,13 @@ set slice_clock_cells {
   BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 }
 
+# Cells that the buffer ahead of the inbound capture registers' part of the
+# tree may take. The one that gives the least spread between the link port
+# registers' clocks while the margins hold is kept (eco_hold.tcl).
+set capture_clock_cells {
+  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+
 set buffer_cell  BUFx2_ASAP7_75t_R
 set min_layer    M2
 set max_layer    M7

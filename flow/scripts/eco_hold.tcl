@@ -165,26 +165,32 @@ proc next_sizes {master} {
 # slice clocked late misses setup on its outbound ports, which take no
 # repair cells, and one clocked early leaves less of the period to the
 # spine. Each slice's buffer takes the cell from the level's list that gives
-# the best worst setup slack over the slice's outbound, input and response
-# paths at the slow corner, while every hold check of those paths keeps the
-# margin at both corners.
+# the best worst setup slack over the slice's outbound and response paths at
+# the slow corner, while every hold check of those paths and of the spine
+# inputs keeps the margin at every corner. Setup on the spine inputs is left
+# to the larger repeaters below: the spine runs to the far slices gain more
+# there than a later clock at one slice would give them, and a later slice
+# widens the link port registers' clock spread.
 proc slice_clock_slacks {slice} {
   set index [string range $slice end end]
   set selections [list \
-    [list -to [get_ports out${index}_*]] \
-    [list -through [get_pins -filter "direction == input" $slice/*]] \
-    [list -through [get_pins -filter "direction == output" "$slice/cfg_* $slice/ev_*"]]]
+    setup_hold [list -to [get_ports out${index}_*]] \
+    hold       [list -through [get_pins -filter "direction == input" $slice/*]] \
+    setup_hold [list -through [get_pins -filter "direction == output" "$slice/cfg_* $slice/ev_*"]]]
   set setup 1e9
   set hold 1e9
-  foreach selection $selections {
-    set paths [find_timing_paths -path_delay max -scene slow {*}$selection -group_path_count 1]
-    if {[llength $paths] > 0} {
-      set setup [expr {min($setup, [get_property [lindex $paths 0] slack])}]
+  # The search gives the worst path of each path group, and the register
+  # block's APB groups can come first in its list: the worst is taken over
+  # them all.
+  foreach {checks selection} $selections {
+    if {$checks eq "setup_hold"} {
+      foreach path [find_timing_paths -path_delay max -scene slow {*}$selection -group_path_count 1] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+      }
     }
     foreach corner $::corners {
-      set paths [find_timing_paths -path_delay min -scene $corner {*}$selection -group_path_count 1]
-      if {[llength $paths] > 0} {
-        set hold [expr {min($hold, [get_property [lindex $paths 0] slack])}]
+      foreach path [find_timing_paths -path_delay min -scene $corner {*}$selection -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
       }
     }
   }
@@ -233,6 +239,267 @@ if {[info exists slice_clock_cells]} {
   }
 }
 utl::info FLW 978 "eco: $reclocked slice clock buffers changed"
+
+# ============================================================================
+# Clock of the inbound capture registers
+# ============================================================================
+# The link port registers (the ingress registers that take in_*, and the
+# slices' outbound registers) share one clock allowance (make
+# top-port-clock). The slices' pins are clocked late on purpose, since the
+# outbound nets take no hold repair, and the tree's runs to the far slices
+# are long wires whose delay hardly shrinks at the fast corner. The capture
+# registers then stand earliest at both corners. Where the level asks for
+# it, one buffer from its list is put ahead of the capture registers' part
+# of the tree: ahead of those children of the deepest buffer that clocks
+# them all which clock any of them. The buffer taken is the one that gives
+# the least spread between the capture registers and the slices' registers
+# at the worse corner, as long as setup from the registers that it delays
+# keeps the setup margin or what it had, and hold into them from other
+# registers keeps the hold margin or what it had. Inbound ports that then
+# miss hold are mended by the hold pass below, like any other end.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 975 "eco: no core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Latest clock arrival inside a slice after its clock pin, from the slice's
+# view at each corner (its max_clock_tree_path at the slew at the pin)
+set slice_tree_tables {}
+proc slice_tree_delay {corner slew} {
+  if {![dict exists $::slice_tree_tables $corner]} {
+    dict set ::slice_tree_tables $corner [slice_tree_table $corner]
+  }
+  lassign [dict get $::slice_tree_tables $corner] index values
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# The slew index and rise values of the slice view's max_clock_tree_path
+proc slice_tree_table {corner} {
+  foreach file $::env(ECO_[string toupper $corner]_LIBS) {
+    if {![string match *mcp_slice* [file tail $file]]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+      utl::error FLW 974 "eco: no max_clock_tree_path in $file"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if {$at >= 0} {
+      set at [string first "index_1(\"" $text $at]
+    }
+    if {$at < 0} {
+      utl::error FLW 964 "eco: no index of $template in $file"
+    }
+    set end [string first "\"" $text [expr {$at + 9}]]
+    set index [string range $text [expr {$at + 9}] [expr {$end - 1}]]
+    if {[llength [split $index ,]] < 2 || [llength [split $index ,]] != [llength [split $values ,]]} {
+      utl::error FLW 963 "eco: max_clock_tree_path table of $file not read"
+    }
+    return [list [split $index ,] [split $values ,]]
+  }
+  utl::error FLW 973 "eco: no slice view among the libraries of the $corner corner"
+}
+
+proc clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver is_port]} {
+    return ""
+  }
+  return [$driver instance]
+}
+
+# Register clock pins below a clock buffer
+proc clock_registers {cell} {
+  set registers {}
+  set todo [list $cell]
+  while {[llength $todo] > 0} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set net [get_nets -of_objects [get_pins -of_objects $current -filter "direction == output"]]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $load is_register_clock]} {
+        lappend registers $load
+      } elseif {[regexp {^BUFx} [get_property [$load instance] ref_name]]} {
+        lappend todo [$load instance]
+      }
+    }
+  }
+  return $registers
+}
+
+# Spread of the link port registers' clock at each corner: the capture
+# registers' own arrivals, and each slice's pin arrival with its view's
+# latest internal arrival. Returns {corner spread ...}.
+proc link_spreads {captures} {
+  set spreads {}
+  foreach corner $::corners {
+    set arrivals [lmap pin $captures {clock_arrival $pin $corner}]
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    foreach slice [get_cells -quiet u_slice*] {
+      set pin [get_pins [get_full_name $slice]/core_clk]
+      set late [expr {[clock_arrival $pin $corner] + [slice_tree_delay $corner [get_property $pin slew_max]]}]
+      set high [expr {max($high, $late)}]
+    }
+    dict set spreads $corner [expr {$high - $low}]
+  }
+  return $spreads
+}
+
+proc worst_spread {spreads} {
+  return [tcl::mathfunc::max {*}[dict values $spreads]]
+}
+
+# Setup from the delayed registers at the slow corner, and hold into them
+# from registers at every corner
+proc delayed_slacks {registers} {
+  set setup 1e9
+  foreach path [find_timing_paths -path_delay max -scene slow -from $registers -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  set hold 1e9
+  set cells [lmap pin $registers {get_full_name [$pin instance]}]
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scene $corner -from [all_registers -clock_pins] \
+                    -to [get_cells $cells] -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+if {[info exists capture_clock_cells]} {
+  set captures {}
+  foreach path [find_timing_paths -path_delay max -scene slow -from [get_ports in_*] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [$end instance]
+    if {[get_property $cell is_sequential]} {
+      dict set captures [get_full_name $cell] [get_pins -of_objects $cell -filter "is_register_clock"]
+    }
+  }
+  set capture_pins [dict values $captures]
+  if {[llength $capture_pins] == 0} {
+    utl::error FLW 972 "eco: no registers take the inbound ports"
+  }
+
+  # The deepest buffer above every capture register
+  set chain {}
+  set cell [clock_driver [lindex $capture_pins 0]]
+  while {$cell ne "" && [regexp {^BUFx} [get_property $cell ref_name]]} {
+    lappend chain $cell
+    set cell [clock_driver [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  set common ""
+  foreach cell $chain {
+    set below [lmap pin [clock_registers $cell] {get_full_name $pin}]
+    set all 1
+    foreach pin $capture_pins {
+      if {[lsearch -exact $below [get_full_name $pin]] < 0} {
+        set all 0
+        break
+      }
+    }
+    if {$all} {
+      set common $cell
+      break
+    }
+  }
+  if {$common eq ""} {
+    utl::error FLW 969 "eco: no clock buffer above all inbound capture registers"
+  }
+
+  # Its children that clock capture registers, and the registers below them
+  set capture_names [lmap pin $capture_pins {get_full_name $pin}]
+  set children {}
+  set delayed {}
+  set net [get_nets -of_objects [get_pins -of_objects $common -filter "direction == output"]]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^BUFx} [get_property [$load instance] ref_name]]} {
+      continue
+    }
+    set below [clock_registers [$load instance]]
+    foreach pin $below {
+      if {[lsearch -exact $capture_names [get_full_name $pin]] >= 0} {
+        lappend children $load
+        lappend delayed {*}$below
+        break
+      }
+    }
+  }
+
+  set spreads [link_spreads $capture_pins]
+  lassign [delayed_slacks $delayed] setup_before hold_before
+  utl::info FLW 968 [format "eco: inbound capture clock below %s, %d registers under %d buffers; spread %s; setup %.1f ps, hold %.1f ps" \
+    [get_full_name $common] [llength $delayed] [llength $children] \
+    [join [lmap {corner spread} $spreads {format "%s %.1f ps" $corner $spread}] ", "] $setup_before $hold_before]
+
+  # The buffer stands among the children, so that its output net stays short.
+  set xs {}
+  set ys {}
+  foreach load $children {
+    lassign [[$block findInst [get_full_name [$load instance]]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+  set best ""
+  set best_spread [worst_spread $spreads]
+  begin_changes
+  set buffer [insert_buffer -buffer_cell [lindex $capture_clock_cells 0] -load_pins $children -location $location \
+                -buffer_name capture_clock -net_name capture_clock_net]
+  set cell [get_cells [$buffer getName]]
+  foreach candidate $capture_clock_cells {
+    replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+    set spreads [link_spreads $capture_pins]
+    lassign [delayed_slacks $delayed] setup hold
+    utl::info FLW 967 [format "eco: inbound capture clock buffer %s: spread %s; setup %.1f ps, hold %.1f ps" $candidate \
+      [join [lmap {corner spread} $spreads {format "%s %.1f ps" $corner $spread}] ", "] $setup $hold]
+    if {[worst_spread $spreads] < $best_spread - 1.0 && $setup >= min($setup_margin, $setup_before)
+        && $hold >= min($hold_margin, $hold_before)} {
+      set best $candidate
+      set best_spread [worst_spread $spreads]
+    }
+  }
+  if {$best ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+    dict set movable [$buffer getName] 1
+  } else {
+    # No buffer served: its loads go back to the net that it took them from.
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  utl::info FLW 965 [format "eco: inbound capture clock buffer %s, worst spread %.1f ps" \
+    [expr {$best eq "" ? "none" : $best}] $best_spread]
+}
 
 # A level may ask for further passes, which find the paths again and reach
 # the cells whose drivers the pass before made larger.
