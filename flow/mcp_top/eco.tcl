@@ -15,6 +15,11 @@ set setup_margin 12
 # speeding up hold buffers for them only took hold from the inbound ports.
 # The spine inputs and the register block's read paths need the pass: with
 # the spare cells' placement, sign-off found them up to 6 ps short.
+# The inbound ports' hold chains are kept from the routed repair; an end that
+# the later capture clock takes under the margin may have its chain made
+# longer here (eco_hold.tcl).
+set kept_hold_ports in_*
+
 set setup_pass   1
 set setup_ports  0
 set hold_loan    0

@@ -256,7 +256,8 @@ utl::info FLW 978 "eco: $reclocked slice clock buffers changed"
 # at the worse corner, as long as setup from the registers that it delays
 # keeps the setup margin or what it had, and hold into them from other
 # registers keeps the hold margin or what it had. Inbound ports that then
-# miss hold are mended by the hold pass below, like any other end.
+# miss hold are mended by the hold pass below, which may lengthen their kept
+# hold chains where the level names them in kept_hold_ports.
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -600,6 +601,41 @@ foreach corner $corners {
   }
 }
 utl::info FLW 991 "eco: [dict size $misses] endpoints under $hold_margin ps of hold"
+
+# The inbound hold chains that the routed repair keeps as they stand
+# (top_cts_repair.tcl) are dont_touch. Where a level names its ports in
+# kept_hold_ports, an end that such a port reaches under the margin has the
+# cells and nets of its path released, so that the passes below can make
+# its buffers slower or add one. The other kept chains stay as they are.
+set released 0
+if {[info exists kept_hold_ports]} {
+  dict for {end path} $misses {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] || ![string match $kept_hold_ports [get_full_name $start]]} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [$pin instance]
+      if {[get_property $cell is_sequential]} {
+        continue
+      }
+      set odb_inst [$block findInst [get_full_name $cell]]
+      if {$odb_inst ne "NULL" && [$odb_inst isDoNotTouch]} {
+        $odb_inst setDoNotTouch 0
+        incr released
+      }
+      set net [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+      if {$net ne "NULL" && [$net getNet] ne "NULL" && [[$net getNet] isDoNotTouch]} {
+        [$net getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
+utl::info FLW 962 "eco: $released cells of kept inbound hold chains released"
 
 # ============================================================================
 # Buffers on each branch, one at a time
