@@ -139,25 +139,27 @@ the APB registers. The figures below are from flat timing of the routed port
 ========  ==========================  =====  ===============  ========
 Corner    Port registers              Count  Insertion (ps)   Skew
 ========  ==========================  =====  ===============  ========
-slow      ``in_*`` capture            577    684.8 to 695.6   10.8 ps
+slow      ``in_*`` capture            577    704.6 to 715.3   10.7 ps
 slow      ``out*`` launch             3,462  711.3 to 768.7   57.4 ps
-fast      ``in_*`` capture            577    387.3 to 396.7   9.4 ps
-fast      ``out*`` launch             3,462  429.9 to 466.5   36.6 ps
+fast      ``in_*`` capture            577    397.2 to 406.5   9.3 ps
+fast      ``out*`` launch             3,462  429.9 to 467.0   37.1 ps
 slow      APB, ``apb_clk``            81     89.7 to 92.4     2.7 ps
 fast      APB, ``apb_clk``            81     47.1 to 50.4     3.3 ps
 ========  ==========================  =====  ===============  ========
 
-The skew among all link port registers is 83.9 ps at the slow corner and
-79.2 ps at the fast one in release 1.2, over the 75 ps that the port budgets
-allow (Specification, section 12.5), where release 1.1 had 63.3 and 69.1 ps.
-This is an open item (section 10).
+The skew among all link port registers is 64.1 ps at the slow corner and
+69.8 ps at the fast one in release 1.2, within the 75 ps that the port
+budgets allow (Specification, section 12.5); release 1.1 had 63.3 and
+69.1 ps. The ingress capture registers are clocked through one buffer more
+than the rest of the top's tree, which the routed ECO places so that they
+stand among the slices' outbound registers.
 
 The port budgets below are external delays. Sign-off counts them from the
 register nearest the mean clock arrival of the top's own registers, and flat
 timing of the whole port also counts the link budgets from the mean insertion
 delay of each link's own port registers, where they keep a setup margin of
-90.8 ps inbound and 71.3 ps outbound at the slow corner and a hold margin of
-22.2 ps inbound and 10.6 ps outbound at the fast corner (release 1.2 build).
+79.8 ps inbound and 71.5 ps outbound at the slow corner and a hold margin of
+29.3 ps inbound and 10.4 ps outbound at the fast corner (release 1.2 build).
 
 ==============  ======  ==============  ==============
 Ports           Mode    Input delay     Output delay
@@ -262,14 +264,11 @@ base layers.
 The items below were open at release 1.2. Each is listed with its cause and
 figure in the README, and the sign-off command's in ``signoff/pending``.
 
-- The skew of the port registers' clocks, 83.9 ps at the slow corner and
-  79.2 ps at the fast one, over the 75 ps that the link budgets of section 5
-  assume. The slices' outbound registers are the late ones. Every link port
-  still meets its own budget in flat timing, so a chip team that takes the
-  ports' budgets as given is not affected, but one that relies on the 75 ps
-  bound between inbound and outbound registers is.
 - The top's static drop in sign-off, whose solver loads each slice at one
   node. The project's own check of the top's whole grid stands in for it
   (section 4).
-- One top-level mutant survivor: the south spine bank's reset held released,
-  which no check at the port's pins can see.
+- Two top-level mutant survivors: the south spine bank's reset held
+  released, which no check at the port's pins can see, and the end of the
+  BIST's issuing, a change that moves no output.
+- The top's deck run on another draw of windows (``--seed``) was not made
+  on release 1.2; the slice's passed.

@@ -731,8 +731,10 @@ registers that clock any of them, which holds the ingress and the spine's
 launch stage. Of the cells that the level lists, it keeps the one that gives
 the least spread at the worse corner, as long as setup from the delayed
 registers keeps the setup margin (or what it had) and hold into them from
-other registers keeps the hold margin; inbound ports whose hold the later
-capture takes under the margin are mended by the hold pass. The ECO estimates
+other registers keeps the hold margin. Inbound ports whose hold the later
+capture takes under the margin are mended by the ECO's hold pass, which may
+lengthen their hold chains, kept as they stand through the routed repair, for
+these ends alone. The ECO estimates
 the spread from each slice pin's arrival and the latest arrival inside the
 slice that the slice's view gives (its ``max_clock_tree_path``), which stands
 3 to 7 ps above the slices' latest outbound register in flat timing, so the
@@ -743,19 +745,19 @@ the ingress capture registers and the outbound links at the slices' outbound
 registers. The port's clock model is the insertion delay from the clock pin
 to those port registers, which the flat timing of the routed port measures
 (``make top-port-clock``, midway between the early and late arrival). The
-figures below are from the layouts of commit c02a1ff.
+figures below are from the layouts of commit f9f3815 (release 1.2).
 
 ========  =================  ============  ===============  ========
 Corner    Registers          Count         Insertion delay  Skew
 ========  =================  ============  ===============  ========
-slow      ``in_*`` capture   577           696.6 to 709.7   13.1 ps
-slow      ``out*`` launch    3,462         690.4 to 753.7   63.3 ps
-slow      both                                               63.3 ps
-fast      ``in_*`` capture   577           388.0 to 395.9   7.9 ps
-fast      ``out*`` launch    3,462         416.2 to 457.2   40.9 ps
-fast      both                                               69.1 ps
-slow      APB, ``apb_clk``   81            94.7 to 98.8     4.1 ps
-fast      APB, ``apb_clk``   81            48.7 to 53.1     4.4 ps
+slow      ``in_*`` capture   577           704.6 to 715.3   10.7 ps
+slow      ``out*`` launch    3,462         711.3 to 768.7   57.4 ps
+slow      both                                               64.1 ps
+fast      ``in_*`` capture   577           397.2 to 406.5   9.3 ps
+fast      ``out*`` launch    3,462         429.9 to 467.0   37.1 ps
+fast      both                                               69.8 ps
+slow      APB, ``apb_clk``   81            89.7 to 92.4     2.7 ps
+fast      APB, ``apb_clk``   81            47.1 to 50.4     3.3 ps
 ========  =================  ============  ===============  ========
 
 The skew among all link port registers may be at most 75 ps at either
@@ -764,8 +766,8 @@ budget of the slice holds 35 ps for the lag behind the buffer at each slice's
 clock pin and 40 ps for the OCV of the top's tree beyond the port's own
 320 ps, and the inbound budget holds none. Timed against the mean insertion
 delay of their own port registers, the link ports keep a setup margin of
-90.6 ps inbound and 56.2 ps outbound at the slow corner, and a hold margin of
-25.1 ps inbound and 11.3 ps outbound at the fast corner.
+79.8 ps inbound and 71.5 ps outbound at the slow corner, and a hold margin of
+29.3 ps inbound and 10.4 ps outbound at the fast corner (release 1.2).
 Inside a slice, the macros of each bank group are clocked ahead of their
 interface flip-flops, so that the hold at the 576 write-data pins of a group is
 met without hold buffers. The clock tree scripts state that skew.
@@ -896,9 +898,9 @@ top    own check, M1 to M9, c02a1ff          1.560%        1.805%        1.8%
 slice  release 1.1 build, 0a4bc6f            0.472%        0.514%        0.6%
 top    release 1.1 build, 0a4bc6f            7.556%        6.032%        1.8%
 top    own check, M1 to M9, 0a4bc6f          1.356%        1.655%        1.8%
-slice  release 1.2 build, e792500            0.484%        0.530%        0.6%
-top    release 1.2 build, e792500            6.266%        6.143%        1.8%
-top    own check, M1 to M9, e792500          1.419%        1.409%        1.8%
+slice  release 1.2 build, f9f3815            0.484%        0.530%        0.6%
+top    release 1.2 build, f9f3815            6.266%        6.143%        1.8%
+top    own check, M1 to M9, f9f3815          1.419%        1.409%        1.8%
 =====  ====================================  ============  ============  =====
 
 On the slice of 025ad63 the worst drop stands at the north row: a repeater

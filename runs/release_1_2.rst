@@ -9,12 +9,12 @@ Release 1.2 Build
 1. Change
 =========
 
-Release 1.2 is commit e792500. It adds spare cells to both levels, so that a
+Release 1.2 is commit f9f3815. It adds spare cells to both levels, so that a
 logic fix after the base layers have been released can be made in metal
 alone (Specification, section 15): 375 spares in 15 clusters in the slice
 and 302 in 12 clusters at the top, each beside the registers that it
 serves, with inputs tied by the cluster's own ties, outputs open and the
-spare flip-flops on the clock tree. Four further changes came with them:
+spare flip-flops on the clock tree. Five further changes came with them:
 
 - The slice's clock tree takes leaf clusters of 20 sinks. Left to the tree
   builder, the clusters grew from about 21 to about 45 sinks once the spares
@@ -30,37 +30,52 @@ spare flip-flops on the clock tree. Four further changes came with them:
   (section 6).
 - The testbench catches the five survivors of another mutant draw
   (section 7).
+- The top's routed ECO clocks the inbound capture registers through one
+  buffer more, judges each slice's clock cell over every path group, and
+  may lengthen the kept hold chains of inbound ends under its margin
+  (d152577, f9f3815). The first candidate for the release, e792500, had
+  failed its bar on the port registers' clock skew (section 5).
+
+The slice's layout is the same as at e792500 (DEF 8c088d16078b16a0): the
+changes after it touch the top's ECO alone.
 
 2. Run
 ======
 
-``make signoff`` ran once on a clean clone of e792500, on 15 cores, from
-17:13 to 19:02 UTC on 2026-12-26, beside the other-draw and release-bar runs
-of sections 7 and 8. The summary that it wrote is kept in
-``release_1_2/make_signoff_summary.txt`` and reads as below.
+``make signoff`` ran from a clean clone of f9f3815, on 15 cores, from
+23:17 on 2026-12-26 to 01:18 on 2026-12-27 UTC, and wrote the summary kept in
+``release_1_2/make_signoff_summary.txt``, which reads as below. A first run
+of f9f3815 from another clean clone, 22:09 to 23:08, beside the top's
+release-bar and other-draw runs, passed every step that ran but lost the
+top's sign-off run to the machine's memory (the kernel stopped it after its
+corners check, 599 s in) and so wrote no verdict for the top
+(``release_1_2/make_signoff_summary_oom.txt``). It was run again from a new
+clean clone, beside the top's release-bar run only; the top's other-draw run
+was stopped to leave it the memory (section 7).
 
 ============  =======  ===============================================================
 Step          Time     Verdict
 ============  =======  ===============================================================
-build         739 s    pass; DEFs 8c088d16078b16a0 (slice) and bf0e40211f9449e9 (top)
-slice         1012 s   SIGNOFF PASS, 27 checks passed
-top           4628 s   SIGNOFF OPEN, 27 checks passed, ir open under its ``tool:`` row
-netchecks     60 s     pass: 58 chains shifted, reset on RTL and netlist, SLVT share
+build         618 s    pass; DEFs 8c088d16078b16a0 (slice) and b222c298d4ae19fc (top)
+slice         1420 s   SIGNOFF PASS, 27 checks passed
+top           5063 s   SIGNOFF OPEN, 27 checks passed, ir open under its ``tool:`` row
+netchecks     53 s     pass: 58 chains shifted, reset on RTL and netlist, SLVT share
                        12.6%, BIST on the whole netlist
-spares        31 s     pass at both levels; the planted fault failed the check
-floorplan     20 s     pass at both levels, 45 and 38 spare flip-flops on no chain
-flat timing   137 s    FAIL: every slice pin within its budget, port registers' skew
-                       83.9 ps (slow) and 79.2 ps (fast) over 75 ps
-port clock    99 s     FAIL: the same skew (``release_1_2/port_clock.txt``)
-BIST          7 s      pass: 96 of 96 macros tested and passing
-views         514 s    pass: both levels' views built and checked
-top drop      156 s    pass: 1.419% VDD and 1.409% VSS at peak against the top's 1.8%
+spares        36 s     pass at both levels; the planted fault failed the check
+floorplan     25 s     pass at both levels, 45 and 38 spare flip-flops on no chain
+flat timing   185 s    pass: every slice pin and link port within its budget at both
+                       corners in both modes
+port clock    136 s    pass: skew 64.1 ps (slow) and 69.8 ps (fast) against 75 ps
+                       (``release_1_2/port_clock.txt``)
+BIST          8 s      pass: 96 of 96 macros tested and passing
+views         396 s    pass: both levels' views built and checked
+top drop      152 s    pass: 1.419% VDD and 1.409% VSS at peak against the top's 1.8%
 ============  =======  ===============================================================
 
-``make signoff`` ended with exit status 1, on the two steps that hold the
-port registers' clock skew (section 5). The slice and top DEFs equal, bit for
-bit, those built in the working tree from the same files, on which the
-other-draw and release-bar runs were made.
+``make signoff`` ended with exit status 0.
+
+The slice and top DEFs equal, bit for bit, those built in the working tree
+from the same files, on which the release-bar and other-draw runs were made.
 
 3. Sign-off
 ===========
@@ -75,13 +90,20 @@ slice  SIGNOFF PASS, 27 passed         setup +3.3 ps (SS), hold +3.7 ps (FF), dr
                                        0.484% VDD and 0.530% VSS, 101.5 mW, 29,030
                                        cells synthesized, mutants 30/30 and 20/20,
                                        coverage 100% and 100%
-top    SIGNOFF OPEN, 27 passed,        setup +13.0 ps (SS), hold +4.3 ps (FF), 655.0
+top    SIGNOFF OPEN, 27 passed,        setup +13.5 ps (SS), hold +4.5 ps (FF), 655.0
        ir open (``tool:``)             mW, drc on its sample of 696 windows and lvs
                                        passed, levels passed on the slice's run,
-                                       mutants 29/30 and 20/20 (survivor 12; mutant
-                                       100 was set aside by the draw's rule and
-                                       redrawn), coverage 100% and 100%
+                                       mutants 29/30 and 19/20 (survivors 12 and
+                                       100), coverage 100% and 100%
 =====  ==============================  ==============================================
+
+The slice's figures equal those of the first candidate's run, bit for bit
+where the report gives them: its layout did not change. Of the top's
+mutants, survivor 12 (the south spine bank's reset held released) is listed
+in ``signoff/pending`` as before. Survivor 100 (the end of the BIST's
+issuing, a change that moves no output) was set aside by the draw's rule in
+the first candidate's run and left a survivor in this one; it is listed in
+``signoff/pending`` again, and the control bar (70%) is met with 95%.
 
 The top's ir check read 6.27% on VDD at the node of ``u_slice3`` and 6.14% on
 VSS at that of ``u_slice2``, where the solver loads each slice's whole
@@ -106,10 +128,10 @@ The figures of both builds are listed below. Timing is sign-off's, at the
 slow corner for setup and the fast one for hold, in func mode.
 
 ==============================  ==========================  ==========================
-Figure                          Release 1.1 (0a4bc6f)       Release 1.2 (e792500)
+Figure                          Release 1.1 (0a4bc6f)       Release 1.2 (f9f3815)
 ==============================  ==========================  ==========================
 slice setup / hold              +8.1 / +2.6 ps              +3.3 / +3.7 ps
-top setup / hold                +14.4 / +3.8 ps             +13.0 / +4.3 ps
+top setup / hold                +14.4 / +3.8 ps             +13.5 / +4.5 ps
 slice drop, sign-off            0.472% VDD, 0.514% VSS      0.484% VDD, 0.530% VSS
 top drop, sign-off (tool:)      7.56% VDD, 6.03% VSS        6.27% VDD, 6.14% VSS
 top drop, own check at peak     1.356% VDD, 1.655% VSS      1.419% VDD, 1.409% VSS
@@ -117,47 +139,86 @@ port at 1.25 times peak         2.28% VDD, 2.71% VSS        2.38% VDD, 2.42% VSS
 slice power                     100.1 mW                    101.5 mW
 top power (port)                644.0 mW                    655.0 mW
 slice cells (routed)            37,610                      38,069, 375 of them spares
-top's own cells (routed)        29,245                      31,842, 302 of them spares
-cells of the port               254,905                     260,256
+top's own cells (routed)        29,245                      31,843, 302 of them spares
+cells of the port               254,905                     260,257
 slice utilization               63.3%                       63.6%
 slice mean clock insertion      362.6 ps                    365.5 ps (slow, flow)
 SLVT share of the port          13.3%                       12.6%
 scan chain lengths (58)         1,022 to 1,055 (3.1%)       1,022 to 1,055 (3.1%)
-port registers' clock skew      63.3 / 69.1 ps              83.9 / 79.2 ps (FAIL)
+port registers' clock skew      63.3 / 69.1 ps              64.1 / 69.8 ps
 slice DEF                       10fefcb75642496f            8c088d16078b16a0
-top DEF                         cbd9d30144a159f0            bf0e40211f9449e9
+top DEF                         cbd9d30144a159f0            b222c298d4ae19fc
 ==============================  ==========================  ==========================
 
+The first candidate, e792500, read the same figures but for the top: setup
++13.0 ps and hold +4.3 ps, 31,842 top cells, the port registers' skew
+83.9 ps and 79.2 ps, and top DEF bf0e40211f9449e9.
+
 The slice's setup slack fell by 4.8 ps, on a spine input to its capture
-register, and stays positive. The top grew by 2,597 cells, 302 of them
+register, and stays positive. The top grew by 2,598 cells, 302 of them
 spares and most of the rest the ECO's larger repeaters and the hold buffers
-of the rebuilt top. Power rose by 1.7%, with the slice's larger clock tree
-and the top's extra buffers.
+of the rebuilt top. Power rose with the slice's larger clock tree and the
+top's extra buffers.
 
-5. Open: the port registers' clock skew
-=======================================
+5. The port registers' clock skew
+=================================
 
-The project's check of the clock at the link port registers (``make
-top-port-clock``, also held by ``make top-flat``) reads 83.9 ps of skew at
-the slow corner and 79.2 ps at the fast one, against 75 ps. The inbound
-capture registers lie from 684.8 to 695.6 ps and the slices' outbound
-registers from 711.3 to 768.7 ps at the slow corner, the latest in slice 0.
-The link ports themselves keep their budgets: 90.8 ps of setup inbound and
-71.3 ps outbound at the slow corner, 22.2 ps and 10.6 ps of hold at the fast
-one.
+``make signoff`` at the first candidate, e792500, failed two project steps:
+the flat timing and port clock checks read 83.9 ps of skew among the link
+port registers at the slow corner and 79.2 ps at the fast one, against the
+75 ps that the link budgets hold (Specification, section 12.5). The ingress
+capture registers were the earliest link port registers at both corners
+(684.8 to 695.6 ps slow, 387.3 to 396.7 ps fast), and the latest were slice
+0's outbound registers at the slow corner (768.7 ps) and slice 4's at the
+fast one (466.5 ps). The first candidate's record put the cause on the hold
+of slices 0 and 4's spine inputs; a timing session on its ECO database
+showed otherwise:
 
-The slices' clock pins are set by the top's ECO, which gives each slice's
-pin the buffer that clocks it earliest within the hold margin of its spine
-inputs at the fast corner. Slices 2, 3 and 5 take a BUFx6f, slices 0 and 1 a
-BUFx3 (LVT) and slice 4 keeps its BUFx2, because the faster cells miss hold
-on those slices' spine inputs. Two variants were built in the working tree
-and not kept: one cell for all six slices (no faster cell kept every slice's
-hold, so all stayed BUFx2, and the skew rose to 101.1 ps), and the choice
-made without the outbound ports' setup or for the earliest cell within the
-margins (the same cells as the release). Closing the skew needs hold
-buffering on the spine inputs of slices 0 and 4 ahead of the clock choice,
-or a top tree that clocks the slices earlier, and a whole rebuild and
-sign-off run, which did not fit.
+- The ECO's choice of each slice's clock cell took the worst slack of the
+  first path group that the search returned, which for the paths through
+  the slices' inputs was an APB group. The spine inputs were never judged
+  in it. Slice 0 had reached its earliest listed cell; slice 4 was held by
+  hold at the typical corner on 16 read-data paths into the north bank
+  (7.3 ps against the 6 ps margin); slice 5 had its fastest cell.
+- The tree reaches the slices' pins along the column west of the slices,
+  through buffers that drive wires of 40 to 174 um. Slices 4 and 5 were
+  clocked 28 ps after slices 2 and 3 at the fast corner. A larger buffer on
+  a slice's own branch loads the long wire before it: in a scratch session
+  it brought slices 0 and 1 48 ps earlier at the slow corner and 10 ps at
+  the fast one, and slices 4 and 5 not earlier at the fast corner.
+- Smaller leaf buffers over the capture registers delayed them by 1 to 3 ps
+  only, since each smaller leaf sped up its parent.
+
+The capture side was therefore moved. The ECO puts one buffer ahead of the
+children of the deepest clock buffer above all 577 capture registers that
+clock any of them: two buffers, over 1,457 registers of the ingress and the
+spine's launch stage. Of its list it keeps the BUFx12f, which gave the
+least estimated spread (77.8 ps against 87.9 ps, estimates from each slice
+pin's arrival and the slice view's ``max_clock_tree_path``, 3 to 7 ps wider
+than flat timing) while setup out of the delayed registers rose from
+10.7 ps to 13.2 ps and hold into them from registers stayed 16.2 ps. The
+capture registers are clocked 19.9 ps later at the slow corner and 9.9 ps
+later at the fast one. Two more changes came with it:
+
+- The slice clock choice takes the worst slack over every path group. It
+  judges setup on the outbound and response paths and hold on those and on
+  the spine inputs; setup on the spine inputs is left to the ECO's larger
+  repeaters, as it was in effect before. A trial that judged the spine
+  inputs' setup too kept slices 3 and 5 on their BUFx2, and the fast skew
+  read 76.3 ps. In flat timing the spine inputs keep at least 37.1 ps of
+  setup margin against their budget (slice 5).
+- The later capture clock took the hold of some inbound ports under the
+  margin, and their hold chains are kept as dont_touch from the routed
+  repair on, so the ECO's hold pass could not mend them: sign-off read
+  +1.5 ps of hold at the fast corner on ``in_payload[143]`` at d152577. The
+  ECO now releases the chains of the inbound ends under the margin (59
+  cells) before its hold pass, which made 25 hold buffers slower; sign-off
+  then read +4.5 ps (f9f3815).
+
+On the release layouts the skew reads 64.1 ps at the slow corner and 69.8 ps
+at the fast one (release 1.1: 63.3 and 69.1 ps), and the link ports keep
+79.8 ps of setup inbound and 71.5 ps outbound at the slow corner, 29.3 ps
+and 10.4 ps of hold at the fast one (``release_1_2/port_clock.txt``).
 
 6. The deck's unjudged markers
 ==============================
@@ -224,22 +285,24 @@ Rule           Slice (1.1, 1.2)          Top (1.1, 1.2)
 V7.M8.AUX.2    none                      533,610, 588,738
 V6.M7.AUX.2    none                      48,853, none
 V4.M5.AUX.2    22,069, 21,803            177,481, 177,821
-V5.M6.AUX.2    18,377, 19,045            97,214, 105,536
+V5.M6.AUX.2    18,377, 19,045            97,214, 105,301
 V2.M3.AUX.2    9,568, 9,256              74,217, 74,513
 M1.S.2         4,567, 4,477              14,830, 14,614
 LIG.S.4-5      4,282, 4,085              13,743, 13,183
-M4.S.5         1,982, 1,939              9,514, 8,972
-M5.S.5         1,044, 980                4,883, 4,967
-M4.S.3, S.4    78, 90                    372, 394
+M4.S.5         1,982, 1,939              9,514, 8,984
+M5.S.5         1,044, 980                4,883, 4,855
+M4.S.3, S.4    78, 90                    372, 402
 GATE.S.1       33, 11                    153, 118
 LIG.LISD.S.7   none, 144                 12, 428
 V0.S.1         none, 37                  9, 118
 V1.S.4         none, 11                  12, 39
 LIG.SDT.S.8    none                      2, 4
-all            62,000, 61,878            974,905, 989,445
+all            62,000, 61,878            974,905, 989,118
 =============  ========================  ========================
 
-Each run sampled 91 windows of the slice and 696 of the top. The rise of
+Each run sampled 91 windows of the slice and 696 of the top; the top's
+counts are those of f9f3815, and the first candidate's differed by under 3%
+in every rule. The rise of
 LIG.LISD.S.7, V0.S.1 and V1.S.4 comes from the spares' TIEHIx1, DFFHQNx1 and
 DFFASRHQNx1 cells, inside them, as in stock blocks. V7.M8.AUX.2 rose by 10%,
 as the scratch rebuild of the grid foretold.
@@ -254,52 +317,58 @@ got a check from the specification in the testbench (commit 9ada640): traffic
 during the table's March pass (23), requests posted to several slices while
 others wait (93), a range drop in every slice (11), and planted faults that
 leave one chunk and one group's access order alone to be seen (30, 31). The
-design and the draw were not changed.
+design and the draw were not changed. The RTL and the bench have not changed
+since, so the mutant draws below hold for release 1.2.
 
-Whole runs with the same seed were then made on the release 1.2 layouts, each
-with its own ``--out``, beside ``make signoff``.
-
-=====  =================================  ================================================
-Level  Run                                Result
-=====  =================================  ================================================
-slice  whole run, working tree, 16:49     SIGNOFF FAIL on record alone, 28 passed:
-       to 18:07                           mutants 30/30 and 20/20, drc passed on 91 other
-                                          windows (62,059 markers in 13 unjudged rules,
-                                          no judged marker); record failed because
-                                          ``runs/signoff.csv`` still held release 1.1's
-                                          cell area (6,044 um2, now 6,182)
-top    whole run, clean clone, 18:11      stopped at 19:14 after the structure, design,
-                                          equivalence, crossings, placement and grid
-                                          checks (all passed): run beside ``make
-                                          signoff`` at two threads, it could not end
-                                          before the session's landing
-top    mutants alone, clean clone         30/30 and 20/20 (1 proved equivalent, 1 set
-                                          aside by the draw's rule), 19:14 to 19:20
-=====  =================================  ================================================
+=====  =========================================  ========================================
+Level  Run                                        Result
+=====  =========================================  ========================================
+slice  whole run, working tree, 22:09 to 23:26    SIGNOFF PASS, 29 passed: mutants 30/30
+       (layout of f9f3815)                        and 20/20, drc passed on 91 other
+                                                  windows (62,059 markers in 13 unjudged
+                                                  rules, no judged marker)
+                                                  (``signoff/mcp_slice_1_2_seed.txt``)
+top    mutants alone, clean clone of e792500,     30/30 and 20/20 (1 proved equivalent, 1
+       2026-12-26 19:14 to 19:20                  set aside by the draw's rule)
+top    whole run, working tree, 22:09 and 23:27   stopped twice: the first time by the
+       (layout of f9f3815)                        kernel for memory at 22:21, the second
+                                                  time at 23:44 to leave the memory to
+                                                  ``make signoff``
+top    drc alone, working tree, 00:33 to 00:48    stopped after 53 of its 696 windows had
+       (layout of f9f3815)                        been cut, with none judged, to leave the
+                                                  cores to the release runs
+=====  =========================================  ========================================
 
 The slice's drc draw found no marker in a judged rule, so no fix was needed
-before the release. The top's drc draw was not made.
+before the release. The top's mutant draw of seed 2027 found no survivor on
+the release's RTL and bench, but the top's drc draw of seed 2027 was not
+made on any layout of release 1.2: each try was stopped, twice for the
+machine's memory and once for its cores, while ``make signoff`` and the
+release-bar run of the top had to end first. It stays open.
 
 8. Release bars
 ===============
 
-``signoff run --release`` was run on each level of the release 1.2 layouts.
+``signoff run --release`` was run on each level of the release 1.2 layouts,
+in the working tree, whose DEFs equal the release build's.
 
-=====  =================================  ================================================
-Level  Run                                Result
-=====  =================================  ================================================
-slice  working tree, 16:49 to 18:07       SIGNOFF FAIL on record alone, 28 passed: the
-                                          run compared its figures with release 1.1's
-                                          row of ``runs/signoff.csv``, which ``make
-                                          signoff`` rewrote only at 17:42
-top    clean clone, 18:11                 stopped at 19:14 with the top's other-draw
-                                          run, for the same reason; not run to its end
-=====  =================================  ================================================
+=====  =========================================  ========================================
+Level  Run                                        Result
+=====  =========================================  ========================================
+slice  20:47 to 21:16 (layout of e792500, which   SIGNOFF PASS, 29 passed, the record
+       release 1.2 keeps)                         check among them
+                                                  (``signoff/mcp_slice_1_2_release.txt``)
+top    from 22:09 on (layout of f9f3815)         ir FAIL under the release bars (its
+                                                  ``tool:`` row is an open item); every
+                                                  other check that had ended passed: 25,
+                                                  the slack, rtl, mutants, lvs and routing
+                                                  checks among them; drc still running at
+                                                  01:50, 607 of 696 windows cut
+=====  =========================================  ========================================
 
-Neither level has a release-bar verdict on release 1.2. The slice's failure
-is the record of release 1.1's figures, which the slice's own ``make
-signoff`` run has since replaced; the top would in any case stay open on its
-``tool:`` row of ir and fail the bar, as release 1.0's did.
+The slice meets the release bars, its record check included. The top cannot
+meet them while its drop stays open under a ``tool:`` row, as in release
+1.0: the bars fail every open item.
 
 9. What the equivalence checks prove
 ====================================
@@ -331,19 +400,19 @@ level; the project's own proofs against the RTL are.
 10. Not run, and weaknesses
 ===========================
 
-- A clean run of CI at 9b0d145 passed all 17 steps in about 22 minutes, with
-  DEFs equal to the release build's. The run at 2a262ff failed its top_flat
-  step on the port skew, which CI now takes as a listed miss
-  (``tests/misses/top_flat.txt``).
-- The top's whole run with ``--seed 2027`` and its ``--release`` run were
-  stopped before their end (sections 7 and 8), so the top's other drc draw
-  was not made.
-- The slice's other-draw and release-bar runs were made in the working tree
-  while ``runs/signoff.csv`` still held release 1.1's figures, so their
-  record check failed on the slice's cell area (6,182 um2 against 6,044,
-  2.3% over); they were not run again after the figures were recorded.
-- The port registers' clock skew (section 5) stays open, so release 1.2 does
-  not meet its bar.
+- A clean run of CI at f9f3815 passed all 17 steps in about 22 minutes,
+  beside the top's release-bar run, with DEFs equal to the release build's;
+  its flat timing step needed no listed miss.
+- The top's whole run with ``--seed 2027`` was not made on release 1.2: two
+  tries were stopped for the machine's memory, and only its drc draw was run
+  (section 7). Its mutant draw was made on the same RTL and bench.
+- Two inbound ports keep the top's least hold, +4.5 ps at the fast corner in
+  sign-off; the flow reads them 2 to 3 ps better than sign-off does, so the
+  ECO's 6 ps margin leaves about 3 ps.
+- The ECO estimates the link port registers' spread from the slice view's
+  latest internal clock arrival, which is not the latest outbound register;
+  the estimate is 3 to 7 ps wider than flat timing, and only ``make
+  top-port-clock`` judges the spread.
 - The flat budget check subtracts the slice's own slack taken with an ideal
   input edge, as in release 1.1.
 - The top's flow reports outbound setup from the reference register's early

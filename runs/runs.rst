@@ -171,8 +171,9 @@ Record                    Runs
 ``ir/top_grid.rst``       the own check of the top's whole grid, and the bump map
 ``release.rst``           release 1.0: make signoff from a clean clone of c02a1ff
 ``release_1_1.rst``       release 1.1: make signoff from a clean clone of 0a4bc6f
-``release_1_2.rst``       release 1.2: spare cells, make signoff from a clean clone
-                          of e792500, the other draw and the release bars
+``release_1_2.rst``       release 1.2: spare cells and the port clock fix, make
+                          signoff from a clean clone of f9f3815 (and of the first
+                          candidate e792500), the other draw and the release bars
 ========================  =======================================================
 
 4. Sign-off excerpts
@@ -203,16 +204,22 @@ File                              Run folder
 ``mcp_slice_mutants_first.txt``   ``build/bench2/slice_mut1``
 ``mcp_slice_mutants_second.txt``  ``build/bench2/slice_mut2``
 ``mcp_top_coverage.txt``          ``build/bench2/top_cov``
-``mcp_slice_1_2.txt``             ``build/signoff/mcp_slice`` (release 1.2 clone)
-``mcp_top_1_2.txt``               ``build/signoff/mcp_top`` (release 1.2 clone)
+``mcp_slice_1_2_e792500.txt``     ``build/signoff/mcp_slice`` (clone of e792500)
+``mcp_top_1_2_e792500.txt``       ``build/signoff/mcp_top`` (clone of e792500)
+``mcp_slice_1_2_release.txt``     ``build/signoff/mcp_slice``, ``--release``
+``mcp_slice_1_2_seed.txt``        scratch folder, ``--seed 2027``
+``mcp_slice_1_2.txt``             ``build/signoff/mcp_slice`` (clone of f9f3815)
+``mcp_top_1_2.txt``               ``build/signoff/mcp_top`` (clone of f9f3815)
+``mcp_top_1_2_release.txt``       ``build/signoff/mcp_top``, ``--release``
+``mcp_top_1_2_seed.txt``          scratch folder, ``--seed 2027``
 ================================  =============================================
 
 5. Layout pictures
 ==================
 
 The pictures beside this table are the flow's final pictures of the release
-1.2 build at e792500, and the same pictures with a red ring round each spare
-cluster (``make spare-pictures``).
+1.2 build at f9f3815, and the same pictures with a red ring round each spare
+cluster (``make spare-pictures``). The slice's layout is the one of e792500.
 
 ``mcp_slice_final.png`` shows the routed slice (DEF hash 8c088d16078b16a0,
 2400 x 905 pixels), and ``mcp_slice_final_spares.png`` its 15 spare clusters.
@@ -220,7 +227,7 @@ cluster (``make spare-pictures``).
 .. image:: mcp_slice_final_spares.png
 
 ``mcp_top_final.png`` shows the routed top with its six slices (DEF hash
-bf0e40211f9449e9, 1200 x 2071 pixels), and ``mcp_top_final_spares.png`` its
+b222c298d4ae19fc, 1200 x 2071 pixels), and ``mcp_top_final_spares.png`` its
 12 spare clusters in the west strip.
 
 .. image:: mcp_top_final_spares.png
@@ -397,14 +404,14 @@ Time      Commit    Level  Run                                                Re
 17:19     e792500   top    rebuild in the working tree                        DEF bf0e4021, as at 16:45
 17:26     e792500   both   ``make signoff``, build from a clean clone         739 s; DEFs 8c088d16 (slice), bf0e4021 (top)
 17:42     e792500   slice  ``make signoff``, sign-off of the slice            SIGNOFF PASS, 27 passed, setup +3.3 ps,
-                                                                              hold +3.7 ps (``signoff/mcp_slice_1_2.txt``)
+                                                                              hold +3.7 ps (``signoff/mcp_slice_1_2_e792500.txt``)
 17:48     e792500   top    ``make signoff``, flat timing and port clock       FAIL: port registers' skew 83.9 ps (slow),
                                                                               79.2 ps (fast), limit 75
 18:07     e792500   slice  ``signoff run --seed 2027`` and ``--release``,     both SIGNOFF FAIL on record alone (release
                            working tree                                       1.1's figures in signoff.csv), 28 passed
 19:00     e792500   top    ``make signoff``, sign-off of the top              SIGNOFF OPEN, 27 passed, setup +13.0 ps,
                                                                               hold +4.3 ps, ir open (``tool:``)
-                                                                              (``signoff/mcp_top_1_2.txt``)
+                                                                              (``signoff/mcp_top_1_2_e792500.txt``)
 19:02     e792500   both   ``make signoff``, own drop check and summary       top 1.419% VDD, 1.409% VSS; exit 1 on the
                                                                               two skew steps (``release_1_2.rst``)
 19:14     e792500   top    ``--seed 2027`` and ``--release`` whole runs       stopped before their end (landing)
@@ -413,11 +420,59 @@ Time      Commit    Level  Run                                                Re
                                                                               skew; the step now takes listed misses
 20:04     9b0d145   both   ``.ci/run``                                        17 passed, 0 failed, about 22 minutes;
                                                                               DEFs equal the release 1.2 build's
+20:40     e792500   top    scratch: timing session on the ECO database,       slice 0 at its earliest listed cell;
+                           each slice's clock cells and tree branch           slice 4 held by typical hold on 16 north-
+                                                                              bank read-data ends; far slices reached
+                                                                              through tree wires of 40 to 174 um
+20:47     e792500   slice  ``signoff run --release``, working tree            SIGNOFF PASS, 29 passed
+                                                                              (``signoff/mcp_slice_1_2_release.txt``)
+20:52     e792500   top    scratch: capture registers' leaf buffers made      capture spread unchanged (smaller leaves
+                           smaller; slices' own branch buffers larger         speed their parent); slices 0 and 1 48 ps
+                                                                              earlier at slow and 10 ps at fast, slices
+                                                                              4 and 5 not earlier at fast
+20:58     e792500   top    scratch: one buffer ahead of the capture           capture registers +19.6 ps (slow),
+                           registers' part of the tree, timing session        +10.7 ps (fast)
+21:00     d152577   top    scratch ECO: capture buffer, slice clock choice    skew 64.0 / 76.3 ps: slices 3 and 5 kept
+                           judging spine setup                                their BUFx2 for spine setup
+21:05     d152577   top    scratch ECO: spine setup left to the sizing        skew 64.1 / 70.0 ps, flat timing passes
+21:16     d152577   top    rebuild in the working tree                        DEF 8ed5d446; top-flat and top-port-clock
+                                                                              pass; sign-off slack 42/42, setup
+                                                                              +13.5 ps, hold +1.5 ps (in_payload[143])
+21:35     d152577   both   ``make signoff``, clean clone, with the top's      stopped at 21:55 for the hold fix below
+                           ``--release`` and ``--seed 2027`` runs
+21:56     f9f3815   top    scratch ECO: hold margin 8 ps                      fast hold +5.0 ps in the flow: the kept
+                                                                              inbound chains take no repair
+22:02     f9f3815   top    scratch ECO: kept inbound chains released for      fast hold +7.3 ps in the flow, skew 64.1 /
+                           the ends under the margin                          69.8 ps
+22:05     f9f3815   top    rebuild in the working tree                        DEF b222c298; top-flat and top-port-clock
+                                                                              pass; sign-off slack 42/42, setup
+                                                                              +13.5 ps, hold +4.5 ps
+22:09     f9f3815   both   ``make signoff``, clean clone                      every project check passed, slice SIGNOFF
+                                                                              PASS; the top's run stopped by the kernel
+                                                                              for memory, no verdict (23:08)
+22:09     f9f3815   slice  ``signoff run --seed 2027``, working tree          SIGNOFF PASS, 29 passed, mutants 30/30 and
+                                                                              20/20, drc on 91 other windows
+                                                                              (``signoff/mcp_slice_1_2_seed.txt``)
+22:09     f9f3815   top    ``signoff run --seed 2027``, working tree          stopped by the kernel for memory (22:21)
+22:09     f9f3815   top    ``signoff run --release``, working tree            ir FAIL under the bars (``tool:`` row);
+                                                                              25 other checks passed by 01:50
+23:17     f9f3815   both   ``make signoff``, new clean clone                  exit 0: slice SIGNOFF PASS, top SIGNOFF
+                                                                              OPEN (27 passed, ir ``tool:``), every
+                                                                              project check passed (01:18)
+                                                                              (``release_1_2.rst``)
+23:27     f9f3815   top    ``signoff run --seed 2027``, working tree          stopped at 23:44 to leave the memory to
+                                                                              ``make signoff``
+00:33     f9f3815   top    ``--seed 2027 --only drc``, working tree           stopped at 00:48 to leave the cores to the
+                                                                              release runs
+01:20     f9f3815   both   ``.ci/run``                                        17 passed, 0 failed, about 22 minutes;
+                                                                              DEFs equal the release 1.2 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
 recorded in ``closure.rst``. The rows from 14:39 on were made on
-2026-12-26 for release 1.2 (``release_1_2.rst``). A run of the working tree
+2026-12-26 for release 1.2 (``release_1_2.rst``); those from 20:40 on close
+its port registers' clock skew, and their layouts are described in
+``release_1_2.rst``, section 5. A run of the working tree
 is named by the first commit that holds its files, or by the next commit
 where the tree was between two. Scratch runs used copies of the tree with
 the change named, which no commit holds.

@@ -20,7 +20,7 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 
 ## Release 1.2
 
-Release 1.2 is commit e792500. It adds spare cells to both levels, so that a
+Release 1.2 is commit f9f3815. It adds spare cells to both levels, so that a
 logic fix after the base layers have been released can be made in metal
 alone: 375 spares in 15 clusters in the slice and 302 in 12 clusters at the
 top, each beside the logic that it serves (Specification, section 15, and
@@ -28,20 +28,24 @@ top, each beside the logic that it serves (Specification, section 15, and
 slice clock tree of explicit leaf clusters, a top ECO that also mends the
 typical corner and sizes repeaters on the register block's read paths, top
 M7 straps with the kit's V6 bar vias in place of via arrays that the deck
-flags, and five more testbench checks from another mutant draw. `make
-signoff`, run once from a clean clone of e792500 on 15 cores, rebuilt both
-levels and produced the figures below ([runs/release_1_2.rst](runs/release_1_2.rst)).
-The slice is signed off: its run ends in SIGNOFF PASS. The top's run ends in
-SIGNOFF OPEN with every check passed but ir, whose solver loads each slice's whole current at one node, a fault of the tool that stays open as a `tool:` row; the own check of the top's whole grid passes. Two project checks fail: the skew of the port registers' clocks,
-83.9 ps at the slow corner and 79.2 ps at the fast one against the 75 ps
-that the link budgets assume (`make top-port-clock`, and `make top-flat`,
-which holds the same check), so `make signoff` ended with exit status 1 and
-release 1.2 does not meet its bar. Every link port and every slice pin meets
-its own budget in flat timing.
+flags, five more testbench checks from another mutant draw, and a top ECO
+that clocks the inbound capture registers through one more buffer, so that
+the link port registers' clocks stay within the 75 ps that the link budgets
+hold (Specification, section 12.5). `make signoff`, run once from a clean
+clone of f9f3815 on 15 cores, rebuilt both levels and produced the figures
+below ([runs/release_1_2.rst](runs/release_1_2.rst)). The slice is signed
+off: its run ends in SIGNOFF PASS. The top's run ends in SIGNOFF OPEN with
+every check passed but ir, whose solver loads each slice's whole current at
+one node, a fault of the tool that stays open as a `tool:` row; the own
+check of the top's whole grid passes. Every project check passed, and every
+link port and slice pin meets its budget in flat timing.
 
-Release 1.1 is commit 0a4bc6f: the checkerboard bump map
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit
-c02a1ff, with its release-bar runs ([runs/release.rst](runs/release.rst)).
+The first candidate for release 1.2, e792500, failed its bar on the port
+registers' clock skew (83.9 ps at the slow corner and 79.2 ps at the fast
+one); its run is kept in the release record. Release 1.1 is commit 0a4bc6f:
+the checkerboard bump map ([runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 1.0 is commit c02a1ff, with its release-bar runs
+([runs/release.rst](runs/release.rst)).
 
 ## Targets and results
 
@@ -52,17 +56,17 @@ figures of own checks from the project's scripts, and both stand in
 which also compares them with release 1.1. Earlier runs are in the run table
 [runs/runs.rst](runs/runs.rst) and the record [runs/closure.rst](runs/closure.rst).
 
-| Target | Required | Measured at e792500 (release 1.2 build) | Check |
+| Target | Required | Measured at f9f3815 (release 1.2 build) | Check |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, a fault of the tool (`tool:` row in `signoff/pending`) | `signoff` |
 | Core clock, slice | 640 ps at SS, 5% OCV | setup +3.3 ps (SS), hold +3.7 ps (FF), both modes | `signoff` |
-| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +13.0 ps, hold +4.3 ps), timed on the slice's views held to the budgets | `signoff` |
+| Core clock, top | 640 ps at SS, 5% OCV | all 42 slack items pass, both modes, SS/TT/FF (setup +13.5 ps, hold +4.5 ps), timed on the slice's views held to the budgets | `signoff` |
 | Budgets between the levels | each level within the other's budgets | every slice pin and every link port inside its budget at both corners | `make top-flat` (own) |
-| Clock at the port registers | skew within the 75 ps that the budgets hold | FAIL: 83.9 ps (SS) and 79.2 ps (FF) among the 4,039 link port registers (release 1.1: 63.3 and 69.1 ps) | `make top-port-clock` (own) |
+| Clock at the port registers | skew within the 75 ps that the budgets hold | 64.1 ps (SS) and 69.8 ps (FF) among the 4,039 link port registers (release 1.1: 63.3 and 69.1 ps; first candidate e792500: 83.9 and 79.2 ps) | `make top-port-clock` (own) |
 | Link rate | 800 Gb/s on each link | 800 Gb/s on the slowest link | bench `+test=peak_workload` |
 | Latency | 14 cycles plus the offset | 14 on every copy | bench, every run |
-| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 260,256 cells routed (6 x 38,069 + 31,842), 2,552 of them spares (375 a slice, 302 at the top); slice 29,030 synthesized | flow |
+| Size | about 260,000 cells, 96 SRAMs | 96 SRAMs; 260,257 cells routed (6 x 38,069 + 31,843), 2,552 of them spares (375 a slice, 302 at the top); slice 29,030 synthesized | flow |
 | Slice utilization | 63% | 63.6% with the spares (cells, taps and SRAMs over the core) | flow |
 | Spare cells | about 1% of each level's cells, in clusters beside the logic | 375 in the slice, 302 at the top, each within 2.1 um of its cluster's centre, every served register within 80 um of a cluster | `make spares` (own) |
 | Outline | about 1:1.8, slices in one column, channels at most 10 um | 436.05 x 786.51 um (1:1.80), channels 8.37 um | `make top-check` |
@@ -72,9 +76,9 @@ which also compares them with release 1.1. Earlier runs are in the run table
 | Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%), all shifted on the routed netlists; the spare flip-flops (45 a slice, 38 at the top) are on no chain | `make top-check`, `make netchecks` (own) |
 | Memory BIST | all 96 macros, proven on the final netlist | 96 of 96 tested and passing on the whole final netlist; every planted fault found in its slice and bank group | `make bist-netlist` (own) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 20/20; with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 | `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 (survivors 12 and 100, listed in `signoff/pending`); with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 (the top's on the same RTL and bench, at e792500) | `signoff` |
 | Equivalence | last netlist equal to the RTL | see below | `signoff`, `make slice-equiv`, `make top-equiv` (own) |
-| LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows, and the V6.M7.AUX.2 markers of the grid vias are gone | `signoff` |
+| LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows, and the V6.M7.AUX.2 markers of the grid vias are gone; with the draw of seed 2027 the slice passes on 91 other windows, and the top's other draw was not made | `signoff` |
 
 Three checks compare the final netlists, and they prove different things at
 each level. Sign-off's `equiv` proves the final netlist equal to the
@@ -93,14 +97,15 @@ shift simulation of `make netchecks`.
 ## Status
 
 The slice is signed off: its run in the release 1.2 build ends in SIGNOFF
-PASS. The top is not signed off by the command: its run ends in
-SIGNOFF OPEN, and its one open check is ir, a fault of the tool, for which the project's own check of the whole grid stands in and passes. `make signoff` at e792500 passed every step but two project
-checks, the port registers' clock skew in `port_clock` and in
-`flat_timing`, so release 1.2 does not meet its release bar. Both runs'
-figures stand in [runs/signoff.csv](runs/signoff.csv), and every open item
-of the sign-off command stands in [signoff/pending](signoff/pending) with
-its figure and cause. The figures of this README come from the release 1.2
-build at e792500 unless a row says otherwise.
+PASS. The top is not signed off by the command: its run ends in SIGNOFF
+OPEN, and its one open check is ir, a fault of the tool, for which the
+project's own check of the whole grid stands in and passes. `make signoff`
+at f9f3815 passed every other step, the port registers' clock skew among
+them. Both runs' figures stand in [runs/signoff.csv](runs/signoff.csv), and
+every open item of the sign-off command stands in
+[signoff/pending](signoff/pending) with its figure and cause. The figures of
+this README come from the release 1.2 build at f9f3815 unless a row says
+otherwise.
 
 Closed:
 
@@ -129,32 +134,36 @@ Closed:
 - Hand-off views of both levels (`make views`) and the integration notes.
 - The event counters' saturation, which no simulation reaches, is proved
   with the counter's other rules from any count (`make counter-proof`).
+- The link port registers' clock: 64.1 ps of skew at the slow corner and
+  69.8 ps at the fast one among the 4,039 link port registers, within the
+  75 ps that the link budgets hold (release 1.1: 63.3 and 69.1 ps). The top's
+  ECO clocks the inbound capture registers through one buffer more, chosen
+  on the spread that the slices' views give, and mends the inbound ends
+  whose hold that takes under its margin (Specification, section 12.5).
 - `make signoff`, which rebuilds both levels and runs sign-off and every
   project check from one command.
 
 Open:
 
-- The port registers' clock skew: 83.9 ps at the slow corner and 79.2 ps at
-  the fast one, against 75 ps (release 1.1: 63.3 and 69.1 ps). The latest
-  registers are the slices' outbound registers. The top's ECO clocks each
-  slice as early as the hold of its spine inputs allows at the fast corner,
-  and slices 0 and 4 cannot go earlier without hold misses there, so the
-  skew needs hold buffering on those inputs ahead of the choice, or a top
-  tree that clocks the slices earlier. Every link port still meets its own
-  budget.
 - Static drop at the top in sign-off (`mcp_top:ir`, a fault of the tool):
-  the solver loads each slice's whole current at one node and reads 6.27%
-  and 6.14% there. The own check of the whole grid stands in.
-- Mutant survivor 12 at the top (the south spine bank's reset held
-  released), which no check at the port's pins can see, listed in
-  `signoff/pending` with the tests tried.
-- Release bars and the other draw on the top: `signoff run --release` on
-  the slice failed only on its record check, made while `runs/signoff.csv`
-  still held release 1.1's figures, and the top's release-bar run and its
-  whole run with `--seed 2027` were stopped before their end, so neither
-  level has a release-bar verdict and the top's other drc draw was not made
-  (the top's mutants of that draw alone: 30/30 and 20/20) ([runs/release_1_2.rst](runs/release_1_2.rst),
-  sections 7 and 8).
+  the solver loads each slice's whole current at one node and reads
+  6.27% and 6.14% there. The own check of the whole grid stands in.
+- Mutant survivors 12 and 100 at the top: the south spine bank's reset held
+  released, which no check at the port's pins can see, and the end of the
+  BIST's issuing, a change that moves no output (the first candidate's run
+  set 100 aside by the draw's rule); both listed in `signoff/pending` with
+  the tests tried.
+- Release bars and the other draw: `signoff run --release` passes on the
+  slice (SIGNOFF PASS, 29 passed, on the release's slice layout). The top's
+  release-bar run fails the bar on its open `tool:` row of ir, as release
+  1.0's did, with every other check that it ran passed (see the release
+  record for its end). The top's whole run with `--seed 2027` was stopped
+  twice for the machine's memory and its drc draw once for its cores, so
+  the top's other deck draw was not made; the slice's passed
+  ([runs/release_1_2.rst](runs/release_1_2.rst), sections 7 and 8).
+- Two inbound ports keep the least hold of the top, +4.5 ps at the fast
+  corner in sign-off (`in_payload[143]`), where release 1.1 had +3.8 ps on
+  other paths; the flow reads them 2 to 3 ps better than sign-off does.
 - The SRAMs' timing and power are typical-only estimates.
 - The flat budget check subtracts the slice's own slack taken with an ideal
   edge at its inputs, so an input's hold margin there is a little
@@ -175,12 +184,12 @@ and port clock checks, a gate on the last stage's slack and router markers
 against `signoff/pending`, the equivalence proof of each level's last netlist
 against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
 checks on the routed netlists, and the spare check with its planted fault.
-The top's flat timing step passes in CI while each of its misses is listed
-in `tests/misses/top_flat.txt` with a figure no worse (the port registers'
-clock skew); `make signoff` still reports it as failed. A clean run of
-9b0d145 passed all 17 steps in about 22 minutes on 15 cores, and its slice
-and top DEFs equal, bit for bit, those of the release 1.2 build; the commit
-after it only names that run.
+The top's flat timing step would pass in CI on misses listed in
+`tests/misses/top_flat.txt` with a figure no worse, and `make signoff` would
+still report them as failed; the list is empty, since the release's flat
+timing passes every check. A clean run of f9f3815 passed all 17 steps in about 22 minutes on 15
+cores, and its slice and top DEFs equal, bit for bit, those of the release
+1.2 build; the commits after it change documents and records only.
 
 The sign-off of both levels is one command,
 
