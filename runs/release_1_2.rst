@@ -358,12 +358,11 @@ Level  Run                                        Result
 slice  20:47 to 21:16 (layout of e792500, which   SIGNOFF PASS, 29 passed, the record
        release 1.2 keeps)                         check among them
                                                   (``signoff/mcp_slice_1_2_release.txt``)
-top    from 22:09 on (layout of f9f3815)         ir FAIL under the release bars (its
-                                                  ``tool:`` row is an open item); every
-                                                  other check that had ended passed: 25,
-                                                  the slack, rtl, mutants, lvs and routing
-                                                  checks among them; drc still running at
-                                                  01:50, 607 of 696 windows cut
+top    22:09 to 02:06 (layout of f9f3815)        SIGNOFF FAIL, 29 passed, failed: ir
+                                                  alone, its ``tool:`` row being an open
+                                                  item under the bars; drc on 696 windows,
+                                                  levels and record passed
+                                                  (``signoff/mcp_top_1_2_release.txt``)
 =====  =========================================  ========================================
 
 The slice meets the release bars, its record check included. The top cannot

@@ -454,8 +454,9 @@ Time      Commit    Level  Run                                                Re
                                                                               20/20, drc on 91 other windows
                                                                               (``signoff/mcp_slice_1_2_seed.txt``)
 22:09     f9f3815   top    ``signoff run --seed 2027``, working tree          stopped by the kernel for memory (22:21)
-22:09     f9f3815   top    ``signoff run --release``, working tree            ir FAIL under the bars (``tool:`` row);
-                                                                              25 other checks passed by 01:50
+22:09     f9f3815   top    ``signoff run --release``, working tree            SIGNOFF FAIL on ir alone (``tool:`` row),
+                                                                              29 passed, 02:06
+                                                                              (``signoff/mcp_top_1_2_release.txt``)
 23:17     f9f3815   both   ``make signoff``, new clean clone                  exit 0: slice SIGNOFF PASS, top SIGNOFF
                                                                               OPEN (27 passed, ir ``tool:``), every
                                                                               project check passed (01:18)

@@ -155,9 +155,8 @@ Open:
   the tests tried.
 - Release bars and the other draw: `signoff run --release` passes on the
   slice (SIGNOFF PASS, 29 passed, on the release's slice layout). The top's
-  release-bar run fails the bar on its open `tool:` row of ir, as release
-  1.0's did, with every other check that it ran passed (see the release
-  record for its end). The top's whole run with `--seed 2027` was stopped
+  release-bar run ends in SIGNOFF FAIL on its open `tool:` row of ir alone,
+  as release 1.0's did, with its 29 other checks passed. The top's whole run with `--seed 2027` was stopped
   twice for the machine's memory and its drc draw once for its cores, so
   the top's other deck draw was not made; the slice's passed
   ([runs/release_1_2.rst](runs/release_1_2.rst), sections 7 and 8).
