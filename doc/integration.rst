@@ -270,5 +270,7 @@ figure in the README, and the sign-off command's in ``signoff/pending``.
 - Two top-level mutant survivors: the south spine bank's reset held
   released, which no check at the port's pins can see, and the end of the
   BIST's issuing, a change that moves no output.
-- The top's deck run on another draw of windows (``--seed``) was not made
-  on release 1.2; the slice's passed.
+
+Another draw of the sign-off command's mutants and deck windows
+(``--seed 2027``) on the release 1.2 layouts left no survivor and no marker
+in a judged rule at either level (``runs/release_1_2.rst``, section 7).

@@ -337,14 +337,49 @@ top    whole run, working tree, 22:09 and 23:27   stopped twice: the first time 
 top    drc alone, working tree, 00:33 to 00:48    stopped after 53 of its 696 windows had
        (layout of f9f3815)                        been cut, with none judged, to leave the
                                                   cores to the release runs
+top    whole run, working tree, alone on the      SIGNOFF OPEN, 29 passed, open: ir alone
+       machine, 2026-12-27 02:30 to 04:27         (its ``tool:`` row, 6.27% and 6.14%, as
+       (layout of f9f3815, DEF b222c298)          in the release run); mutants 30/30 and
+                                                  20/20 (1 proved equivalent, 1 set
+                                                  aside by the draw's rule); drc passed
+                                                  on 696 other windows (983,241 markers
+                                                  in 15 unjudged rules, no judged marker)
+                                                  (``signoff/mcp_top_1_2_seed.txt``)
 =====  =========================================  ========================================
 
-The slice's drc draw found no marker in a judged rule, so no fix was needed
-before the release. The top's mutant draw of seed 2027 found no survivor on
-the release's RTL and bench, but the top's drc draw of seed 2027 was not
-made on any layout of release 1.2: each try was stopped, twice for the
-machine's memory and once for its cores, while ``make signoff`` and the
-release-bar run of the top had to end first. It stays open.
+Neither level's drc draw of seed 2027 found a marker in a judged rule, so
+no fix was needed before the release, and neither mutant draw left a
+survivor. The top's whole run of seed 2027 was made alone on the machine
+on 2026-12-27, after the tries on 2026-12-26 had been stopped for the
+machine's memory and cores; it ran on the working tree, whose top and
+slice DEFs (b222c298d4ae19fc, 8c088d16078b16a0) equal the release build's.
+Its verdict is the release run's: SIGNOFF OPEN on the ``tool:`` row of ir
+alone. Its unjudged markers lie in the same 15 rules as the release run's
+draw, at like counts:
+
+=============  ==============  =============
+Rule           Release draw    Seed 2027
+=============  ==============  =============
+V7.M8.AUX.2    588,738         594,128
+V4.M5.AUX.2    177,821         174,920
+V5.M6.AUX.2    105,301         101,912
+V2.M3.AUX.2    74,513          71,431
+M1.S.2         14,614          14,016
+LIG.S.4-5      13,183          12,549
+M4.S.5         8,984           8,490
+M5.S.5         4,855           4,636
+LIG.LISD.S.7   428             428
+M4.S.3         270             265
+M4.S.4         132             135
+GATE.S.1       118             181
+V0.S.1         118             113
+V1.S.4         39              35
+LIG.SDT.S.8    4               2
+Total          989,118         983,241
+=============  ==============  =============
+
+The counts were taken from the two runs' marker lists, a line per marker.
+The causes of section 6 hold for both draws.
 
 8. Release bars
 ===============
@@ -358,7 +393,7 @@ Level  Run                                        Result
 slice  20:47 to 21:16 (layout of e792500, which   SIGNOFF PASS, 29 passed, the record
        release 1.2 keeps)                         check among them
                                                   (``signoff/mcp_slice_1_2_release.txt``)
-top    22:09 to 02:06 (layout of f9f3815)        SIGNOFF FAIL, 29 passed, failed: ir
+top    22:09 to 02:06 (layout of f9f3815)         SIGNOFF FAIL, 29 passed, failed: ir
                                                   alone, its ``tool:`` row being an open
                                                   item under the bars; drc on 696 windows,
                                                   levels and record passed
@@ -402,9 +437,10 @@ level; the project's own proofs against the RTL are.
 - A clean run of CI at f9f3815 passed all 17 steps in about 22 minutes,
   beside the top's release-bar run, with DEFs equal to the release build's;
   its flat timing step needed no listed miss.
-- The top's whole run with ``--seed 2027`` was not made on release 1.2: two
-  tries were stopped for the machine's memory, and only its drc draw was run
-  (section 7). Its mutant draw was made on the same RTL and bench.
+- The top's whole run with ``--seed 2027`` was made alone on the machine,
+  a day after the release run, on the working tree whose DEFs equal the
+  release build's (section 7); two earlier tries beside the release runs
+  were stopped for the machine's memory, a third for its cores.
 - Two inbound ports keep the top's least hold, +4.5 ps at the fast corner in
   sign-off; the flow reads them 2 to 3 ps better than sign-off does, so the
   ECO's 6 ps margin leaves about 3 ps.

@@ -76,9 +76,9 @@ which also compares them with release 1.1. Earlier runs are in the run table
 | Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%), all shifted on the routed netlists; the spare flip-flops (45 a slice, 38 at the top) are on no chain | `make top-check`, `make netchecks` (own) |
 | Memory BIST | all 96 macros, proven on the final netlist | 96 of 96 tested and passing on the whole final netlist; every planted fault found in its slice and bank group | `make bist-netlist` (own) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 (survivors 12 and 100, listed in `signoff/pending`); with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 (the top's on the same RTL and bench, at e792500) | `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 (survivors 12 and 100, listed in `signoff/pending`); with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 (both on the release 1.2 layouts) | `signoff` |
 | Equivalence | last netlist equal to the RTL | see below | `signoff`, `make slice-equiv`, `make top-equiv` (own) |
-| LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows, and the V6.M7.AUX.2 markers of the grid vias are gone; with the draw of seed 2027 the slice passes on 91 other windows, and the top's other draw was not made | `signoff` |
+| LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows, and the V6.M7.AUX.2 markers of the grid vias are gone; with the draw of seed 2027 both pass again, the slice on 91 other windows and the top on 696 others, with no marker in a judged rule | `signoff` |
 
 Three checks compare the final netlists, and they prove different things at
 each level. Sign-off's `equiv` proves the final netlist equal to the
@@ -142,6 +142,13 @@ Closed:
   whose hold that takes under its margin (Specification, section 12.5).
 - `make signoff`, which rebuilds both levels and runs sign-off and every
   project check from one command.
+- Another draw of the command's mutants and deck windows (`--seed 2027`)
+  on the release 1.2 layouts: the slice's whole run ends in SIGNOFF PASS
+  (29 passed) and the top's in SIGNOFF OPEN with 29 passed and ir alone
+  open under its `tool:` row; mutants 30/30 and 20/20 at both levels, and
+  the deck on other windows (91 in the slice, 696 at the top) found no
+  marker in a judged rule ([runs/release_1_2.rst](runs/release_1_2.rst),
+  section 7).
 
 Open:
 
@@ -153,13 +160,11 @@ Open:
   BIST's issuing, a change that moves no output (the first candidate's run
   set 100 aside by the draw's rule); both listed in `signoff/pending` with
   the tests tried.
-- Release bars and the other draw: `signoff run --release` passes on the
-  slice (SIGNOFF PASS, 29 passed, on the release's slice layout). The top's
-  release-bar run ends in SIGNOFF FAIL on its open `tool:` row of ir alone,
-  as release 1.0's did, with its 29 other checks passed. The top's whole run with `--seed 2027` was stopped
-  twice for the machine's memory and its drc draw once for its cores, so
-  the top's other deck draw was not made; the slice's passed
-  ([runs/release_1_2.rst](runs/release_1_2.rst), sections 7 and 8).
+- Release bars: `signoff run --release` passes on the slice (SIGNOFF
+  PASS, 29 passed, on the release's slice layout). The top's release-bar
+  run ends in SIGNOFF FAIL on its open `tool:` row of ir alone, as release
+  1.0's did, with its 29 other checks passed
+  ([runs/release_1_2.rst](runs/release_1_2.rst), section 8).
 - Two inbound ports keep the least hold of the top, +4.5 ps at the fast
   corner in sign-off (`in_payload[143]`), where release 1.1 had +3.8 ps on
   other paths; the flow reads them 2 to 3 ps better than sign-off does.
