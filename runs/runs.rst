@@ -471,12 +471,14 @@ Time      Commit    Level  Run                                                Re
                                                                               alone open; mutants 30/30 and 20/20, drc
                                                                               on 696 other windows (04:27)
                                                                               (``signoff/mcp_top_1_2_seed.txt``)
+04:39     a1ee9a1   both   ``.ci/run``, clean clone                           17 passed, 0 failed, about 22 minutes;
+                                                                              DEFs equal the release 1.2 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
-recorded in ``closure.rst``. The rows from 14:39 on were made on
-2026-12-26 for release 1.2 (``release_1_2.rst``), but the last, at 02:30,
-on 2026-12-27; those from 20:40 on close
+recorded in ``closure.rst``. The rows from 14:39 on were made for
+release 1.2 (``release_1_2.rst``), those to 23:27 on 2026-12-26 and those
+from 00:33 on, on 2026-12-27; those from 20:40 on close
 its port registers' clock skew, and their layouts are described in
 ``release_1_2.rst``, section 5. A run of the working tree
 is named by the first commit that holds its files, or by the next commit
