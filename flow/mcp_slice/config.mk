@@ -62,9 +62,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
 # has none.
 export SCAN_EXCLUDE                  =
 
-# The constraints leave scan_en free, so that the shift paths get hold repair.
-export SDC_SCAN_FREE                 = 1
-
 # ============================================================================
 # Placement
 # ============================================================================
