@@ -164,6 +164,16 @@ $(CHECKS)/rtl/counter_proof.txt: rtl/mcp_event_counter.sv tests/formal/event_cou
 .PHONY: counter-proof
 counter-proof: $(CHECKS)/rtl/counter_proof.txt
 
+# ============================================================================
+# Listed-miss gate of the flat timing step
+# ============================================================================
+# The gate must pass a listed miss only with a figure no worse: margins grow
+# worse downwards, skews and pins outside a budget upwards. Runs every time.
+.PHONY: misses-gate
+misses-gate:
+	mkdir -p $(CHECKS)/flow
+	python3 tests/misses/gate_test.py --script scripts/listed_misses.py | tee $(CHECKS)/flow/misses_gate.txt
+
 slice-scan: $(CHECKS)/mcp_slice/scan_shift.txt
 top-scan:   $(CHECKS)/mcp_top/scan_shift.txt
 rtl-xprop:  $(CHECKS)/rtl/xprop_reset.txt

@@ -50,6 +50,9 @@ step top_flat bash -c 'make top-flat || {
   python3 scripts/listed_misses.py --list tests/misses/top_flat.txt \
     --reports build/mcp_top/flat/flat_func_summary.txt build/mcp_top/flat/flat_shift_summary.txt; }'
 
+# The listed-miss gate itself, on listed figures made worse and better
+step misses_gate make misses-gate
+
 # Slack and router markers of the last stage, against the pending list
 step slack python3 scripts/slack_gate.py mcp_slice mcp_top
 
