@@ -171,10 +171,8 @@ Ports           Mode    Input delay     Output delay
 ==============  ======  ==============  ==============
 
 The copy of a flit appears on every link 14 cycles plus its offset after it
-arrived, so the links of one port leave in step. The chip's scheduler must know
-the phase of the port's slot counter, which starts when ``core_rst_n`` is
-released (Specification, section 5.1). Two ports on one ``core_rst_n`` share
-that phase only if their reset synchronizers release at the same edge.
+arrived, so the links of one port leave in step. Nothing at the ports depends
+on the phase of the slot counter.
 
 6. Reset and start-up
 =====================

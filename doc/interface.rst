@@ -143,9 +143,10 @@ apb_rst_n     apb_clk    both halves of the crossing, TRAFFIC_EN
 
 The top's budgets are those of section 1. The scan ports of the top have
 4 ns each way in shift mode, and in func mode they are held to the 10 ns shift
-period without a hold check, because only the shift input of a scan flip-flop
-reads ``scan_in``. The slice's budgets are listed below with the reason for
-each. They are the same in both modes, except for the scan ports. The top
+period, because only the shift input of a scan flip-flop reads ``scan_in`` and
+only the tester reads ``scan_out``. There ``scan_in`` keeps its hold check and
+``scan_out`` has none (section 3.4). The slice's budgets are listed below with
+the reason for each. They are the same in both modes, except for the scan ports. The top
 closes on timing views of the slice that hold each input, configuration output
 and event output to its budget, and flat timing of the routed port checks
 every slice pin against it (Specification, section 12.4).
@@ -269,9 +270,10 @@ TBL_ENTRY with PWDATA[25:16] of W (768) or more, enabled or not      write
 ===================================================================  ================
 
 With TBL_SELECT = 7 a pending request in any slice refuses the write. The
-outcome of a transfer that a core reset cuts is unknown. It may or may not have
-been performed on the core side before the reset began, and software must
-allow for either. No other transfer ends with PSLVERR.
+refusal uses the pending bits that a TBL_STATUS read with the same access edge
+returns (section 6). The outcome of a transfer that a core reset cuts is
+unknown. It may or may not have been performed on the core side before the
+reset began, and software must allow for either. No other transfer ends with PSLVERR.
 A write to a read-only register and a write to reserved bits are ignored, and
 a read of a write-only register or of reserved bits returns 0. PRDATA carries
 no meaning for a write.
@@ -352,13 +354,15 @@ non-zero START field, even when every slice that it selects is busy.
 The core side performs each core-domain transfer at one core_clk edge, its
 access edge. It is the fifth core_clk edge after the apb_clk edge that ends the
 setup cycle, or the sixth when the first flip-flop of the request synchronizer
-misses the toggle. A write takes effect at its access edge. The register holds
-the new value from that edge on, and a BIST start, an arming pulse or a table
-request leaves the register block at it. A read returns CTRL, TBL_SELECT and
-the counters as they stand just before its access edge, and TBL_STATUS,
-TBL_RDATA_k and BIST_STATUS as the slice state that reached the register block
-before the edge ahead of the access edge. The slice state reaches it through
-the slice's output register and the spine bank register.
+misses the toggle. A write takes effect at its access edge, and the register
+holds the new value from that edge on. A BIST start, an arming pulse or a table
+request that leaves the register block at access edge a is sampled by the slice
+at edge a + 2. For a BIST start that is edge b of Wirksworth-MCP Specification,
+section 8, at which BUSY rises. A read returns CTRL, TBL_SELECT and the
+counters as they stand just before its access edge. A read with access edge r
+returns TBL_STATUS, TBL_RDATA_k and BIST_STATUS as the slice held them after
+edge r - 3, through the slice's output register, the spine bank register and an
+input register of the register block.
 
 A read and a write begun at the same apb_clk edge would therefore share their
 access edge, and the read would return the state before the write. Of two
@@ -368,8 +372,7 @@ one of the two first synchronizer samples misses its toggle, which cannot
 happen in simulation. The testbench times the end of BIST by this rule
 (``+test=bist`` and ``+test=bist_fault``).
 
-BUSY of a slice rises three core cycles after the access edge of the BIST_CTRL
-write, and DONE rises at the same core edge at which BUSY falls, with FAIL
+DONE of a slice rises at the core edge at which its BUSY falls, with FAIL
 final by then. A run lasts the time given in Wirksworth-MCP Specification,
 section 8, so a BIST_STATUS read returns DONE when its access edge lies 3,840 x
 (G + 1) + 12 core cycles (15,372 at G = 3) or more after the access edge of the
@@ -379,18 +382,24 @@ A TBL_ENTRY_e write posts a table write of PWDATA into entry e of the slice
 that TBL_SELECT names, or of all six slices for 7. A TBL_ENTRY_e read posts a
 table read of entry e in the selected slice and returns 0. The result appears
 in TBL_RDATA_k once TBL_STATUS bit k has fallen. An entry's reserved bits 30:26
-are stored as written and read back. A request that the register block sends at
-core edge k shows as pending in TBL_STATUS from edge k + 4, and a request that
-finds the table free falls again four core cycles later at the earliest. The
+are stored as written and read back. A request that leaves the register block
+at access edge k is pending at the slice from edge k + 2, so a TBL_STATUS read
+returns its bit as 1 from access edge k + 5. A request that finds the table
+free is pending for four core cycles (Specification, section 7), so such a read
+returns the bit as 0 again from access edge k + 9 at the earliest. The
 core-side steps of two APB transfers are at least two apb_clk periods apart,
 so the next transfer always sees the pending bit of the one before.
 
-The counters are 32 bits wide and stop at 0xFFFFFFFF. An event reaches its
-counter through the slice's output register, the spine bank register and an
-input register of the register block, a few core cycles after the slice decides
-it. The core side performs a read more than one apb_clk period after the
-transfer's setup cycle begins, so a read that begins after the last copy of
-some traffic has appeared on ``outN_*`` shows every event of that traffic.
+The counters are 32 bits wide and stop at 0xFFFFFFFF. A slice's event passes
+the slice's output register, the spine bank register and an input register of
+the register block, and is counted at the third core edge after the slice
+decides it: edge 7 of its flit for a slot, bank or offset drop, and the edge
+that launches the copy for an egress mismatch (Specification, section 4). An
+ingress CRC error is counted at edge 4 of its flit. Section 7 places an event
+in the core cycle that ends at the edge at which it is counted. The core side
+performs a read more than one apb_clk period after the transfer's setup cycle
+begins, so a read that begins after the last copy of some traffic has appeared
+on ``outN_*`` shows every event of that traffic.
 
 7. Where requests meet
 ======================
@@ -410,7 +419,9 @@ open, the testbench accepts either.
 |                                | access edge                                                |                              |
 +--------------------------------+------------------------------------------------------------+------------------------------+
 | lookup and APB table request   | the lookup wins, the request stays pending until a cycle   | +test=apb_regs               |
-| in one slice                   | with no valid flit at the spine capture and no BIST        |                              |
+| in one slice                   | that ends at an edge at which the slice captures no valid  |                              |
+|                                | flit and in which BIST is not running (Specification,      |                              |
+|                                | section 7)                                                 |                              |
 +--------------------------------+------------------------------------------------------------+------------------------------+
 | lookup of a stream and a table | they never take the table in one cycle, by the row above.  | +test=apb_regs (entry        |
 | write to its entry             | A flit whose lookup takes the table before the write uses  | rewritten while its stream   |
@@ -450,7 +461,9 @@ open, the testbench accepts either.
 | to one macro                   | access to the last, in March C- order and at most two in   | log in +test=bist and        |
 |                                | any three core cycles (Specification, section 8)           | +test=bist_fault             |
 +--------------------------------+------------------------------------------------------------+------------------------------+
-| BIST start and a busy slice    | that slice ignores the start, the other selected slices    | +test=bist                   |
+| BIST start and a busy slice    | a start is ignored by a slice whose BUSY the register      | +test=bist (a start during a |
+|                                | block still sees, which lasts until one core edge after    | run; no run places a start   |
+|                                | the edge at which busy falls. The other selected slices    | at the end of a run)         |
 |                                | start                                                      |                              |
 +--------------------------------+------------------------------------------------------------+------------------------------+
 | BIST start and TRAFFIC_EN      | the start clears TRAFFIC_EN, a later CTRL write can set it | +test=bist                   |
@@ -485,6 +498,11 @@ open, the testbench accepts either.
 +--------------------------------+------------------------------------------------------------+------------------------------+
 
 8. Accesses around resets
+=========================
+
+Cycle j after a reset port changes is the cycle that ends at the j-th edge of
+the named clock after the change.
+
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 | Situation                            | Outcome                                                  | Test                       |
 +======================================+==========================================================+============================+
@@ -511,12 +529,12 @@ open, the testbench accepts either.
 | core-domain transfer while the APB   | PSLVERR (section 4.1)                                    | +test=reset_core           |
 | side sees the core in reset          |                                                          |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
-| core-domain transfer with its setup  | PSLVERR, because the APB side still sees the core in     | +test=reset_core           |
-| in apb_clk cycle 1 after             | reset                                                    |                            |
-| ``core_rst_n`` rises                 |                                                          |                            |
+| core-domain transfer with its setup  | PSLVERR, because the APB side's two-flop core reset      | +test=reset_core (checks   |
+| in apb_clk cycle 1 or 2 after        | synchronizer cannot have taken the rise by the second    | cycle 1; accepts either    |
+| ``core_rst_n`` rises                 | edge                                                     | outcome in cycle 2)        |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 | core-domain transfer with its setup  | PSLVERR or completes normally (open), as the first       | +test=reset_core           |
-| in apb_clk cycle 2 or 3 after        | flip-flop of the APB side's core reset synchronizer      |                            |
+| in apb_clk cycle 3 after             | flip-flop of the APB side's core reset synchronizer      |                            |
 | ``core_rst_n`` rises                 | takes the rise at the first or the second edge           |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 | core-domain transfer with its setup  | completes normally                                       | +test=reset_core,          |
@@ -529,7 +547,10 @@ open, the testbench accepts either.
 | flit after ``core_rst_n`` rises      | ignored until TRAFFIC_EN is written to 1                 | +test=reset_core,          |
 |                                      |                                                          | +test=reset_both           |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
-| flit in core_clk cycles 1 to 4 after | may be taken (open)                                      | +test=reset_apb            |
+| flit in core_clk cycles 1 to 3 after | taken while TRAFFIC_EN was 1                             | +test=reset_apb (accepts   |
+| ``apb_rst_n`` falls                  |                                                          | either outcome)            |
++--------------------------------------+----------------------------------------------------------+----------------------------+
+| flit in core_clk cycle 4 after       | may be taken (open)                                      | +test=reset_apb            |
 | ``apb_rst_n`` falls                  |                                                          |                            |
 +--------------------------------------+----------------------------------------------------------+----------------------------+
 | flit after that, during and after    | ignored until TRAFFIC_EN is written to 1                 | +test=reset_apb,           |

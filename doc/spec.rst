@@ -340,8 +340,10 @@ written over APB, because APB refuses such an offset.
 The replication table has one port. The lookup uses it in each cycle in which
 the slice captures a valid flit from the spine, whatever the flit's CRC or
 entry turns out to be. A table read or write from APB is posted into the
-slice's request register, and the slice performs it in the first cycle in which
-its spine capture holds no valid flit and its BIST is not running. Until then
+slice's request register, and the slice performs it in the first cycle that
+ends at an edge at which the slice captures no valid flit (a flit on ``in_*`` in
+cycle T is captured at edge T + 3) and in which its BIST is not running. A
+request and a lookup therefore never share an SRAM edge. Until then
 the request is pending, and the slice's bit in TBL_STATUS reads 1. A request
 therefore stays pending for as long as traffic fills every slot or BIST runs.
 
@@ -400,8 +402,9 @@ written, late writes included, but its slot is cleared and it is never read.
 From edge b + 1 the slice takes no flit from the spine, decides no write or
 read and counts no drop event, so a flit that reached the slice before the
 start but was not yet decided gets no copy and no event. Table requests stay
-pending until busy falls. A start while busy is ignored, and a start clears
-TRAFFIC_EN.
+pending until busy falls. A start is ignored by a slice whose BUSY the register
+block still sees, which lasts until one core edge after the edge at which busy
+falls (Wirksworth-MCP Interface, section 6). A start clears TRAFFIC_EN.
 
 Done and fail are sticky until the next start or a core reset. Fail is set by
 any read that differs from the expected word. BIST leaves zeros in all its
