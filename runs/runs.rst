@@ -174,6 +174,9 @@ Record                    Runs
 ``release_1_2.rst``       release 1.2: spare cells and the port clock fix, make
                           signoff from a clean clone of f9f3815 (and of the first
                           candidate e792500), the other draw and the release bars
+``rebuild_800330b.rst``   both levels rebuilt after a flow setting was removed:
+                          make signoff from a clean clone of 800330b, DEFs equal
+                          to release 1.2's; the listed-miss gate's cases
 ========================  =======================================================
 
 4. Sign-off excerpts
@@ -212,6 +215,8 @@ File                              Run folder
 ``mcp_top_1_2.txt``               ``build/signoff/mcp_top`` (clone of f9f3815)
 ``mcp_top_1_2_release.txt``       ``build/signoff/mcp_top``, ``--release``
 ``mcp_top_1_2_seed.txt``          scratch folder, ``--seed 2027``
+``mcp_slice_800330b.txt``         ``build/signoff/mcp_slice`` (clone of 800330b)
+``mcp_top_800330b.txt``           ``build/signoff/mcp_top`` (clone of 800330b)
 ================================  =============================================
 
 5. Layout pictures
@@ -473,14 +478,25 @@ Time      Commit    Level  Run                                                Re
                                                                               (``signoff/mcp_top_1_2_seed.txt``)
 04:39     a1ee9a1   both   ``.ci/run``, clean clone                           17 passed, 0 failed, about 22 minutes;
                                                                               DEFs equal the release 1.2 build's
+13:17     800330b   both   ``make signoff``, clean clone                      exit 0: slice SIGNOFF PASS, top SIGNOFF
+                                                                              OPEN (27 passed, ir ``tool:``), every
+                                                                              project check passed; DEFs equal the
+                                                                              release 1.2 build's
+                                                                              (``rebuild_800330b.rst``)
+13:47     f0778ae   both   ``.ci/run``, clean clone                           18 passed, 0 failed, about 17 minutes;
+                                                                              DEFs equal the release 1.2 build's
+13:59     f9f3815   both   ``make slice-final slice-views top-final``, clean  DEFs and netlists equal those of
+                           clone                                              800330b, the GDS but for header dates
+                                                                              (``rebuild_800330b.rst``, section 5)
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
-recorded in ``closure.rst``. The rows from 14:39 on were made for
-release 1.2 (``release_1_2.rst``), those to 23:27 on 2026-12-26 and those
-from 00:33 on, on 2026-12-27; those from 20:40 on close
-its port registers' clock skew, and their layouts are described in
-``release_1_2.rst``, section 5. A run of the working tree
-is named by the first commit that holds its files, or by the next commit
-where the tree was between two. Scratch runs used copies of the tree with
-the change named, which no commit holds.
+recorded in ``closure.rst``. The rows from 14:39 to 04:39 were made for
+release 1.2 (``release_1_2.rst``): those to 23:27 on 2026-12-26 and those from
+00:33 on 2026-12-27. Of them, the rows from 20:40 to 22:05 close its port
+registers' clock skew, and their layouts are described in
+``release_1_2.rst``, section 5. The rows from 13:17 on were made later on
+2026-12-27 for the rebuild at 800330b (``rebuild_800330b.rst``). A run of the
+working tree is named by the first commit that holds its files, or by the
+next commit where the tree was between two. Scratch runs used copies of the
+tree with the change named, which no commit holds.

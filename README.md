@@ -40,6 +40,12 @@ one node, a fault of the tool that stays open as a `tool:` row; the own
 check of the top's whole grid passes. Every project check passed, and every
 link port and slice pin meets its budget in flat timing.
 
+Commit 6d2dd7f removed a setting of the slice's flow that nothing reads,
+and 800330b mended CI's listed-miss gate. `make signoff` from a clean clone
+of 800330b rebuilt both levels with the release 1.2 DEFs, bit for bit, and
+read every figure of the release again
+([runs/rebuild_800330b.rst](runs/rebuild_800330b.rst)).
+
 The first candidate for release 1.2, e792500, failed its bar on the port
 registers' clock skew (83.9 ps at the slow corner and 79.2 ps at the fast
 one); its run is kept in the release record. Release 1.1 is commit 0a4bc6f:
@@ -105,7 +111,8 @@ them. Both runs' figures stand in [runs/signoff.csv](runs/signoff.csv), and
 every open item of the sign-off command stands in
 [signoff/pending](signoff/pending) with its figure and cause. The figures of
 this README come from the release 1.2 build at f9f3815 unless a row says
-otherwise.
+otherwise; `make signoff` at 800330b, on the same layouts, read them all
+again.
 
 Closed:
 
@@ -142,6 +149,9 @@ Closed:
   whose hold that takes under its margin (Specification, section 12.5).
 - `make signoff`, which rebuilds both levels and runs sign-off and every
   project check from one command.
+- CI's gate on listed flat timing misses judges each kind of figure in its
+  own direction, and `make misses-gate` shows it failing on each listed
+  figure made worse and passing on each made better.
 - Another draw of the command's mutants and deck windows (`--seed 2027`)
   on the release 1.2 layouts: the slice's whole run ends in SIGNOFF PASS
   (29 passed) and the top's in SIGNOFF OPEN with 29 passed and ir alone
@@ -173,6 +183,13 @@ Open:
   edge at its inputs, so an input's hold margin there is a little
   optimistic. OpenROAD's drop solver reads about 10% less than the own check
   on the same grid, which is not explained.
+- The testbench is looser than the interface at three boundaries
+  ([doc/interface.rst](doc/interface.rst), sections 7 and 8): it accepts
+  either outcome for a core-domain transfer with its setup in apb_clk cycle 2
+  after `core_rst_n` rises (stated: PSLVERR) and for flits in core_clk
+  cycles 1 to 3 after `apb_rst_n` falls (stated: taken), and no run places a
+  BIST start at the end of a run, where the register block still sees BUSY
+  for one core edge after it falls.
 
 ## Building and testing
 
@@ -189,11 +206,14 @@ against `signoff/pending`, the equivalence proof of each level's last netlist
 against the RTL, and the scan shift, reset, SLVT and whole-netlist BIST
 checks on the routed netlists, and the spare check with its planted fault.
 The top's flat timing step would pass in CI on misses listed in
-`tests/misses/top_flat.txt` with a figure no worse, and `make signoff` would
+`tests/misses/top_flat.txt` with a figure no worse (a port margin no lower, a
+skew or a count of pins outside a budget no higher), and `make signoff` would
 still report them as failed; the list is empty, since the release's flat
-timing passes every check. A clean run of f9f3815 passed all 17 steps in about 22 minutes on 15
-cores, and its slice and top DEFs equal, bit for bit, those of the release
-1.2 build; the commits after it change documents and records only.
+timing passes every check. CI also runs that gate on listed figures made
+worse and better (`make misses-gate`), on which it must fail and pass. A
+clean run of f0778ae passed all 18 steps in about 17 minutes on 15 cores,
+and its slice and top DEFs equal, bit for bit, those of the release 1.2
+build; the commits after it change documents and records only.
 
 The sign-off of both levels is one command,
 
@@ -223,6 +243,7 @@ The main make targets are listed below.
 | `make bist-netlist` | memory BIST over all 96 macros on the whole final netlist |
 | `make slice-ir`, `top-ir` | static IR maps at peak and 1.25 times peak at an activity of 0.5 |
 | `make top-ir-upper` | the top's drop on its whole grid, M1 to M9, with every cell's workload power and each slice spread over its landings, after both levels' sign-off runs |
+| `make misses-gate` | the flat timing step's listed-miss gate on 18 cases, failing on each listed figure made worse and passing on each made better |
 | `make counter-proof` | the event counter's rules, saturation included, proved from any count; the proof must fail on a copy that wraps |
 | `make spares` | every spare of both final layouts with its cluster, and the check seen to fail on a planted output |
 | `make spare-pictures` | the final layout pictures with a ring round each spare cluster, `build/LEVEL/final_spares.png` |
