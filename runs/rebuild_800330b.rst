@@ -19,6 +19,9 @@ built again, and they must come out as the release 1.2 layouts.
 Commit 800330b mends the listed-miss gate of CI's flat timing step
 (``scripts/listed_misses.py``, section 4). It does not touch the layouts.
 
+The layouts did not change, so every ECO stage of the flow still runs in the
+build, and no ECO or metal-change script was left outside it.
+
 2. Run
 ======
 
