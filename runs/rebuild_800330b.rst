@@ -135,4 +135,5 @@ Against the rebuild at 800330b:
 ``.ci/run`` in a clean clone of f0778ae, with an empty home folder and a
 fresh build folder, passed 18 of 18 steps from 13:30 to 13:47 UTC on
 2026-12-27, the listed-miss gate's cases among them, and built the DEFs of
-section 2.
+section 2. A clean run of 66fc58d, which adds this record, passed 18 of 18
+from 14:00 to 14:16 with the same DEFs.

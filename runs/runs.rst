@@ -488,6 +488,8 @@ Time      Commit    Level  Run                                                Re
 13:59     f9f3815   both   ``make slice-final slice-views top-final``, clean  DEFs and netlists equal those of
                            clone                                              800330b, the GDS but for header dates
                                                                               (``rebuild_800330b.rst``, section 5)
+14:16     66fc58d   both   ``.ci/run``, clean clone                           18 passed, 0 failed, about 16 minutes;
+                                                                              DEFs equal the release 1.2 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
