@@ -167,8 +167,8 @@ counter-proof: $(CHECKS)/rtl/counter_proof.txt
 # ============================================================================
 # Listed-miss gate of the flat timing step
 # ============================================================================
-# The gate must pass a listed miss only with a figure no worse: margins grow
-# worse downwards, skews and pins outside a budget upwards. Runs every time.
+# The gate on listed figures made worse and better, on which it must fail and
+# pass (tests/misses/gate_test.py). Runs every time.
 .PHONY: misses-gate
 misses-gate:
 	mkdir -p $(CHECKS)/flow

@@ -43,7 +43,7 @@ CASES = [
 ]
 
 
-def run(script, work, name, listed, report):
+def run(script, work, listed, report):
     list_path = os.path.join(work, "list.txt")
     report_path = os.path.join(work, "report.txt")
     with open(list_path, "w") as file:
@@ -66,7 +66,7 @@ def main():
     wrong = 0
     with tempfile.TemporaryDirectory() as work:
         for name, listed, report, expected in cases:
-            code, last = run(args.script, work, name, listed, report)
+            code, last = run(args.script, work, listed, report)
             outcome = "fail" if code else "pass"
             want = "fail" if expected else "pass"
             if code not in (0, 1) or outcome != want:
