@@ -136,4 +136,5 @@ Against the rebuild at 800330b:
 fresh build folder, passed 18 of 18 steps from 13:30 to 13:47 UTC on
 2026-12-27, the listed-miss gate's cases among them, and built the DEFs of
 section 2. A clean run of 66fc58d, which adds this record, passed 18 of 18
-from 14:00 to 14:16 with the same DEFs.
+from 14:00 to 14:16 with the same DEFs, and one of bcdac74, which states the
+gate's direction rule once, from 14:17 to 14:33.

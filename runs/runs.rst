@@ -490,6 +490,8 @@ Time      Commit    Level  Run                                                Re
                                                                               (``rebuild_800330b.rst``, section 5)
 14:16     66fc58d   both   ``.ci/run``, clean clone                           18 passed, 0 failed, about 16 minutes;
                                                                               DEFs equal the release 1.2 build's
+14:33     bcdac74   both   ``.ci/run``, clean clone                           18 passed, 0 failed, about 16 minutes;
+                                                                              DEFs equal the release 1.2 build's
 ========  ========  =====  =================================================  ==========================================
 
 The layouts of the runs from 16:40 on, and the changes between them, are
