@@ -18,3 +18,7 @@ XPROP_RESET_SIM = $(NETSIM_BASE) --top xprop_reset_tb -f
 # The BIST runs take the top-level testbench, which sets no time scale of its
 # own, so it is given the one that the bench is written for.
 BIST_NETLIST_SIM = $(NETSIM_BASE) --timescale 1ns/1ps --top bist_netlist_tb -f
+
+# The top-level testbench at each bank-group count, from RTL. The bench sets
+# no time scale of its own either.
+GROUPS_BENCH_SIM = $(NETSIM_BASE) --timescale 1ns/1ps --top mcp_tb -f
