@@ -70,7 +70,10 @@ times the number of bank groups G, and G may be 2, 3 or 4 (W = 512, 768 or
 1,024). The design uses G = 3 and W = 768, both held in ``rtl/mcp_pkg.sv``. The
 window bounds the release offsets that the port can absorb, not its throughput.
 The rules below hold for any G, and their values for G = 3 are given where they
-matter.
+matter. Every run of the top-level testbench passes at G = 2, 3 and 4 from RTL,
+each with the reference model's directed cases for its G, and the runs fail on
+planted faults in the row arithmetic that only G = 2 and 4 use (``make
+groups-bench``).
 
 G stays at 3 after synthesis, because only G = 3 gives the 96 macros exactly
 (G = 2 gives 66 and G = 4 gives 126). At G = 3 the port has about 190,000 cells
@@ -332,7 +335,8 @@ none        stored and regenerated CRC differ         copy sent, CRC inverted   
 
 The counters and their addresses are given in Wirksworth-MCP Interface,
 section 5. An offset of W or more can come only from an entry that was not
-written over APB, because APB refuses such an offset.
+written over APB, because APB refuses such an offset. At G = 4 (W = 1,024)
+the 10-bit offset field holds no such offset, so case 3 cannot occur.
 
 7. Table access
 ===============

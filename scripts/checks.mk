@@ -165,6 +165,31 @@ $(CHECKS)/rtl/counter_proof.txt: rtl/mcp_event_counter.sv tests/formal/event_cou
 counter-proof: $(CHECKS)/rtl/counter_proof.txt
 
 # ============================================================================
+# The testbench at each bank-group count
+# ============================================================================
+# The RTL takes G from the package, and its row arithmetic for G = 2 and 4
+# exists only there. Every run of the testbench, at G = 2, 3 and 4, from RTL
+# with the model's cases for each G; and the runs must fail on each planted
+# fault of tests/groups/faults.txt.
+GROUPS_INPUTS := scripts/groups_bench.py design.json tb/mcp_tb_pkg.sv tb/mcp_tb.sv model/gen_cases.py \
+                 model/mcp_model.py model/crc.py $(MACRO_MODELS) tools/netsim.mk
+GROUPS_ARGS    = --cells $(CELL_MODELS) --models $(MACRO_MODELS) --simulator "$(GROUPS_BENCH_SIM)"
+
+$(CHECKS)/rtl/groups_bench.txt: $(RTL) $(GROUPS_INPUTS)
+	mkdir -p $(@D)
+	python3 scripts/groups_bench.py $(GROUPS_ARGS) --work $(@D)/groups | tee $@.new
+	mv $@.new $@
+
+$(CHECKS)/rtl/groups_faults.txt: $(RTL) $(GROUPS_INPUTS) tests/groups/faults.txt
+	mkdir -p $(@D)
+	python3 scripts/groups_bench.py $(GROUPS_ARGS) --faults tests/groups/faults.txt --work $(@D)/groups_faults \
+	  | tee $@.new
+	mv $@.new $@
+
+.PHONY: groups-bench
+groups-bench: $(CHECKS)/rtl/groups_bench.txt $(CHECKS)/rtl/groups_faults.txt
+
+# ============================================================================
 # Listed-miss gate of the flat timing step
 # ============================================================================
 # The gate on listed figures made worse and better, on which it must fail and

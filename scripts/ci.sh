@@ -32,6 +32,9 @@ step model python3 model/test_model.py
 # The event counter's rules over every state, saturation included
 step counter_proof make counter-proof
 
+# The testbench at G = 2, 3 and 4, and the planted faults that it must catch
+step groups_bench make groups-bench
+
 # Slice to its routed views, then the top on them; each level's placed
 # design is held to the floorplan targets and to the early sign-off checks
 step slice_place make slice-place

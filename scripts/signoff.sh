@@ -46,6 +46,11 @@ verdict() {
 }
 
 # ============================================================================
+# The testbench at each bank-group count, from RTL, with its planted faults
+# ============================================================================
+step groups_bench make groups-bench
+
+# ============================================================================
 # Layouts of both levels, ECO stages included
 # ============================================================================
 step build make slice-final slice-views top-final
@@ -87,7 +92,7 @@ fi
   echo "make signoff at $commit"
   echo "started $started, ended $(date -u '+%Y-%m-%d %H:%M UTC'), $(nproc) cores"
   echo
-  for name in build signoff_slice signoff_top netchecks spares floorplan flat_timing port_clock bist_netlist views top_ir; do
+  for name in groups_bench build signoff_slice signoff_top netchecks spares floorplan flat_timing port_clock bist_netlist views top_ir; do
     cat "$LOGS/$name.result"
   done
   echo

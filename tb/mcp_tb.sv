@@ -6,6 +6,10 @@ module mcp_tb;
 
   localparam int G           = mcp_pkg::G;
   localparam int W           = mcp_pkg::W;
+
+  // The entry's offset field (bits 25:16) holds 0 to 1,023. At G = 4 (W = 1,024) each of these
+  // is within the window, so no entry is out of range and no write is refused for its offset.
+  localparam bit RANGE_ERRORS = W < 1024;
   localparam int SCAN_CHAINS = mcp_pkg::SCAN_CHAINS;
 
   // ==========================================================================
@@ -1214,16 +1218,19 @@ module mcp_tb;
   // ==========================================================================
   // Run peak_workload
   // ==========================================================================
-  // Streams 0 to 127 carry phase 1 at offsets 2, 0, 1 and streams 128 to 255 phase 2 at W-1, W-3, W-2.
-  // In each block of three consecutive flits the first is a late write, and the next two write the
-  // other two bank groups, so every link gets one copy per cycle without a collision.
+  // The flits come in blocks of G. In phase 1 (streams 0 to 127) the offsets of a block are G-1,
+  // then 0 for all but the last, which has 1 (2, 0, 1 at G = 3); phase 2 (streams 128 to 255) adds
+  // W-G to each (W-1, W-3, W-2 at G = 3). The first flit of a block is a late write, since
+  // (G-1+1) mod G = 0, and the block's G copies fill G consecutive slots, one in each bank group.
+  // No flit after a late one has an offset of -2 mod G, which would meet the late write in its
+  // group (at G = 2 every flit is late), so every link gets one copy per cycle without a collision.
   task automatic test_peak_workload();
     int     position;
     int     base;
     int     stream;
     int     offset;
-    int     members [2][3][128];
-    int     member_count [2][3];
+    int     members [2][G][128];
+    int     member_count [2][G];
     real    rate;
     real    worst_rate;
     longint span;
@@ -1232,14 +1239,14 @@ module mcp_tb;
 
     // Table
     for (int phase = 0; phase < 2; phase++) begin
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < G; slot++) begin
         member_count[phase][slot] = 0;
       end
     end
     for (int stream_id = 0; stream_id < 256; stream_id++) begin
       base     = (stream_id < 128) ? 0 : 128;
-      position = (stream_id - base) % 3;
-      offset   = ((stream_id < 128) ? 0 : W - 3) + ((position == 0) ? 2 : position - 1);
+      position = (stream_id - base) % G;
+      offset   = ((stream_id < 128) ? 0 : W - G) + ((position == 0) ? G - 1 : (position == G - 1) ? 1 : 0);
       members[base / 128][position][member_count[base / 128][position]] = stream_id;
       member_count[base / 128][position]++;
       table_write(7, stream_id, entry_word(offset, 16'($urandom)));
@@ -1249,8 +1256,8 @@ module mcp_tb;
     // Two sustained phases, each well over one window
     for (int phase = 0; phase < 2; phase++) begin
       for (int flit_index = 0; flit_index < ((phase == 0) ? 2 * W : 3 * W / 2); flit_index++) begin
-        position = flit_index % 3;
-        stream   = members[phase][position][(flit_index / 3) % member_count[phase][position]];
+        position = flit_index % G;
+        stream   = members[phase][position][(flit_index / G) % member_count[phase][position]];
         queue_flit(make_flit(stream, 1'b1, phase + 1), (phase == 1 && flit_index == 0) ? 4 : 0);
       end
     end
@@ -1496,11 +1503,19 @@ module mcp_tb;
   // ==========================================================================
   // Run schedule
   // ==========================================================================
+  // A copy at OFF_LATE is written late when the slot before its stamp is really read, since
+  // (OFF_LATE + 1) mod G = 0. The copy of the next flit at OFF_MEET then goes to the same bank
+  // group, since (OFF_MEET + 2) mod G = 0, and a flit at OFF_PAIR aims at the slot of the next
+  // flit's copy at OFF_MEET. At G = 3 these are offsets 2, 4 and 5.
+  localparam int OFF_LATE = G - 1;
+  localparam int OFF_MEET = 2 * G - 2;
+  localparam int OFF_PAIR = 2 * G - 1;
+
   localparam int S_OFF0 = 8'h20;
-  localparam int S_OFF2 = 8'h21;
+  localparam int S_LATE = 8'h21;
   localparam int S_OFF1 = 8'h22;
-  localparam int S_OFF4 = 8'h23;
-  localparam int S_OFF5 = 8'h24;
+  localparam int S_MEET = 8'h23;
+  localparam int S_PAIR = 8'h24;
   localparam int S_WM3  = 8'h25;
   localparam int S_WM2  = 8'h26;
   localparam int S_WM1  = 8'h27;
@@ -1513,28 +1528,28 @@ module mcp_tb;
     table_write(7, S_OFF0, entry_word(0, 16'($urandom)));
     table_write(7, S_OFF1, entry_word(1, 16'($urandom)));
     for (int link = 0; link < LINKS; link++) begin
-      table_write(link, S_OFF2, entry_word(2, 16'h0A00 + 16'(link)));
+      table_write(link, S_LATE, entry_word(OFF_LATE, 16'h0A00 + 16'(link)));
     end
-    table_write(7, S_OFF4, entry_word(4, 16'($urandom)));
-    table_write(7, S_OFF5, entry_word(5, 16'($urandom)));
+    table_write(7, S_MEET, entry_word(OFF_MEET, 16'($urandom)));
+    table_write(7, S_PAIR, entry_word(OFF_PAIR, 16'($urandom)));
     table_write(7, S_WM3, entry_word(W - 3, 16'($urandom)));
     table_write(7, S_WM2, entry_word(W - 2, 16'($urandom)));
     table_write(7, S_WM1, entry_word(W - 1, 16'($urandom)));
     set_traffic(1'b1);
 
-    // Empty buffer, with stamp 0 at offset 2 and stamp 1 at offset 4, both delivered
+    // Empty buffer, with stamp 0 at OFF_LATE and stamp 1 at OFF_MEET, both delivered
     start = cycle_with_stamp(0, cycle_abs + 8);
-    queue_at(make_flit(S_OFF2, 1'b1, 0), start);
-    queue_at(make_flit(S_OFF4, 1'b1, 0), start + 1);
+    queue_at(make_flit(S_LATE, 1'b1, 0), start);
+    queue_at(make_flit(S_MEET, 1'b1, 0), start + 1);
     drain();
     for (int link = 0; link < LINKS; link++) begin
       apb_check(event_address(link, EV_BANK), 32'd0, '1);
     end
 
-    // A real read makes the offset-2 copy late, and the offset-4 copy behind it meets its group
+    // A real read makes the OFF_LATE copy late, and the OFF_MEET copy behind it meets its group
     queue_flit(make_flit(S_OFF0, 1'b1, 0), 4);
-    queue_flit(make_flit(S_OFF2, 1'b1, 0), 0);
-    queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
+    queue_flit(make_flit(S_LATE, 1'b1, 0), 0);
+    queue_flit(make_flit(S_MEET, 1'b1, 0), 0);
     drain();
     for (int link = 0; link < LINKS; link++) begin
       if (count_min[link][EV_BANK] != 1) begin
@@ -1542,13 +1557,14 @@ module mcp_tb;
       end
     end
 
-    // Sustained offset 2 and the lap offsets, with no drop
+    // Sustained OFF_LATE and the lap offsets, with no drop
     drops_earlier = total_drops();
     for (int index = 0; index < 300; index++) begin
-      queue_flit(make_flit(S_OFF2, 1'b1, 0), (index == 0) ? 4 : 0);
+      queue_flit(make_flit(S_LATE, 1'b1, 0), (index == 0) ? 4 : 0);
     end
+    // The first offset-0 flit follows the last OFF_LATE copy's slot
     for (int index = 0; index < 100; index++) begin
-      queue_flit(make_flit(S_OFF0, 1'b1, 0), (index == 0) ? 2 : 0);
+      queue_flit(make_flit(S_OFF0, 1'b1, 0), (index == 0) ? OFF_LATE : 0);
     end
     for (int index = 0; index < W + 60; index++) begin
       queue_flit(make_flit(S_WM3, 1'b1, 0), (index == 0) ? 2 : 0);
@@ -1565,8 +1581,8 @@ module mcp_tb;
     end
 
     // Two copies for one slot
-    queue_flit(make_flit(S_OFF5, 1'b1, 0), 4);
-    queue_flit(make_flit(S_OFF4, 1'b1, 0), 0);
+    queue_flit(make_flit(S_PAIR, 1'b1, 0), 4);
+    queue_flit(make_flit(S_MEET, 1'b1, 0), 0);
     drain();
 
     // Two copies for one slot in every slot of the window: offset 1 and then offset 0, a pair every
@@ -1778,6 +1794,10 @@ module mcp_tb;
   // Core cycles from a start write to traffic inside the table's own March pass
   localparam int TABLE_PASS_TRAFFIC = BIST_CYCLES * G / (G + 1) + 400;
 
+  // Slices whose BIST fails in run bist. The macro models plant its fault in bank group 2 of
+  // slice 0, which G = 2 does not have; there every slice passes.
+  localparam logic [5:0] BIST_RUN_FAILS = (G > 2) ? 6'b000001 : 6'b000000;
+
   // Slices 0 to 4 start under full traffic, so that copies are in every stage and write registers
   // load right after the start, while slice 5 shows when the start was sent. Slice 5 starts
   // BIST_STAGGER - 1 cycles later, with the others busy, so that one pair of status reads finds
@@ -1792,7 +1812,7 @@ module mcp_tb;
     real         first_ns;
 
     power_up();
-    cut_offset = '{0, 2, 5, 40, 600, 1};
+    cut_offset = '{0, 2, 5, 40, (W > 600) ? 600 : W - 168, 1};
     for (int link = 0; link < LINKS; link++) begin
       table_write(link, S_CUT, entry_word(cut_offset[link], 16'($urandom)));
     end
@@ -1850,9 +1870,9 @@ module mcp_tb;
     apb_check(REG_TBL_SELECT, 32'd7, 32'h7);
     apb_check(REG_CTRL, 32'd0, 32'h1);
 
-    // Pending as long as busy
+    // Pending as long as busy, in three polls that take a run's length in proportion at each G
     for (int round = 0; round < 3; round++) begin
-      #(BIST_POLL_NS);
+      #(BIST_POLL_NS * real'(G - 1) / 2.0);
       apb_read(REG_BIST_STATUS, status, 1'b0);
       apb_read(REG_TBL_STATUS, pending, 1'b0);
       apb_read(REG_BIST_STATUS, after, 1'b0);
@@ -1877,12 +1897,12 @@ module mcp_tb;
     set_traffic(1'b0);
 
     // Exact end of each run, and the requests that wait for it
-    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, 6'b000001);
+    bist_sample(first_ns + real'(BIST_CYCLES + STATUS_LAG - 1) * period_ns, BIST_RUN_FAILS);
     apb_check(REG_TBL_STATUS, 32'h20, 32'h3F);
-    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, 6'b000001);
+    bist_sample(bist_start_ns[5] + real'(BIST_CYCLES + STATUS_LAG) * period_ns, BIST_RUN_FAILS);
     bist_wait(6'b111111, status);
-    if (status[21:8] !== {6'b000001, 2'b00, 6'b111111}) begin
-      fail($sformatf("BIST_STATUS %08h: expected done on all slices and fail on slice 0 only", status));
+    if (status[21:8] !== {BIST_RUN_FAILS, 2'b00, 6'b111111}) begin
+      fail($sformatf("BIST_STATUS %08h: expected done on all slices and fail %b", status, BIST_RUN_FAILS));
     end
     for (int link = 0; link < LINKS; link++) begin
       table_entry[link][S_SHORT] = posted;
@@ -1987,14 +2007,16 @@ module mcp_tb;
       end
     end
     $display("random start: %0d streams read, %0d enabled entries out of range", streams.size(), out_of_range);
-    if (out_of_range == 0) begin
+    if (!RANGE_ERRORS) begin
+      $display("random start: at W = %0d every offset is within the window; no offset error can count", W);
+    end else if (out_of_range == 0) begin
       fail("random start gave no enabled out-of-range entry");
     end
 
-    // Every slice gets a stream with an enabled out-of-range entry, so that each OFFSET_ERRORS_k
-    // counts. A slice that has none among the streams read is searched further, and the stream
+    // Where an offset can be out of range, every slice gets a stream with an enabled out-of-range
+    // entry, so that each OFFSET_ERRORS_k counts. A slice that has none among the streams read is searched further, and the stream
     // found there is then read in the other slices.
-    for (int link = 0; link < LINKS; link++) begin
+    for (int link = 0; link < LINKS && RANGE_ERRORS; link++) begin
       bit found;
       found = 1'b0;
       foreach (streams[index]) begin
@@ -2660,8 +2682,12 @@ module mcp_tb;
     apb_read(REG_TBL_ENTRY + 12'(4 * S_A), data, 1'b1);
     table_write(6, S_A, entry_word(5, 16'h5555));
     apb_read(REG_TBL_ENTRY + 12'(4 * S_A), data, 1'b1);
-    table_write(3, S_A, entry_word(W, 16'h6666));
-    table_write(3, S_A, entry_word(1023, 16'h7777));
+    if (RANGE_ERRORS) begin
+      table_write(3, S_A, entry_word(W, 16'h6666));
+      table_write(3, S_A, entry_word(1023, 16'h7777));
+    end else begin
+      $display("apb_regs: at W = %0d no offset is refused; only select 6 is", W);
+    end
     apb_check(REG_TBL_STATUS, 32'd0, 32'h3F);
     table_read(3, S_A, data);
     if (data !== entry_a) begin

@@ -126,6 +126,12 @@ Closed:
   coverage and the mutant bars met, on RTL and on the routed netlists. The
   five survivors of the draw of seed 2027 are caught by checks added for
   release 1.2.
+- The testbench at each bank-group count that the specification allows:
+  its eleven runs pass at G = 2, 3 and 4 from RTL, each with the reference
+  model's directed cases for that G (`make groups-bench`, in CI and in
+  `make signoff`). The runs fail on each fault planted in
+  `tests/groups/faults.txt`: the row arithmetic of G = 2 and 4 left out at
+  G = 4, and its row carry dropped at G = 2.
 - Spare cells at both levels (Specification, section 15): 15 clusters of 25
   cells in the slice and 12 at the top, placed after global placement, with
   the spare flip-flops on the clock tree and off the scan chains. `make
@@ -179,6 +185,11 @@ Open:
   corner in sign-off (`in_payload[143]`), where release 1.1 had +3.8 ps on
   other paths; the flow reads them 2 to 3 ps better than sign-off does.
 - The SRAMs' timing and power are typical-only estimates.
+- G = 2 and 4 have no coverage or mutant figure: the sign-off command reads
+  the RTL at G = 3, where the row arithmetic of G = 2 and 4 is not
+  elaborated, and the two planted faults stand in. At G = 2 run `bist`
+  plants no fault, since its fault lies in bank group 2; run `bist_fault`
+  plants its faults in groups 0 and 1 and in the table and header macros.
 - The flat budget check subtracts the slice's own slack taken with an ideal
   edge at its inputs, so an input's hold margin there is a little
   optimistic. OpenROAD's drop solver reads about 10% less than the own check
@@ -198,6 +209,7 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the model tests, the proof of the event counter's rules, the
+testbench at G = 2, 3 and 4 with its planted faults, the
 sign-off command's lock, design, bench and mutant checks at both levels, the flow of both levels from RTL through
 detailed routing and the ECO stage, with the floorplan check and the early
 sign-off checks on each placed design, the top's flat timing with the budget
@@ -244,6 +256,7 @@ The main make targets are listed below.
 | `make slice-ir`, `top-ir` | static IR maps at peak and 1.25 times peak at an activity of 0.5 |
 | `make top-ir-upper` | the top's drop on its whole grid, M1 to M9, with every cell's workload power and each slice spread over its landings, after both levels' sign-off runs |
 | `make misses-gate` | the flat timing step's listed-miss gate on 18 cases, failing on each listed figure made worse and passing on each made better |
+| `make groups-bench` | every testbench run at G = 2, 3 and 4 from RTL with the model's cases for each G, and the planted faults of `tests/groups/faults.txt`, each of which some run must fail on |
 | `make counter-proof` | the event counter's rules, saturation included, proved from any count; the proof must fail on a copy that wraps |
 | `make spares` | every spare of both final layouts with its cluster, and the check seen to fail on a planted output |
 | `make spare-pictures` | the final layout pictures with a ring round each spare cluster, `build/LEVEL/final_spares.png` |
