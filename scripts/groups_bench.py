@@ -7,7 +7,9 @@
 # with that G, the directed cases are written by the reference model for it,
 # and every run of the testbench that design.json lists is simulated from a
 # folder of its own, where the bench finds the cases. A run passes when the
-# simulator exits 0, its last line is BENCH PASS and no line reports an error.
+# simulator exits 0, its last line is BENCH PASS and no line of the bench
+# reports an error. Only the bench's own lines are quoted; the simulator's
+# messages stay in each run's log.
 #
 # With --faults, each fault that the file lists (a G, an RTL file, a text that
 # occurs in it once, and the text that replaces it) is planted in a copy of
@@ -25,7 +27,7 @@ from pathlib import Path
 ROOT     = Path(__file__).resolve().parent.parent
 GROUPS_RE = re.compile(r"^(\s*localparam\s+int\s+G\s*=\s*)(\d+)(\s*;)", re.M)
 WINDOW_RE = re.compile(r"^\s*localparam\s+int\s+W\s*=\s*256\s*\*\s*G\s*;", re.M)
-ERROR_RE  = re.compile(r"^(ERROR\b|BENCH FAIL|%Error|%Fatal|.*\berror: )", re.M)
+ERROR_RE  = re.compile(r"^(ERROR at |BENCH FAIL)")
 
 
 def fail(message):
@@ -107,6 +109,15 @@ def simulate(folder, simulator, plusargs, period, timeout):
     return name, passed, code, seconds, errors, last, log
 
 
+def describe(errors, last):
+    """The first error line of the bench, or what the log lacks."""
+    if errors:
+        return errors[0]
+    if last == "BENCH PASS":
+        return "BENCH PASS last, with a non-zero exit"
+    return "no bench error line and no BENCH PASS; the simulator's message is in the log"
+
+
 def bench(groups_list, fault, design, package, args, work):
     """Every bench run at each G, with the fault planted if one is given."""
     jobs = []
@@ -168,7 +179,7 @@ def main():
             if failing:
                 first = failing[0]
                 print(f"{where}\n    caught: {len(failing)} of {len(results)} runs fail, first {first[1]} "
-                      f"(simulator exit {first[3]}; {(first[5] or [first[6]])[0][:110]})")
+                      f"(simulator exit {first[3]}; {describe(first[5], first[6])[:110]})")
             else:
                 missed += 1
                 print(f"{where}\n    MISSED: all {len(results)} runs pass")
@@ -182,9 +193,8 @@ def main():
             print(f"G = {groups}  {name:<20} pass  ({seconds:.0f} s)")
             continue
         failed += 1
-        print(f"G = {groups}  {name:<20} FAIL  simulator exit {code}, last line '{last[:60]}' ({seconds:.0f} s), "
-              f"see {log}")
-        for line in errors[:4]:
+        print(f"G = {groups}  {name:<20} FAIL  simulator exit {code} ({seconds:.0f} s), see {log}")
+        for line in (errors[:4] or [describe(errors, last)]):
             print(f"      {line[:160]}")
 
     counts = ", ".join(str(groups) for groups in args.groups)
