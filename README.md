@@ -46,6 +46,13 @@ of 800330b rebuilt both levels with the release 1.2 DEFs, bit for bit, and
 read every figure of the release again
 ([runs/rebuild_800330b.rst](runs/rebuild_800330b.rst)).
 
+Commits 9e3971c and 506be83 run the testbench at each bank-group count that
+the specification allows, G = 2, 3 and 4, with the planted faults that it
+must catch (`make groups-bench`); the RTL and the layouts did not change.
+`make signoff` from a clean clone of 506be83 rebuilt both levels with the
+release 1.2 DEFs, passed the new step and read every figure of the release
+again ([runs/rebuild_506be83.rst](runs/rebuild_506be83.rst)).
+
 The first candidate for release 1.2, e792500, failed its bar on the port
 registers' clock skew (83.9 ps at the slow corner and 79.2 ps at the fast
 one); its run is kept in the release record. Release 1.1 is commit 0a4bc6f:
@@ -174,8 +181,9 @@ Open:
 - Mutant survivors 12 and 100 at the top: the south spine bank's reset held
   released, which no check at the port's pins can see, and the end of the
   BIST's issuing, a change that moves no output (the first candidate's run
-  set 100 aside by the draw's rule); both listed in `signoff/pending` with
-  the tests tried.
+  set 100 aside by the draw's rule, and the runs at 506be83 proved it to
+  change no output within the proof's time, where earlier runs left it
+  undecided); both listed in `signoff/pending` with the tests tried.
 - Release bars: `signoff run --release` passes on the slice (SIGNOFF
   PASS, 29 passed, on the release's slice layout). The top's release-bar
   run ends in SIGNOFF FAIL on its open `tool:` row of ir alone, as release
