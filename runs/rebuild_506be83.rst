@@ -122,5 +122,6 @@ whose proof does not finish in time counts it a survivor again.
 =====
 
 A clean run of ``.ci/run`` at 9e3971c passed 19 of 19 steps in about 13
-minutes, with DEFs equal to those above. The runs of later commits are in
-the run table.
+minutes, with DEFs equal to those above, and so did one at f9b211b, which
+adds this record, from 20:57 to 21:11. The commit after it adds only that
+row to the run table and this record.
