@@ -115,8 +115,9 @@ end of the BIST's issuing) was proved to change no output in this run, and
 in the CI run and a working-tree run of the same day, where the runs of
 release 1.2 and of 800330b left it undecided in the proof's time and
 counted it a survivor. The top's mutants read 29 of 30 and 20 of 20 here,
-with survivor 12 alone. Its row stays in ``signoff/pending``, since a run
-whose proof does not finish in time counts it a survivor again.
+with survivor 12 alone. Nothing fails under its row of ``signoff/pending``
+any more, so the row was removed after this run; a run whose proof does not
+finish in time would count it a survivor again.
 
 5. CI
 =====

@@ -89,7 +89,7 @@ which also compares them with release 1.1. Earlier runs are in the run table
 | Scan balance | chains within 5% | 58 chains of 1,022 to 1,055 flip-flops (3.1%), all shifted on the routed netlists; the spare flip-flops (45 a slice, 38 at the top) are on no chain | `make top-check`, `make netchecks` (own) |
 | Memory BIST | all 96 macros, proven on the final netlist | 96 of 96 tested and passing on the whole final netlist; every planted fault found in its slice and bank group | `make bist-netlist` (own) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 (survivors 12 and 100, listed in `signoff/pending`); with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 (both on the release 1.2 layouts) | `signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 29/30 and 19/20 (survivors 12 and 100; at 506be83 29/30 and 20/20, survivor 12 alone, listed in `signoff/pending`); with the draw of seed 2027 slice 30/30 and 20/20, top 30/30 and 20/20 (both on the release 1.2 layouts) | `signoff` |
 | Equivalence | last netlist equal to the RTL | see below | `signoff`, `make slice-equiv`, `make top-equiv` (own) |
 | LVS, DRC | no error beyond a stock block's | slice: both pass; top: both pass; the deck ran on 696 of 3,476 windows, and the V6.M7.AUX.2 markers of the grid vias are gone; with the draw of seed 2027 both pass again, the slice on 91 other windows and the top on 696 others, with no marker in a judged rule | `signoff` |
 
@@ -178,12 +178,14 @@ Open:
 - Static drop at the top in sign-off (`mcp_top:ir`, a fault of the tool):
   the solver loads each slice's whole current at one node and reads
   6.27% and 6.14% there. The own check of the whole grid stands in.
-- Mutant survivors 12 and 100 at the top: the south spine bank's reset held
-  released, which no check at the port's pins can see, and the end of the
-  BIST's issuing, a change that moves no output (the first candidate's run
-  set 100 aside by the draw's rule, and the runs at 506be83 proved it to
-  change no output within the proof's time, where earlier runs left it
-  undecided); both listed in `signoff/pending` with the tests tried.
+- Mutant survivor 12 at the top: the south spine bank's reset held
+  released, which no check at the port's pins can see; listed in
+  `signoff/pending` with the tests tried. Survivor 100 of the release's run,
+  the end of the BIST's issuing, changes no output: the runs at 506be83
+  proved it within the proof's time, where earlier runs left it undecided
+  (the first candidate's run set it aside by the draw's rule), so its row
+  was removed. A run whose proof stops undecided counts it a survivor
+  again.
 - Release bars: `signoff run --release` passes on the slice (SIGNOFF
   PASS, 29 passed, on the release's slice layout). The top's release-bar
   run ends in SIGNOFF FAIL on its open `tool:` row of ir alone, as release
