@@ -124,5 +124,6 @@ finish in time would count it a survivor again.
 
 A clean run of ``.ci/run`` at 9e3971c passed 19 of 19 steps in about 13
 minutes, with DEFs equal to those above, and so did one at f9b211b, which
-adds this record, from 20:57 to 21:11. The commit after it adds only that
-row to the run table and this record.
+adds this record, from 20:57 to 21:11, and one at b97e939, which removes the
+pending row of mutant 100, from 21:14 to 21:26. The commits after f9b211b
+change only this record, the README, the run table and that row.
