@@ -24,7 +24,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT     = Path(__file__).resolve().parent.parent
+ROOT      = Path(__file__).resolve().parent.parent
 GROUPS_RE = re.compile(r"^(\s*localparam\s+int\s+G\s*=\s*)(\d+)(\s*;)", re.M)
 WINDOW_RE = re.compile(r"^\s*localparam\s+int\s+W\s*=\s*256\s*\*\s*G\s*;", re.M)
 ERROR_RE  = re.compile(r"^(ERROR at |BENCH FAIL)")
@@ -64,6 +64,8 @@ def prepare(groups, design, package, cells, models, fault, work):
     rtl = design["files"]
     if not rtl or rtl[0] != "rtl/mcp_pkg.sv":
         fail("design.json does not list rtl/mcp_pkg.sv first")
+    if fault and fault[0] not in rtl[1:]:
+        fail(f"{fault[0]} is not an RTL file of design.json")
     files = [str(path) for path in sorted(Path(cells).glob("*.v")) if path.name != "dff.v"]
     if not files:
         fail(f"no cell models in {cells}")
@@ -79,8 +81,6 @@ def prepare(groups, design, package, cells, models, fault, work):
             files.append(str(copy))
         else:
             files.append(str(ROOT / path))
-    if fault and fault[0] not in rtl[1:]:
-        fail(f"{fault[0]} is not an RTL file of design.json")
     files += [str(ROOT / path) for path in design["bench"]["files"]]
     (folder / "files.f").write_text("\n".join(files) + "\n")
     return folder

@@ -6,11 +6,11 @@ module mcp_tb;
 
   localparam int G           = mcp_pkg::G;
   localparam int W           = mcp_pkg::W;
+  localparam int SCAN_CHAINS = mcp_pkg::SCAN_CHAINS;
 
   // The entry's offset field (bits 25:16) holds 0 to 1,023. At G = 4 (W = 1,024) each of these
   // is within the window, so no entry is out of range and no write is refused for its offset.
   localparam bit RANGE_ERRORS = W < 1024;
-  localparam int SCAN_CHAINS = mcp_pkg::SCAN_CHAINS;
 
   // ==========================================================================
   // Timing constants
