@@ -125,5 +125,9 @@ finish in time would count it a survivor again.
 A clean run of ``.ci/run`` at 9e3971c passed 19 of 19 steps in about 13
 minutes, with DEFs equal to those above, and so did one at f9b211b, which
 adds this record, from 20:57 to 21:11, and one at b97e939, which removes the
-pending row of mutant 100, from 21:14 to 21:26. The commits after f9b211b
-change only this record, the README, the run table and that row.
+pending row of mutant 100, from 21:14 to 21:26. Commit 224bd00 moves one
+declaration of the testbench and one test of the check's script, with every
+run's log at G = 2, 3 and 4 byte-equal to that of 506be83; a clean run at
+afed025 passed 19 of 19 from 21:29 to 21:41 with the same DEFs. The commits
+after f9b211b change nothing else but this record, the README, the run table
+and the pending row.

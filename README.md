@@ -233,7 +233,7 @@ skew or a count of pins outside a budget no higher), and `make signoff` would
 still report them as failed; the list is empty, since the release's flat
 timing passes every check. CI also runs that gate on listed figures made
 worse and better (`make misses-gate`), on which it must fail and pass. A
-clean run of b97e939 passed all 19 steps in about 13 minutes on 15 cores,
+clean run of afed025 passed all 19 steps in about 12 minutes on 15 cores,
 and its slice and top DEFs equal, bit for bit, those of the release 1.2
 build; the commits after it change documents and records only.
 
